@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. Each finding below
+was shown with a failing case, and the plan was changed as the fix column says. The last
+column names the test or run that now covers the finding. Runs of the testbench are named by
+their ``+test=`` argument, and sign-off items by the check that reports them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - Step 3 factors S in place, but step 5 still needs S. With S00 = 4, S10 = 2, S11 = 5 the
+       factor leaves 2, 1, 2 and every element of D and P is wrong.
+     - high
+     - The factor unit writes N = -1/2 S into spare words of the H/K banks before it factors,
+       and the broadcast bus carries N, Sinv and y to the tiles.
+     - every batch of every bench run, compared bit for bit with the model
+   * - DR-02
+     - A step-7 round touches nine block rows. On a 128-bit bus that is 144 cycles against
+       128 of compute, and the batch exceeds 10,000 cycles.
+     - high
+     - The bus is 256 bits wide and reads all four buffer banks at once, so a round needs
+       72 bus cycles.
+     - model cycle estimate (phase D); ``+test=workload``, FIGURE batch_cycles
+   * - DR-03
+     - Step 2 on three tiles takes 704 cycles.
+     - high
+     - S runs on tiles 4 to 7 in the last HP round, where those tiles are otherwise idle, and
+       only its last columns follow step 1.
+     - model cycle estimate (phase A); bench compare of status, dx and P
+   * - DR-04
+     - At a round end eight tiles drain 64 words into two single-port D banks, which would
+       stall or lose words.
+     - medium
+     - Each tile has an 18-element drain register, and the top grants ``wb_`` slots, one word
+       per bank per cycle.
+     - RTL assertion that every granted ``wb_`` word is written, active in every bench run;
+       ``+test=workload``
+   * - DR-05
+     - A diagonal P tile that adds the same two products in the same order for (r, c) and
+       (c, r) drifts apart (m = 1, P = 1, products 2^-24 then 2^-23).
+     - medium
+     - Elements above the diagonal of a diagonal tile add the two products in the opposite
+       order, so both halves are bit-identical.
+     - bench check of every diagonal tile after each batch, read through ``cov_``
+   * - DR-06
+     - A configuration or the next measurement packet accepted during a batch changes m, R,
+       H or y while the batch still uses them.
+     - high
+     - ``meas_ready`` is low from the last beat of a measurement packet to the end of its
+       batch, and a configuration applies from the next measurement packet.
+     - ``+test=workload``; ``+test=backpressure`` (configuration sent mid-batch)
+   * - DR-07
+     - H = [2^64, 0, 0, 0], R = 1 gives an infinite pivot that a non-positive check passes,
+       and P fills with NaN under an OK status.
+     - high
+     - Every pivot must be finite and above zero. A sticky flag covers S, r, K^T, D and dx.
+       Non-finite H, R or y is rejected. The trailer reports a non-finite P. The NaN encoding
+       is fixed.
+     - ``+test=errors`` (infinite pivot, NaN in R, negative pivot, infinity in H)
+   * - DR-08
+     - A covariance write and the first measurement beat accepted at the same edge race for
+       one single-port bank.
+     - medium
+     - Such an access is outstanding and completes before the batch's first P access.
+     - ``+test=covport``
+   * - DR-09
+     - ``rst_n`` falls just after an edge while ``meas_valid`` is high, and a registered
+       ready takes a beat that is then lost.
+     - medium
+     - Readies and valids at the ports are gated by the synchronized reset, with a written
+       timing exception for the asynchronous path.
+     - ``+test=reset``
+   * - DR-10
+     - +inf written into a padding half at n = 87 gives 0 x inf = NaN in HP. Stale padding,
+       n = 100 aliasing and m = 9 overflow S.
+     - medium
+     - Range check with an error result, padding masks in the tile commands, +0 written back
+       to padding, words 2,024 to 2,047 read as zero.
+     - ``+test=limits``; ``+test=covport`` (+inf in padding)
+   * - DR-11
+     - Step 4 costs 72 operations a column, and four-column blocks leave the busiest tile
+       three blocks.
+     - medium
+     - Counts corrected. Steps 4 to 6 deal column pairs as 88 jobs over the eight tiles.
+     - model cycle estimate (phase C)
+   * - DR-12
+     - A 64 um tile at 62% cannot hold the scan flops and the two multipliers.
+     - medium
+     - The outline comes from the cell area of the first synthesis.
+     - floorplan check in CI (utilization); placement run record
+   * - DR-13
+     - LANES = 1 takes 17,800 cycles, so the sizing rule could pick a setting that misses the
+       batch time.
+     - low
+     - The specification gives the batch estimate for LANES 1, 2 and 3.
+     - model cycle estimate for each LANES
+   * - DR-14
+     - About 145 ``cov_`` and ``clk`` pins fit the centre channel only at one pin per track.
+     - low
+     - ``cov_`` pins are spread over the three channels, with their wires on M7 over the tiles.
+     - floorplan check in CI (pin sides); top global route overflow in the run record
