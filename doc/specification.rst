@@ -396,11 +396,11 @@ The main sizes follow from n = 88 and m = 8.
      - 61,952 + 5,632 + 5,632 + 5,632 + 704 + 64,768 in the tiles, with the full S blocks,
        plus 388 in the factor unit
    * - batch time at LANES = 2
-     - 9,659 cycles
+     - 9,660 cycles
      - the model's estimate above, 3.4% under the 10,000-cycle target
    * - margin per k-step
      - 0.4 cycles
-     - 341 spare cycles over 872 lock-step k-steps (528 in phase A, 88 in C, 256 in D)
+     - 340 spare cycles over 872 lock-step k-steps (528 in phase A, 88 in C, 256 in D)
    * - FMA revisit distance
      - 6 cycles or more
      - ceil(16/LANES) at LANES = 3, against a latency of 5

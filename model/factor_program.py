@@ -35,7 +35,7 @@ import ekf_fp  # noqa: E402
 
 SIZE = 8
 FMA_LATENCY = 5
-DEFAULT_Q = 16
+DEFAULT_Q = 15
 
 # The unit parks N values in the W registers until the N words are sent, so a W write waits
 # until this many cycles after the last N result.
