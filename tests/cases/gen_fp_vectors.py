@@ -144,6 +144,28 @@ def fma_cases(rng):
         b = bits(0, 127 + k, rng.choice([0, 1, 0x7FFFFF, rng.getrandbits(23)]))
         cases.append((a, b, near(rng, c, 1) if rng.random() < 0.3 else c))
 
+    # products exactly halfway between two floats, where a tiny addend of the other sign decides
+    cases += [
+        (0x3FF50000, 0x3F8000C0, 0xA0000000),
+        (0x3FE70000, 0x3F800340, 0xA0000000),
+        (0x3F9AC000, 0x3F800500, 0xA0000000),
+        (0x3FE00000, 0x3F80029A, 0xA0000000),
+    ]
+    ties = 0
+    while ties < 300:
+        fraction_a = sum(1 << rng.randrange(23) for _ in range(rng.randint(1, 4)))
+        fraction_b = sum(1 << rng.randrange(23) for _ in range(rng.randint(1, 4)))
+        product = (0x800000 | fraction_a) * (0x800000 | fraction_b)
+        width = product.bit_length() - 24
+        if width < 2 or product & ((1 << width) - 1) != 1 << (width - 1):
+            continue
+        sign = rng.getrandbits(1)
+        a = bits(sign, rng.randint(100, 150), fraction_a)
+        b = bits(0, rng.randint(100, 150), fraction_b)
+        c = bits(sign ^ 1, rng.randint(1, 40), rng.getrandbits(23))
+        cases.append((a, b, c))
+        ties += 1
+
     # random in a moderate range, then any bits
     while len(cases) < VECTORS_PER_FILE - 1000:
         cases.append((random_normal(rng, 80, 170), random_normal(rng, 80, 170), random_normal(rng, 60, 190)))
