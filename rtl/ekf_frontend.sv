@@ -1,0 +1,393 @@
+// Measurement packet front end
+
+module ekf_frontend
+  import ekf_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         meas_valid,
+  input  logic [63:0]  meas_data,
+  output logic         meas_ready,
+  input  logic         batch_active,
+  output logic [6:0]   cfg_n,
+  output logic [3:0]   cfg_m,
+  output logic [255:0] cfg_r,
+  output logic         batch_start,
+  output logic         packet_end,
+  output logic [3:0]   input_status,
+  output logic [6:0]   h_columns,
+  output logic [255:0] y_vec,
+  output logic         h_wr_valid,
+  input  logic         h_wr_ready,
+  output logic         h_wr_bank,
+  output logic [7:0]   h_wr_addr,
+  output logic [63:0]  h_wr_data
+);
+
+  localparam int FIFO_DEPTH = 2;
+
+  typedef enum logic [2:0] {
+    PORT_IDLE,
+    PORT_CONFIG,
+    PORT_COLUMNS,
+    PORT_RESIDUAL,
+    PORT_WAIT
+  } port_state_t;
+
+  typedef enum logic [1:0] {
+    WRITE_DONE,
+    WRITE_COLUMNS,
+    WRITE_PADDING
+  } write_state_t;
+
+  port_state_t  port_state;
+  port_state_t  port_state_next;
+  logic [6:0]   port_column;
+  logic [1:0]   port_word;
+  logic         meas_ready_q;
+  logic         meas_ready_next;
+  logic [6:0]   cfg_n_q;
+  logic [3:0]   cfg_m_q;
+  logic [255:0] cfg_r_q;
+  logic [255:0] y_q;
+  logic         config_bad_q;
+  logic [7:0]   row_keep;
+
+  logic [63:0]  fifo_data [0:FIFO_DEPTH-1];
+  logic         fifo_write_pointer;
+  logic         fifo_read_pointer;
+  logic [1:0]   fifo_count;
+  logic [1:0]   fifo_count_next;
+
+  write_state_t write_state;
+  logic [6:0]   write_column;
+  logic [1:0]   write_word;
+  logic         h_wr_valid_q;
+  logic         h_wr_bank_q;
+  logic [7:0]   h_wr_addr_q;
+  logic [63:0]  h_wr_data_q;
+  logic         closes_column_q;
+  logic [6:0]   h_columns_q;
+  logic         input_bad_q;
+  logic         ended_q;
+  logic         packet_end_q;
+  logic [1:0]   input_status_q;
+
+  // keep rows below m
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      row_keep[i] = cfg_m_q > 4'(i);
+    end
+  end
+
+  // decode the accepted beat
+  logic accept;
+  logic header_accept;
+  logic config_start;
+  logic column_accept;
+  logic config_accept;
+  logic residual_accept;
+  logic last_column;
+  logic last_word;
+
+  assign accept = meas_valid & meas_ready_q;
+  assign header_accept = accept & (port_state == PORT_IDLE);
+
+  // Decode batch_start straight from the port, because the batch and the covariance port's
+  // lockout start at the header's own edge. This path carries the port's input delay.
+  assign batch_start = header_accept & (meas_data[63:60] == PKT_MEASURE);
+  assign config_start = header_accept & (meas_data[63:60] == PKT_CONFIG);
+  assign column_accept = accept & (port_state == PORT_COLUMNS);
+  assign config_accept = accept & (port_state == PORT_CONFIG);
+  assign residual_accept = accept & (port_state == PORT_RESIDUAL);
+  assign last_column = port_column == cfg_n_q - 7'd1;
+  assign last_word = port_word == 2'd3;
+
+  // follow the packet structure
+  always_comb begin
+    port_state_next = port_state;
+    case (port_state)
+      PORT_IDLE: begin
+        if (batch_start) begin
+          port_state_next = (cfg_n_q == 7'd0) ? PORT_RESIDUAL : PORT_COLUMNS;
+        end else if (config_start) begin
+          port_state_next = PORT_CONFIG;
+        end
+      end
+      PORT_CONFIG: begin
+        if (accept && last_word) begin
+          port_state_next = PORT_IDLE;
+        end
+      end
+      PORT_COLUMNS: begin
+        if (accept && last_word && last_column) begin
+          port_state_next = PORT_RESIDUAL;
+        end
+      end
+      PORT_RESIDUAL: begin
+        if (accept && last_word) begin
+          port_state_next = PORT_WAIT;
+        end
+      end
+      PORT_WAIT: begin
+        if (ended_q && !batch_active) begin
+          port_state_next = PORT_IDLE;
+        end
+      end
+      default: begin
+        port_state_next = PORT_IDLE;
+      end
+    endcase
+  end
+
+  // Hold meas_ready low from the last beat of a measurement packet to the end of its batch,
+  // and in the columns while the skid buffer could overflow. It is high in reset, where the
+  // port gate masks it, so the first edge out of reset can take a beat.
+  always_comb begin
+    case (port_state_next)
+      PORT_COLUMNS: meas_ready_next = fifo_count_next < 2'(FIFO_DEPTH);
+      PORT_WAIT: meas_ready_next = 1'b0;
+      default: meas_ready_next = 1'b1;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_state <= PORT_IDLE;
+      port_column <= '0;
+      port_word <= '0;
+      meas_ready_q <= 1'b1;
+    end else begin
+      port_state <= port_state_next;
+      meas_ready_q <= meas_ready_next;
+
+      // count words and columns
+      if (header_accept) begin
+        port_word <= '0;
+      end else if (config_accept || column_accept || residual_accept) begin
+        port_word <= port_word + 2'd1;
+      end
+      if (batch_start) begin
+        port_column <= '0;
+      end else if (column_accept && last_word) begin
+        port_column <= port_column + 7'd1;
+      end
+    end
+  end
+
+  // store the configuration
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cfg_n_q <= '0;
+      cfg_m_q <= '0;
+      cfg_r_q <= {8{FP_ONE}};
+    end else begin
+      if (config_start) begin
+        cfg_n_q <= meas_data[6:0];
+        cfg_m_q <= meas_data[11:8];
+      end
+
+      // force R to 1.0 from row m up
+      if (config_accept) begin
+        cfg_r_q[64*port_word +: 32] <= row_keep[2*port_word] ? meas_data[31:0] : FP_ONE;
+        cfg_r_q[64*port_word+32 +: 32] <= row_keep[2*port_word+1] ? meas_data[63:32] : FP_ONE;
+      end
+    end
+  end
+
+  // Check the stored configuration every cycle, so the result is ready long before any
+  // measurement packet ends. Negative zeros and flushed negative subnormals pass.
+  logic [7:0] r_bad;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      r_bad[i] = (&cfg_r_q[32*i+23 +: 8]) | (cfg_r_q[32*i+31] & (|cfg_r_q[32*i+23 +: 8]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      config_bad_q <= 1'b1;
+    end else begin
+      config_bad_q <= (cfg_n_q == 7'd0) | (cfg_n_q > 7'(N_MAX)) | (cfg_m_q == 4'd0) | (cfg_m_q > 4'(M_MAX)) | (|r_bad);
+    end
+  end
+
+  // store y with +0 from row m up
+  always_ff @(posedge clk) begin
+    if (residual_accept) begin
+      y_q[64*port_word +: 32] <= row_keep[2*port_word] ? meas_data[31:0] : 32'd0;
+      y_q[64*port_word+32 +: 32] <= row_keep[2*port_word+1] ? meas_data[63:32] : 32'd0;
+    end
+  end
+
+  // buffer H words behind the port
+  logic        pop;
+  logic [63:0] fifo_head;
+
+  assign fifo_head = fifo_data[fifo_read_pointer];
+  assign fifo_count_next = fifo_count + 2'(column_accept) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (column_accept) begin
+      fifo_data[fifo_write_pointer] <= meas_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_write_pointer <= 1'b0;
+      fifo_read_pointer <= 1'b0;
+      fifo_count <= '0;
+    end else begin
+      fifo_count <= fifo_count_next;
+      if (column_accept) begin
+        fifo_write_pointer <= !fifo_write_pointer;
+      end
+      if (pop) begin
+        fifo_read_pointer <= !fifo_read_pointer;
+      end
+    end
+  end
+
+  // pick the next H or padding word
+  logic        output_free;
+  logic        padding_load;
+  logic        column_in_range;
+  logic        load;
+  logic        advance;
+  logic        last_write_word;
+  logic        padding_needed;
+  logic [63:0] masked_head;
+  logic        head_nonfinite;
+
+  assign output_free = !h_wr_valid_q || h_wr_ready;
+  assign pop = (write_state == WRITE_COLUMNS) && (fifo_count != 2'd0) && output_free;
+  assign padding_load = (write_state == WRITE_PADDING) && output_free;
+  assign column_in_range = write_column < 7'(N_MAX);
+  assign load = (pop && column_in_range) || padding_load;
+  assign advance = pop || padding_load;
+  assign last_write_word = write_word == 2'd3;
+  assign padding_needed = (cfg_n_q <= 7'(N_MAX)) && (cfg_n_q[1:0] != 2'd0);
+  assign masked_head[31:0] = row_keep[2*write_word] ? fifo_head[31:0] : 32'd0;
+  assign masked_head[63:32] = row_keep[2*write_word+1] ? fifo_head[63:32] : 32'd0;
+  assign head_nonfinite = (&masked_head[30:23]) | (&masked_head[62:55]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_state <= WRITE_DONE;
+      write_column <= '0;
+      write_word <= '0;
+      input_bad_q <= 1'b0;
+    end else if (batch_start) begin
+      write_state <= (cfg_n_q == 7'd0) ? WRITE_DONE : WRITE_COLUMNS;
+      write_column <= '0;
+      write_word <= '0;
+      input_bad_q <= 1'b0;
+    end else begin
+      // step through the words of each column
+      if (advance) begin
+        write_word <= write_word + 2'd1;
+      end
+      if (advance && last_write_word) begin
+        write_column <= write_column + 7'd1;
+      end
+
+      // pad to whole blocks after the last real column
+      if (pop && last_write_word && (write_column == cfg_n_q - 7'd1)) begin
+        write_state <= padding_needed ? WRITE_PADDING : WRITE_DONE;
+      end
+      if (padding_load && last_write_word && (write_column[1:0] == 2'd3)) begin
+        write_state <= WRITE_DONE;
+      end
+
+      // flag a non-finite H element in a real row
+      if (pop && head_nonfinite) begin
+        input_bad_q <= 1'b1;
+      end
+    end
+  end
+
+  // hold the H write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      h_wr_valid_q <= 1'b0;
+    end else if (load) begin
+      h_wr_valid_q <= 1'b1;
+    end else if (h_wr_ready) begin
+      h_wr_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      h_wr_bank_q <= write_word[1];
+      h_wr_addr_q <= {write_column, write_word[0]};
+      h_wr_data_q <= padding_load ? 64'd0 : masked_head;
+      closes_column_q <= last_write_word;
+    end
+  end
+
+  // count whole columns written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      h_columns_q <= '0;
+    end else if (batch_start) begin
+      h_columns_q <= '0;
+    end else if (h_wr_valid_q && h_wr_ready && closes_column_q) begin
+      h_columns_q <= h_columns_q + 7'd1;
+    end
+  end
+
+  // report the end of the packet
+  logic finish;
+  logic residual_bad;
+
+  always_comb begin
+    residual_bad = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      residual_bad = residual_bad | (&y_q[32*i+23 +: 8]);
+    end
+  end
+
+  assign finish = (port_state == PORT_WAIT) && (write_state == WRITE_DONE) && !h_wr_valid_q && !ended_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ended_q <= 1'b0;
+      packet_end_q <= 1'b0;
+      input_status_q <= 2'(STATUS_OK);
+    end else begin
+      packet_end_q <= finish;
+      if (batch_start) begin
+        ended_q <= 1'b0;
+      end else if (finish) begin
+        ended_q <= 1'b1;
+      end
+      if (finish) begin
+        if (config_bad_q) begin
+          input_status_q <= 2'(STATUS_BAD_CONFIG);
+        end else if (input_bad_q || residual_bad) begin
+          input_status_q <= 2'(STATUS_BAD_INPUT);
+        end else begin
+          input_status_q <= 2'(STATUS_OK);
+        end
+      end
+    end
+  end
+
+  // drive the outputs
+  assign meas_ready = meas_ready_q;
+  assign cfg_n = cfg_n_q;
+  assign cfg_m = cfg_m_q;
+  assign cfg_r = cfg_r_q;
+  assign packet_end = packet_end_q;
+  assign input_status = {2'b00, input_status_q};
+  assign h_columns = h_columns_q;
+  assign y_vec = y_q;
+  assign h_wr_valid = h_wr_valid_q;
+  assign h_wr_bank = h_wr_bank_q;
+  assign h_wr_addr = h_wr_addr_q;
+  assign h_wr_data = h_wr_data_q;
+
+endmodule

@@ -1,0 +1,364 @@
+// Covariance port testbench
+
+module ekf_covport_tb;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  int   errors = 0;
+
+  always #5 clk = ~clk;
+
+  // connect the unit
+  logic        cov_req_valid = 1'b0;
+  logic        cov_req_write = 1'b0;
+  logic [10:0] cov_req_addr = '0;
+  logic [63:0] cov_req_data = '0;
+  logic        cov_req_ready;
+  logic        cov_rsp_valid;
+  logic [63:0] cov_rsp_data;
+  logic        cov_rsp_ready = 1'b1;
+  logic        allow = 1'b1;
+  logic        busy;
+  logic        p_req_valid;
+  logic        p_req_ready = 1'b1;
+  logic        p_req_write;
+  logic [2:0]  p_req_bank;
+  logic [7:0]  p_req_addr;
+  logic [63:0] p_req_data;
+  logic        p_rsp_valid = 1'b0;
+  logic [63:0] p_rsp_data = '0;
+
+  ekf_covport u_covport (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .cov_req_valid (cov_req_valid),
+    .cov_req_write (cov_req_write),
+    .cov_req_addr  (cov_req_addr),
+    .cov_req_data  (cov_req_data),
+    .cov_req_ready (cov_req_ready),
+    .cov_rsp_valid (cov_rsp_valid),
+    .cov_rsp_data  (cov_rsp_data),
+    .cov_rsp_ready (cov_rsp_ready),
+    .allow         (allow),
+    .busy          (busy),
+    .p_req_valid   (p_req_valid),
+    .p_req_ready   (p_req_ready),
+    .p_req_write   (p_req_write),
+    .p_req_bank    (p_req_bank),
+    .p_req_addr    (p_req_addr),
+    .p_req_data    (p_req_data),
+    .p_rsp_valid   (p_rsp_valid),
+    .p_rsp_data    (p_rsp_data)
+  );
+
+  task automatic check(input bit condition, input string what);
+    if (!condition) begin
+      errors++;
+      $display("ERROR %0t: %s", $time, what);
+    end
+  endtask
+
+  // set the stall rates
+  int bank_stall_percent = 0;
+  int rsp_stall_percent = 0;
+  bit rsp_hold = 1'b0;
+
+  always @(negedge clk) begin
+    p_req_ready <= $urandom_range(0, 99) >= bank_stall_percent;
+    cov_rsp_ready <= !rsp_hold && ($urandom_range(0, 99) >= rsp_stall_percent);
+  end
+
+  // model the P banks, word 8t + w in bank t mod 8
+  logic [63:0] banks [0:7][0:255];
+  logic [63:0] reference [0:2047];
+
+  function automatic logic [2:0] bank_of(input logic [10:0] address);
+    return address[5:3];
+  endfunction
+
+  function automatic logic [7:0] offset_of(input logic [10:0] address);
+    return {address[10:6], address[2:0]};
+  endfunction
+
+  // return bank reads after one to three cycles
+  typedef struct {
+    logic [63:0] data;
+    int          due;
+  } read_t;
+
+  read_t reads_in_flight[$];
+  int    cycle = 0;
+
+  always @(negedge clk) begin
+    if (reads_in_flight.size() != 0 && reads_in_flight[0].due <= cycle) begin
+      read_t read;
+      read = reads_in_flight.pop_front();
+      p_rsp_valid <= 1'b1;
+      p_rsp_data <= read.data;
+    end else begin
+      p_rsp_valid <= 1'b0;
+      p_rsp_data <= {$urandom(), $urandom()};
+    end
+  end
+
+  // track the request in progress
+  typedef struct {
+    logic        write;
+    logic [10:0] addr;
+    logic [63:0] data;
+  } request_t;
+
+  request_t    current;
+  bit          open_request = 1'b0;
+  bit          bank_expected = 1'b0;
+  bit          read_returning = 1'b0;
+  bit          response_due = 1'b0;
+  logic [63:0] response_expected;
+  bit          allow_before = 1'b1;
+  bit          open_before = 1'b0;
+  bit          held = 1'b0;
+  logic [63:0] held_data;
+  int          accepted = 0;
+  int          responses = 0;
+  int          bank_accesses = 0;
+  int          accepted_before;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (rst_n) begin
+      // check ready against allow and the open request
+      check(cov_req_ready == (allow_before && !open_before),
+            $sformatf("cov_req_ready %0b, allow before %0b, request open %0b", cov_req_ready, allow_before, open_before));
+
+      // check busy during a bank access
+      check(busy == (bank_expected || read_returning), $sformatf("busy %0b", busy));
+
+      // hold a stalled response unchanged
+      if (held) begin
+        check(cov_rsp_valid && cov_rsp_data == held_data, "response changed while stalled");
+      end
+      held = cov_rsp_valid && !cov_rsp_ready;
+      held_data = cov_rsp_data;
+
+      // check the bank and offset of each access
+      if (p_req_valid && p_req_ready) begin
+        bank_accesses++;
+        check(bank_expected, "bank access not expected");
+        check(p_req_write == current.write && p_req_bank == bank_of(current.addr) && p_req_addr == offset_of(current.addr),
+              $sformatf("bank access write %0b bank %0d addr %0d for address %0d", p_req_write, p_req_bank, p_req_addr, current.addr));
+        bank_expected = 1'b0;
+        if (p_req_write) begin
+          check(p_req_data == current.data, "bank write data");
+          banks[p_req_bank][p_req_addr] = p_req_data;
+          open_request = 1'b0;
+        end else begin
+          read_t read;
+          read.data = banks[p_req_bank][p_req_addr];
+          read.due = cycle + $urandom_range(1, 3);
+          reads_in_flight.push_back(read);
+          read_returning = 1'b1;
+        end
+      end
+      if (p_rsp_valid && read_returning) begin
+        read_returning = 1'b0;
+        response_due = 1'b1;
+      end
+
+      // compare the response, 0 past the store
+      if (cov_rsp_valid && cov_rsp_ready) begin
+        responses++;
+        check(response_due, "response not expected");
+        check(cov_rsp_data == response_expected, $sformatf("response %h for address %0d, expected %h", cov_rsp_data, current.addr, response_expected));
+        response_due = 1'b0;
+        open_request = 1'b0;
+      end
+
+      // record an accepted request
+      if (cov_req_valid && cov_req_ready) begin
+        accepted++;
+        current.write = cov_req_write;
+        current.addr = cov_req_addr;
+        current.data = cov_req_data;
+        if (cov_req_addr >= 11'd2024) begin
+          response_due = !cov_req_write;
+          response_expected = 64'h0;
+          open_request = !cov_req_write;
+        end else begin
+          bank_expected = 1'b1;
+          open_request = 1'b1;
+          if (cov_req_write) begin
+            reference[cov_req_addr] = cov_req_data;
+          end else begin
+            response_expected = reference[cov_req_addr];
+          end
+        end
+      end
+      allow_before = allow;
+      open_before = open_request;
+    end
+  end
+
+  // offer one request until it is taken
+  task automatic request(input bit write, input logic [10:0] address, input logic [63:0] data);
+    @(negedge clk);
+    cov_req_valid = 1'b1;
+    cov_req_write = write;
+    cov_req_addr = address;
+    cov_req_data = data;
+    while (!cov_req_ready) begin
+      @(negedge clk);
+    end
+    @(posedge clk);
+    @(negedge clk);
+    cov_req_valid = 1'b0;
+    cov_req_write = 1'($urandom());
+    cov_req_addr = 11'($urandom());
+  endtask
+
+  task automatic settle();
+    while (open_request) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+  endtask
+
+  initial begin
+    if ($test$plusargs("seed")) begin
+      int seed;
+      void'($value$plusargs("seed=%d", seed));
+      void'($urandom(seed));
+    end
+
+    // fill the store with known words
+    for (int a = 0; a < 2048; a++) begin
+      reference[a] = {$urandom(), $urandom()};
+      banks[bank_of(11'(a))][offset_of(11'(a))] = reference[a];
+    end
+
+    // write at the first edge out of reset
+    repeat (3) @(negedge clk);
+    $display("covport: request at the first edge out of reset");
+    fork
+      request(1'b1, 11'd1234, 64'h0BAD_CAFE_1234_5678);
+      begin
+        @(negedge clk);
+        rst_n = 1'b1;
+        @(negedge clk);
+        check(accepted == 1, "request not taken at the first edge out of reset");
+      end
+    join
+    settle();
+    check(banks[bank_of(11'd1234)][offset_of(11'd1234)] == 64'h0BAD_CAFE_1234_5678, "first write missing");
+
+    // write and read back words in every bank
+    $display("covport: write and read");
+    for (int a = 0; a < 64; a++) begin
+      request(1'b1, 11'(a * 31 % 2024), {$urandom(), $urandom()});
+    end
+    request(1'b1, 11'd2023, 64'h0123_4567_89AB_CDEF);
+    for (int a = 0; a < 64; a++) begin
+      request(1'b0, 11'(a * 31 % 2024), 64'h0);
+    end
+    request(1'b0, 11'd2023, 64'h0);
+    settle();
+
+    // access addresses 2024 to 2047
+    $display("covport: addresses past the store");
+    request(1'b1, 11'd2024, 64'hFFFF_FFFF_FFFF_FFFF);
+    request(1'b1, 11'd2047, 64'hFFFF_FFFF_FFFF_FFFF);
+    request(1'b0, 11'd2024, 64'h0);
+    request(1'b0, 11'd2031, 64'h0);
+    request(1'b0, 11'd2047, 64'h0);
+    settle();
+    check(banks[5][248] == reference[2024], "write to 2024 reached a bank");
+    check(banks[7][255] == reference[2047], "write to 2047 reached a bank");
+
+    // hold allow low
+    $display("covport: allow low");
+    @(negedge clk);
+    allow = 1'b0;
+    accepted_before = accepted;
+    fork
+      request(1'b1, 11'd100, 64'h5555_AAAA_5555_AAAA);
+      begin
+        repeat (20) @(negedge clk);
+        check(accepted == accepted_before, "request accepted while allow was low");
+        allow = 1'b1;
+      end
+    join
+    request(1'b0, 11'd100, 64'h0);
+    settle();
+
+    // drop allow in the cycle of an accept
+    $display("covport: allow falls with an accept");
+    @(negedge clk);
+    cov_req_valid = 1'b1;
+    cov_req_write = 1'b0;
+    cov_req_addr = 11'd555;
+    allow = 1'b0;
+    accepted_before = accepted;
+    @(posedge clk);
+    @(negedge clk);
+    cov_req_valid = 1'b0;
+    check(accepted == accepted_before + 1, "request not taken in the cycle allow fell");
+    repeat (10) @(negedge clk);
+    check(!open_request, "request taken as allow fell did not complete");
+    allow = 1'b1;
+
+    // hold a response
+    $display("covport: response back-pressure");
+    rsp_hold = 1'b1;
+    accepted_before = accepted;
+    fork
+      begin
+        request(1'b0, 11'd7, 64'h0);
+        request(1'b0, 11'd8, 64'h0);
+      end
+      begin
+        repeat (15) @(negedge clk);
+        check(accepted == accepted_before + 1, "second request taken while a response waits");
+        rsp_hold = 1'b0;
+      end
+    join
+    settle();
+
+    // run random traffic
+    $display("covport: random traffic");
+    bank_stall_percent = 40;
+    rsp_stall_percent = 40;
+    fork
+      begin
+        for (int i = 0; i < 400; i++) begin
+          logic [10:0] address;
+          address = ($urandom_range(0, 9) == 0) ? 11'($urandom_range(2024, 2047)) : 11'($urandom_range(0, 2047));
+          request(1'($urandom()), address, {$urandom(), $urandom()});
+        end
+      end
+      begin
+        repeat (600) begin
+          @(negedge clk);
+          allow = $urandom_range(0, 99) >= 20;
+        end
+        allow = 1'b1;
+      end
+    join
+    settle();
+
+    $display("covport: %0d requests, %0d bank accesses, %0d responses", accepted, bank_accesses, responses);
+    if (errors == 0) begin
+      $display("PASS ekf_covport_tb");
+      $finish;
+    end else begin
+      $display("FAIL ekf_covport_tb: %0d errors", errors);
+      $fatal(1);
+    end
+  end
+
+  // stop a hung run
+  initial begin
+    #1ms;
+    $display("FAIL ekf_covport_tb: timeout");
+    $fatal(1);
+  end
+
+endmodule
