@@ -277,7 +277,9 @@ synchronizer through registers.
      - 1
      - the top takes a drain word
 
-A command and the data it captures sit in the tile's input registers in the same cycle.
+A command and the data it captures sit in the tile's input registers in the same cycle. A
+LOAD_BUS takes effect only with ``bcast_valid`` high in that cycle, and a LOAD_P only with
+``xbar_valid`` high, and the tile asserts that each load comes with its data.
 
 Tile operands
 -------------
@@ -356,7 +358,8 @@ Tile commands
      - as COL for e < 16, and acc[16 + c] = fma(B[4 + ypar], B_c, acc[16 + c])
    * - JOS
      - e = 4r + c: acc[e] = fma(-A[r], B[4+c], acc[e]), then acc[e] = fma(-A[4+r], B[c],
-       acc[e]). With diag set and c > r the two are done in the opposite order.
+       acc[e]). With diag set, B is read from A (the tile's two blocks are the same), and for
+       c > r the two are done in the opposite order.
 
 In cycle s of a step, lane l issues element s LANES + l. COL takes ceil(16/LANES) cycles,
 COLX ceil(18/LANES) and JOS 2 ceil(16/LANES), the first multiply-adds of all sixteen elements
@@ -368,7 +371,10 @@ Drain
 -----
 
 On a step marked last, once its final results are written, the accumulator copies into the
-drain register in one cycle. The drain offers words w = 0 to 7, (acc[2w], acc[2w+1]), and for
+drain register in one cycle. Without stalls, a last STEP that sits in the input registers in
+cycle s gives ``wb_valid`` in cycle s + T + 9, where T is the step's issue time, so the earliest
+useful grant is in cycle s + T + 8. A new copy may happen at the same edge that takes the last
+word of the previous drain. The drain offers words w = 0 to 7, (acc[2w], acc[2w+1]), and for
 COLX a ninth word (acc[16], acc[17]), on the output registers ``wb_valid`` and ``wb_data``.
 The tile registers ``wb_grant``. In a cycle in which the registered grant and ``wb_valid``
 are both high, the word on ``wb_data`` is taken, and the output registers show the next word
