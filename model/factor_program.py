@@ -34,8 +34,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import ekf_fp  # noqa: E402
 
 SIZE = 8
-FMA_LATENCY = 5
-DEFAULT_Q = 15
+
+# Issue to first use. The unit reads its operands into registers that feed the FMA and the
+# divider directly, so a result is usable one cycle after the units' own latencies (5 and 15).
+FMA_LATENCY = 6
+DEFAULT_Q = 16
 
 # The unit parks N values in the W registers until the N words are sent, so a W write waits
 # until this many cycles after the last N result.

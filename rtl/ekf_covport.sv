@@ -24,6 +24,7 @@ module ekf_covport (
 );
 
   logic        cov_req_ready_q;
+  logic        taken_q;
   logic        bank_pending_q;
   logic        read_waiting_q;
   logic        cov_rsp_valid_q;
@@ -32,44 +33,70 @@ module ekf_covport (
   logic [10:0] request_addr_q;
   logic [63:0] request_data_q;
 
+  // Take the request into registers at the port and decode it a cycle later. The ready register
+  // is ANDed with allow, so a batch that starts in this cycle closes the port at once.
+  logic accept;
+
+  assign accept = cov_req_valid && cov_req_ready_q && allow;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_q <= 1'b0;
+    end else begin
+      taken_q <= accept;
+    end
+  end
+
+  // The fields load whenever the port is open, since no request is then outstanding.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_write_q <= 1'b0;
+    end else if (cov_req_ready_q) begin
+      request_write_q <= cov_req_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cov_req_ready_q) begin
+      request_addr_q <= cov_req_addr;
+      request_data_q <= cov_req_data;
+    end
+  end
+
   // Addresses 2024 to 2047 lie past the last tile of the largest n. They never reach a bank:
   // a read answers 0 and a write is dropped.
-  logic accept;
   logic beyond_store;
   logic bank_done;
-  logic response_done;
+  logic read_done;
 
-  assign accept = cov_req_valid && cov_req_ready_q;
-  assign beyond_store = (&cov_req_addr[10:5]) && (cov_req_addr[4] || cov_req_addr[3]);
+  assign beyond_store = (&request_addr_q[10:5]) && (request_addr_q[4] || request_addr_q[3]);
   assign bank_done = bank_pending_q && p_req_ready;
-  assign response_done = cov_rsp_valid_q && cov_rsp_ready;
+  assign read_done = read_waiting_q && p_rsp_valid;
 
   // Track one request at a time. The ready register is high in reset, where the port gate
-  // masks it, so the first edge out of reset can take a request.
+  // masks it, so the first edge out of reset can take a request. It stays low for a cycle after
+  // a response is taken, which keeps cov_rsp_ready off its input.
   logic bank_pending_next;
   logic read_waiting_next;
-  logic cov_rsp_valid_next;
+  logic response_next;
 
   always_comb begin
     bank_pending_next = bank_pending_q;
     read_waiting_next = read_waiting_q;
-    cov_rsp_valid_next = cov_rsp_valid_q;
-    if (accept && !beyond_store) begin
+    response_next = 1'b0;
+    if (taken_q && !beyond_store) begin
       bank_pending_next = 1'b1;
     end
-    if (accept && beyond_store && !cov_req_write) begin
-      cov_rsp_valid_next = 1'b1;
+    if (taken_q && beyond_store && !request_write_q) begin
+      response_next = 1'b1;
     end
     if (bank_done) begin
       bank_pending_next = 1'b0;
       read_waiting_next = !request_write_q;
     end
-    if (read_waiting_q && p_rsp_valid) begin
+    if (read_done) begin
       read_waiting_next = 1'b0;
-      cov_rsp_valid_next = 1'b1;
-    end
-    if (response_done) begin
-      cov_rsp_valid_next = 1'b0;
+      response_next = 1'b1;
     end
   end
 
@@ -80,34 +107,18 @@ module ekf_covport (
       read_waiting_q <= 1'b0;
       cov_rsp_valid_q <= 1'b0;
     end else begin
-      cov_req_ready_q <= allow && !bank_pending_next && !read_waiting_next && !cov_rsp_valid_next;
+      cov_req_ready_q <= allow && !accept && !bank_pending_next && !read_waiting_next && !response_next && !cov_rsp_valid_q;
       bank_pending_q <= bank_pending_next;
       read_waiting_q <= read_waiting_next;
-      cov_rsp_valid_q <= cov_rsp_valid_next;
-    end
-  end
-
-  // capture the request
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_write_q <= 1'b0;
-    end else if (accept) begin
-      request_write_q <= cov_req_write;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      request_addr_q <= cov_req_addr;
-      request_data_q <= cov_req_data;
+      cov_rsp_valid_q <= response_next || (cov_rsp_valid_q && !cov_rsp_ready);
     end
   end
 
   // capture the response
   always_ff @(posedge clk) begin
-    if (accept && beyond_store) begin
+    if (taken_q) begin
       cov_rsp_data_q <= '0;
-    end else if (read_waiting_q && p_rsp_valid) begin
+    end else if (read_done) begin
       cov_rsp_data_q <= p_rsp_data;
     end
   end
@@ -117,10 +128,10 @@ module ekf_covport (
     else $error("p_rsp_valid without a read in flight");
 
   // drive the outputs
-  assign cov_req_ready = cov_req_ready_q;
+  assign cov_req_ready = cov_req_ready_q && allow;
   assign cov_rsp_valid = cov_rsp_valid_q;
   assign cov_rsp_data = cov_rsp_data_q;
-  assign busy = bank_pending_q || read_waiting_q;
+  assign busy = (taken_q && !beyond_store) || bank_pending_q || read_waiting_q;
   assign p_req_valid = bank_pending_q;
   assign p_req_write = request_write_q;
   assign p_req_bank = request_addr_q[5:3];

@@ -43,26 +43,38 @@ module ekf_factor_issue (
   localparam logic [31:0] FP_MINUS_HALF = 32'hBF00_0000;
   localparam logic [31:0] FP_MINUS_ZERO = 32'h8000_0000;
 
-  // read one source: registers 0..71, R 72..79, constants 80..82
+  // Read one source from a flat table: registers 0..71, R 72..79, constants 80..82. The fetch
+  // stage decodes each source index into one-hot groups of eight and one-hot words within a
+  // group, so the read is a single AND-OR level behind registers.
+  localparam int SOURCES = 88;
+  localparam int GROUPS = SOURCES / 8;
+
+  logic [SOURCES-1:0][31:0] source_table;
+
   function automatic logic [31:0] read_source(
-    input logic [6:0]              index,
-    input logic [71:0][31:0] values,
-    input logic [255:0]            r_values
+    input logic [GROUPS-1:0]          group,
+    input logic [7:0]                 word,
+    input logic [SOURCES-1:0][31:0]   values
   );
-    logic [2:0] r_index;
-    r_index = index[2:0];
-    if (index < 7'd72) begin
-      return values[index];
+    logic [31:0] value;
+    value = '0;
+    for (int k = 0; k < SOURCES; k++) begin
+      value = value | (values[k] & {32{group[k / 8] & word[k % 8]}});
     end
-    if (index < 7'd80) begin
-      return r_values[32 * r_index +: 32];
-    end
-    case (index)
-      7'd80: return FP_ONE;
-      7'd81: return FP_MINUS_HALF;
-      default: return FP_MINUS_ZERO;
-    endcase
+    return value;
   endfunction
+
+  always_comb begin
+    source_table = {SOURCES{FP_MINUS_ZERO}};
+    for (int k = 0; k < 72; k++) begin
+      source_table[k] = registers[k];
+    end
+    for (int k = 0; k < 8; k++) begin
+      source_table[72 + k] = cfg_r[32 * k +: 32];
+    end
+    source_table[80] = FP_ONE;
+    source_table[81] = FP_MINUS_HALF;
+  end
 
   // decide whether a value is a valid Cholesky pivot
   function automatic logic pivot_ok(input logic [31:0] value);
@@ -78,6 +90,8 @@ module ekf_factor_issue (
   logic                  issued_last;
   logic                  fetch_valid;
   logic [34:0]           fetch_word;
+  logic [2:0][GROUPS-1:0] fetch_group;
+  logic [2:0][7:0]       fetch_member;
   logic                  issue_valid;
   logic [34:0]           issue_word;
   logic [31:0]           operand_a;
@@ -186,7 +200,8 @@ module ekf_factor_issue (
     div_match_c <= next_div_active && next_div_dest == next_source_c;
   end
 
-  // operands of the op in the issue stage, with the write-back bypass
+  // Fold a write-back of this cycle into the operand registers, which feed the units directly.
+  // An op therefore issues no earlier than the cycle after its sources are written back.
   logic [31:0] value_a;
   logic [31:0] value_b;
   logic [31:0] value_c;
@@ -222,16 +237,16 @@ module ekf_factor_issue (
   logic issue_load;
   logic fetch_load;
 
-  assign ready_a = register_ready(issue_source_a, busy, fma_match_a || (div_match_a && div_done));
-  assign ready_b = register_ready(issue_source_b, busy, fma_match_b || (div_match_b && div_done));
-  assign ready_c = register_ready(issue_source_c, busy, fma_match_c || (div_match_c && div_done));
+  assign ready_a = !busy[issue_source_a];
+  assign ready_b = !busy[issue_source_b];
+  assign ready_c = !busy[issue_source_c];
   assign ready_dest = register_ready(issue_dest, busy, written_now(issue_dest, fma_write, fma_dest, div_write, div_dest));
   assign is_divide = issue_kind == KIND_SQRT || issue_kind == KIND_DIV;
   assign unit_free = !div_active || div_done;
   assign released = {28'd0, n_released};
   assign guard_ok = !issue_wait_release || released[6'(issue_dest - 7'(N_SLOT_BASE))];
   assign can_go = issue_valid && ready_a && ready_b && ready_c && ready_dest && guard_ok && (unit_free || !is_divide);
-  assign pivot_bad = issue_kind == KIND_CHECK && !pivot_ok(value_a);
+  assign pivot_bad = issue_kind == KIND_CHECK && !pivot_ok(operand_a);
   assign stop_now = can_go && pivot_bad;
   assign issue = can_go && !pivot_bad;
 
@@ -240,14 +255,15 @@ module ekf_factor_issue (
   assign next_load = issue_load && !stop_now;
   assign fetch_load = fetching && (!fetch_valid || issue_load);
 
-  // drive the arithmetic units
-  assign fma_a = issue_negate ? {~value_a[31], value_a[30:0]} : value_a;
-  assign fma_b = value_b;
-  assign fma_c = value_c;
+  // Drive the arithmetic units from the operand registers. A square root names its operand
+  // as source b too, so the divider needs no select.
+  assign fma_a = {operand_a[31] ^ issue_negate, operand_a[30:0]};
+  assign fma_b = operand_b;
+  assign fma_c = operand_c;
   assign div_start = issue && is_divide;
   assign div_sqrt = issue_kind == KIND_SQRT;
-  assign div_a = value_a;
-  assign div_b = issue_kind == KIND_SQRT ? value_a : value_b;
+  assign div_a = operand_a;
+  assign div_b = operand_b;
 
   // finish once every result and N word is out
   logic drained;
@@ -300,12 +316,16 @@ module ekf_factor_issue (
   always_ff @(posedge clk) begin
     if (fetch_load) begin
       fetch_word <= rom_word;
+      for (int s = 0; s < 3; s++) begin
+        fetch_group[s] <= GROUPS'(1) << rom_word[24 - 7 * s -: 4];
+        fetch_member[s] <= 8'(1) << rom_word[20 - 7 * s -: 3];
+      end
     end
     if (issue_load) begin
       issue_word <= fetch_word;
-      operand_a <= forward(fetch_source_a, read_source(fetch_source_a, registers, cfg_r), fma_write, fma_dest, fma_y, div_write, div_dest, div_y);
-      operand_b <= forward(fetch_source_b, read_source(fetch_source_b, registers, cfg_r), fma_write, fma_dest, fma_y, div_write, div_dest, div_y);
-      operand_c <= forward(fetch_source_c, read_source(fetch_source_c, registers, cfg_r), fma_write, fma_dest, fma_y, div_write, div_dest, div_y);
+      operand_a <= forward(fetch_source_a, read_source(fetch_group[0], fetch_member[0], source_table), fma_write, fma_dest, fma_y, div_write, div_dest, div_y);
+      operand_b <= forward(fetch_source_b, read_source(fetch_group[1], fetch_member[1], source_table), fma_write, fma_dest, fma_y, div_write, div_dest, div_y);
+      operand_c <= forward(fetch_source_c, read_source(fetch_group[2], fetch_member[2], source_table), fma_write, fma_dest, fma_y, div_write, div_dest, div_y);
     end else begin
       operand_a <= value_a;
       operand_b <= value_b;

@@ -24,7 +24,7 @@ module ekf_frontend
   output logic [63:0]  h_wr_data
 );
 
-  localparam int FIFO_DEPTH = 2;
+  localparam int FIFO_DEPTH = 3;
 
   typedef enum logic [2:0] {
     PORT_IDLE,
@@ -44,6 +44,9 @@ module ekf_frontend
   port_state_t  port_state_next;
   logic [6:0]   port_column;
   logic [1:0]   port_word;
+  logic [1:0]   port_word_next;
+  logic         beat_valid_q;
+  logic [63:0]  beat_q;
   logic         meas_ready_q;
   logic         meas_ready_next;
   logic [6:0]   cfg_n_q;
@@ -54,8 +57,8 @@ module ekf_frontend
   logic [7:0]   row_keep;
 
   logic [63:0]  fifo_data [0:FIFO_DEPTH-1];
-  logic         fifo_write_pointer;
-  logic         fifo_read_pointer;
+  logic [1:0]   fifo_write_pointer;
+  logic [1:0]   fifo_read_pointer;
   logic [1:0]   fifo_count;
   logic [1:0]   fifo_count_next;
 
@@ -80,7 +83,23 @@ module ekf_frontend
     end
   end
 
-  // decode the accepted beat
+  // Register every accepted beat at the port, so the port's long input delay ends in a flop,
+  // and decode the beat a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid_q <= 1'b0;
+    end else begin
+      beat_valid_q <= meas_valid & meas_ready_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (meas_ready_q) begin
+      beat_q <= meas_data;
+    end
+  end
+
+  // decode the registered beat
   logic accept;
   logic header_accept;
   logic config_start;
@@ -90,13 +109,10 @@ module ekf_frontend
   logic last_column;
   logic last_word;
 
-  assign accept = meas_valid & meas_ready_q;
+  assign accept = beat_valid_q;
   assign header_accept = accept & (port_state == PORT_IDLE);
-
-  // Decode batch_start straight from the port, because the batch and the covariance port's
-  // lockout start at the header's own edge. This path carries the port's input delay.
-  assign batch_start = header_accept & (meas_data[63:60] == PKT_MEASURE);
-  assign config_start = header_accept & (meas_data[63:60] == PKT_CONFIG);
+  assign batch_start = header_accept & (beat_q[63:60] == PKT_MEASURE);
+  assign config_start = header_accept & (beat_q[63:60] == PKT_CONFIG);
   assign column_accept = accept & (port_state == PORT_COLUMNS);
   assign config_accept = accept & (port_state == PORT_CONFIG);
   assign residual_accept = accept & (port_state == PORT_RESIDUAL);
@@ -140,12 +156,21 @@ module ekf_frontend
     endcase
   end
 
-  // Hold meas_ready low from the last beat of a measurement packet to the end of its batch,
-  // and in the columns while the skid buffer could overflow. It is high in reset, where the
-  // port gate masks it, so the first edge out of reset can take a beat.
+  // The ready register can't see the beat that the port takes at this edge, so it assumes one
+  // whenever ready is high. It falls right after a beat that would be the packet's last, and it
+  // keeps a skid place for that beat and one more. It is high in reset, where the port gate
+  // masks it, so the first edge out of reset can take a beat.
+  logic skid_room;
+  logic last_beat_at_port;
+
+  assign port_word_next = accept ? port_word + 2'd1 : port_word;
+  assign skid_room = 3'(fifo_count_next) + 3'(meas_ready_q) < 3'(FIFO_DEPTH);
+  assign last_beat_at_port = meas_ready_q && port_state_next == PORT_RESIDUAL && (header_accept ? 2'd0 : port_word_next) == 2'd3;
+
   always_comb begin
     case (port_state_next)
-      PORT_COLUMNS: meas_ready_next = fifo_count_next < 2'(FIFO_DEPTH);
+      PORT_IDLE, PORT_COLUMNS: meas_ready_next = skid_room;
+      PORT_RESIDUAL: meas_ready_next = !last_beat_at_port;
       PORT_WAIT: meas_ready_next = 1'b0;
       default: meas_ready_next = 1'b1;
     endcase
@@ -183,14 +208,14 @@ module ekf_frontend
       cfg_r_q <= {8{FP_ONE}};
     end else begin
       if (config_start) begin
-        cfg_n_q <= meas_data[6:0];
-        cfg_m_q <= meas_data[11:8];
+        cfg_n_q <= beat_q[6:0];
+        cfg_m_q <= beat_q[11:8];
       end
 
       // force R to 1.0 from row m up
       if (config_accept) begin
-        cfg_r_q[64*port_word +: 32] <= row_keep[2*port_word] ? meas_data[31:0] : FP_ONE;
-        cfg_r_q[64*port_word+32 +: 32] <= row_keep[2*port_word+1] ? meas_data[63:32] : FP_ONE;
+        cfg_r_q[64*port_word +: 32] <= row_keep[2*port_word] ? beat_q[31:0] : FP_ONE;
+        cfg_r_q[64*port_word+32 +: 32] <= row_keep[2*port_word+1] ? beat_q[63:32] : FP_ONE;
       end
     end
   end
@@ -216,8 +241,8 @@ module ekf_frontend
   // store y with +0 from row m up
   always_ff @(posedge clk) begin
     if (residual_accept) begin
-      y_q[64*port_word +: 32] <= row_keep[2*port_word] ? meas_data[31:0] : 32'd0;
-      y_q[64*port_word+32 +: 32] <= row_keep[2*port_word+1] ? meas_data[63:32] : 32'd0;
+      y_q[64*port_word +: 32] <= row_keep[2*port_word] ? beat_q[31:0] : 32'd0;
+      y_q[64*port_word+32 +: 32] <= row_keep[2*port_word+1] ? beat_q[63:32] : 32'd0;
     end
   end
 
@@ -230,22 +255,22 @@ module ekf_frontend
 
   always_ff @(posedge clk) begin
     if (column_accept) begin
-      fifo_data[fifo_write_pointer] <= meas_data;
+      fifo_data[fifo_write_pointer] <= beat_q;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fifo_write_pointer <= 1'b0;
-      fifo_read_pointer <= 1'b0;
+      fifo_write_pointer <= '0;
+      fifo_read_pointer <= '0;
       fifo_count <= '0;
     end else begin
       fifo_count <= fifo_count_next;
       if (column_accept) begin
-        fifo_write_pointer <= !fifo_write_pointer;
+        fifo_write_pointer <= (fifo_write_pointer == 2'(FIFO_DEPTH - 1)) ? 2'd0 : fifo_write_pointer + 2'd1;
       end
       if (pop) begin
-        fifo_read_pointer <= !fifo_read_pointer;
+        fifo_read_pointer <= (fifo_read_pointer == 2'(FIFO_DEPTH - 1)) ? 2'd0 : fifo_read_pointer + 2'd1;
       end
     end
   end

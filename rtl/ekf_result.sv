@@ -45,6 +45,8 @@ module ekf_result
   logic          trailer_nonfinite_q;
   logic          res_valid_q;
   logic [63:0]   res_data_q;
+  logic          spare_valid_q;
+  logic [63:0]   spare_data_q;
   logic          dx_rd_valid_q;
   logic          dx_rd_bank_q;
   logic [4:0]    dx_rd_offset_q;
@@ -61,7 +63,8 @@ module ekf_result
   assign n_in_range = (status_n != 7'd0) && (status_n <= 7'(N_MAX));
   assign word_total = n_in_range ? 6'((status_n + 7'd1) >> 1) : 6'd0;
 
-  // decide what the output register takes
+  // Decide what the output stage takes. The packet logic sees only the spare register, never
+  // res_ready, and it loads a word only while the spare is empty.
   logic output_free;
   logic status_load;
   logic dx_load;
@@ -69,7 +72,7 @@ module ekf_result
   logic last_dx;
   logic pop;
 
-  assign output_free = !res_valid_q || res_ready;
+  assign output_free = !spare_valid_q;
   assign status_load = (result_state == RESULT_IDLE) && status_valid;
   assign dx_load = (result_state == RESULT_DX) && output_free && (!status_ok_q || (buffer_count != 2'd0));
   assign trailer_load = (result_state == RESULT_TRAILER_WAIT) && output_free && trailer_pending_q;
@@ -80,6 +83,8 @@ module ekf_result
   logic [63:0] status_word;
   logic [63:0] dx_word;
   logic [63:0] trailer_word;
+  logic [63:0] next_word;
+  logic        push;
 
   assign status_word = {RES_STATUS_TAG, 12'd0, batch_number, 9'd0, status_n, 4'd0, status_m, 4'd0, status_code};
   assign trailer_word = {RES_TRAILER_TAG, 12'd0, batch_q, 31'd0, trailer_nonfinite_q};
@@ -118,7 +123,7 @@ module ekf_result
           end
         end
         RESULT_TRAILER: begin
-          if (res_ready) begin
+          if (res_valid_q && res_ready && !spare_valid_q) begin
             result_state <= RESULT_IDLE;
           end
         end
@@ -153,24 +158,45 @@ module ekf_result
     end
   end
 
-  // load the output register
+  // pick the word of this cycle
+  assign push = status_load || dx_load || trailer_load;
+
+  always_comb begin
+    if (status_load) begin
+      next_word = status_word;
+    end else if (dx_load) begin
+      next_word = dx_word;
+    end else begin
+      next_word = trailer_word;
+    end
+  end
+
+  // The output register takes the spare word or the new one whenever it is free or taken.
+  // A new word that finds it full waits in the spare register, so res_ready only steers
+  // one select into each of these registers.
+  logic port_free;
+
+  assign port_free = !res_valid_q || res_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       res_valid_q <= 1'b0;
-    end else if (status_load || dx_load || trailer_load) begin
-      res_valid_q <= 1'b1;
-    end else if (res_ready) begin
-      res_valid_q <= 1'b0;
+      spare_valid_q <= 1'b0;
+    end else begin
+      res_valid_q <= !port_free || spare_valid_q || push;
+      spare_valid_q <= !port_free && (spare_valid_q || push);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (status_load) begin
-      res_data_q <= status_word;
-    end else if (dx_load) begin
-      res_data_q <= dx_word;
-    end else if (trailer_load) begin
-      res_data_q <= trailer_word;
+    if (port_free) begin
+      res_data_q <= spare_valid_q ? spare_data_q : next_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!spare_valid_q) begin
+      spare_data_q <= next_word;
     end
   end
 

@@ -53,6 +53,10 @@ def encode(op, last, parked):
     # an op that overwrites a parked N value waits until its words are out
     wait = int(dest in parked and not n_write)
 
+    # Read a square root's operand on port b as well, which the divider takes as its divisor.
+    if op.kind == "sqrt":
+        b = a
+
     # read unused operands as the constant -0
     a, b, c = (CONSTANT_MINUS_ZERO if s == UNUSED else s for s in (a, b, c))
     for source in (a, b, c):

@@ -122,13 +122,21 @@ module ekf_covport_tb;
   int          responses = 0;
   int          bank_accesses = 0;
   int          accepted_before;
+  int          closed_cycles = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (rst_n) begin
-      // check ready against allow and the open request
-      check(cov_req_ready == (allow_before && !open_before),
-            $sformatf("cov_req_ready %0b, allow before %0b, request open %0b", cov_req_ready, allow_before, open_before));
+      // Check ready against allow and the open request. Ready may stay low for one cycle after
+      // a request closes, but never longer.
+      check(!cov_req_ready || (allow && allow_before && !open_before),
+            $sformatf("cov_req_ready 1, allow %0b, allow before %0b, request open %0b", allow, allow_before, open_before));
+      if (allow && allow_before && !open_before && !cov_req_ready) begin
+        closed_cycles++;
+      end else begin
+        closed_cycles = 0;
+      end
+      check(closed_cycles <= 1, $sformatf("cov_req_ready low for %0d cycles with no request open", closed_cycles));
 
       // check busy during a bank access
       check(busy == (bank_expected || read_returning), $sformatf("busy %0b", busy));
@@ -289,8 +297,8 @@ module ekf_covport_tb;
     request(1'b0, 11'd100, 64'h0);
     settle();
 
-    // drop allow in the cycle of an accept
-    $display("covport: allow falls with an accept");
+    // drop allow in the cycle of a request, which closes the port in that cycle
+    $display("covport: allow falls with a request");
     @(negedge clk);
     cov_req_valid = 1'b1;
     cov_req_write = 1'b0;
@@ -300,10 +308,11 @@ module ekf_covport_tb;
     @(posedge clk);
     @(negedge clk);
     cov_req_valid = 1'b0;
-    check(accepted == accepted_before + 1, "request not taken in the cycle allow fell");
-    repeat (10) @(negedge clk);
-    check(!open_request, "request taken as allow fell did not complete");
+    check(accepted == accepted_before, "request taken in the cycle allow fell");
+    repeat (2) @(negedge clk);
     allow = 1'b1;
+    request(1'b0, 11'd555, 64'h0);
+    settle();
 
     // hold a response
     $display("covport: response back-pressure");

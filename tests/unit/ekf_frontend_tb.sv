@@ -120,6 +120,7 @@ module ekf_frontend_tb;
   int  cycle = 0;
   int  reset_release_cycle = 0;
   int  cycle_of_first_beat = -1;
+  bit  header_taken = 1'b0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -128,6 +129,7 @@ module ekf_frontend_tb;
       model_n = 0;
       parse_remaining = 0;
       hold = 1'b0;
+      header_taken = 1'b0;
     end
     if (rst_n && meas_valid && meas_ready && beats_accepted == 0) begin
       cycle_of_first_beat = cycle;
@@ -136,9 +138,12 @@ module ekf_frontend_tb;
       // check h_columns against the whole columns written
       check(int'(h_columns) == columns_written, $sformatf("h_columns %0d, expected %0d", h_columns, columns_written));
 
-      // check batch_start against the accepted headers
-      check(batch_start == (meas_valid && meas_ready && parse_remaining == 0 && !hold && meas_data[63:60] == PKT_MEASURE),
-            $sformatf("batch_start %0b at the wrong cycle", batch_start));
+      // check batch_start in the cycle after each accepted measurement header
+      check(batch_start == header_taken, $sformatf("batch_start %0b at the wrong cycle", batch_start));
+      header_taken = meas_valid && meas_ready && parse_remaining == 0 && !hold && meas_data[63:60] == PKT_MEASURE;
+      if (batch_start) begin
+        columns_written = 0;
+      end
 
       // check meas_ready from the last beat to the batch end
       if (hold) begin
@@ -175,7 +180,6 @@ module ekf_frontend_tb;
           end else if (meas_data[63:60] == PKT_MEASURE) begin
             parse_remaining = 4 * model_n + 4;
             parse_in_measure = 1'b1;
-            columns_written = 0;
           end
         end else begin
           parse_remaining--;

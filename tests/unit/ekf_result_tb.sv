@@ -153,7 +153,8 @@ module ekf_result_tb;
         check(dx_rd_bank == 1'(requests_seen % 2) && dx_rd_addr == 8'(192 + requests_seen / 2),
               $sformatf("dx read %0d at bank %0d addr %0d", requests_seen, dx_rd_bank, dx_rd_addr));
         requests_seen++;
-        check(requests_seen - dx_taken <= 3, $sformatf("%0d dx reads ahead of the stream", requests_seen - dx_taken));
+        // two buffered words, the spare register and the output register
+        check(requests_seen - dx_taken <= 4, $sformatf("%0d dx reads ahead of the stream", requests_seen - dx_taken));
         read.data = spare[dx_rd_bank][dx_rd_addr];
         read.due = cycle + $urandom_range(1, 4);
         reads_in_flight.push_back(read);

@@ -1,0 +1,478 @@
+// HP and S job issuer
+
+module ekf_sequencer_product
+  import ekf_pkg::*;
+  import ekf_sequencer_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             start,
+  input  logic             abort,
+  input  logic [6:0]       n,
+  input  logic [4:0]       nb,
+  input  logic [6:0]       nc,
+  input  logic [5:0]       np,
+  input  logic [2:0]       rounds,
+  input  logic             co_run,
+  input  logic [6:0]       tail_start,
+  input  logic [6:0]       h_columns,
+  input  logic [43:0]      hp_done,
+  input  logic [7:0]       drain_free,
+  input  logic             cov_busy,
+  output seq_action_t      action,
+  output logic [7:0]       drain_push,
+  output drain_descriptor_t [7:0] drain_descriptor,
+  output logic             running
+);
+
+  localparam int STEP_CYCLES = (16 + LANES - 1) / LANES;
+  localparam int WINDOW = STEP_CYCLES;
+  localparam int PROLOGUE_WINDOWS = 3;
+
+  typedef enum logic [2:0] {
+    KIND_IDLE,
+    KIND_PROLOGUE,
+    KIND_HP,
+    KIND_TAIL_PRE,
+    KIND_TAIL
+  } kind_t;
+
+  kind_t kind;
+  logic [1:0] prologue_count;
+  logic [2:0] round;
+  logic [6:0] k;
+  logic [6:0] s_k;
+  logic [2:0] load_round;
+  logic [4:0] load_group;
+  logic [1:0] load_quarter;
+  logic [4:0] cycle;
+
+  // Window contents
+
+  logic [6:0] column;
+  logic       has_h;
+  logic       has_step;
+  logic [7:0] hp_tiles;
+  logic       s_step;
+  logic [6:0] s_index;
+  logic       s_load;
+  logic       s_half;
+  logic [5:0] s_pair;
+  logic [7:0] h_targets;
+  logic [7:0] last_tiles;
+  logic [3:0] xbar_pairs;
+  logic [7:0] xbar_tiles;
+  logic [3:0][2:0] xbar_bank_of;
+  logic [3:0][7:0] xbar_address_base;
+  logic [3:0] xbar_transpose_of;
+  logic [3:0][2:0] xbar_rows;
+  logic [3:0][2:0] xbar_columns;
+  logic       window_ready;
+
+  assign column = (kind == KIND_HP) ? k : s_k;
+  assign has_h = kind == KIND_HP || kind == KIND_TAIL;
+  assign has_step = kind == KIND_HP || kind == KIND_TAIL;
+
+  // HP tiles of the current round
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      hp_tiles[x] = kind == KIND_HP && ({1'b0, round, 3'(x)} < {1'b0, np});
+    end
+  end
+
+  // S steps run beside the last round while their HP pairs are written
+  always_comb begin
+    s_step = 1'b0;
+    s_index = s_k;
+    s_load = 1'b0;
+    s_half = 1'b0;
+    s_pair = '0;
+    if (kind == KIND_HP) begin
+      s_index = k;
+      if (co_run && round == rounds - 3'd1 && k < tail_start) begin
+        s_step = 1'b1;
+        if (!k[0]) begin
+          s_load = 1'b1;
+          s_half = 1'b1;
+          s_pair = k[6:1];
+        end else if (k + 7'd1 < tail_start) begin
+          s_load = 1'b1;
+          s_pair = 6'((k + 7'd1) >> 1);
+        end
+      end
+      if (co_run && round == rounds - 3'd2 && k == nc - 7'd1) begin
+        s_load = 1'b1;
+        s_pair = '0;
+      end
+    end else if (kind == KIND_TAIL_PRE) begin
+      s_load = 1'b1;
+      s_pair = tail_start[6:1];
+    end else if (kind == KIND_TAIL) begin
+      s_step = 1'b1;
+      if (!s_k[0]) begin
+        s_load = 1'b1;
+        s_half = 1'b1;
+        s_pair = s_k[6:1];
+      end else if (s_k + 7'd1 < nc) begin
+        s_load = 1'b1;
+        s_pair = 6'((s_k + 7'd1) >> 1);
+      end
+    end
+  end
+
+  assign h_targets = hp_tiles | (s_step ? 8'hF0 : 8'h00);
+
+  always_comb begin
+    last_tiles = '0;
+    if (kind == KIND_HP && k == nc - 7'd1) begin
+      last_tiles = hp_tiles;
+    end
+    if (s_step && s_index == nc - 7'd1) begin
+      last_tiles = last_tiles | 8'hF0;
+    end
+  end
+
+  // P tile loads of the next group, shared by the two tiles of a pair. The stored tile is
+  // found in two register stages, so a load waits until the group has been steady for two
+  // cycles; the quarter of the tile only picks the word.
+  logic [3:0][4:0] xbar_high;
+  logic [3:0][4:0] xbar_low;
+  logic [3:0][7:0] xbar_tile;
+  logic [1:0]      xbar_age;
+  logic [2:0]      xbar_round_q;
+  logic [4:0]      xbar_group_q;
+
+  always_ff @(posedge clk) begin
+    logic [4:0] block_j;
+    for (int s = 0; s < 4; s++) begin
+      block_j = {load_round, 2'(s)};
+      if (load_group >= block_j) begin
+        xbar_high[s] <= load_group;
+        xbar_low[s] <= block_j;
+      end else begin
+        xbar_high[s] <= block_j;
+        xbar_low[s] <= load_group;
+      end
+      xbar_transpose_of[s] <= load_group < block_j;
+      xbar_rows[s] <= block_extent(n, load_group);
+      xbar_columns[s] <= block_extent(n, block_j);
+      xbar_tile[s] <= triangle(xbar_high[s]) + {3'b000, xbar_low[s]};
+    end
+    xbar_round_q <= load_round;
+    xbar_group_q <= load_group;
+    if (xbar_round_q != load_round || xbar_group_q != load_group) begin
+      xbar_age <= '0;
+    end else if (xbar_age != 2'd2) begin
+      xbar_age <= xbar_age + 2'd1;
+    end
+  end
+
+  logic xbar_steady;
+
+  assign xbar_steady = xbar_age == 2'd2 && xbar_round_q == load_round && xbar_group_q == load_group;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      xbar_bank_of[s] = xbar_tile[s][2:0];
+      xbar_address_base[s] = {xbar_tile[s][7:3], load_quarter, 1'b0};
+    end
+  end
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      xbar_tiles[x] = (kind == KIND_PROLOGUE || kind == KIND_HP)
+        && load_round < rounds
+        && ({1'b0, load_round, 3'(x)} < {1'b0, np});
+    end
+    for (int s = 0; s < 4; s++) begin
+      xbar_pairs[s] = xbar_tiles[2 * s];
+    end
+  end
+
+  // a window starts only when its operands exist and its drains are free
+  always_comb begin
+    window_ready = 1'b1;
+    if (has_h && !(h_columns > column)) begin
+      window_ready = 1'b0;
+    end
+    if (s_load && !hp_done[s_pair]) begin
+      window_ready = 1'b0;
+    end
+    if (xbar_pairs != 4'b0000 && cov_busy) begin
+      window_ready = 1'b0;
+    end
+    if ((last_tiles & ~drain_free) != 8'h00) begin
+      window_ready = 1'b0;
+    end
+  end
+
+  // Pending loads of the window
+
+  logic       pending_h1_q;
+  logic       pending_h2_q;
+  logic [3:0] pending_x0_q;
+  logic [3:0] pending_x1_q;
+  logic [3:0] pending_s_q;
+  logic       pending_h1;
+  logic       pending_h2;
+  logic [3:0] pending_x0;
+  logic [3:0] pending_x1;
+  logic [3:0] pending_s;
+  logic       window_open;
+
+  assign window_open = kind != KIND_IDLE && (cycle != 5'd0 || window_ready);
+
+  always_comb begin
+    if (cycle == 5'd0) begin
+      pending_h1 = has_h;
+      pending_h2 = has_h;
+      pending_x0 = xbar_pairs;
+      pending_x1 = xbar_pairs;
+      pending_s = s_load ? 4'hF : 4'h0;
+    end else begin
+      pending_h1 = pending_h1_q;
+      pending_h2 = pending_h2_q;
+      pending_x0 = pending_x0_q;
+      pending_x1 = pending_x1_q;
+      pending_s = pending_s_q;
+    end
+  end
+
+  // Serve loads: H beats first, then P words, S operand words beside them
+
+  logic       serve_h1;
+  logic       serve_h2;
+  logic [3:0] serve_x;
+  logic       serve_x_second;
+  logic [3:0] serve_s;
+  logic [7:0] busy_tiles;
+  logic       pending_left;
+  logic       window_end;
+  logic       issue_step;
+
+  always_comb begin
+    logic [7:0] banks_used;
+    logic [3:0] xbar_wanted;
+    banks_used = '0;
+    xbar_wanted = '0;
+    serve_h1 = 1'b0;
+    serve_h2 = 1'b0;
+    serve_x = '0;
+    serve_x_second = 1'b0;
+    serve_s = '0;
+    busy_tiles = '0;
+    if (window_open) begin
+      if (pending_h1) begin
+        serve_h1 = 1'b1;
+        busy_tiles = h_targets;
+      end else if (pending_h2) begin
+        serve_h2 = 1'b1;
+        busy_tiles = h_targets;
+      end else if (cycle != 5'd0 && xbar_steady) begin
+        banks_used = '0;
+        xbar_wanted = (pending_x0 != 4'h0) ? pending_x0 : pending_x1;
+        serve_x_second = pending_x0 == 4'h0;
+        for (int s = 0; s < 4; s++) begin
+          if (xbar_wanted[s] && !banks_used[xbar_bank_of[s]]) begin
+            serve_x[s] = 1'b1;
+            banks_used[xbar_bank_of[s]] = 1'b1;
+            busy_tiles[2 * s] = 1'b1;
+            busy_tiles[2 * s + 1] = 1'b1;
+          end
+        end
+      end
+      for (int s = 0; s < 4; s++) begin
+        if (pending_s[s] && !busy_tiles[4 + s] && serve_s == 4'h0) begin
+          serve_s[s] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    pending_left = pending_h1 || pending_h2 || pending_x0 != 4'h0 || pending_x1 != 4'h0 || pending_s != 4'h0;
+    issue_step = window_open && has_step && !pending_left && cycle >= 5'(WINDOW - 1);
+    if (has_step) begin
+      window_end = issue_step;
+    end else begin
+      window_end = window_open
+        && !(pending_h1 && !serve_h1)
+        && !(pending_h2 && !serve_h2)
+        && (pending_x0 & ~(serve_x_second ? 4'h0 : serve_x)) == 4'h0
+        && (pending_x1 & ~(serve_x_second ? serve_x : 4'h0)) == 4'h0
+        && (pending_s & ~serve_s) == 4'h0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_open) begin
+      pending_h1_q <= pending_h1 && !serve_h1;
+      pending_h2_q <= pending_h2 && !serve_h2;
+      pending_x0_q <= pending_x0 & ~(serve_x_second ? 4'h0 : serve_x);
+      pending_x1_q <= pending_x1 & ~(serve_x_second ? serve_x : 4'h0);
+      pending_s_q <= pending_s & ~serve_s;
+    end
+  end
+
+  // Window counters
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || abort) begin
+      kind <= KIND_IDLE;
+      cycle <= '0;
+    end else if (start) begin
+      kind <= KIND_PROLOGUE;
+      prologue_count <= '0;
+      round <= '0;
+      k <= '0;
+      s_k <= '0;
+      load_round <= '0;
+      load_group <= '0;
+      load_quarter <= '0;
+      cycle <= '0;
+    end else if (window_open) begin
+      if (!window_end) begin
+        cycle <= cycle + 5'd1;
+      end else begin
+        cycle <= '0;
+        if (kind == KIND_PROLOGUE || kind == KIND_HP) begin
+          load_quarter <= load_quarter + 2'd1;
+          if (load_quarter == 2'd3) begin
+            if (load_group == nb - 5'd1) begin
+              load_group <= '0;
+              load_round <= load_round + 3'd1;
+            end else begin
+              load_group <= load_group + 5'd1;
+            end
+          end
+        end
+        case (kind)
+          KIND_PROLOGUE: begin
+            prologue_count <= prologue_count + 2'd1;
+            if (prologue_count == 2'(PROLOGUE_WINDOWS - 1)) begin
+              kind <= KIND_HP;
+            end
+          end
+          KIND_HP: begin
+            if (k == nc - 7'd1) begin
+              k <= '0;
+              round <= round + 3'd1;
+              if (round == rounds - 3'd1) begin
+                kind <= KIND_TAIL_PRE;
+              end
+            end else begin
+              k <= k + 7'd1;
+            end
+          end
+          KIND_TAIL_PRE: begin
+            kind <= KIND_TAIL;
+            s_k <= tail_start;
+          end
+          KIND_TAIL: begin
+            if (s_k == nc - 7'd1) begin
+              kind <= KIND_IDLE;
+            end else begin
+              s_k <= s_k + 7'd1;
+            end
+          end
+          default: begin
+            kind <= KIND_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+  assign running = kind != KIND_IDLE;
+
+  // Build the decision cycle
+
+  always_comb begin
+    logic [2:0] word;
+    logic [1:0] s_lane;
+    logic [CMD_ARG_W-1:0] h_arg;
+    word = '0;
+    s_lane = '0;
+    h_arg = '0;
+    action = '0;
+    drain_push = '0;
+    drain_descriptor = '0;
+
+    // H column beat to HP and S tiles
+    if (serve_h1 || serve_h2) begin
+      action.buffer_read[0] = 1'b1;
+      action.buffer_read[1] = 1'b1;
+      action.buffer_address[0] = {column, serve_h2};
+      action.buffer_address[1] = {column, serve_h2};
+      action.beat_valid = 1'b1;
+      action.beat_source = BEAT_BANKS;
+      h_arg = bus_lane_arg(2'd0, serve_h2 ? 3'd1 : 3'd0) | bus_lane_arg(2'd1, serve_h2 ? 3'd3 : 3'd2);
+      for (int x = 0; x < 8; x++) begin
+        if (h_targets[x]) begin
+          action.command_valid[x] = 1'b1;
+          action.command_op[x] = OP_LOAD_BUS;
+          action.command_arg[x] = h_arg;
+        end
+      end
+    end
+
+    // P tile words through the crossbar
+    for (int s = 0; s < 4; s++) begin
+      if (serve_x[s]) begin
+        word = xbar_address_base[s][2:0] + {2'b00, serve_x_second};
+        action.p_read[xbar_bank_of[s]] = 1'b1;
+        action.p_address[xbar_bank_of[s]] = {xbar_address_base[s][7:3], word};
+        for (int h = 0; h < 2; h++) begin
+          if (xbar_tiles[2 * s + h]) begin
+            action.command_valid[2 * s + h] = 1'b1;
+            action.command_op[2 * s + h] = OP_LOAD_P;
+            action.command_arg[2 * s + h] = load_p_arg(word, xbar_rows[s], xbar_columns[s]);
+            action.xbar_bank[2 * s + h] = xbar_bank_of[s];
+            action.xbar_transpose[2 * s + h] = xbar_transpose_of[s];
+          end
+        end
+      end
+    end
+
+    // HP row words of the S pair
+    s_lane = {1'b1, s_pair[0]};
+    for (int s = 0; s < 4; s++) begin
+      if (serve_s[s]) begin
+        action.buffer_read[s_lane] = 1'b1;
+        action.buffer_address[s_lane] = row_word_address(3'(2 * s) + {2'b00, s_half}, s_pair[5:1]);
+        action.beat_valid = 1'b1;
+        action.beat_source = BEAT_BANKS;
+        action.command_valid[4 + s] = 1'b1;
+        action.command_op[4 + s] = OP_LOAD_BUS;
+        action.command_arg[4 + s] = bus_lane_arg(s_lane, s_half ? 3'd5 : 3'd4);
+      end
+    end
+
+    // k-step
+    if (issue_step) begin
+      for (int x = 0; x < 8; x++) begin
+        if (hp_tiles[x]) begin
+          action.command_valid[x] = 1'b1;
+          action.command_op[x] = OP_STEP;
+          action.command_arg[x] = step_arg(SHAPE_COL, k == 7'd0, 1'b0, k == nc - 7'd1, BSEL_P,
+            k[1:0], 1'(x % 2), 1'b0, 1'b0, 1'b1, 1'b0, k[1:0] == 2'd0, 1'b0);
+          drain_push[x] = k == nc - 7'd1;
+          drain_descriptor[x].kind = DRAIN_HP;
+          drain_descriptor[x].index = {round, 3'(x)};
+        end
+      end
+      if (s_step) begin
+        for (int x = 4; x < 8; x++) begin
+          action.command_valid[x] = 1'b1;
+          action.command_op[x] = OP_STEP;
+          action.command_arg[x] = step_arg(SHAPE_COL, s_index == 7'd0, 1'b0, s_index == nc - 7'd1,
+            BSEL_PAR, 2'd0, 1'b0, s_index[0], 1'b0, 1'b1, !s_index[0], 1'b0, 1'b0);
+          drain_push[x] = s_index == nc - 7'd1;
+          drain_descriptor[x].kind = DRAIN_S;
+          drain_descriptor[x].index = 6'(x - 4);
+        end
+      end
+    end
+  end
+
+endmodule
