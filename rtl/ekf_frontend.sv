@@ -212,10 +212,16 @@ module ekf_frontend
         cfg_m_q <= beat_q[11:8];
       end
 
-      // force R to 1.0 from row m up
+      // Force R to 1.0 from row m up. Select the word with a compare, not a variable
+      // part-select, which Yosys writes back as a negative-offset select that Verilator
+      // reads wrongly.
       if (config_accept) begin
-        cfg_r_q[64*port_word +: 32] <= row_keep[2*port_word] ? beat_q[31:0] : FP_ONE;
-        cfg_r_q[64*port_word+32 +: 32] <= row_keep[2*port_word+1] ? beat_q[63:32] : FP_ONE;
+        for (int word = 0; word < 4; word++) begin
+          if (port_word == 2'(word)) begin
+            cfg_r_q[64*word +: 32] <= row_keep[2*word] ? beat_q[31:0] : FP_ONE;
+            cfg_r_q[64*word+32 +: 32] <= row_keep[2*word+1] ? beat_q[63:32] : FP_ONE;
+          end
+        end
       end
     end
   end
@@ -241,8 +247,12 @@ module ekf_frontend
   // store y with +0 from row m up
   always_ff @(posedge clk) begin
     if (residual_accept) begin
-      y_q[64*port_word +: 32] <= row_keep[2*port_word] ? beat_q[31:0] : 32'd0;
-      y_q[64*port_word+32 +: 32] <= row_keep[2*port_word+1] ? beat_q[63:32] : 32'd0;
+      for (int word = 0; word < 4; word++) begin
+        if (port_word == 2'(word)) begin
+          y_q[64*word +: 32] <= row_keep[2*word] ? beat_q[31:0] : 32'd0;
+          y_q[64*word+32 +: 32] <= row_keep[2*word+1] ? beat_q[63:32] : 32'd0;
+        end
+      end
     end
   end
 

@@ -87,8 +87,9 @@ package ekf_sequencer_pkg;
     input logic [2:0] slot
   );
     logic [CMD_ARG_W-1:0] arg;
-    arg = '0;
-    arg[4*lane +: 4] = {1'b1, slot};
+    // Shift the field in place of a write to a variable part-select, which Yosys writes
+    // back as a negative-offset select that Verilator reads wrongly.
+    arg = CMD_ARG_W'({1'b1, slot}) << (4 * lane);
     return arg;
   endfunction
 
