@@ -35,7 +35,15 @@ module ekf_broadcast
     y_lane_pipe <= {y_lane_pipe[SOURCE_DELAY-2:0], beat_y_lane};
   end
 
-  assign col_sel = column_pipe[SOURCE_DELAY-1];
+  // The Sinv column is selected a cycle early and registered, so the select and the wires to
+  // and from the factor unit get a cycle of their own.
+  logic [255:0] sinv_q;
+
+  assign col_sel = column_pipe[SOURCE_DELAY-2];
+
+  always_ff @(posedge clk) begin
+    sinv_q <= sinv_col;
+  end
 
   // Source register in the spine: bank words or the Sinv column
   logic         bus_valid;
@@ -48,7 +56,7 @@ module ekf_broadcast
       bus_valid <= valid_pipe[SOURCE_DELAY-1];
     end
     case (source_pipe[SOURCE_DELAY-1])
-      BEAT_SINV: bus_data <= sinv_col;
+      BEAT_SINV: bus_data <= sinv_q;
       default: bus_data <= buffer_rdata;
     endcase
 

@@ -118,7 +118,6 @@ module ekf_sequencer
       rounds <= rounds_next;
       co_run <= co_run_next;
       tail_start <= co_run_next ? {rounds_next - 3'd1, 4'b0000} : 7'd0;
-      tile_count <= triangle(nb_next);
       config_ok <= cfg_n >= 7'd1 && cfg_n <= 7'(N_MAX) && cfg_m >= 4'd1 && cfg_m <= 4'(M_MAX);
     end
   end
@@ -190,6 +189,7 @@ module ekf_sequencer
         end
 
         STATE_SETUP: begin
+          tile_count <= triangle(nb);
           if (config_ok) begin
             product_start <= 1'b1;
             state <= STATE_PRODUCT;
@@ -334,7 +334,8 @@ module ekf_sequencer
     end
   end
 
-  assign allow = !batch_active;
+  // batch_start comes a cycle after the header's accept edge, so it closes the port too
+  assign allow = !batch_active && !batch_start;
   assign status_n = n_q;
   assign status_m = m_q;
 

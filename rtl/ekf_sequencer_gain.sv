@@ -198,7 +198,7 @@ module ekf_sequencer_gain
           busy_tiles = d_tiles;
         end else if (!pending_n1 && !pending_n2) begin
           for (int x = 0; x < 8; x++) begin
-            if (pending_db[x] && !hb_taken[pair_of[x][0]]) begin
+            if (pending_db[x] && !hb_taken[pair_of[x][0]] && cycle != 5'd0) begin
               serve_db[x] = 1'b1;
               hb_taken[pair_of[x][0]] = 1'b1;
               busy_tiles[x] = 1'b1;
@@ -206,7 +206,7 @@ module ekf_sequencer_gain
           end
         end
         for (int x = 0; x < 8; x++) begin
-          if (!busy_tiles[x] && pending_kb[x] && !db_taken[pair_of[x][0]]) begin
+          if (!busy_tiles[x] && pending_kb[x] && !db_taken[pair_of[x][0]] && cycle != 5'd0) begin
             serve_kb[x] = 1'b1;
             db_taken[pair_of[x][0]] = 1'b1;
             busy_tiles[x] = 1'b1;
@@ -222,7 +222,7 @@ module ekf_sequencer_gain
       end
       db_taken = db_taken | bank_reserve[BANK_DB1:BANK_DB0] | (j >= 3'd4 ? drain_want[BANK_DB1:BANK_DB0] : 2'b00);
       for (int x = 0; x < 8; x++) begin
-        if (init_busy[x] && !busy_tiles[x] && !db_taken[init_pair[x][0]]) begin
+        if (init_busy[x] && !init_settling[x] && !busy_tiles[x] && !db_taken[init_pair[x][0]]) begin
           serve_init[x] = 1'b1;
           db_taken[init_pair[x][0]] = 1'b1;
           busy_tiles[x] = 1'b1;
@@ -260,6 +260,33 @@ module ekf_sequencer_gain
     end
   end
 
+  // Row-word addresses are registered a cycle ahead of the reads that use them: operand words
+  // wait for the second cycle of a window, and a tile's next HP word for the cycle after its
+  // last one.
+  logic [7:0][7:0] operand_address;
+  logic [7:0][7:0] init_address;
+  logic [7:0][2:0] init_slot;
+  logic [7:0]      init_settling;
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 8; x++) begin
+      operand_address[x] <= row_word_address(j, pair_of[x][5:1]);
+      init_address[x] <= row_word_address(init_word[x], init_pair[x][5:1]);
+      init_slot[x] <= init_word[x];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      init_settling <= '0;
+    end else begin
+      init_settling <= serve_init;
+      if (window_open && issue_step && j == 3'd0) begin
+        init_settling <= serve_init | next_d_tiles;
+      end
+    end
+  end
+
   // Arm the background words at the first step of a wave
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
@@ -267,7 +294,7 @@ module ekf_sequencer_gain
     end else begin
       for (int x = 0; x < 8; x++) begin
         if (serve_init[x]) begin
-          init_pending[x][init_word[x]] <= 1'b0;
+          init_pending[x][init_slot[x]] <= 1'b0;
         end
       end
       if (window_open && issue_step && j == 3'd0) begin
@@ -370,7 +397,7 @@ module ekf_sequencer_gain
       if (serve_db[x]) begin
         lane = {1'b0, pair_of[x][0]};
         action.buffer_read[lane] = 1'b1;
-        action.buffer_address[lane] = row_word_address(j, pair_of[x][5:1]);
+        action.buffer_address[lane] = operand_address[x];
         action.beat_valid = 1'b1;
         action.beat_source = BEAT_BANKS;
         action.command_valid[x] = 1'b1;
@@ -384,7 +411,7 @@ module ekf_sequencer_gain
       if (serve_kb[x]) begin
         lane = {1'b1, pair_of[x][0]};
         action.buffer_read[lane] = 1'b1;
-        action.buffer_address[lane] = row_word_address(j, pair_of[x][5:1]);
+        action.buffer_address[lane] = operand_address[x];
         action.beat_valid = 1'b1;
         action.beat_source = BEAT_BANKS;
         action.command_valid[x] = 1'b1;
@@ -398,12 +425,12 @@ module ekf_sequencer_gain
       if (serve_init[x]) begin
         lane = {1'b1, init_pair[x][0]};
         action.buffer_read[lane] = 1'b1;
-        action.buffer_address[lane] = row_word_address(init_word[x], init_pair[x][5:1]);
+        action.buffer_address[lane] = init_address[x];
         action.beat_valid = 1'b1;
         action.beat_source = BEAT_BANKS;
         action.command_valid[x] = 1'b1;
         action.command_op[x] = OP_LOAD_BUS;
-        action.command_arg[x] = bus_lane_arg(lane, init_word[x]);
+        action.command_arg[x] = bus_lane_arg(lane, init_slot[x]);
         action.command_arg[x][LOAD_P_MODE] = 1'b1;
       end
     end

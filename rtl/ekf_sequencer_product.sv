@@ -47,8 +47,94 @@ module ekf_sequencer_product
   logic [1:0] load_quarter;
   logic [4:0] cycle;
 
-  // Window contents
+  // Window contents, described once for each window and held in a register
 
+  typedef struct packed {
+    logic [6:0] column;
+    logic       has_h;
+    logic       has_step;
+    logic [7:0] hp_tiles;
+    logic       s_step;
+    logic [6:0] s_index;
+    logic       s_load;
+    logic       s_half;
+    logic [5:0] s_pair;
+    logic [7:0] h_targets;
+    logic [7:0] last_tiles;
+    logic [7:0] xbar_tiles;
+  } window_t;
+
+  function automatic window_t describe(
+    input kind_t      window_kind,
+    input logic [2:0] window_round,
+    input logic [6:0] window_k,
+    input logic [6:0] window_s_k,
+    input logic [2:0] window_load_round
+  );
+    window_t w;
+    w = '0;
+    w.column = (window_kind == KIND_HP) ? window_k : window_s_k;
+    w.has_h = window_kind == KIND_HP || window_kind == KIND_TAIL;
+    w.has_step = w.has_h;
+
+    // HP tiles of the round
+    for (int x = 0; x < 8; x++) begin
+      w.hp_tiles[x] = window_kind == KIND_HP && ({1'b0, window_round, 3'(x)} < {1'b0, np});
+    end
+
+    // S steps run beside the last round while their HP pairs are written
+    w.s_index = window_s_k;
+    if (window_kind == KIND_HP) begin
+      w.s_index = window_k;
+      if (co_run && window_round == rounds - 3'd1 && window_k < tail_start) begin
+        w.s_step = 1'b1;
+        if (!window_k[0]) begin
+          w.s_load = 1'b1;
+          w.s_half = 1'b1;
+          w.s_pair = window_k[6:1];
+        end else if (window_k + 7'd1 < tail_start) begin
+          w.s_load = 1'b1;
+          w.s_pair = 6'((window_k + 7'd1) >> 1);
+        end
+      end
+      if (co_run && window_round == rounds - 3'd2 && window_k == nc - 7'd1) begin
+        w.s_load = 1'b1;
+        w.s_pair = '0;
+      end
+    end else if (window_kind == KIND_TAIL_PRE) begin
+      w.s_load = 1'b1;
+      w.s_pair = tail_start[6:1];
+    end else if (window_kind == KIND_TAIL) begin
+      w.s_step = 1'b1;
+      if (!window_s_k[0]) begin
+        w.s_load = 1'b1;
+        w.s_half = 1'b1;
+        w.s_pair = window_s_k[6:1];
+      end else if (window_s_k + 7'd1 < nc) begin
+        w.s_load = 1'b1;
+        w.s_pair = 6'((window_s_k + 7'd1) >> 1);
+      end
+    end
+    w.h_targets = w.hp_tiles | (w.s_step ? 8'hF0 : 8'h00);
+
+    // tiles that drain after this window's step
+    if (window_kind == KIND_HP && window_k == nc - 7'd1) begin
+      w.last_tiles = w.hp_tiles;
+    end
+    if (w.s_step && w.s_index == nc - 7'd1) begin
+      w.last_tiles = w.last_tiles | 8'hF0;
+    end
+
+    // tiles that take P words of the next group
+    for (int x = 0; x < 8; x++) begin
+      w.xbar_tiles[x] = (window_kind == KIND_PROLOGUE || window_kind == KIND_HP)
+        && window_load_round < rounds
+        && ({1'b0, window_load_round, 3'(x)} < {1'b0, np});
+    end
+    return w;
+  endfunction
+
+  window_t    window;
   logic [6:0] column;
   logic       has_h;
   logic       has_step;
@@ -69,66 +155,22 @@ module ekf_sequencer_product
   logic [3:0][2:0] xbar_columns;
   logic       window_ready;
 
-  assign column = (kind == KIND_HP) ? k : s_k;
-  assign has_h = kind == KIND_HP || kind == KIND_TAIL;
-  assign has_step = kind == KIND_HP || kind == KIND_TAIL;
-
-  // HP tiles of the current round
-  always_comb begin
-    for (int x = 0; x < 8; x++) begin
-      hp_tiles[x] = kind == KIND_HP && ({1'b0, round, 3'(x)} < {1'b0, np});
-    end
-  end
-
-  // S steps run beside the last round while their HP pairs are written
-  always_comb begin
-    s_step = 1'b0;
-    s_index = s_k;
-    s_load = 1'b0;
-    s_half = 1'b0;
-    s_pair = '0;
-    if (kind == KIND_HP) begin
-      s_index = k;
-      if (co_run && round == rounds - 3'd1 && k < tail_start) begin
-        s_step = 1'b1;
-        if (!k[0]) begin
-          s_load = 1'b1;
-          s_half = 1'b1;
-          s_pair = k[6:1];
-        end else if (k + 7'd1 < tail_start) begin
-          s_load = 1'b1;
-          s_pair = 6'((k + 7'd1) >> 1);
-        end
-      end
-      if (co_run && round == rounds - 3'd2 && k == nc - 7'd1) begin
-        s_load = 1'b1;
-        s_pair = '0;
-      end
-    end else if (kind == KIND_TAIL_PRE) begin
-      s_load = 1'b1;
-      s_pair = tail_start[6:1];
-    end else if (kind == KIND_TAIL) begin
-      s_step = 1'b1;
-      if (!s_k[0]) begin
-        s_load = 1'b1;
-        s_half = 1'b1;
-        s_pair = s_k[6:1];
-      end else if (s_k + 7'd1 < nc) begin
-        s_load = 1'b1;
-        s_pair = 6'((s_k + 7'd1) >> 1);
-      end
-    end
-  end
-
-  assign h_targets = hp_tiles | (s_step ? 8'hF0 : 8'h00);
+  assign column = window.column;
+  assign has_h = window.has_h;
+  assign has_step = window.has_step;
+  assign hp_tiles = window.hp_tiles;
+  assign s_step = window.s_step;
+  assign s_index = window.s_index;
+  assign s_load = window.s_load;
+  assign s_half = window.s_half;
+  assign s_pair = window.s_pair;
+  assign h_targets = window.h_targets;
+  assign last_tiles = window.last_tiles;
+  assign xbar_tiles = window.xbar_tiles;
 
   always_comb begin
-    last_tiles = '0;
-    if (kind == KIND_HP && k == nc - 7'd1) begin
-      last_tiles = hp_tiles;
-    end
-    if (s_step && s_index == nc - 7'd1) begin
-      last_tiles = last_tiles | 8'hF0;
+    for (int s = 0; s < 4; s++) begin
+      xbar_pairs[s] = xbar_tiles[2 * s];
     end
   end
 
@@ -175,17 +217,6 @@ module ekf_sequencer_product
     for (int s = 0; s < 4; s++) begin
       xbar_bank_of[s] = xbar_tile[s][2:0];
       xbar_address_base[s] = {xbar_tile[s][7:3], load_quarter, 1'b0};
-    end
-  end
-
-  always_comb begin
-    for (int x = 0; x < 8; x++) begin
-      xbar_tiles[x] = (kind == KIND_PROLOGUE || kind == KIND_HP)
-        && load_round < rounds
-        && ({1'b0, load_round, 3'(x)} < {1'b0, np});
-    end
-    for (int s = 0; s < 4; s++) begin
-      xbar_pairs[s] = xbar_tiles[2 * s];
     end
   end
 
@@ -314,12 +345,79 @@ module ekf_sequencer_product
     end
   end
 
+  // Indices of the window after this one
+
+  kind_t      next_kind;
+  logic [1:0] next_prologue_count;
+  logic [2:0] next_round;
+  logic [6:0] next_k;
+  logic [6:0] next_s_k;
+  logic [2:0] next_load_round;
+  logic [4:0] next_load_group;
+  logic [1:0] next_load_quarter;
+
+  always_comb begin
+    next_kind = kind;
+    next_prologue_count = prologue_count;
+    next_round = round;
+    next_k = k;
+    next_s_k = s_k;
+    next_load_round = load_round;
+    next_load_group = load_group;
+    next_load_quarter = load_quarter;
+    if (kind == KIND_PROLOGUE || kind == KIND_HP) begin
+      next_load_quarter = load_quarter + 2'd1;
+      if (load_quarter == 2'd3) begin
+        if (load_group == nb - 5'd1) begin
+          next_load_group = '0;
+          next_load_round = load_round + 3'd1;
+        end else begin
+          next_load_group = load_group + 5'd1;
+        end
+      end
+    end
+    case (kind)
+      KIND_PROLOGUE: begin
+        next_prologue_count = prologue_count + 2'd1;
+        if (prologue_count == 2'(PROLOGUE_WINDOWS - 1)) begin
+          next_kind = KIND_HP;
+        end
+      end
+      KIND_HP: begin
+        if (k == nc - 7'd1) begin
+          next_k = '0;
+          next_round = round + 3'd1;
+          if (round == rounds - 3'd1) begin
+            next_kind = KIND_TAIL_PRE;
+          end
+        end else begin
+          next_k = k + 7'd1;
+        end
+      end
+      KIND_TAIL_PRE: begin
+        next_kind = KIND_TAIL;
+        next_s_k = tail_start;
+      end
+      KIND_TAIL: begin
+        if (s_k == nc - 7'd1) begin
+          next_kind = KIND_IDLE;
+        end else begin
+          next_s_k = s_k + 7'd1;
+        end
+      end
+      default: begin
+        next_kind = KIND_IDLE;
+      end
+    endcase
+  end
+
   // Window counters
 
   always_ff @(posedge clk) begin
     if (!rst_n || abort) begin
       kind <= KIND_IDLE;
       cycle <= '0;
+      window <= '0;
     end else if (start) begin
       kind <= KIND_PROLOGUE;
       prologue_count <= '0;
@@ -330,55 +428,21 @@ module ekf_sequencer_product
       load_group <= '0;
       load_quarter <= '0;
       cycle <= '0;
+      window <= describe(KIND_PROLOGUE, 3'd0, 7'd0, 7'd0, 3'd0);
     end else if (window_open) begin
       if (!window_end) begin
         cycle <= cycle + 5'd1;
       end else begin
         cycle <= '0;
-        if (kind == KIND_PROLOGUE || kind == KIND_HP) begin
-          load_quarter <= load_quarter + 2'd1;
-          if (load_quarter == 2'd3) begin
-            if (load_group == nb - 5'd1) begin
-              load_group <= '0;
-              load_round <= load_round + 3'd1;
-            end else begin
-              load_group <= load_group + 5'd1;
-            end
-          end
-        end
-        case (kind)
-          KIND_PROLOGUE: begin
-            prologue_count <= prologue_count + 2'd1;
-            if (prologue_count == 2'(PROLOGUE_WINDOWS - 1)) begin
-              kind <= KIND_HP;
-            end
-          end
-          KIND_HP: begin
-            if (k == nc - 7'd1) begin
-              k <= '0;
-              round <= round + 3'd1;
-              if (round == rounds - 3'd1) begin
-                kind <= KIND_TAIL_PRE;
-              end
-            end else begin
-              k <= k + 7'd1;
-            end
-          end
-          KIND_TAIL_PRE: begin
-            kind <= KIND_TAIL;
-            s_k <= tail_start;
-          end
-          KIND_TAIL: begin
-            if (s_k == nc - 7'd1) begin
-              kind <= KIND_IDLE;
-            end else begin
-              s_k <= s_k + 7'd1;
-            end
-          end
-          default: begin
-            kind <= KIND_IDLE;
-          end
-        endcase
+        kind <= next_kind;
+        prologue_count <= next_prologue_count;
+        round <= next_round;
+        k <= next_k;
+        s_k <= next_s_k;
+        load_round <= next_load_round;
+        load_group <= next_load_group;
+        load_quarter <= next_load_quarter;
+        window <= describe(next_kind, next_round, next_k, next_s_k, next_load_round);
       end
     end
   end
@@ -454,9 +518,9 @@ module ekf_sequencer_product
         if (hp_tiles[x]) begin
           action.command_valid[x] = 1'b1;
           action.command_op[x] = OP_STEP;
-          action.command_arg[x] = step_arg(SHAPE_COL, k == 7'd0, 1'b0, k == nc - 7'd1, BSEL_P,
+          action.command_arg[x] = step_arg(SHAPE_COL, k == 7'd0, 1'b0, last_tiles[x], BSEL_P,
             k[1:0], 1'(x % 2), 1'b0, 1'b0, 1'b1, 1'b0, k[1:0] == 2'd0, 1'b0);
-          drain_push[x] = k == nc - 7'd1;
+          drain_push[x] = last_tiles[x];
           drain_descriptor[x].kind = DRAIN_HP;
           drain_descriptor[x].index = {round, 3'(x)};
         end
@@ -465,9 +529,9 @@ module ekf_sequencer_product
         for (int x = 4; x < 8; x++) begin
           action.command_valid[x] = 1'b1;
           action.command_op[x] = OP_STEP;
-          action.command_arg[x] = step_arg(SHAPE_COL, s_index == 7'd0, 1'b0, s_index == nc - 7'd1,
+          action.command_arg[x] = step_arg(SHAPE_COL, s_index == 7'd0, 1'b0, last_tiles[x],
             BSEL_PAR, 2'd0, 1'b0, s_index[0], 1'b0, 1'b1, !s_index[0], 1'b0, 1'b0);
-          drain_push[x] = s_index == nc - 7'd1;
+          drain_push[x] = last_tiles[x];
           drain_descriptor[x].kind = DRAIN_S;
           drain_descriptor[x].index = 6'(x - 4);
         end

@@ -34,17 +34,27 @@ module ekf_writeback
 
   // Drain descriptors: the one being drained and one queued behind it
 
-  logic [7:0]        descriptor_valid;
+  logic [7:0]              descriptor_valid;
   drain_descriptor_t [7:0] descriptor;
-  logic [7:0][3:0]   granted;
-  logic [7:0]        queued_valid;
+  logic [7:0][3:0]         granted;
+  logic [7:0]              queued_valid;
   drain_descriptor_t [7:0] queued_descriptor;
-  logic [7:0]        switch_wait;
-  logic [7:0]        finished;
-  logic [7:0]        stage1_valid;
-  logic [7:0]        stage2_valid;
+  logic [7:0]              switch_wait;
+  logic [7:0]              finished;
+  logic [7:0]              wb_valid_q;
+  logic [7:0]              stage1_valid;
+  logic [7:0]              stage2_valid;
 
-  // A last step may go early when at most two words of the previous drain are left
+  // The tiles' wb_valid crosses the spine, so the grant logic takes it from a register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid_q <= '0;
+    end else begin
+      wb_valid_q <= wb_valid;
+    end
+  end
+
+  // A last step may go early when at most three words of the previous drain are left
   always_comb begin
     logic [3:0] words;
     for (int x = 0; x < 8; x++) begin
@@ -69,7 +79,7 @@ module ekf_writeback
       w = granted[x];
       index = descriptor[x].index;
       words = (descriptor[x].kind == DRAIN_D) ? 4'd9 : 4'd8;
-      candidate[x] = descriptor_valid[x] && wb_valid[x] && !switch_wait[x] && w < words;
+      candidate[x] = descriptor_valid[x] && wb_valid_q[x] && !switch_wait[x] && w < words;
       last_word[x] = w == words - 4'd1;
       destination[x] = 4'(BANK_DB0) + {3'b000, index[0]};
       destination_address[x] = row_word_address(w[2:0], index[5:1]);
@@ -241,22 +251,51 @@ module ekf_writeback
 
   assign wb_grant = stage1_valid;
 
-  // Bank writes straight from the tile output registers; a P bank only takes its own tile
-  always_comb begin
-    write_enable = '0;
-    write_address = '0;
-    write_data = '0;
+  // Pick each bank's writer a cycle ahead, so the bank's address and enable come from
+  // registers and only the data comes straight from the tile's output register.
+  logic [11:0]      bank_write;
+  logic [11:0][7:0] bank_write_address;
+  logic [3:0][2:0]  bank_write_tile;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_write <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        bank_write[b] <= stage1_valid[b] && stage1_tag[b].destination == 4'(b);
+      end
+      for (int b = BANK_HB0; b <= BANK_DB1; b++) begin
+        bank_write[b] <= 1'b0;
+        for (int x = 0; x < 8; x++) begin
+          if (stage1_valid[x] && stage1_tag[x].destination == 4'(b)) begin
+            bank_write[b] <= 1'b1;
+          end
+        end
+      end
+    end
     for (int b = 0; b < 8; b++) begin
-      write_enable[b] = stage2_valid[b] && stage2_tag[b].destination == 4'(b);
-      write_address[b] = stage2_tag[b].address;
+      bank_write_address[b] <= stage1_tag[b].address;
+    end
+    for (int b = BANK_HB0; b <= BANK_DB1; b++) begin
+      for (int x = 0; x < 8; x++) begin
+        if (stage1_valid[x] && stage1_tag[x].destination == 4'(b)) begin
+          bank_write_address[b] <= stage1_tag[x].address;
+          bank_write_tile[b - BANK_HB0] <= 3'(x);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 12; b++) begin
+      write_enable[b] = bank_write[b];
+      write_address[b] = bank_write_address[b];
+    end
+    for (int b = 0; b < 8; b++) begin
       write_data[b] = wb_data[b];
     end
-    for (int x = 0; x < 8; x++) begin
-      if (stage2_valid[x] && stage2_tag[x].destination >= 4'(BANK_HB0) && stage2_tag[x].destination <= 4'(BANK_DB1)) begin
-        write_enable[stage2_tag[x].destination] = 1'b1;
-        write_address[stage2_tag[x].destination] = stage2_tag[x].address;
-        write_data[stage2_tag[x].destination] = wb_data[x];
-      end
+    for (int b = BANK_HB0; b <= BANK_DB1; b++) begin
+      write_data[b] = wb_data[bank_write_tile[b - BANK_HB0]];
     end
   end
 

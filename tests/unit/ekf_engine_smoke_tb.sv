@@ -63,18 +63,13 @@ module ekf_engine_smoke_tb;
   bit trace = 1'b0;
   int last_state = 0;
 
+  // Count cycles, and with +trace show the sequencer's states and gain steps
   always @(posedge clk) begin
     cycle <= cycle + 1;
     if (trace && dut.u_sequencer.state != last_state) begin
       $display("smoke: cycle %0d sequencer state %0d", cycle, dut.u_sequencer.state);
     end
     last_state <= dut.u_sequencer.state;
-    if (trace && dut.u_sequencer.state == 7) begin
-      $display("smoke: db cycle %0d wave %0d j %0d rd %0d%0d wr %0d%0d want %b init %x", cycle,
-        dut.u_sequencer.u_gain.wave, dut.u_sequencer.u_gain.j,
-        dut.sram_ce[10] && !dut.sram_we[10], dut.sram_ce[11] && !dut.sram_we[11],
-        dut.sram_we[10], dut.sram_we[11], dut.drain_want[11:10], dut.u_sequencer.u_gain.init_busy);
-    end
     if (trace && dut.u_sequencer.u_gain.issue_step) begin
       $display("smoke: cycle %0d gain wave %0d j %0d window %0d", cycle, dut.u_sequencer.u_gain.wave,
         dut.u_sequencer.u_gain.j, dut.u_sequencer.u_gain.cycle + 1);
