@@ -1,0 +1,42 @@
+# Tile layout session setup
+
+# technology, cells and the slow corner
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach vt $vt_flavours {
+    set lib_dir $platform/lib/NLDM
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+
+# Load a stage's database with its constraints, unless the session already holds the design.
+proc load_stage {stage} {
+    global build sdc_file platform dont_use
+    if {[ord::get_db_block] ne "NULL"} {
+        return
+    }
+    puts "load: $build/$stage.odb"
+    read_db $build/$stage.odb
+    read_sdc $sdc_file
+    source $platform/setRC.tcl
+    set_dont_use $dont_use
+}
+
+# Save a stage's database, and its DEF where later tools read it. Once the grid exists, connect the
+# supply pins of the cells added since (scan flops, repair buffers) before saving.
+proc save_stage {stage {def 0}} {
+    global build
+    if {[llength [[ord::get_db_block] getGlobalConnects]]} {
+        global_connect
+    }
+    write_db $build/$stage.odb
+    if {$def} {
+        write_def $build/$stage.def
+    }
+    puts "saved: $build/$stage.odb"
+}
