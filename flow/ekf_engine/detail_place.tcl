@@ -1,0 +1,80 @@
+# Engine repair and detailed placement
+
+load_stage 8_scan_stitch
+
+# Buffer long and heavy nets, scan_en among them, and size drivers for slew and load.
+estimate_parasitics -placement
+repair_design
+
+# legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Stop at an unconstrained endpoint, a missing clock or a loop.
+with_output_to_variable problems { check_setup -verbose }
+if {[string trim $problems] ne ""} {
+    puts $problems
+    error "detailed placement: the timing setup is incomplete"
+}
+
+# Connect the supplies of the repair buffers, then stop at a cell or block without a supply or a
+# grid that misses one.
+global_connect
+set unpowered {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend unpowered [$inst getName]
+            break
+        }
+    }
+}
+if {[llength $unpowered]} {
+    error "detailed placement: [llength $unpowered] cells lack a supply, such as [lindex $unpowered 0]"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# placed timing at the slow corner, ideal clocks, tiles by their placed timing model
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+
+# Show the worst paths between registers too, and the slowest SRAM read, which bounds the spine.
+report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 5 -format end -digits 1
+report_checks -path_delay max -through [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64"] \
+    -filter "direction == output"] -format end -digits 1
+report_design_area
+
+# count the placed cells and their area, taps and blocks aside
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set area 0.0
+set tap_area 0.0
+set row_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        continue
+    }
+    set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $size}]
+        continue
+    }
+    incr cells
+    set area [expr {$area + $size}]
+}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
+}
+puts [format "placed: %d cells of %.1f um2, taps %.1f um2, %.1f%% of the spine's rows" \
+    $cells $area $tap_area [expr {100.0 * ($area + $tap_area) / $row_area}]]
+
+save_stage 9_detail_place 1
+write_verilog $build/9_detail_place.v
