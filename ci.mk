@@ -1,0 +1,99 @@
+# Continuous integration
+
+# The guard lets make read this file both through the Makefile's include and by -f.
+ifndef ci_mk_read
+ci_mk_read := 1
+
+CI_DIR := build/ci
+CI_CHECKS ?= lock,design,bench,mutants
+
+# Two lanes run side by side: the sign-off function checks, and the tile flow with its checks.
+# Within a lane, STEP:NEED runs STEP only once NEED has passed.
+CI_LANE_FUNCTION := function-tile function-engine
+CI_LANE_FLOW := synth-tile floorplan-tile:synth-tile place-tile:floorplan-tile gate:place-tile \
+	equivalence:place-tile floorplan-check:place-tile early-tile:place-tile synth-top:place-tile \
+	early-engine:synth-top
+CI_STEPS := $(CI_LANE_FUNCTION) $(CI_LANE_FLOW)
+
+.PHONY: ci $(foreach entry,$(CI_STEPS),ci-$(firstword $(subst :, ,$(entry))))
+
+# Run one lane's steps in order and time each. A failed step fails the run, but the steps that don't
+# need it go on, so that one landing shows every fault.
+define ci_lane
+for entry in $(1); do \
+  step=$${entry%%:*}; \
+  need=$${entry#$$step}; \
+  need=$${need#:}; \
+  if [ -n "$$need" ] && ! grep -q "^$$need PASS" $(CI_DIR)/steps_$(2).txt; then \
+    echo "ci: $$step not run, since $$need did not pass"; \
+    echo "$$step NOT-RUN 0" >> $(CI_DIR)/steps_$(2).txt; \
+    continue; \
+  fi; \
+  echo "ci: $$step started at $$(date -u +%H:%M:%S)"; \
+  start=$$(date +%s); \
+  if $(MAKE) --no-print-directory -f Makefile ci-$$step > $(CI_DIR)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  seconds=$$(( $$(date +%s) - start )); \
+  echo "ci: $$step $$verdict in $$seconds s"; \
+  [ $$verdict = PASS ] || tail -25 $(CI_DIR)/$$step.log; \
+  echo "$$step $$verdict $$seconds" >> $(CI_DIR)/steps_$(2).txt; \
+done
+endef
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@: > $(CI_DIR)/steps_function.txt
+	@: > $(CI_DIR)/steps_flow.txt
+	@run_start=$$(date +%s); \
+	( $(call ci_lane,$(CI_LANE_FUNCTION),function) ) & \
+	function_lane=$$!; \
+	( $(call ci_lane,$(CI_LANE_FLOW),flow) ); \
+	wait $$function_lane; \
+	cat $(CI_DIR)/steps_function.txt $(CI_DIR)/steps_flow.txt > $(CI_DIR)/steps.txt; \
+	echo "ci: summary"; \
+	awk '{ printf "  %-16s %-8s %5d s\n", $$1, $$2, $$3 }' $(CI_DIR)/steps.txt; \
+	echo "ci: all steps took $$(( $$(date +%s) - run_start )) s"; \
+	[ $$(wc -l < $(CI_DIR)/steps.txt) -eq $(words $(CI_STEPS)) ] || { echo "ci: FAIL, a step left no verdict"; exit 1; }; \
+	if grep -qv ' PASS ' $(CI_DIR)/steps.txt; then echo "ci: FAIL"; exit 1; fi; \
+	echo "ci: PASS"
+
+# testbench, design description and mutants of both levels
+ci-function-tile:
+	signoff run signoff/ekf_tile.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/ekf_tile
+
+ci-function-engine:
+	signoff run signoff/ekf_engine.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/ekf_engine
+
+# tile flow through placement
+ci-synth-tile: synth-tile
+ci-floorplan-tile: floorplan-tile
+ci-place-tile: place-tile
+
+# constraints, macros and supplies of the stitched global placement
+ci-gate: $(TILE_DIR)/8_detail_place.odb
+	@STAGES=gate $(ROUTER_RUN) -log $(CI_DIR)/gate.log flow/ekf_tile/run.tcl > /dev/null; \
+	status=$$?; \
+	grep -E '^(gate:|\[WARNING STA|Warning:|Error)' $(CI_DIR)/gate.log; \
+	exit $$status
+
+# the placed tile's netlist, scan chains included, against its RTL
+ci-equivalence: $(TILE_DIR)/8_detail_place.odb
+	@LIBERTY="$(LIBERTY_SS)" SYNTHESIS="$(SYNTHESIS)" EQUIVALENCE="$(EQUIVALENCE)" THREADS=$(THREADS) \
+		tools/equivalence.sh ekf_tile $(TILE_DIR)/8_detail_place.v $(TILE_DIR)/stages $(CI_DIR)/equivalence $(TILE_RTL)
+
+# constraints and taps of each level before routing
+ci-early-tile: $(TILE_DIR)/8_detail_place.odb
+	signoff run signoff/ekf_tile.toml --early $(TILE_DIR)/8_detail_place.def -j $(THREADS) --out $(CI_DIR)/ekf_tile_early
+
+ci-synth-top: synth-top
+
+ci-early-engine: $(TOP_DIR)/synth.v
+	signoff run signoff/ekf_engine.toml --early $(TOP_DIR)/synth.v -j $(THREADS) --out $(CI_DIR)/ekf_engine_early
+
+# floorplan and scan targets of the placed tile
+ci-floorplan-check: $(TILE_DIR)/8_detail_place.odb
+	@FLOORPLAN_LEVEL=ekf_tile $(ROUTER_RUN) -log $(CI_DIR)/check_floorplan_tile.log scripts/check_floorplan.tcl > /dev/null; \
+	status=$$?; \
+	grep -E '^(PASS|FAIL|check_floorplan)|Error' $(CI_DIR)/check_floorplan_tile.log; \
+	exit $$status
+
+endif
