@@ -253,6 +253,8 @@ Phase A, steps 1 and 2
    formed in four jobs of two S rows on tiles 4 to 7. At n = 88 those tiles have no HP job in
    the last round, so they form S in that round, in k order, up to the columns that the
    earlier rounds have finished, and complete the last eight k-steps after the round ends.
+   This overlap is used whenever the last round leaves tiles 4 to 7 free and phase A has at
+   least three rounds. Otherwise S follows the last round.
 Phase B, step 3
    The factor unit runs its program while the tiles are idle. It writes N into the H/K
    banks' spare words and keeps Sinv in its registers for the broadcast.
@@ -315,7 +317,9 @@ Clocks, resets and test
 There is one clock, ``clk``, and one clock domain. ``rst_n`` is asserted asynchronously and
 released through the two-flop synchronizer in ``ekf_reset_sync``. Every other flop has a
 synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The
-synchronized reset is registered on its way to the units and the tiles. Clock gates are the
+synchronized reset is registered on its way to the tiles, the factor unit and the data path.
+The port units and the sequencer take it straight from the synchronizer, so that a transfer
+at the third edge after the release is taken. Clock gates are the
 wrapper ``ekf_clock_gate`` around an ASAP7 integrated clock gate, with its test enable on
 ``scan_en``. The accumulators, the operand and drain registers, the factor unit's registers
 and idle units are gated.
