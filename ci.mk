@@ -84,10 +84,17 @@ ci-equivalence: $(TILE_DIR)/8_detail_place.odb
 ci-early-tile: $(TILE_DIR)/8_detail_place.odb
 	signoff run signoff/ekf_tile.toml --early $(TILE_DIR)/8_detail_place.def -j $(THREADS) --out $(CI_DIR)/ekf_tile_early
 
-ci-synth-top: synth-top
+# The top's synthesis times the tiles by views of the placed tile, since CI routes no tile.
+CI_TILE_VIEWS := $(CI_DIR)/tile_views
+CI_TOP_DIR := $(CI_DIR)/ekf_engine_synth
 
-ci-early-engine: $(TOP_DIR)/synth.v
-	signoff run signoff/ekf_engine.toml --early $(TOP_DIR)/synth.v -j $(THREADS) --out $(CI_DIR)/ekf_engine_early
+ci-synth-top: $(TILE_DIR)/8_detail_place.odb
+	@mkdir -p $(CI_TILE_VIEWS)
+	ENGINE_BUILD=$(CI_TILE_VIEWS) $(ROUTER_RUN) -log $(CI_TILE_VIEWS)/views.log flow/ekf_engine/tile_views.tcl > /dev/null
+	$(MAKE) --no-print-directory TILE_VIEW_SOURCE=$(CI_TILE_VIEWS) TOP_DIR=$(CI_TOP_DIR) synth-top
+
+ci-early-engine: $(CI_TOP_DIR)/synth.v
+	signoff run signoff/ekf_engine.toml --early $(CI_TOP_DIR)/synth.v -j $(THREADS) --out $(CI_DIR)/ekf_engine_early
 
 # floorplan and scan targets of the placed tile
 ci-floorplan-check: $(TILE_DIR)/8_detail_place.odb

@@ -8,12 +8,15 @@ TOP_TILE_VIEWS = $(TOP_DIR)/ekf_tile.lef $(TOP_DIR)/ekf_tile_ss.lib $(TOP_DIR)/e
 .PHONY: tile-views floorplan-top place-top check-floorplan
 
 # The tile's abstract and timing models come from its routed layout, so that the top routes around
-# every layer the tile uses and times the tile with its own clock tree.
-$(TOP_DIR)/ekf_tile.lef: $(TILE_DIR)/views/ekf_tile.lef
+# every layer the tile uses and times the tile with its own clock tree. Continuous integration, which
+# stops at placement, points TILE_VIEW_SOURCE at views of the placed tile.
+TILE_VIEW_SOURCE ?= $(TILE_DIR)/views
+
+$(TOP_DIR)/ekf_tile.lef: $(TILE_VIEW_SOURCE)/ekf_tile.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(TOP_DIR)/ekf_tile_%.lib: $(TILE_DIR)/views/ekf_tile_%.lib
+$(TOP_DIR)/ekf_tile_%.lib: $(TILE_VIEW_SOURCE)/ekf_tile_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 

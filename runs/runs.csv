@@ -1,0 +1,33 @@
+run,date,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,cell_area_um2
+tile-syn-01,2026-12-19,66cd82a+,ekf_tile,synthesis,5,,,,,19991,3012.1
+tile-syn-02,2026-12-19,66cd82a+,ekf_tile,synthesis,,,,,,20056,3014.3
+tile-place-01,2026-12-19,66cd82a+,ekf_tile,detailed placement,17.9,0.0,,0.099,,21848,3514.1
+top-syn-01,2026-12-19,66cd82a+,ekf_engine,synthesis,-11,,,,,56710,16393.0
+top-syn-02,2026-12-19,66cd82a+,ekf_engine,synthesis,-132,,,,,53333,15900.6
+tile-syn-03,2026-12-19,b524be7,ekf_tile,synthesis,1,,,,,20155,2974.7
+tile-place-02,2026-12-19,b524be7,ekf_tile,global route trial,14.1,0.0,,0,,22039,3484.5
+top-place-01,2026-12-19,427220c+,ekf_engine,detailed placement,-128.7,-33815.7,,0.0999,,80769,10963.9
+top-place-02,2026-12-19,427220c+,ekf_engine,detailed placement,-325.0,-127477.7,,0.1000,,81557,11022.7
+top-place-03,2026-12-19,427220c+,ekf_engine,detailed placement,-197.0,-34647.3,,0.0989,,82783,11143.1
+top-syn-03,2026-12-19,b524be7+,ekf_engine,synthesis,-48,,,,,55446,16196.1
+top-syn-04,2026-12-20,b524be7+,ekf_engine,synthesis,-296,,,,,55733,44087.4
+top-syn-05,2026-12-20,b524be7+,ekf_engine,synthesis,-36,,,,,55670,44100.2
+tile-syn-04,2026-12-20,b524be7,ekf_tile,synthesis,1,,,,,20118,2970.4
+tile-place-03,2026-12-20,b524be7,ekf_tile,detailed placement,9.9,0.0,,,,22286,3485.5
+top-place-04,2026-12-20,b524be7+,ekf_engine,detailed placement,-494.6,-183583.5,,0.0995,,83813,11323.9
+top-place-05,2026-12-20,b524be7+,ekf_engine,detailed placement,-484.3,-209525.5,,0.0985,,83689,11314.6
+top-syn-06,2026-12-20,b524be7+,ekf_engine,synthesis,-394,,,,,54486,43982.3
+tile-route-01,2026-12-20,b524be7+,ekf_tile,fill,17.6,0.0,4.0,0,0,23878,3678.7
+tile-route-02,2026-12-20,b524be7+,ekf_tile,fill,5.2,0.0,7.4,0,0,22721,3616.6
+tile-route-03,2026-12-20,b524be7+,ekf_tile,fill,7.8,0.0,4.2,0,0,23098,3638.6
+tile-route-04,2026-12-20,b524be7+,ekf_tile,fill,6.3,0.0,9.1,0,0,23348,3659.3
+top-place-06,2026-12-20,b524be7+,ekf_engine,detailed placement,-211.9,-10823.8,,0.0987,,75284,10236.3
+top-place-07,2026-12-20,8f9b61f+,ekf_engine,detailed placement,-133.8,-2036.6,,0.1000,,75678,10256.2
+tile-syn-05,2026-12-20,6f175b9,ekf_tile,synthesis,-6,,,,,20234,2987.2
+tile-place-04,2026-12-20,6f175b9,ekf_tile,detailed placement,21.5,0.0,,,,22168,3494.7
+top-syn-07,2026-12-20,6f175b9,ekf_engine,synthesis,-77,,,,,50759,44902.5
+top-place-08,2026-12-20,6f175b9,ekf_engine,detailed placement,-157.8,-14224.4,,,,77060,10555.8
+tile-syn-lanes1,2026-12-19,a51eb5c,ekf_tile,synthesis,,,,,,15544,2389.0
+tile-syn-lanes3,2026-12-19,a51eb5c,ekf_tile,synthesis,,,,,,25188,3607.0
+top-place-10,2026-12-20,6f175b9+,ekf_engine,detailed placement,-154.6,-9130.3,,,,78645,10743.4
+top-place-11,2026-12-20,6f175b9+,ekf_engine,detailed placement,-196.2,-3585.7,,,,79367,10816.7
