@@ -25,11 +25,13 @@ module ekf_engine_tb;
   localparam int FLAG_SAME_EDGE = 0;
   localparam int FLAG_IN_BATCH = 1;
   localparam int FLAG_LOST = 2;
+  localparam int FLAG_AFTER_HEADER = 3;
   localparam int FLAG_FLUSH = 0;
   localparam int FLAG_OFFER = 1;
   localparam int FLAG_RES_PENDING = 2;
   localparam int FLAG_RSP_PENDING = 3;
   localparam int FLAG_READY_BEFORE = 4;
+  localparam int FLAG_NO_RESULT = 5;
   localparam int FLAG_MORE = 0;
   localparam int FLAG_CYCLES_ONLY = 0;
 
@@ -108,6 +110,7 @@ module ekf_engine_tb;
     logic capture;
     logic lost;
     logic joint;
+    logic late;
     logic [31:0] not_before;
   } request_t;
 
@@ -163,6 +166,8 @@ module ekf_engine_tb;
   int meas_idle = 0;
   longint joint_meas_cycle = -1;
   longint joint_cov_cycle = -1;
+  longint header_cycle = -1;
+  longint late_header_cycle = -1;
 
   // packet parser
   int parse_remaining = 0;
@@ -258,6 +263,7 @@ module ekf_engine_tb;
           parse_config = 1'b0;
           parse_remaining = 4 * int'(config_n) + 4;
           in_packet = 1'b1;
+          header_cycle = cycle;
           $display("[%0d] measurement packet %0d accepted", cycle, packets_started);
           packets_started++;
         end
@@ -370,6 +376,20 @@ module ekf_engine_tb;
       fail($sformatf("covariance word %0d: expected %016h, got %016h", expected.addr, expected.expected, word));
   endfunction
 
+  // check a request offered in the cycle after a header
+  function automatic void check_late_request(request_t request);
+    if (header_cycle != late_header_cycle)
+      fail($sformatf("script: the header was accepted at edge %0d, not at edge %0d, so the request was not offered right after it",
+                     header_cycle, late_header_cycle));
+    else if (in_packet)
+      fail($sformatf("covariance request to word %0d, offered in the cycle after a header, accepted %0d cycles after it inside the packet",
+                     request.addr, cycle - header_cycle));
+    else
+      $display("[%0d] covariance request offered in the cycle after the header accepted %0d cycles after the header",
+               cycle, cycle - header_cycle);
+    late_header_cycle = -1;
+  endfunction
+
   // ports, one edge at a time
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -401,6 +421,8 @@ module ekf_engine_tb;
         fail($sformatf("covariance request to word %0d accepted during a measurement packet", request.addr));
       if (request.joint)
         joint_cov_cycle = cycle;
+      if (request.late)
+        check_late_request(request);
       if (!request.write && !request.lost)
         response_queue.push_back('{expected: request.expected, addr: request.addr, capture: request.capture});
     end
@@ -507,7 +529,7 @@ module ekf_engine_tb;
       end
     end
     cov_queue.push_back('{write: write, addr: addr, data: data, expected: data, capture: capture,
-                          lost: flags[FLAG_LOST], joint: 1'b0, not_before: 0});
+                          lost: flags[FLAG_LOST], joint: 1'b0, late: 1'b0, not_before: 0});
   endtask
 
   // Present the request and the packet's first beat in one cycle, so that both are accepted at
@@ -519,10 +541,33 @@ module ekf_engine_tb;
     wait_idle();
     start = cycle + 3;
     cov_queue.push_back('{write: request[127:120] == OP_COV_WRITE, addr: request[74:64], data: request[63:0],
-                          expected: request[63:0], capture: 1'b0, lost: 1'b0, joint: 1'b1,
+                          expected: request[63:0], capture: 1'b0, lost: 1'b0, joint: 1'b1, late: 1'b0,
                           not_before: start[31:0]});
     meas_queue.push_back('{data: beat[63:0], gap: 16'd0, timed: beat[96 + FLAG_TIMED], joint: 1'b1,
                            not_before: start[31:0]});
+  endtask
+
+  // Offer the request in the cycle after the packet's header is accepted, with the whole packet
+  // queued behind the header, so that the request has to wait for the end of the batch.
+  task automatic after_header_pair(logic [127:0] request, inout int index);
+    longint start;
+    bit first;
+    if (script[index][127:120] != OP_MEAS)
+      fail("script: a request after a header must be followed by a measurement packet");
+    wait_idle();
+    start = cycle + 3;
+    late_header_cycle = start;
+    cov_queue.push_back('{write: request[127:120] == OP_COV_WRITE, addr: request[74:64], data: request[63:0],
+                          expected: request[63:0], capture: 1'b0, lost: 1'b0, joint: 1'b0, late: 1'b1,
+                          not_before: 32'(start + 1)});
+    first = 1'b1;
+    while (script[index][127:120] == OP_MEAS) begin
+      meas_queue.push_back('{data: script[index][63:0], gap: first ? 16'd0 : script[index][79:64],
+                             timed: script[index][96 + FLAG_TIMED], joint: 1'b0,
+                             not_before: first ? start[31:0] : 32'd0});
+      first = 1'b0;
+      index++;
+    end
   endtask
 
   task automatic check_symmetry(int n);
@@ -536,7 +581,7 @@ module ekf_engine_tb;
       tile = a * (a + 1) / 2 + a;
       for (int w = 0; w < 8; w++)
         cov_queue.push_back('{write: 1'b0, addr: 11'(8 * tile + w), data: '0, expected: '0, capture: 1'b1,
-                              lost: 1'b0, joint: 1'b0, not_before: 0});
+                              lost: 1'b0, joint: 1'b0, late: 1'b0, not_before: 0});
       while (capture_queue.size() < 8)
         @(posedge clk);
       for (int w = 0; w < 8; w++) begin
@@ -553,9 +598,10 @@ module ekf_engine_tb;
     end
   endtask
 
-  task automatic assert_reset(logic [23:0] flags, int trigger);
+  task automatic assert_reset(logic [23:0] flags, int trigger, int delay);
     while (accepted_beats < trigger)
       @(posedge clk);
+    repeat (delay) @(posedge clk);
     if (flags[FLAG_RSP_PENDING]) begin
       while (cov_rsp_valid !== 1'b1)
         @(posedge clk);
@@ -573,6 +619,8 @@ module ekf_engine_tb;
       fail("reset test: no result word was waiting when reset fell");
     if (flags[FLAG_RSP_PENDING] && !cov_rsp_valid)
       fail("reset test: no covariance response was waiting when reset fell");
+    if (flags[FLAG_NO_RESULT] && res_valid)
+      fail("reset test: the batch had reached its result when reset fell, earlier than the case intends");
     if (flags[FLAG_READY_BEFORE] && !(meas_valid && meas_ready && cov_req_valid && cov_req_ready))
       fail($sformatf("reset test: both ports were not offering and ready when reset fell (meas %0b/%0b, cov %0b/%0b)",
                      meas_valid, meas_ready, cov_req_valid, cov_req_ready));
@@ -660,6 +708,8 @@ module ekf_engine_tb;
           if (flags[FLAG_SAME_EDGE]) begin
             same_edge_pair(record, script[index]);
             index++;
+          end else if (flags[FLAG_AFTER_HEADER]) begin
+            after_header_pair(record, index);
           end else begin
             cov_request(op == OP_COV_WRITE, arg[10:0], data, flags, 1'b0);
           end
@@ -676,7 +726,7 @@ module ekf_engine_tb;
           hold_cov = arg[1];
         end
         OP_RESET_ASSERT:
-          assert_reset(flags, int'(arg));
+          assert_reset(flags, int'(arg), int'(data[31:0]));
         OP_RESET_RELEASE:
           release_reset(int'(arg));
         OP_LIMIT:

@@ -38,11 +38,13 @@ TIMED = 1 << 0
 SAME_EDGE = 1 << 0
 IN_BATCH = 1 << 1
 LOST = 1 << 2
+AFTER_HEADER = 1 << 3
 FLUSH = 1 << 0
 OFFER = 1 << 1
 RES_PENDING = 1 << 2
 RSP_PENDING = 1 << 3
 READY_BEFORE = 1 << 4
+NO_RESULT = 1 << 5
 MORE = 1 << 0
 CYCLES_ONLY = 1 << 0
 
@@ -195,6 +197,22 @@ class Script:
         words = self.measurement(h, y)
         return self.send(words, gaps=gaps, timed=timed, status=status, trailer=trailer)
 
+    def batch_then_request(self, h, y, addr, write=None, status=None):
+        """Batch with a covariance request offered in the cycle after its header is accepted.
+
+        The request waits for the end of the batch, so the model serves it after the batch. Its
+        record goes ahead of the packet's beats, which the testbench queues together with it.
+        """
+        position = len(self.records)
+        results = self.batch(h, y, status=status)
+        if write is None:
+            record = (OP_COV_READ, AFTER_HEADER, addr, self.engine.cov_read(addr))
+        else:
+            self.engine.cov_write(addr, write)
+            record = (OP_COV_WRITE, AFTER_HEADER, addr, write)
+        self.records.insert(position, record)
+        return results
+
     # covariance port
     def cov_write(self, addr, word, flags=0):
         self.record(OP_COV_WRITE, flags, addr, word)
@@ -229,8 +247,8 @@ class Script:
         self.engine.reset()
         self.config_n = 0
 
-    def reset_assert(self, flags, trigger=0):
-        self.record(OP_RESET_ASSERT, flags, trigger)
+    def reset_assert(self, flags, trigger=0, delay=0):
+        self.record(OP_RESET_ASSERT, flags, trigger, delay)
         self.reset_model()
 
     def reset_release(self, edges):
@@ -406,6 +424,17 @@ def run_backpressure(engine_class):
     s.sync()
     s.symmetry(n)
 
+    # The second batch reaches step 4 while the first one's packet still waits, and holds there.
+    s.note("backpressure: res_ready low through two OK batches")
+    s.res_ready(READY_LOW)
+    for _ in range(2):
+        h, y = s.jacobian(n, 8, scale=0.3)
+        s.batch(h, y, status=OK)
+    s.wait_cycles(8000)
+    s.res_ready(READY_HIGH)
+    s.sync()
+    s.symmetry(n)
+
     # gaps in meas_valid
     s.note("backpressure: measurement stream with gaps and a dry spell")
     s.res_ready(READY_HIGH)
@@ -505,6 +534,23 @@ def run_covport(engine_class):
     s.sync()
     s.symmetry(1)
     s.read_tiles(3)
+
+    # At n = 14 the last block has two padding rows and columns, which hold +inf here and must
+    # still be read as +0. A write offered in the cycle after the header waits for the batch.
+    n = 14
+    s.note("covport: n = 14, +inf in the padding, write offered in the cycle after the header")
+    s.write_p(s.covariance(n), n, padding=POS_INF)
+    s.configure(n, 8, s.r_diagonal(8))
+    h, y = s.jacobian(n, 8, scale=0.3)
+    s.batch_then_request(h, y, 8 * 4 + 3, write=pack(s.normal(0.05), s.normal(0.05)), status=OK)
+    s.sync()
+    s.symmetry(n)
+    s.read_tiles(tile_count(n))
+    s.note("covport: read offered in the cycle after the header")
+    h, y = s.jacobian(n, 8, scale=0.3)
+    s.batch_then_request(h, y, 8 * 4 + 3, status=OK)
+    s.sync()
+    s.read_tiles(tile_count(n))
     return s
 
 
@@ -582,6 +628,17 @@ def run_errors(engine_class):
     s.batch(h, y, status=OK)
     check_p(n)
 
+    # The products of steps 1 and 2 end while the stream waits before y, so the bad y is only
+    # seen after them.
+    s.note("errors: NaN in y after a long wait for the y words")
+    h, y = s.jacobian(n, 3, scale=0.3)
+    y[2] = QNAN
+    words = s.measurement(h, y)
+    gaps = [0] * len(words)
+    gaps[-4] = 600
+    s.send(words, gaps=gaps, status=BAD_INPUT)
+    check_p(n)
+
     # negative pivots from an indefinite P
     def indefinite(diagonal):
         q = [row[:] for row in p]
@@ -609,6 +666,15 @@ def run_errors(engine_class):
     s.configure(4, 1, [f32(0.001)])
     s.batch(rows(4, [[f32(0.5)]]), [f32(3.0e38)] + [0] * 7, status=NONFINITE)
     check_p(n)
+    s.note("errors: dx overflows in an odd column")
+    s.batch(rows(4, [[0, f32(0.5)]]), [f32(3.0e38)] + [0] * 7, status=NONFINITE)
+    check_p(n)
+
+    # The smallest normal pivot has the largest reciprocal, 2^63, which is still finite.
+    s.note("errors: smallest pivot, R = 2^-126 and a zero H row")
+    s.configure(4, 1, [0x00800000])
+    s.batch(rows(4, [[0, 0, 0, 0]]), [f32(1.0)] + [0] * 7, status=OK)
+    check_p(n)
 
     # overflow in P after step 7, reported by the trailer
     s.note("errors: P overflows in step 7")
@@ -616,6 +682,14 @@ def run_errors(engine_class):
     q[1][0] = q[0][1] = f32(-1.0e19)
     s.write_p(q, n)
     s.configure(4, 1, [f32(1.0)])
+    s.batch(rows(4, [[f32(1.0)]]), [f32(1.0)] + [0] * 7, status=OK, trailer=1)
+    s.sync()
+    s.symmetry(n)
+    s.read_tiles(tile_count(n))
+    s.note("errors: P overflows in step 7 at an even column")
+    q = indefinite({0: 1.0, 2: -3.0e38})
+    q[2][0] = q[0][2] = f32(-1.0e19)
+    s.write_p(q, n)
     s.batch(rows(4, [[f32(1.0)]]), [f32(1.0)] + [0] * 7, status=OK, trailer=1)
     s.sync()
     s.symmetry(n)
@@ -629,6 +703,13 @@ def run_errors(engine_class):
     s.batch(h, y, status=OK)
     check_p(n)
     return s
+
+
+# Cycles from the last beat of an n = 16 packet to a reset in the factor unit's program and in
+# the gain and difference jobs (the status word is ready 940 to 960 cycles after that beat), and
+# the edges that rst_n stays low. With broadcast beats in flight, rst_n stays low for three
+# edges, because the engine's bus-bound assertion looks back five cycles across the reset.
+RESET_DELAYS = (("factor program", 500, 2), ("gain and difference jobs", 840, 3))
 
 
 def run_reset(engine_class):
@@ -694,6 +775,27 @@ def run_reset(engine_class):
     s.sync()
     s.symmetry(n)
     s.read_tiles(tile_count(n))
+
+    # Reset while the factor unit runs and while the gain and difference jobs broadcast their
+    # operands, each time before step 7 starts, so P keeps its old values. The next packets
+    # go in from the first accepting edge.
+    for phase, delay, edges in RESET_DELAYS:
+        s.note(f"reset: during the {phase}, traffic right after release")
+        s.res_ready(READY_LOW)
+        h, y = s.jacobian(n, 8, scale=0.3)
+        interrupted = s.measurement(h, y)
+        for word in interrupted:
+            s.record(OP_MEAS, 0, 0, word)
+        s.accepted += len(interrupted)
+        s.reset_assert(NO_RESULT, s.accepted, delay)
+        s.res_ready(READY_HIGH)
+        s.configure(n, 8, r)
+        h, y = s.jacobian(n, 8, scale=0.3)
+        s.batch(h, y, status=OK)
+        s.reset_release(edges)
+        s.sync()
+        s.symmetry(n)
+        s.read_tiles(tile_count(n))
     return s
 
 
