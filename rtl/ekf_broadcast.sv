@@ -10,9 +10,8 @@ module ekf_broadcast
   input  logic [2:0]        beat_column,
   input  logic              beat_y_lane,
   input  logic [3:0][63:0]  buffer_rdata,
-  input  logic [255:0]      sinv_col,
+  input  logic [35:0][31:0] x_lower,
   input  logic [255:0]      y_vec,
-  output logic [2:0]        col_sel,
   output logic [7:0]        bcast_valid,
   output logic [7:0][255:0] bcast_data
 );
@@ -35,14 +34,39 @@ module ekf_broadcast
     y_lane_pipe <= {y_lane_pipe[SOURCE_DELAY-2:0], beat_y_lane};
   end
 
-  // The Sinv column is selected a cycle early and registered, so the select and the wires to
-  // and from the factor unit get a cycle of their own.
-  logic [255:0] sinv_q;
-
-  assign col_sel = column_pipe[SOURCE_DELAY-2];
+  // The Sinv column is selected from the factor unit's lower triangle of X two cycles early
+  // and registered twice, so the select and the wires back to the spine each get a cycle of
+  // their own. Each word has its own copy of the decoded column, which sits beside the eight
+  // entries that it picks from.
+  logic [7:0][7:0] sinv_select_q;
+  logic [255:0]    sinv_column;
+  logic [255:0]    sinv_factor_q;
+  logic [255:0]    sinv_q;
 
   always_ff @(posedge clk) begin
-    sinv_q <= sinv_col;
+    for (int i = 0; i < 8; i++) begin
+      sinv_select_q[i] <= 8'(1) << beat_column;
+    end
+  end
+
+  // Pick word i of column c, entry max(i,c)(max(i,c)+1)/2 + min(i,c)
+  always_comb begin
+    int high;
+    int low;
+    sinv_column = '0;
+    for (int i = 0; i < 8; i++) begin
+      for (int c = 0; c < 8; c++) begin
+        high = (c > i) ? c : i;
+        low = (c > i) ? i : c;
+        sinv_column[32 * i +: 32] = sinv_column[32 * i +: 32]
+          | ({32{sinv_select_q[i][c]}} & x_lower[high * (high + 1) / 2 + low]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sinv_factor_q <= sinv_column;
+    sinv_q <= sinv_factor_q;
   end
 
   // Source register in the spine: bank words or the Sinv column

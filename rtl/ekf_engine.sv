@@ -31,12 +31,35 @@ module ekf_engine
   // Reset
 
   logic rst_sync;
+  logic rst_frontend;
+  logic rst_covport;
+  logic rst_result;
   logic rst_unit;
 
   ekf_reset_sync u_reset_sync (
     .clk         (clk),
     .rst_n_async (rst_n),
     .rst_n_sync  (rst_sync)
+  );
+
+  // Each port unit has a synchronizer of its own beside it. They release on the same edge as
+  // the sequencer's, and spare the synchronized reset a tree across the whole spine.
+  ekf_reset_sync u_reset_sync_frontend (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .rst_n_sync  (rst_frontend)
+  );
+
+  ekf_reset_sync u_reset_sync_covport (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .rst_n_sync  (rst_covport)
+  );
+
+  ekf_reset_sync u_reset_sync_result (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .rst_n_sync  (rst_result)
   );
 
   // The port units and the sequencer leave reset with the synchronizer, so a transfer at the
@@ -65,7 +88,7 @@ module ekf_engine
 
   ekf_frontend u_frontend (
     .clk          (clk),
-    .rst_n        (rst_sync),
+    .rst_n        (rst_frontend),
     .meas_valid   (meas_valid),
     .meas_data    (meas_data),
     .meas_ready   (frontend_meas_ready),
@@ -105,7 +128,7 @@ module ekf_engine
 
   ekf_result u_result (
     .clk               (clk),
-    .rst_n             (rst_sync),
+    .rst_n             (rst_result),
     .res_valid         (result_res_valid),
     .res_data          (res_data),
     .res_ready         (res_ready),
@@ -142,7 +165,7 @@ module ekf_engine
 
   ekf_covport u_covport (
     .clk           (clk),
-    .rst_n         (rst_sync),
+    .rst_n         (rst_covport),
     .cov_req_valid (cov_req_valid),
     .cov_req_write (cov_req_write),
     .cov_req_addr  (cov_req_addr),
@@ -165,10 +188,10 @@ module ekf_engine
 
   // Port gates: the synchronized reset falls at once, so no transfer is taken while the
   // logic behind the port is held in reset.
-  assign meas_ready = frontend_meas_ready & rst_sync;
-  assign cov_req_ready = covport_req_ready & rst_sync;
-  assign res_valid = result_res_valid & rst_sync;
-  assign cov_rsp_valid = covport_rsp_valid & rst_sync;
+  assign meas_ready = frontend_meas_ready & rst_frontend;
+  assign cov_req_ready = covport_req_ready & rst_covport;
+  assign res_valid = result_res_valid & rst_result;
+  assign cov_rsp_valid = covport_rsp_valid & rst_covport;
 
   // Sequencer and write-back
 
@@ -180,6 +203,7 @@ module ekf_engine
   logic [43:0]       kt_done;
   logic [43:0]       d_done;
   logic [7:0]        drain_free;
+  logic [7:0]        drain_free_next;
   logic [7:0]        drain_nearly_free;
   logic [11:0]       bank_reserve;
   logic [11:0]       drain_want;
@@ -222,6 +246,7 @@ module ekf_engine
     .kt_done           (kt_done),
     .d_done            (d_done),
     .drain_free        (drain_free),
+    .drain_free_next   (drain_free_next),
     .drain_nearly_free (drain_nearly_free),
     .bank_reserve      (bank_reserve),
     .drain_want        (drain_want),
@@ -269,6 +294,7 @@ module ekf_engine
     .kt_done         (kt_done),
     .d_done          (d_done),
     .drain_free      (drain_free),
+    .drain_free_next (drain_free_next),
     .drain_nearly_free (drain_nearly_free),
     .bank_reserve    (bank_reserve),
     .drain_want      (drain_want),
@@ -286,8 +312,7 @@ module ekf_engine
   logic         n_wr_bank;
   logic [7:0]   n_wr_addr;
   logic [63:0]  n_wr_data;
-  logic [2:0]   col_sel;
-  logic [255:0] sinv_col;
+  logic [35:0][31:0] x_lower;
 
   always_ff @(posedge clk) begin
     factor_clock_enable <= !rst_unit || batch_active || batch_start;
@@ -315,8 +340,9 @@ module ekf_engine
     .n_wr_bank  (n_wr_bank),
     .n_wr_addr  (n_wr_addr),
     .n_wr_data  (n_wr_data),
-    .col_sel    (col_sel),
-    .sinv_col   (sinv_col),
+    .col_sel    (3'd0),
+    .sinv_col   (),
+    .x_lower    (x_lower),
     .done       (factor_done),
     .bad_pivot  (factor_bad_pivot),
     .nonfinite  (factor_nonfinite)
@@ -561,9 +587,8 @@ module ekf_engine
     .beat_column  (action.beat_column),
     .beat_y_lane  (action.beat_y_lane),
     .buffer_rdata (sram_rdata[11:8]),
-    .sinv_col     (sinv_col),
+    .x_lower      (x_lower),
     .y_vec        (y_vec),
-    .col_sel      (col_sel),
     .bcast_valid  (bcast_valid),
     .bcast_data   (bcast_data)
   );
@@ -752,11 +777,14 @@ module ekf_engine
 
   // Four-cycle bound: a bank word meets its load command at the tile port three edges after
   // its bank address edge, so the tile's operand register takes it at the fourth. The
-  // decision register leads the address edge by two cycles.
+  // decision register leads the address edge by two cycles. Each check looks five cycles back,
+  // so it holds off until no reset fell in that window: a reset clears the registers between
+  // the address edge and the operand edge.
   for (genvar x = 0; x < 8; x++) begin : g_xbar_bound
     for (genvar b = 0; b < 8; b++) begin : g_bank
       assert property (@(posedge clk) disable iff (!rst_unit)
-        xbar_valid[x] && $past(action.xbar_bank[x], 5) == 3'(b) |-> cmd_valid[x] && cmd_op[x] == OP_LOAD_P
+        $past(rst_unit, 1) && $past(rst_unit, 2) && $past(rst_unit, 3) && $past(rst_unit, 4) && $past(rst_unit, 5)
+        && xbar_valid[x] && $past(action.xbar_bank[x], 5) == 3'(b) |-> cmd_valid[x] && cmd_op[x] == OP_LOAD_P
           && $past(sram_ce[b] && !sram_we[b], 3) && xbar_data[x] == $past(sram_rdata[b], 2));
     end
     assert property (@(posedge clk) disable iff (!rst_unit)
@@ -768,7 +796,8 @@ module ekf_engine
   for (genvar l = 0; l < 4; l++) begin : g_bus_bound
     for (genvar r = 0; r < 4; r++) begin : g_repeater
       assert property (@(posedge clk) disable iff (!rst_unit)
-        $past(action.beat_valid && action.beat_source == BEAT_BANKS && action.buffer_read[l]
+        $past(rst_unit, 1) && $past(rst_unit, 2) && $past(rst_unit, 3) && $past(rst_unit, 4) && $past(rst_unit, 5)
+        && $past(action.beat_valid && action.beat_source == BEAT_BANKS && action.buffer_read[l]
           && !(l == 3 && action.beat_y_lane), 5)
         |-> bcast_valid[r] && $past(sram_ce[BANK_HB0 + l] && !sram_we[BANK_HB0 + l], 3)
           && bcast_data[r][64 * l +: 64] == $past(sram_rdata[BANK_HB0 + l], 2));

@@ -17,6 +17,7 @@ module ekf_factor (
   output logic [63:0]  n_wr_data,
   input  logic [2:0]   col_sel,
   output logic [255:0] sinv_col,
+  output logic [35:0][31:0] x_lower,
   output logic         done,
   output logic         bad_pivot,
   output logic         nonfinite
@@ -163,21 +164,26 @@ module ekf_factor (
     .waiting     (writer_waiting)
   );
 
-  // select an Sinv column from the lower triangle of X
+  // The lower triangle of X, for a select outside the unit
+  assign x_lower = registers[35:0];
+
+  // Select an Sinv column from the lower triangle of X. Each word is an AND-OR of its eight
+  // fixed entries, so the decoded column reaches only 32 bits of each word.
   for (genvar i = 0; i < 8; i++) begin : g_sinv
-    logic       row_above;
-    logic [5:0] high;
-    logic [5:0] low;
-    logic [5:0] index;
-    if (i == 0) begin : g_first
-      assign row_above = 1'b0;
-    end else begin : g_other
-      assign row_above = col_sel < 3'(i);
+    logic [31:0] word;
+
+    always_comb begin
+      int high;
+      int low;
+      word = '0;
+      for (int c = 0; c < 8; c++) begin
+        high = (c > i) ? c : i;
+        low = (c > i) ? i : c;
+        word = word | ({32{col_sel == 3'(c)}} & registers[high * (high + 1) / 2 + low]);
+      end
     end
-    assign high = row_above ? 6'(i) : 6'(col_sel);
-    assign low = row_above ? 6'(col_sel) : 6'(i);
-    assign index = ((high * (high + 6'd1)) >> 1) + low;
-    assign sinv_col[32 * i +: 32] = registers[index];
+
+    assign sinv_col[32 * i +: 32] = word;
   end
 
 endmodule

@@ -44,22 +44,20 @@ module ekf_factor_issue (
   localparam logic [31:0] FP_MINUS_ZERO = 32'h8000_0000;
 
   // Read one source from a flat table: registers 0..71, R 72..79, constants 80..82. The fetch
-  // stage decodes each source index into one-hot groups of eight and one-hot words within a
-  // group, so the read is a single AND-OR level behind registers.
+  // stage decodes each source index into a one-hot select of its own flop for every entry, so
+  // the read is a single AND-OR level behind registers that sit beside the words they pick.
   localparam int SOURCES = 88;
-  localparam int GROUPS = SOURCES / 8;
 
   logic [SOURCES-1:0][31:0] source_table;
 
   function automatic logic [31:0] read_source(
-    input logic [GROUPS-1:0]          group,
-    input logic [7:0]                 word,
+    input logic [SOURCES-1:0]         select,
     input logic [SOURCES-1:0][31:0]   values
   );
     logic [31:0] value;
     value = '0;
     for (int k = 0; k < SOURCES; k++) begin
-      value = value | (values[k] & {32{group[k / 8] & word[k % 8]}});
+      value = value | (values[k] & {32{select[k]}});
     end
     return value;
   endfunction
@@ -90,8 +88,7 @@ module ekf_factor_issue (
   logic                  issued_last;
   logic                  fetch_valid;
   logic [34:0]           fetch_word;
-  logic [2:0][GROUPS-1:0] fetch_group;
-  logic [2:0][7:0]       fetch_member;
+  logic [2:0][SOURCES-1:0] fetch_select;
   logic                  issue_valid;
   logic [34:0]           issue_word;
   logic [31:0]           operand_a;
@@ -317,15 +314,14 @@ module ekf_factor_issue (
     if (fetch_load) begin
       fetch_word <= rom_word;
       for (int s = 0; s < 3; s++) begin
-        fetch_group[s] <= GROUPS'(1) << rom_word[24 - 7 * s -: 4];
-        fetch_member[s] <= 8'(1) << rom_word[20 - 7 * s -: 3];
+        fetch_select[s] <= SOURCES'(1) << rom_word[24 - 7 * s -: 7];
       end
     end
     if (issue_load) begin
       issue_word <= fetch_word;
-      operand_a <= forward(fetch_source_a, read_source(fetch_group[0], fetch_member[0], source_table), fma_write, fma_dest, fma_y, div_write, div_dest, div_y);
-      operand_b <= forward(fetch_source_b, read_source(fetch_group[1], fetch_member[1], source_table), fma_write, fma_dest, fma_y, div_write, div_dest, div_y);
-      operand_c <= forward(fetch_source_c, read_source(fetch_group[2], fetch_member[2], source_table), fma_write, fma_dest, fma_y, div_write, div_dest, div_y);
+      operand_a <= forward(fetch_source_a, read_source(fetch_select[0], source_table), fma_write, fma_dest, fma_y, div_write, div_dest, div_y);
+      operand_b <= forward(fetch_source_b, read_source(fetch_select[1], source_table), fma_write, fma_dest, fma_y, div_write, div_dest, div_y);
+      operand_c <= forward(fetch_source_c, read_source(fetch_select[2], source_table), fma_write, fma_dest, fma_y, div_write, div_dest, div_y);
     end else begin
       operand_a <= value_a;
       operand_b <= value_b;

@@ -41,6 +41,7 @@ module ekf_sequencer
   input  logic [43:0]       kt_done,
   input  logic [43:0]       d_done,
   input  logic [7:0]        drain_free,
+  input  logic [7:0]        drain_free_next,
   input  logic [7:0]        drain_nearly_free,
   input  logic [11:0]       bank_reserve,
   input  logic [11:0]       drain_want,
@@ -103,24 +104,32 @@ module ekf_sequencer
   // two rounds they would need pair 0 before its round ends, so they run after it instead.
   always_comb begin
     logic [7:0] blocks;
-    blocks = ({1'b0, cfg_n} + 8'd3) >> 2;
+    blocks = ({1'b0, n_q} + 8'd3) >> 2;
     nb_next = blocks[4:0];
     np_next = {nb_next, 1'b0};
     rounds_next = 3'(({1'b0, np_next} + 7'd7) >> 3);
     co_run_next = rounds_next >= 3'd3 && np_next[2:0] != 3'd0 && np_next[2:0] <= 3'd4;
   end
 
+  // Take the configuration on batch_start alone, which arrives late from across the spine,
+  // since a batch starts only while the sequencer is idle. The job sizes follow from n_q in the
+  // setup cycle, before any issuer starts.
   always_ff @(posedge clk) begin
-    if (state == STATE_IDLE && batch_start) begin
+    if (batch_start) begin
+      n_q <= cfg_n;
+      m_q <= cfg_m;
+    end
+    if (state == STATE_SETUP) begin
       nb <= nb_next;
       nc <= {nb_next, 2'b00};
       np <= np_next;
       rounds <= rounds_next;
       co_run <= co_run_next;
       tail_start <= co_run_next ? {rounds_next - 3'd1, 4'b0000} : 7'd0;
-      config_ok <= cfg_n >= 7'd1 && cfg_n <= 7'(N_MAX) && cfg_m >= 4'd1 && cfg_m <= 4'(M_MAX);
     end
   end
+
+  assign config_ok = n_q >= 7'd1 && n_q <= 7'(N_MAX) && m_q >= 4'd1 && m_q <= 4'(M_MAX);
 
   logic        packet_seen;
   logic [3:0]  packet_status;
@@ -180,8 +189,6 @@ module ekf_sequencer
         STATE_IDLE: begin
           if (batch_start) begin
             batch_active <= 1'b1;
-            n_q <= cfg_n;
-            m_q <= cfg_m;
             packet_seen <= 1'b0;
             writeback_clear <= 1'b1;
             state <= STATE_SETUP;
@@ -189,7 +196,7 @@ module ekf_sequencer
         end
 
         STATE_SETUP: begin
-          tile_count <= triangle(nb);
+          tile_count <= triangle(nb_next);
           if (config_ok) begin
             product_start <= 1'b1;
             state <= STATE_PRODUCT;
@@ -365,7 +372,7 @@ module ekf_sequencer
     .tail_start  (tail_start),
     .h_columns   (h_columns),
     .hp_done     (hp_done),
-    .drain_free  (drain_free),
+    .drain_free_next (drain_free_next),
     .cov_busy    (cov_busy),
     .action      (product_action),
     .drain_push  (product_push),
@@ -440,6 +447,9 @@ module ekf_sequencer
       arg_pipe[s] <= arg_pipe[s - 1];
     end
   end
+
+  // A header is taken only while no batch runs
+  assert property (@(posedge clk) disable iff (!rst_n) batch_start |-> state == STATE_IDLE);
 
   assign cmd_valid = valid_pipe[COMMAND_DELAY - 1];
   assign cmd_op = op_pipe[COMMAND_DELAY - 1];

@@ -110,10 +110,32 @@ module ekf_sequencer_gain
     end
   end
 
+  // Look up the K^T drains of the D pairs a cycle ahead, for the pairs of this wave, of the
+  // next and of the first, and pick the one that holds after the edge. The done bits only
+  // rise within a batch, so a lookup a cycle old can only hold a window back.
+  logic [7:0] kt_same_q;
+  logic [7:0] kt_next_q;
+  logic [7:0] kt_first_q;
+  logic       took_first_q;
+  logic       took_next_q;
+  logic [7:0] kt_ready;
+
+  always_ff @(posedge clk) begin
+    for (int x = 0; x < 8; x++) begin
+      kt_same_q[x] <= kt_done[pair_of[x]];
+      kt_next_q[x] <= kt_done[next_pair_of[x]];
+      kt_first_q[x] <= kt_done[first_pair_of[x]];
+    end
+    took_first_q <= start;
+    took_next_q <= !start && window_open && issue_step && j == 3'd7;
+  end
+
+  assign kt_ready = took_first_q ? kt_first_q : took_next_q ? kt_next_q : kt_same_q;
+
   always_comb begin
     window_ready = 1'b1;
     for (int x = 0; x < 8; x++) begin
-      if (d_tiles[x] && !kt_done[pair_of[x]]) begin
+      if (d_tiles[x] && !kt_ready[x]) begin
         window_ready = 1'b0;
       end
     end
@@ -268,10 +290,22 @@ module ekf_sequencer_gain
   logic [7:0][2:0] init_slot;
   logic [7:0]      init_settling;
 
+  // The eight row-word addresses of a tile's HP pair hang off the pair register alone, so the
+  // pending word only picks one of them.
+  logic [7:0][7:0][7:0] init_candidate;
+
+  always_comb begin
+    for (int x = 0; x < 8; x++) begin
+      for (int w = 0; w < 8; w++) begin
+        init_candidate[x][w] = row_word_address(3'(w), init_pair[x][5:1]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int x = 0; x < 8; x++) begin
       operand_address[x] <= row_word_address(j, pair_of[x][5:1]);
-      init_address[x] <= row_word_address(init_word[x], init_pair[x][5:1]);
+      init_address[x] <= init_candidate[x][init_word[x]];
       init_slot[x] <= init_word[x];
     end
   end

@@ -17,7 +17,7 @@ module ekf_sequencer_product
   input  logic [6:0]       tail_start,
   input  logic [6:0]       h_columns,
   input  logic [43:0]      hp_done,
-  input  logic [7:0]       drain_free,
+  input  logic [7:0]       drain_free_next,
   input  logic             cov_busy,
   output seq_action_t      action,
   output logic [7:0]       drain_push,
@@ -180,9 +180,6 @@ module ekf_sequencer_product
   logic [3:0][4:0] xbar_high;
   logic [3:0][4:0] xbar_low;
   logic [3:0][7:0] xbar_tile;
-  logic [1:0]      xbar_age;
-  logic [2:0]      xbar_round_q;
-  logic [4:0]      xbar_group_q;
 
   always_ff @(posedge clk) begin
     logic [4:0] block_j;
@@ -200,18 +197,15 @@ module ekf_sequencer_product
       xbar_columns[s] <= block_extent(n, block_j);
       xbar_tile[s] <= triangle(xbar_high[s]) + {3'b000, xbar_low[s]};
     end
-    xbar_round_q <= load_round;
-    xbar_group_q <= load_group;
-    if (xbar_round_q != load_round || xbar_group_q != load_group) begin
-      xbar_age <= '0;
-    end else if (xbar_age != 2'd2) begin
-      xbar_age <= xbar_age + 2'd1;
-    end
   end
 
-  logic xbar_steady;
+  // The group counts as steady from the third cycle after it changes or a job starts. The wait
+  // is set at the edge that changes the group, so the select needs no comparison of counters.
+  logic [1:0] xbar_wait;
+  logic       group_moves;
+  logic       xbar_steady;
 
-  assign xbar_steady = xbar_age == 2'd2 && xbar_round_q == load_round && xbar_group_q == load_group;
+  assign xbar_steady = xbar_wait == 2'd0;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
@@ -221,18 +215,22 @@ module ekf_sequencer_product
   end
 
   // a window starts only when its operands exist and its drains are free
+  logic h_ready;
+  logic hp_ready;
+  logic drains_ready;
+
   always_comb begin
     window_ready = 1'b1;
-    if (has_h && !(h_columns > column)) begin
+    if (has_h && !h_ready) begin
       window_ready = 1'b0;
     end
-    if (s_load && !hp_done[s_pair]) begin
+    if (s_load && !hp_ready) begin
       window_ready = 1'b0;
     end
     if (xbar_pairs != 4'b0000 && cov_busy) begin
       window_ready = 1'b0;
     end
-    if ((last_tiles & ~drain_free) != 8'h00) begin
+    if (!drains_ready) begin
       window_ready = 1'b0;
     end
   end
@@ -250,8 +248,12 @@ module ekf_sequencer_product
   logic [3:0] pending_x1;
   logic [3:0] pending_s;
   logic       window_open;
+  logic       window_live;
 
-  assign window_open = kind != KIND_IDLE && (cycle != 5'd0 || window_ready);
+  // The serve logic assumes an open window and its results are gated last, so the late
+  // readiness of a waiting window does not run through the load selection.
+  assign window_live = kind != KIND_IDLE;
+  assign window_open = window_live && (cycle != 5'd0 || window_ready);
 
   always_comb begin
     if (cycle == 5'd0) begin
@@ -279,6 +281,7 @@ module ekf_sequencer_product
   logic [7:0] busy_tiles;
   logic       pending_left;
   logic       window_end;
+  logic       window_done;
   logic       issue_step;
 
   always_comb begin
@@ -292,7 +295,7 @@ module ekf_sequencer_product
     serve_x_second = 1'b0;
     serve_s = '0;
     busy_tiles = '0;
-    if (window_open) begin
+    if (window_live) begin
       if (pending_h1) begin
         serve_h1 = 1'b1;
         busy_tiles = h_targets;
@@ -322,17 +325,18 @@ module ekf_sequencer_product
 
   always_comb begin
     pending_left = pending_h1 || pending_h2 || pending_x0 != 4'h0 || pending_x1 != 4'h0 || pending_s != 4'h0;
-    issue_step = window_open && has_step && !pending_left && cycle >= 5'(WINDOW - 1);
+    issue_step = window_live && has_step && !pending_left && cycle >= 5'(WINDOW - 1);
     if (has_step) begin
-      window_end = issue_step;
+      window_done = issue_step;
     end else begin
-      window_end = window_open
+      window_done = window_live
         && !(pending_h1 && !serve_h1)
         && !(pending_h2 && !serve_h2)
         && (pending_x0 & ~(serve_x_second ? 4'h0 : serve_x)) == 4'h0
         && (pending_x1 & ~(serve_x_second ? serve_x : 4'h0)) == 4'h0
         && (pending_s & ~serve_s) == 4'h0;
     end
+    window_end = window_open && window_done;
   end
 
   always_ff @(posedge clk) begin
@@ -411,6 +415,55 @@ module ekf_sequencer_product
     endcase
   end
 
+  // The H column count, the HP done bits and the drains come from across the spine, so they
+  // are looked up a cycle ahead, for this window and for the next, and the lookup that holds
+  // after the edge is picked. The column count and the done bits only grow within a batch, so
+  // a lookup a cycle old can only hold a window back. The drains are looked up in the
+  // write-back's next state, so they hold exactly. The first window of a job needs none.
+  window_t following;
+  logic    h_same_q;
+  logic    h_next_q;
+  logic    hp_same_q;
+  logic    hp_next_q;
+  logic    drains_same_q;
+  logic    drains_next_q;
+  logic    took_next_q;
+
+  assign following = describe(next_kind, next_round, next_k, next_s_k, next_load_round);
+
+  always_ff @(posedge clk) begin
+    h_same_q <= h_columns > column;
+    h_next_q <= h_columns > following.column;
+    hp_same_q <= hp_done[s_pair];
+    hp_next_q <= hp_done[following.s_pair];
+    drains_same_q <= (last_tiles & ~drain_free_next) == 8'h00;
+    drains_next_q <= (following.last_tiles & ~drain_free_next) == 8'h00;
+    took_next_q <= rst_n && !abort && !start && window_open && window_end;
+  end
+
+  assign h_ready = took_next_q ? h_next_q : h_same_q;
+  assign hp_ready = took_next_q ? hp_next_q : hp_same_q;
+  assign drains_ready = took_next_q ? drains_next_q : drains_same_q;
+
+  always_comb begin
+    group_moves = 1'b0;
+    if (!rst_n || abort) begin
+      group_moves = 1'b0;
+    end else if (start) begin
+      group_moves = 1'b1;
+    end else if (window_open && window_end) begin
+      group_moves = next_load_round != load_round || next_load_group != load_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || group_moves) begin
+      xbar_wait <= 2'd3;
+    end else if (xbar_wait != 2'd0) begin
+      xbar_wait <= xbar_wait - 2'd1;
+    end
+  end
+
   // Window counters
 
   always_ff @(posedge clk) begin
@@ -442,7 +495,7 @@ module ekf_sequencer_product
         load_round <= next_load_round;
         load_group <= next_load_group;
         load_quarter <= next_load_quarter;
-        window <= describe(next_kind, next_round, next_k, next_s_k, next_load_round);
+        window <= following;
       end
     end
   end
@@ -451,6 +504,10 @@ module ekf_sequencer_product
 
   // Build the decision cycle
 
+  seq_action_t             open_action;
+  logic [7:0]              open_push;
+  drain_descriptor_t [7:0] open_descriptor;
+
   always_comb begin
     logic [2:0] word;
     logic [1:0] s_lane;
@@ -458,24 +515,24 @@ module ekf_sequencer_product
     word = '0;
     s_lane = '0;
     h_arg = '0;
-    action = '0;
-    drain_push = '0;
-    drain_descriptor = '0;
+    open_action = '0;
+    open_push = '0;
+    open_descriptor = '0;
 
     // H column beat to HP and S tiles
     if (serve_h1 || serve_h2) begin
-      action.buffer_read[0] = 1'b1;
-      action.buffer_read[1] = 1'b1;
-      action.buffer_address[0] = {column, serve_h2};
-      action.buffer_address[1] = {column, serve_h2};
-      action.beat_valid = 1'b1;
-      action.beat_source = BEAT_BANKS;
+      open_action.buffer_read[0] = 1'b1;
+      open_action.buffer_read[1] = 1'b1;
+      open_action.buffer_address[0] = {column, serve_h2};
+      open_action.buffer_address[1] = {column, serve_h2};
+      open_action.beat_valid = 1'b1;
+      open_action.beat_source = BEAT_BANKS;
       h_arg = bus_lane_arg(2'd0, serve_h2 ? 3'd1 : 3'd0) | bus_lane_arg(2'd1, serve_h2 ? 3'd3 : 3'd2);
       for (int x = 0; x < 8; x++) begin
         if (h_targets[x]) begin
-          action.command_valid[x] = 1'b1;
-          action.command_op[x] = OP_LOAD_BUS;
-          action.command_arg[x] = h_arg;
+          open_action.command_valid[x] = 1'b1;
+          open_action.command_op[x] = OP_LOAD_BUS;
+          open_action.command_arg[x] = h_arg;
         end
       end
     end
@@ -484,15 +541,15 @@ module ekf_sequencer_product
     for (int s = 0; s < 4; s++) begin
       if (serve_x[s]) begin
         word = xbar_address_base[s][2:0] + {2'b00, serve_x_second};
-        action.p_read[xbar_bank_of[s]] = 1'b1;
-        action.p_address[xbar_bank_of[s]] = {xbar_address_base[s][7:3], word};
+        open_action.p_read[xbar_bank_of[s]] = 1'b1;
+        open_action.p_address[xbar_bank_of[s]] = {xbar_address_base[s][7:3], word};
         for (int h = 0; h < 2; h++) begin
           if (xbar_tiles[2 * s + h]) begin
-            action.command_valid[2 * s + h] = 1'b1;
-            action.command_op[2 * s + h] = OP_LOAD_P;
-            action.command_arg[2 * s + h] = load_p_arg(word, xbar_rows[s], xbar_columns[s]);
-            action.xbar_bank[2 * s + h] = xbar_bank_of[s];
-            action.xbar_transpose[2 * s + h] = xbar_transpose_of[s];
+            open_action.command_valid[2 * s + h] = 1'b1;
+            open_action.command_op[2 * s + h] = OP_LOAD_P;
+            open_action.command_arg[2 * s + h] = load_p_arg(word, xbar_rows[s], xbar_columns[s]);
+            open_action.xbar_bank[2 * s + h] = xbar_bank_of[s];
+            open_action.xbar_transpose[2 * s + h] = xbar_transpose_of[s];
           end
         end
       end
@@ -502,13 +559,13 @@ module ekf_sequencer_product
     s_lane = {1'b1, s_pair[0]};
     for (int s = 0; s < 4; s++) begin
       if (serve_s[s]) begin
-        action.buffer_read[s_lane] = 1'b1;
-        action.buffer_address[s_lane] = row_word_address(3'(2 * s) + {2'b00, s_half}, s_pair[5:1]);
-        action.beat_valid = 1'b1;
-        action.beat_source = BEAT_BANKS;
-        action.command_valid[4 + s] = 1'b1;
-        action.command_op[4 + s] = OP_LOAD_BUS;
-        action.command_arg[4 + s] = bus_lane_arg(s_lane, s_half ? 3'd5 : 3'd4);
+        open_action.buffer_read[s_lane] = 1'b1;
+        open_action.buffer_address[s_lane] = row_word_address(3'(2 * s) + {2'b00, s_half}, s_pair[5:1]);
+        open_action.beat_valid = 1'b1;
+        open_action.beat_source = BEAT_BANKS;
+        open_action.command_valid[4 + s] = 1'b1;
+        open_action.command_op[4 + s] = OP_LOAD_BUS;
+        open_action.command_arg[4 + s] = bus_lane_arg(s_lane, s_half ? 3'd5 : 3'd4);
       end
     end
 
@@ -516,27 +573,34 @@ module ekf_sequencer_product
     if (issue_step) begin
       for (int x = 0; x < 8; x++) begin
         if (hp_tiles[x]) begin
-          action.command_valid[x] = 1'b1;
-          action.command_op[x] = OP_STEP;
-          action.command_arg[x] = step_arg(SHAPE_COL, k == 7'd0, 1'b0, last_tiles[x], BSEL_P,
+          open_action.command_valid[x] = 1'b1;
+          open_action.command_op[x] = OP_STEP;
+          open_action.command_arg[x] = step_arg(SHAPE_COL, k == 7'd0, 1'b0, last_tiles[x], BSEL_P,
             k[1:0], 1'(x % 2), 1'b0, 1'b0, 1'b1, 1'b0, k[1:0] == 2'd0, 1'b0);
-          drain_push[x] = last_tiles[x];
-          drain_descriptor[x].kind = DRAIN_HP;
-          drain_descriptor[x].index = {round, 3'(x)};
+          open_push[x] = last_tiles[x];
+          open_descriptor[x].kind = DRAIN_HP;
+          open_descriptor[x].index = {round, 3'(x)};
         end
       end
       if (s_step) begin
         for (int x = 4; x < 8; x++) begin
-          action.command_valid[x] = 1'b1;
-          action.command_op[x] = OP_STEP;
-          action.command_arg[x] = step_arg(SHAPE_COL, s_index == 7'd0, 1'b0, last_tiles[x],
+          open_action.command_valid[x] = 1'b1;
+          open_action.command_op[x] = OP_STEP;
+          open_action.command_arg[x] = step_arg(SHAPE_COL, s_index == 7'd0, 1'b0, last_tiles[x],
             BSEL_PAR, 2'd0, 1'b0, s_index[0], 1'b0, 1'b1, !s_index[0], 1'b0, 1'b0);
-          drain_push[x] = last_tiles[x];
-          drain_descriptor[x].kind = DRAIN_S;
-          drain_descriptor[x].index = 6'(x - 4);
+          open_push[x] = last_tiles[x];
+          open_descriptor[x].kind = DRAIN_S;
+          open_descriptor[x].index = 6'(x - 4);
         end
       end
     end
+  end
+
+  // Gate the decision with the window's readiness
+  always_comb begin
+    action = window_open ? open_action : '0;
+    drain_push = window_open ? open_push : '0;
+    drain_descriptor = window_open ? open_descriptor : '0;
   end
 
 endmodule

@@ -24,6 +24,7 @@ module ekf_writeback
   output logic [43:0]       kt_done,
   output logic [43:0]       d_done,
   output logic [7:0]        drain_free,
+  output logic [7:0]        drain_free_next,
   output logic [7:0]        drain_nearly_free,
   output logic [11:0]       bank_reserve,
   output logic [11:0]       drain_want,
@@ -54,13 +55,9 @@ module ekf_writeback
     end
   end
 
-  // A last step may go early when at most three words of the previous drain are left
   always_comb begin
-    logic [3:0] words;
     for (int x = 0; x < 8; x++) begin
-      words = (descriptor[x].kind == DRAIN_D) ? 4'd9 : 4'd8;
       drain_free[x] = !descriptor_valid[x];
-      drain_nearly_free[x] = !queued_valid[x] && (!descriptor_valid[x] || words - granted[x] <= 4'd3);
     end
   end
 
@@ -199,6 +196,51 @@ module ekf_writeback
         end
       end
     end
+  end
+
+  // A last step may go early when at most three words of the previous drain are left. The
+  // flag is registered from the descriptors' next state, so the gain issuer reads a flop. The
+  // product issuer looks its drains up a cycle ahead in the next state too.
+  logic [7:0] nearly_free_next;
+
+  always_comb begin
+    logic       valid_next;
+    logic       queued_next;
+    logic [2:0] kind_next;
+    logic [3:0] granted_next;
+    logic [3:0] words;
+    for (int x = 0; x < 8; x++) begin
+      valid_next = descriptor_valid[x];
+      queued_next = queued_valid[x];
+      kind_next = descriptor[x].kind;
+      granted_next = grant[x] ? granted[x] + 4'd1 : granted[x];
+      if (finished[x]) begin
+        valid_next = queued_valid[x];
+        queued_next = 1'b0;
+        kind_next = queued_descriptor[x].kind;
+        granted_next = '0;
+      end
+      if (drain_push[x]) begin
+        if (!descriptor_valid[x] || (finished[x] && !queued_valid[x])) begin
+          valid_next = 1'b1;
+          kind_next = drain_descriptor[x].kind;
+          granted_next = '0;
+        end else begin
+          queued_next = 1'b1;
+        end
+      end
+      if (!rst_n) begin
+        valid_next = 1'b0;
+        queued_next = 1'b0;
+      end
+      words = (kind_next == DRAIN_D) ? 4'd9 : 4'd8;
+      drain_free_next[x] = !valid_next;
+      nearly_free_next[x] = !queued_next && (!valid_next || words - granted_next <= 4'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_nearly_free <= nearly_free_next;
   end
 
   // Grant pipeline: the grant leaves at once, and the tile shows the word one cycle later
@@ -352,6 +394,15 @@ module ekf_writeback
 
   assign idle = descriptor_valid == 8'h00 && queued_valid == 8'h00 && finished == 8'h00 && stage1_valid == 8'h00
     && stage2_valid == 8'h00 && !s_valid;
+
+  // The next-state flags follow the descriptors
+  assert property (@(posedge clk) disable iff (!rst_n) drain_free == $past(drain_free_next));
+
+  for (genvar x = 0; x < 8; x++) begin : g_nearly_free
+    assert property (@(posedge clk) disable iff (!rst_n)
+      drain_nearly_free[x] == (!queued_valid[x] && (!descriptor_valid[x]
+        || ((descriptor[x].kind == DRAIN_D) ? 4'd9 : 4'd8) - granted[x] <= 4'd3)));
+  end
 
   // Every granted word reaches its bank or the factor unit
   for (genvar x = 0; x < 8; x++) begin : g_granted_written

@@ -31,3 +31,8 @@ tile-syn-lanes1,2026-12-19,a51eb5c,ekf_tile,synthesis,,,,,,15544,2389.0
 tile-syn-lanes3,2026-12-19,a51eb5c,ekf_tile,synthesis,,,,,,25188,3607.0
 top-place-10,2026-12-20,6f175b9+,ekf_engine,detailed placement,-154.6,-9130.3,,,,78645,10743.4
 top-place-11,2026-12-20,6f175b9+,ekf_engine,detailed placement,-196.2,-3585.7,,,,79367,10816.7
+top-place-12,2026-12-20,6f175b9+,ekf_engine,detailed placement,-132.6,-1402.3,,,,77543,10743.5
+top-place-13,2026-12-20,6f175b9+,ekf_engine,detailed placement,-194.5,-3136.7,,,,78258,10790.6
+top-place-14,2026-12-20,6f175b9+,ekf_engine,detailed placement,-131.8,-1210.5,,,,77752,10751.0
+top-place-15,2026-12-20,6f175b9+,ekf_engine,detailed placement,-110.2,-639.3,,,,77972,10847.3
+top-place-16,2026-12-20,6f175b9+,ekf_engine,detailed placement,-40.5,-141.9,,,,78858,10931.5

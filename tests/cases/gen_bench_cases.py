@@ -707,9 +707,8 @@ def run_errors(engine_class):
 
 # Cycles from the last beat of an n = 16 packet to a reset in the factor unit's program and in
 # the gain and difference jobs (the status word is ready 940 to 960 cycles after that beat), and
-# the edges that rst_n stays low. With broadcast beats in flight, rst_n stays low for three
-# edges, because the engine's bus-bound assertion looks back five cycles across the reset.
-RESET_DELAYS = (("factor program", 500, 2), ("gain and difference jobs", 840, 3))
+# the edges that rst_n stays low.
+RESET_DELAYS = (("factor program", 500, 2), ("gain and difference jobs", 840, 2))
 
 
 def run_reset(engine_class):
