@@ -7,13 +7,17 @@ ci_mk_read := 1
 CI_DIR := build/ci
 CI_CHECKS ?= lock,design,bench,mutants
 
-# Two lanes run side by side: the sign-off function checks, and the tile flow with its checks.
-# Within a lane, STEP:NEED runs STEP only once NEED has passed.
-CI_LANE_FUNCTION := function-tile function-engine
+# Each function lane gets six cores: the mutants check is the longest step of CI.
+CI_FUNCTION_THREADS ?= 6
+
+# Three lanes run side by side: the sign-off function checks of each level, and the tile flow with
+# its checks. Within a lane, STEP:NEED runs STEP only once NEED has passed.
+CI_LANE_TILE := function-tile
+CI_LANE_ENGINE := function-engine
 CI_LANE_FLOW := synth-tile floorplan-tile:synth-tile place-tile:floorplan-tile gate:place-tile \
 	equivalence:place-tile floorplan-check:place-tile early-tile:place-tile synth-top:place-tile \
 	early-engine:synth-top
-CI_STEPS := $(CI_LANE_FUNCTION) $(CI_LANE_FLOW)
+CI_STEPS := $(CI_LANE_TILE) $(CI_LANE_ENGINE) $(CI_LANE_FLOW)
 
 .PHONY: ci $(foreach entry,$(CI_STEPS),ci-$(firstword $(subst :, ,$(entry))))
 
@@ -41,14 +45,17 @@ endef
 
 ci:
 	@mkdir -p $(CI_DIR)
-	@: > $(CI_DIR)/steps_function.txt
+	@: > $(CI_DIR)/steps_tile.txt
+	@: > $(CI_DIR)/steps_engine.txt
 	@: > $(CI_DIR)/steps_flow.txt
 	@run_start=$$(date +%s); \
-	( $(call ci_lane,$(CI_LANE_FUNCTION),function) ) & \
-	function_lane=$$!; \
+	( $(call ci_lane,$(CI_LANE_TILE),tile) ) & \
+	tile_lane=$$!; \
+	( $(call ci_lane,$(CI_LANE_ENGINE),engine) ) & \
+	engine_lane=$$!; \
 	( $(call ci_lane,$(CI_LANE_FLOW),flow) ); \
-	wait $$function_lane; \
-	cat $(CI_DIR)/steps_function.txt $(CI_DIR)/steps_flow.txt > $(CI_DIR)/steps.txt; \
+	wait $$tile_lane $$engine_lane; \
+	cat $(CI_DIR)/steps_tile.txt $(CI_DIR)/steps_engine.txt $(CI_DIR)/steps_flow.txt > $(CI_DIR)/steps.txt; \
 	echo "ci: summary"; \
 	awk '{ printf "  %-16s %-8s %5d s\n", $$1, $$2, $$3 }' $(CI_DIR)/steps.txt; \
 	echo "ci: all steps took $$(( $$(date +%s) - run_start )) s"; \
@@ -58,10 +65,10 @@ ci:
 
 # testbench, design description and mutants of both levels
 ci-function-tile:
-	signoff run signoff/ekf_tile.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/ekf_tile
+	signoff run signoff/ekf_tile.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_tile
 
 ci-function-engine:
-	signoff run signoff/ekf_engine.toml --only $(CI_CHECKS) -j $(THREADS) --out $(CI_DIR)/ekf_engine
+	signoff run signoff/ekf_engine.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine
 
 # tile flow through placement
 ci-synth-tile: synth-tile
