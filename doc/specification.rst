@@ -315,11 +315,11 @@ Clocks, resets and test
 -----------------------
 
 There is one clock, ``clk``, and one clock domain. ``rst_n`` is asserted asynchronously and
-released through the two-flop synchronizer in ``ekf_reset_sync``. Every other flop has a
-synchronous reset or none, because no ASAP7 scan flop has an asynchronous reset. The
-synchronized reset is registered on its way to the tiles, the factor unit and the data path.
-The port units and the sequencer take it straight from the synchronizer, so that a transfer
-at the third edge after the release is taken. Clock gates are the
+released through two-flop synchronizers, the wrapper ``ekf_reset_sync``. Each port unit has
+one beside it, the sequencer one, and the factor unit, the data path and the tiles share one,
+so every unit sees the reset as soon as ``rst_n`` falls and a transfer at the third edge after
+the release is taken. Every other flop has a synchronous reset or none, because no ASAP7 scan
+flop has an asynchronous reset. The tiles register their reset once more at the port. Clock gates are the
 wrapper ``ekf_clock_gate`` around an ASAP7 integrated clock gate, with its test enable on
 ``scan_en``. The accumulators, the operand and drain registers, the factor unit's registers
 and idle units are gated.

@@ -62,11 +62,13 @@ module ekf_engine
     .rst_n_sync  (rst_result)
   );
 
-  // The port units and the sequencer leave reset with the synchronizer, so a transfer at the
-  // first open edge is taken; the tiles and the other units get the registered copy.
-  always_ff @(posedge clk) begin
-    rst_unit <= rst_sync;
-  end
+  // The tiles and the other units have a synchronizer of their own, so their reset asserts as
+  // soon as rst_n falls, before any clock edge, and no check judges them from a power-up state.
+  ekf_reset_sync u_reset_sync_units (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .rst_n_sync  (rst_unit)
+  );
 
   // Front end
 

@@ -295,24 +295,28 @@ module ekf_tile #(
     .wb_data       (wb_data)
   );
 
+  // A drain copy never overwrites words not yet taken.
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) last_stage[7] |-> u_drain.free)
+    else $error("drain copy while drain words are untaken");
+
   // Command rules
 
-  assert property (@(posedge clk) disable iff (!rst_q) step_command |-> !step_active || (issue && step_done))
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) step_command |-> !step_active || (issue && step_done))
     else $error("STEP while the previous step still issues");
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_slot_rule
     for (genvar other = lane + 1; other < 4; other++) begin : g_other
-      assert property (@(posedge clk) disable iff (!rst_q)
+      assert property (@(posedge clk) disable iff (!rst_q || !rst_n)
                        load_bus_command && cmd_arg_q[4 * lane + 3] && cmd_arg_q[4 * other + 3]
                        |-> cmd_arg_q[4 * lane +: 3] != cmd_arg_q[4 * other +: 3])
         else $error("LOAD_BUS lanes %0d and %0d name the same slot", lane, other);
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_q) cmd_valid_q && cmd_op_q == ekf_pkg::OP_LOAD_BUS |-> bcast_valid_q)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) cmd_valid_q && cmd_op_q == ekf_pkg::OP_LOAD_BUS |-> bcast_valid_q)
     else $error("LOAD_BUS without broadcast data");
 
-  assert property (@(posedge clk) disable iff (!rst_q) cmd_valid_q && cmd_op_q == ekf_pkg::OP_LOAD_P |-> xbar_valid_q)
+  assert property (@(posedge clk) disable iff (!rst_q || !rst_n) cmd_valid_q && cmd_op_q == ekf_pkg::OP_LOAD_P |-> xbar_valid_q)
     else $error("LOAD_P without crossbar data");
 
 endmodule

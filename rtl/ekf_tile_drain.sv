@@ -61,8 +61,4 @@ module ekf_tile_drain (
     end
   end
 
-  // check the schedule
-  assert property (@(posedge clk) disable iff (!rst_n) copy |-> free)
-    else $error("drain copy while drain words are untaken");
-
 endmodule
