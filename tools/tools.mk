@@ -15,6 +15,10 @@ TOP_SYNTH_EFFORT = -effort high
 ROUTER ?= laypnr
 ROUTER_RUN = $(ROUTER) -exit -no_splash -threads $(THREADS)
 
+# The router's tree builder spends skew on timing unless it is bounded; the tile's port registers
+# must stay within 30 ps of the mean clock arrival.
+ROUTER_TREE_OPTIONS = -max_skew 30
+
 # simulation: Poppy, four states
 SIMULATOR ?= poppy
 SIMULATOR_RUN = $(SIMULATOR) sim
