@@ -104,8 +104,14 @@ versions:
 clean:
 	rm -rf $(TILE_DIR) $(TOP_DIR)
 
+# the tile's clock tree, routing, GDS and views
+include flow/ekf_tile/backend.mk
+
 # the engine's layout
 include flow/ekf_engine/rules.mk
 
 # continuous integration
 include ci.mk
+
+# sign-off of both levels, with the project's own checks
+include signoff.mk
