@@ -1,0 +1,147 @@
+# Flat timing across both levels
+
+# One session times one mode at one corner, named in FLAT_MODE and FLAT_CORNER. FLAT_TOP and FLAT_TILE
+# name each level's sign-off output folder, which holds layout/final.v and parasitics/CORNER.spef.
+set failures 0
+set skew_limit 100.0
+
+proc item {passed name text} {
+    global failures
+    puts "[expr {$passed ? "PASS" : "FAIL"}] $name: $text"
+    if {!$passed} {
+        incr failures
+    }
+}
+
+proc finish {} {
+    global failures mode corner
+    puts "FLAT_TIMING $mode $corner [expr {$failures ? "FAIL" : "PASS"}]"
+    exit [expr {$failures != 0}]
+}
+
+# inputs
+set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "?"}]
+set corner [expr {[info exists ::env(FLAT_CORNER)] ? $::env(FLAT_CORNER) : "?"}]
+if {$mode ni {func shift} || $corner ni {SS FF}} {
+    item 0 inputs "FLAT_MODE must be func or shift and FLAT_CORNER SS or FF"
+    finish
+}
+set files {}
+foreach level {TOP TILE} {
+    if {![info exists ::env(FLAT_$level)]} {
+        item 0 inputs "FLAT_$level is not set"
+        finish
+    }
+    set folder $::env(FLAT_$level)
+    dict set files $level netlist $folder/layout/final.v
+    dict set files $level spef $folder/parasitics/$corner.spef
+    foreach file [dict values [dict get $files $level]] {
+        if {![file readable $file]} {
+            item 0 inputs "missing $file"
+        }
+    }
+}
+if {$failures} {
+    finish
+}
+set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
+
+# The SRAM has a typical view alone, which the SDC derates.
+puts "flat timing: $mode at $corner, reading the libraries"
+suppress_message STA 1212
+foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_*]] {
+    read_liberty $file
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+
+# Link the top with the tile's netlist, and annotate each tile copy with the tile's parasitics.
+if {[catch {
+    read_verilog [dict get $files TOP netlist]
+    read_verilog [dict get $files TILE netlist]
+    link_design ekf_engine
+    puts "flat timing: reading [dict get $files TOP spef]"
+    read_spef [dict get $files TOP spef]
+    set tiles [lsort [lmap cell [get_cells -filter "ref_name == ekf_tile" *] { get_full_name $cell }]]
+    foreach tile $tiles {
+        puts "flat timing: reading [dict get $files TILE spef] for $tile"
+        read_spef -path $tile [dict get $files TILE spef]
+    }
+} message]} {
+    item 0 inputs $message
+    finish
+}
+item [expr {[llength $tiles] == 8}] tiles "[llength $tiles] tile instances, 8 expected"
+
+# Every driver with a load must have its parasitics, or its delays would be guessed. Outputs that
+# drive nothing (such as unused carries) have no net in the parasitics and are left out.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set unannotated {}
+foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+/\S+)$} $line -> name]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend unannotated $name
+    }
+}
+item [expr {[regexp {Found \d+ unannotated drivers} $annotation] && ![llength $unannotated]}] parasitics/$corner \
+    [string trim "[llength $unannotated] drivers with loads but without parasitics, or with them only in part [lrange $unannotated 0 4]"]
+
+# Constrain the top in this mode, with the port budgets counted from the built tree and the clocks
+# propagated through both levels.
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+source constraints/ekf_engine.sdc
+set_propagated_clock [all_clocks]
+
+# Read the number beside a label in a report.
+proc figure {command label} {
+    with_output_to_variable text $command
+    foreach line [split $text \n] {
+        if {[regexp "^\\s*$label\\s+(-?\[0-9.\]+)" $line -> value]} {
+            return $value
+        }
+        if {[regexp "^\\s*(-?\[0-9.\]+)\\s+$label" $line -> value]} {
+            return $value
+        }
+    }
+    error "no '$label' in the report of '$command'"
+}
+
+# setup and hold, in ps
+foreach check {setup hold} side {-max -min} {
+    if {[catch {
+        set worst [figure "report_worst_slack $side -digits 3" "worst slack [string range $side 1 end]"]
+        set total [figure "report_tns $side -digits 3" "tns [string range $side 1 end]"]
+    } message]} {
+        item 0 $check/$mode/$corner $message
+        continue
+    }
+    item [expr {$worst >= 0}] $check/$mode/$corner "WNS $worst ps, TNS $total ps"
+}
+
+# Skew between registers and SRAM clock pins that share a path, with the clock uncertainty taken out.
+# The timer counts the SRAMs among its registers, so their clock pins take part.
+set registers [lmap cell [all_registers -cells] { get_full_name $cell }]
+set srams [llength [lsearch -all $registers *u_ram]]
+item [expr {$srams == 12}] srams "$srams SRAMs among [llength $registers] registers, 12 expected"
+
+foreach check {setup hold} {
+    if {[catch {
+        set skew [figure "report_clock_skew -$check -digits 3" "$check skew"]
+        set uncertainty [figure "report_clock_skew -$check -digits 3" "clock uncertainty"]
+    } message]} {
+        item 0 skew/$check/$mode/$corner $message
+        continue
+    }
+    set arrival [expr {abs($skew - $uncertainty)}]
+    item [expr {$arrival <= $skew_limit}] skew/$check/$mode/$corner \
+        [format "%.1f ps between registers on one path, derates kept, at most %.0f ps" $arrival $skew_limit]
+}
+
+# worst paths and the spread of clock arrival over both levels, for the record
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+report_clock_latency -include_internal_latency -digits 3
+finish
