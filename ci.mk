@@ -5,7 +5,7 @@ ifndef ci_mk_read
 ci_mk_read := 1
 
 CI_DIR := build/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 # Each function lane gets six cores: the mutants check is the longest step of CI.
 CI_FUNCTION_THREADS ?= 6
