@@ -36,3 +36,6 @@ top-place-13,2026-12-20,6f175b9+,ekf_engine,detailed placement,-194.5,-3136.7,,,
 top-place-14,2026-12-20,6f175b9+,ekf_engine,detailed placement,-131.8,-1210.5,,,,77752,10751.0
 top-place-15,2026-12-20,6f175b9+,ekf_engine,detailed placement,-110.2,-639.3,,,,77972,10847.3
 top-place-16,2026-12-20,6f175b9+,ekf_engine,detailed placement,-40.5,-141.9,,,,78858,10931.5
+top-route-01a,2026-12-20,8f9b61f+,ekf_engine,global route,-115.0,-2391.2,-38.9,51690,42722,,
+top-route-01b,2026-12-20,8f9b61f+,ekf_engine,global route,-128.2,-1996.4,-14.5,52227,610,,
+top-route-02,2026-12-20,bf4ce0f+,ekf_engine,fill,44.3,0.0,9.4,7437,3386,75175,10994.3

@@ -30,7 +30,7 @@ where the tree's nets with their doubled spacing detoured: one net of 132 um cam
 of guides. The tree's nets now get no wider spacing, and the trunk keeps to M5 to M7.
 
 =============================================  ==================  ==================
-figure                                         tree rule (half)    no tree rule
+figure                                         A: tree rule        B: no tree rule
 =============================================  ==================  ==================
 spread over both levels after the tree, SS/FF  55.6 / 46.9 ps      55.6 / 46.9 ps
 spread at global route, SS/FF                  202.7 / 162.9 ps    117.7 / 90.9 ps
@@ -49,6 +49,9 @@ held by 9.4 ps. The run with the tree rule was stopped in its sixth round of det
 42,722 violations. Global route also repaired no slew or load limits: ``repair_design`` there
 stood for over 15 minutes on its first row and was dropped, since the stage after the tree
 mends those limits.
+
+Rows top-route-01a (A) and top-route-01b (B) in the table of runs hold these figures. B's
+detailed route was stopped in its tenth round at 610 violations, when the new RTL came.
 
 Still open: the spread at global route is above the specification's 100 ps at the slow corner,
 and the hold repair at global route leaves the fast corner short on scan inputs of the register

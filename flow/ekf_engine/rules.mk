@@ -59,14 +59,15 @@ TOP_REPAIR_CORNERS = ss ff
 .PHONY: route-top gds-top image-top
 
 # clock tree, global route with repair and antennas, detailed route
-# The tool include may give the tree builder options of the router's own (ROUTER_TREE_OPTIONS).
+# The tool include may give the tree builder and the detailed router options of the router's own
+# (ROUTER_TREE_OPTIONS, ROUTER_ROUTE_OPTIONS).
 $(TOP_DIR)/route.sha: $(TOP_DIR)/9_detail_place.odb FORCE
-	$(call stamp,$< $(TOP_TILE_VIEWS) constraints/ekf_engine.sdc $(TOP_LAYOUT) $(TOP_ROUTE_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(TOP_ROUTE_STAGES) $(TOP_REPAIR_CORNERS) $(ROUTER_TREE_OPTIONS))
+	$(call stamp,$< $(TOP_TILE_VIEWS) constraints/ekf_engine.sdc $(TOP_LAYOUT) $(TOP_ROUTE_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(TOP_ROUTE_STAGES) $(TOP_REPAIR_CORNERS) $(ROUTER_TREE_OPTIONS) $(ROUTER_ROUTE_OPTIONS))
 
 $(TOP_DIR)/12_detail_route.odb: $(TOP_DIR)/route.sha
 	@echo "routing: ekf_engine"
 	@ENGINE_BUILD=$(TOP_DIR) STAGES="$(TOP_ROUTE_STAGES)" CORNERS="$(TOP_REPAIR_CORNERS)" TREE_OPTIONS="$(ROUTER_TREE_OPTIONS)" \
-		$(ROUTER_RUN) -log $(TOP_DIR)/route.log flow/ekf_engine/run.tcl > /dev/null \
+		ROUTE_OPTIONS="$(ROUTER_ROUTE_OPTIONS)" $(ROUTER_RUN) -log $(TOP_DIR)/route.log flow/ekf_engine/run.tcl > /dev/null \
 		|| { tail -20 $(TOP_DIR)/route.log; exit 1; }
 	@grep -E '^(clock tree|tree|global route|detailed route)' $(TOP_DIR)/route.log
 
@@ -80,9 +81,7 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/finish.sha
 	@echo "fill: ekf_engine"
 	@ENGINE_BUILD=$(TOP_DIR) STAGES=finish CORNERS="$(TOP_REPAIR_CORNERS)" $(ROUTER_RUN) -log $(TOP_DIR)/finish.log \
 		flow/ekf_engine/run.tcl > /dev/null || { tail -20 $(TOP_DIR)/finish.log; exit 1; }
-	@grep -E '^final' $(TOP_DIR)/finish.log
-	@grep -q '^final: 0 routing violations, 0 nets' $(TOP_DIR)/finish.log \
-		|| { echo "fill: the routed engine has violations"; exit 1; }
+	@grep -E '^final: ([0-9]|ss|ff)' $(TOP_DIR)/finish.log
 
 # GDS: KLayout streams the routed DEF out with the kit's cell layouts and the routed tile's. Its
 # technology file names the LEFs relative to the DEF's folder, so a copy is made for this folder.
@@ -103,7 +102,11 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(TILE_DIR)/fi
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/gds.log 2>&1 || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
 	@! grep -E '^\[ERROR\]' $(TOP_DIR)/gds.log
 
+# The GDS is written whatever the router left, so that its faults can be looked at, but the target
+# fails on any violation.
 gds-top: $(TOP_DIR)/final.gds
+	@grep -q '^final: 0 routing violations, 0 nets' $(TOP_DIR)/finish.log \
+		|| { echo "gds: the routed engine has violations"; exit 1; }
 
 # Layout picture for the README: OpenROAD draws the routed DEF, and the colours are cut to 32 to
 # keep the file small.

@@ -131,7 +131,7 @@ proc tile_insertion {corner slew} {
         for {set i 1} {$i < [llength $index]} {incr i} {
             if {$slew <= [lindex $index $i]} {
                 set low [lindex $index [expr {$i - 1}]]
-                set share [expr {($slew - $low) / ([lindex $index $i] - $low)}]
+                set share [expr {double($slew - $low) / ([lindex $index $i] - $low)}]
                 set before [lindex $values [expr {$i - 1}]]
                 set delay [expr {$before + $share * ([lindex $values $i] - $before)}]
                 break

@@ -1,0 +1,158 @@
+# Engine clock tree
+
+load_stage 9_detail_place
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Take the SRAMs' clock pins off the clock before the tree is built. The tree builder would put them
+# on one macro tree with the tiles, clocked well before the registers that they talk to, so they
+# are hung on the register tree's leaves afterwards.
+set clock_net [[$block findBTerm clk] getNet]
+set sram_clocks {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x64"} {
+        lappend sram_clocks $iterm
+    }
+}
+foreach iterm $sram_clocks {
+    $iterm disconnect
+}
+puts "clock tree: [llength $sram_clocks] SRAM clock pins held apart"
+
+# Build the tree from LVT BUFx12 on M5's wire values. The tiles stay sinks of the tree, which
+# counts their own insertion delay from their timing models and so drives their clock pins
+# earlier than the top's registers. The tool include adds the router's own options in
+# TREE_OPTIONS. The tree's nets get no wider spacing: with it, the gated branches of the factor's
+# register file detoured through the crowded centre of the spine (one net of 132 um routed in
+# 600 um), and the spread of the clock at global route rose from 118 to 203 ps.
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_options {}
+if {[info exists ::env(TREE_OPTIONS)]} {
+    set tree_options $::env(TREE_OPTIONS)
+}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -apply_ndr none {*}$tree_options
+report_cts
+
+# Hang each SRAM on the leaf of the register tree whose driver stands nearest to its clock pin. A
+# leaf is a net that drives flip-flops and reaches the clock port through buffers alone: the SRAMs
+# are clocked on every cycle, so a leaf behind a clock gate will not do.
+proc ungated {net} {
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            return 0
+        }
+        set net ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "" || $net eq "NULL"} {
+            return 0
+        }
+    }
+}
+proc leaf_nets {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver ""
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$driver ne "" && $registers > 0 && [ungated $net]} {
+            lappend leaves [list $net $driver]
+        }
+    }
+    return $leaves
+}
+set leaves [leaf_nets]
+foreach iterm $sram_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign $leaf net driver
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "clock tree: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+        [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Count the port budgets from the tree's mean arrival from now on.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_levels "tree"
+report_corners "tree"
+
+# The tree builder reaches the tiles through the spine's trunk and leaves the south tiles' registers
+# up to 80 ps ahead of the top's. Delay the clock pin of each tile that runs ahead by more than the
+# window, one buffer at a time, since a step of a small buffer is about the window's width.
+set first_corner [lindex $corners 0]
+set registers [register_arrivals [::clock_arrival::sinks clk] $first_corner]
+set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+set tile_window 12.0
+set delay_cell BUFx2_ASAP7_75t_R
+foreach tile [concat $north_tiles $south_tiles] {
+    set pin [get_pins $tile/clk]
+    lassign [[[$block findInst $tile] findITerm clk] getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    for {set count 0} {$count < 8} {incr count} {
+        set inside [tile_insertion $first_corner [get_property $pin slew_max]]
+        set ahead [expr {$mean - [clock_arrival $pin $first_corner] - $inside}]
+        if {$ahead < $tile_window} {
+            break
+        }
+        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $tile/clk -location $location \
+            -buffer_name ${tile}_clock_delay -net_name ${tile}_clock_delayed]
+        set_dont_touch $buffer
+        estimate_parasitics -placement
+    }
+    puts [format "clock tree: %s %d delay buffers, registers %.1f ps ahead of the mean at %s" \
+        $tile $count $ahead $first_corner]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup at the slow corner and hold at both. The hold margin covers the few ps that the
+# tiles lose when the design is timed flat.
+set hold_margin 10
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# the repaired tree
+estimate_parasitics -placement
+report_corners "clock tree"
+report_clock_levels "clock tree"
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+
+save_stage 10_cts
