@@ -19,6 +19,9 @@ ROUTER_RUN = $(ROUTER) -exit -no_splash -threads $(THREADS)
 # must stay within 30 ps of the mean clock arrival.
 ROUTER_TREE_OPTIONS = -max_skew 30
 
+# The top's detailed route slows on its last few hundred violations: bound its time (seconds).
+ROUTER_ROUTE_OPTIONS = -droute_time_limit 2400
+
 # simulation: Poppy, four states
 SIMULATOR ?= poppy
 SIMULATOR_RUN = $(SIMULATOR) sim
