@@ -39,3 +39,4 @@ top-place-16,2026-12-20,6f175b9+,ekf_engine,detailed placement,-40.5,-141.9,,,,7
 top-route-01a,2026-12-20,8f9b61f+,ekf_engine,global route,-115.0,-2391.2,-38.9,51690,42722,,
 top-route-01b,2026-12-20,8f9b61f+,ekf_engine,global route,-128.2,-1996.4,-14.5,52227,610,,
 top-route-02,2026-12-20,bf4ce0f+,ekf_engine,fill,44.3,0.0,9.4,7437,3386,75175,10994.3
+signoff-tile-03,2026-12-20,cf8be35,ekf_tile,sign-off,35.7,0.0,6.4,0,0,23592,3678.8
