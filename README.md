@@ -8,10 +8,12 @@ in eight SRAM banks. The top level `ekf_engine` holds twelve `fakeram_256x64` ba
 crossbar, the broadcast bus, the factor unit and the sequencer, and eight copies of the hardened
 tile `ekf_tile`, each with two FP32 fused multiply-add lanes.
 
-![The routed tile](doc/images/ekf_tile.png)
+![The routed top level, eight tiles around the spine of SRAMs and central logic](doc/images/ekf_engine.png)
 
-The design is not signed off. The table gives each target with the measured figure, the run
-and the commit that made it, and whether it is closed.
+The tile is signed off; the top is not. The top reaches a merged GDS, but its detailed route
+still has router violations where the spine's traffic crosses the west half, and its layout was
+built from the RTL of 01:55 UTC, before the last timing and reset changes. The table gives each
+target with the measured figure, the run and the commit that made it, and whether it is closed.
 
 ## Targets and results
 
@@ -28,8 +30,11 @@ and the commit that made it, and whether it is closed.
 | Floorplan and scan targets | pin sides, orientation, channels at most 10 um, chains | all items pass at both levels | `scripts/check_floorplan.tcl`, a56d3e5 | closed at placement |
 | Bank read to tile operand | 4 cycles | exactly 4, by RTL assertion in every bench run and by netlist trace | bench, `scripts/bank_bound.tcl` | closed |
 | Mutants, engine | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants check, 74be22f | closed |
-| Clock, routing, IR drop, DRC, LVS, skew across levels | the specification's limits | not yet measured on the top | | open |
-| Sign-off | SIGNOFF PASS at both levels | not run in full on the top | | open |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks: setup +35.7 ps SS, hold +6.4 ps FF, IR drop 0.16% (limit 1.0%), 0 DRC | signoff-tile-03, cf8be35 | closed |
+| Top routing | no router violation | 3,386 violations, 3,015 of them at x = 100 to 150 um; global route overflow 7,437 | top-route-02, RTL of 01:55 | open: the floorplan needs more horizontal room where the spine's traffic crosses |
+| Top timing after routing (flow) | 1,111 ps at SS, hold at FF | setup +44.3 ps SS, hold +9.4 ps FF, extracted | top-route-02 | measured on a layout older than the RTL |
+| Clock skew across both levels | 100 ps | 80.0 ps at SS, 54.0 ps at FF (the flow's report of register and SRAM clock arrivals) | top-route-02 | open until the flat-timing check runs on a signed-off top |
+| Top sign-off | SIGNOFF PASS | TOP_SIGNOFF | signoff-top-01 | open |
 
 Figures at placement use ideal clocks, 5% OCV, 33 ps setup uncertainty and scan flops. The SRAM
 timing rests on its typical-only view with a 10% derate, so every figure that includes an SRAM
@@ -47,7 +52,7 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing what is missing. It runs the sign-off command's lock,
-design, bench and mutants checks on both levels, the tile's flow through placement with its
+design, bench, mutants and coverage checks on both levels, the tile's flow through placement with its
 gates, the equivalence proof of the placed tile, the floorplan check and the early sign-off
 runs.
 
@@ -58,6 +63,7 @@ runs.
 | `make gds-tile views-tile` | the tile's clock tree, routing, GDS and its LEF and Liberty at SS, TT and FF |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make early` | the sign-off command's constraint and tap checks before routing |
+| `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make ci` | continuous integration |
 
 `build/` may be a link to a folder outside the checkout. A stage is redone when the content of
