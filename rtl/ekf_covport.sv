@@ -12,6 +12,7 @@ module ekf_covport (
   output logic [63:0] cov_rsp_data,
   input  logic        cov_rsp_ready,
   input  logic        allow,
+  input  logic        batch_start_next,
   output logic        busy,
   output logic        p_req_valid,
   input  logic        p_req_ready,
@@ -24,6 +25,7 @@ module ekf_covport (
 );
 
   logic        cov_req_ready_q;
+  logic        cov_req_ready_port_q;
   logic        taken_q;
   logic        bank_pending_q;
   logic        read_waiting_q;
@@ -34,10 +36,11 @@ module ekf_covport (
   logic [63:0] request_data_q;
 
   // Take the request into registers at the port and decode it a cycle later. The ready register
-  // is ANDed with allow, so a batch that starts in this cycle closes the port at once.
+  // already holds allow for its own cycle: allow can only fall through batch_start, which the
+  // front end gives a cycle ahead as batch_start_next.
   logic accept;
 
-  assign accept = cov_req_valid && cov_req_ready_q && allow;
+  assign accept = cov_req_valid && cov_req_ready_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -100,14 +103,22 @@ module ekf_covport (
     end
   end
 
+  // close for an open request, a waiting response or the next batch
+  logic ready_next;
+
+  assign ready_next = allow && !batch_start_next && !accept && !bank_pending_next && !read_waiting_next && !response_next && !cov_rsp_valid_q;
+
+  // Keep a copy of the ready register for the pin alone, away from the field enables' load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cov_req_ready_q <= 1'b1;
+      cov_req_ready_port_q <= 1'b1;
       bank_pending_q <= 1'b0;
       read_waiting_q <= 1'b0;
       cov_rsp_valid_q <= 1'b0;
     end else begin
-      cov_req_ready_q <= allow && !accept && !bank_pending_next && !read_waiting_next && !response_next && !cov_rsp_valid_q;
+      cov_req_ready_q <= ready_next;
+      cov_req_ready_port_q <= ready_next;
       bank_pending_q <= bank_pending_next;
       read_waiting_q <= read_waiting_next;
       cov_rsp_valid_q <= response_next || (cov_rsp_valid_q && !cov_rsp_ready);
@@ -123,12 +134,16 @@ module ekf_covport (
     end
   end
 
+  // check that the port never stays open into a batch
+  assert property (@(posedge clk) disable iff (!rst_n) cov_req_ready_q |-> allow)
+    else $error("cov_req_ready high while allow is low");
+
   // check that read data comes only for a read in flight
   assert property (@(posedge clk) disable iff (!rst_n) p_rsp_valid |-> read_waiting_q)
     else $error("p_rsp_valid without a read in flight");
 
   // drive the outputs
-  assign cov_req_ready = cov_req_ready_q && allow;
+  assign cov_req_ready = cov_req_ready_port_q;
   assign cov_rsp_valid = cov_rsp_valid_q;
   assign cov_rsp_data = cov_rsp_data_q;
   assign busy = (taken_q && !beyond_store) || bank_pending_q || read_waiting_q;

@@ -78,6 +78,7 @@ module ekf_engine
   logic [3:0]   cfg_m;
   logic [255:0] cfg_r;
   logic         batch_start;
+  logic         batch_start_next;
   logic         packet_end;
   logic [3:0]   input_status;
   logic [6:0]   h_columns;
@@ -98,7 +99,8 @@ module ekf_engine
     .cfg_n        (cfg_n),
     .cfg_m        (cfg_m),
     .cfg_r        (cfg_r),
-    .batch_start  (batch_start),
+    .batch_start      (batch_start),
+    .batch_start_next (batch_start_next),
     .packet_end   (packet_end),
     .input_status (input_status),
     .h_columns    (h_columns),
@@ -176,7 +178,8 @@ module ekf_engine
     .cov_rsp_valid (covport_rsp_valid),
     .cov_rsp_data  (cov_rsp_data),
     .cov_rsp_ready (cov_rsp_ready),
-    .allow         (allow),
+    .allow            (allow),
+    .batch_start_next (batch_start_next),
     .busy          (cov_busy),
     .p_req_valid   (p_req_valid),
     .p_req_ready   (p_req_ready),

@@ -13,6 +13,7 @@ module ekf_frontend
   output logic [3:0]   cfg_m,
   output logic [255:0] cfg_r,
   output logic         batch_start,
+  output logic         batch_start_next,
   output logic         packet_end,
   output logic [3:0]   input_status,
   output logic [6:0]   h_columns,
@@ -43,13 +44,18 @@ module ekf_frontend
   port_state_t  port_state;
   port_state_t  port_state_next;
   logic [6:0]   port_column;
+  logic [6:0]   port_column_next;
   logic [1:0]   port_word;
-  logic [1:0]   port_word_next;
   logic         beat_valid_q;
   logic [63:0]  beat_q;
+  logic         beat_measure_q;
+  logic         beat_config_q;
+  logic         column_last_q;
+  logic         cfg_n_zero_q;
   logic         meas_ready_q;
   logic         meas_ready_next;
   logic [6:0]   cfg_n_q;
+  logic [6:0]   cfg_n_next;
   logic [3:0]   cfg_m_q;
   logic [255:0] cfg_r_q;
   logic [255:0] y_q;
@@ -61,6 +67,7 @@ module ekf_frontend
   logic [1:0]   fifo_read_pointer;
   logic [1:0]   fifo_count;
   logic [1:0]   fifo_count_next;
+  logic         pop;
 
   write_state_t write_state;
   logic [6:0]   write_column;
@@ -93,9 +100,12 @@ module ekf_frontend
     end
   end
 
+  // decode the header type with the beat
   always_ff @(posedge clk) begin
     if (meas_ready_q) begin
       beat_q <= meas_data;
+      beat_measure_q <= meas_data[63:60] == PKT_MEASURE;
+      beat_config_q <= meas_data[63:60] == PKT_CONFIG;
     end
   end
 
@@ -111,12 +121,12 @@ module ekf_frontend
 
   assign accept = beat_valid_q;
   assign header_accept = accept & (port_state == PORT_IDLE);
-  assign batch_start = header_accept & (beat_q[63:60] == PKT_MEASURE);
-  assign config_start = header_accept & (beat_q[63:60] == PKT_CONFIG);
+  assign batch_start = header_accept & beat_measure_q;
+  assign config_start = header_accept & beat_config_q;
   assign column_accept = accept & (port_state == PORT_COLUMNS);
   assign config_accept = accept & (port_state == PORT_CONFIG);
   assign residual_accept = accept & (port_state == PORT_RESIDUAL);
-  assign last_column = port_column == cfg_n_q - 7'd1;
+  assign last_column = column_last_q;
   assign last_word = port_word == 2'd3;
 
   // follow the packet structure
@@ -125,7 +135,7 @@ module ekf_frontend
     case (port_state)
       PORT_IDLE: begin
         if (batch_start) begin
-          port_state_next = (cfg_n_q == 7'd0) ? PORT_RESIDUAL : PORT_COLUMNS;
+          port_state_next = cfg_n_zero_q ? PORT_RESIDUAL : PORT_COLUMNS;
         end else if (config_start) begin
           port_state_next = PORT_CONFIG;
         end
@@ -160,21 +170,90 @@ module ekf_frontend
   // whenever ready is high. It falls right after a beat that would be the packet's last, and it
   // keeps a skid place for that beat and one more. It is high in reset, where the port gate
   // masks it, so the first edge out of reset can take a beat.
-  logic skid_room;
-  logic last_beat_at_port;
-
-  assign port_word_next = accept ? port_word + 2'd1 : port_word;
-  assign skid_room = 3'(fifo_count_next) + 3'(meas_ready_q) < 3'(FIFO_DEPTH);
-  assign last_beat_at_port = meas_ready_q && port_state_next == PORT_RESIDUAL && (header_accept ? 2'd0 : port_word_next) == 2'd3;
+  //
+  // Its next state is written out per present state from registered decodes. The state and
+  // word decodes are copies of their own, kept off the high fanout of the field enables, and
+  // the skid room is formed for both values of pop, which comes late from the H write
+  // handshake. This keeps the ready register a few gates from its sources.
+  logic       state_idle;
+  logic       state_config;
+  logic       state_columns;
+  logic       state_residual;
+  logic       state_wait;
+  logic       word_two;
+  logic       word_last;
+  logic [1:0] port_word_next;
+  logic       count_zero;
+  logic       count_low;
+  logic       count_below_full;
+  logic       skid_both;
+  logic       skid_one;
+  logic       room_keep;
+  logic       room_pop;
+  logic       skid_room;
+  logic       idle_next;
 
   always_comb begin
-    case (port_state_next)
-      PORT_IDLE, PORT_COLUMNS: meas_ready_next = skid_room;
-      PORT_RESIDUAL: meas_ready_next = !last_beat_at_port;
-      PORT_WAIT: meas_ready_next = 1'b0;
-      default: meas_ready_next = 1'b1;
-    endcase
+    port_word_next = port_word;
+    if (header_accept) begin
+      port_word_next = '0;
+    end else if (config_accept || column_accept || residual_accept) begin
+      port_word_next = port_word + 2'd1;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_idle <= 1'b1;
+      state_config <= 1'b0;
+      state_columns <= 1'b0;
+      state_residual <= 1'b0;
+      state_wait <= 1'b0;
+      word_two <= 1'b0;
+      word_last <= 1'b0;
+    end else begin
+      state_idle <= port_state_next == PORT_IDLE;
+      state_config <= port_state_next == PORT_CONFIG;
+      state_columns <= port_state_next == PORT_COLUMNS;
+      state_residual <= port_state_next == PORT_RESIDUAL;
+      state_wait <= port_state_next == PORT_WAIT;
+      word_two <= port_word_next == 2'd2;
+      word_last <= port_word_next == 2'd3;
+    end
+  end
+
+  // count the skid buffer with the beat in decode and the one assumed at the port
+  assign count_zero = fifo_count == 2'd0;
+  assign count_low = fifo_count <= 2'd1;
+  assign count_below_full = fifo_count <= 2'd2;
+  assign skid_both = accept && state_columns && meas_ready_q;
+  assign skid_one = (accept && state_columns) != meas_ready_q;
+  assign room_keep = skid_both ? count_zero : skid_one ? count_low : count_below_full;
+  assign room_pop = skid_both ? count_low : skid_one ? count_below_full : 1'b1;
+  assign skid_room = pop ? room_pop : room_keep;
+
+  always_comb begin
+    meas_ready_next = skid_room;
+    if (state_idle) begin
+      meas_ready_next = (accept && (beat_config_q || (beat_measure_q && cfg_n_zero_q))) || skid_room;
+    end
+    if (state_config) begin
+      meas_ready_next = !(accept && word_last) || skid_room;
+    end
+    if (state_columns) begin
+      meas_ready_next = (accept && word_last && last_column) || skid_room;
+    end
+    if (state_residual) begin
+      meas_ready_next = !(accept && word_last) && !(meas_ready_q && (accept ? word_two : word_last));
+    end
+    if (state_wait) begin
+      meas_ready_next = ended_q && !batch_active && skid_room;
+    end
+  end
+
+  // Tell the covariance port a cycle ahead that a measurement header is taken at this edge.
+  assign idle_next = port_state_next == PORT_IDLE;
+  assign batch_start_next = meas_valid && meas_ready_q && idle_next && (meas_data[63:60] == PKT_MEASURE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -187,18 +266,40 @@ module ekf_frontend
       meas_ready_q <= meas_ready_next;
 
       // count words and columns
-      if (header_accept) begin
-        port_word <= '0;
-      end else if (config_accept || column_accept || residual_accept) begin
-        port_word <= port_word + 2'd1;
-      end
-      if (batch_start) begin
-        port_column <= '0;
-      end else if (column_accept && last_word) begin
-        port_column <= port_column + 7'd1;
-      end
+      port_word <= port_word_next;
+      port_column <= port_column_next;
     end
   end
+
+  // Look up the last column and n = 0 a cycle ahead, from the next column count and n.
+  always_comb begin
+    port_column_next = port_column;
+    if (batch_start) begin
+      port_column_next = '0;
+    end else if (column_accept && last_word) begin
+      port_column_next = port_column + 7'd1;
+    end
+  end
+
+  assign cfg_n_next = config_start ? beat_q[6:0] : cfg_n_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      column_last_q <= 1'b0;
+      cfg_n_zero_q <= 1'b1;
+    end else begin
+      column_last_q <= port_column_next == cfg_n_next - 7'd1;
+      cfg_n_zero_q <= cfg_n_next == 7'd0;
+    end
+  end
+
+  // check the ready side's copies against the port state
+  assert property (@(posedge clk) disable iff (!rst_n)
+    state_idle == (port_state == PORT_IDLE) && state_config == (port_state == PORT_CONFIG) &&
+    state_columns == (port_state == PORT_COLUMNS) && state_residual == (port_state == PORT_RESIDUAL) &&
+    state_wait == (port_state == PORT_WAIT) && word_two == (port_word == 2'd2) && word_last == last_word &&
+    column_last_q == (port_column == cfg_n_q - 7'd1) && cfg_n_zero_q == (cfg_n_q == 7'd0))
+    else $error("ready decodes disagree with the port state");
 
   // store the configuration
   always_ff @(posedge clk) begin
@@ -257,7 +358,6 @@ module ekf_frontend
   end
 
   // buffer H words behind the port
-  logic        pop;
   logic [63:0] fifo_head;
 
   assign fifo_head = fifo_data[fifo_read_pointer];

@@ -17,7 +17,8 @@ module ekf_covport_tb;
   logic        cov_rsp_valid;
   logic [63:0] cov_rsp_data;
   logic        cov_rsp_ready = 1'b1;
-  logic        allow = 1'b1;
+  logic        allow;
+  logic        batch_start_next = 1'b0;
   logic        busy;
   logic        p_req_valid;
   logic        p_req_ready = 1'b1;
@@ -39,7 +40,8 @@ module ekf_covport_tb;
     .cov_rsp_valid (cov_rsp_valid),
     .cov_rsp_data  (cov_rsp_data),
     .cov_rsp_ready (cov_rsp_ready),
-    .allow         (allow),
+    .allow            (allow),
+    .batch_start_next (batch_start_next),
     .busy          (busy),
     .p_req_valid   (p_req_valid),
     .p_req_ready   (p_req_ready),
@@ -50,6 +52,28 @@ module ekf_covport_tb;
     .p_rsp_valid   (p_rsp_valid),
     .p_rsp_data    (p_rsp_data)
   );
+
+  // Model the sequencer's allow: batch_start follows the front end's notice by a cycle, and the
+  // batch runs from there until the bench ends it.
+  logic batch_start = 1'b0;
+  logic batch_active = 1'b0;
+  logic batch_end = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      batch_start <= 1'b0;
+      batch_active <= 1'b0;
+    end else begin
+      batch_start <= batch_start_next;
+      if (batch_start) begin
+        batch_active <= 1'b1;
+      end else if (batch_end) begin
+        batch_active <= 1'b0;
+      end
+    end
+  end
+
+  assign allow = !batch_active && !batch_start;
 
   task automatic check(input bit condition, input string what);
     if (!condition) begin
@@ -281,37 +305,64 @@ module ekf_covport_tb;
     check(banks[5][248] == reference[2024], "write to 2024 reached a bank");
     check(banks[7][255] == reference[2047], "write to 2047 reached a bank");
 
-    // hold allow low
-    $display("covport: allow low");
+    // hold a request through a batch
+    $display("covport: request during a batch");
     @(negedge clk);
-    allow = 1'b0;
+    batch_start_next = 1'b1;
     accepted_before = accepted;
+    @(negedge clk);
+    batch_start_next = 1'b0;
     fork
       request(1'b1, 11'd100, 64'h5555_AAAA_5555_AAAA);
       begin
         repeat (20) @(negedge clk);
-        check(accepted == accepted_before, "request accepted while allow was low");
-        allow = 1'b1;
+        check(accepted == accepted_before, "request accepted during a batch");
+        batch_end = 1'b1;
+        @(negedge clk);
+        batch_end = 1'b0;
       end
     join
     request(1'b0, 11'd100, 64'h0);
     settle();
 
-    // drop allow in the cycle of a request, which closes the port in that cycle
-    $display("covport: allow falls with a request");
+    // offer a request right after the first measurement beat, which the port refuses
+    $display("covport: request after the first measurement beat");
     @(negedge clk);
+    batch_start_next = 1'b1;
+    @(negedge clk);
+    batch_start_next = 1'b0;
     cov_req_valid = 1'b1;
     cov_req_write = 1'b0;
     cov_req_addr = 11'd555;
-    allow = 1'b0;
     accepted_before = accepted;
     @(posedge clk);
     @(negedge clk);
     cov_req_valid = 1'b0;
-    check(accepted == accepted_before, "request taken in the cycle allow fell");
+    check(accepted == accepted_before, "request taken in the cycle after the first measurement beat");
     repeat (2) @(negedge clk);
-    allow = 1'b1;
+    batch_end = 1'b1;
+    @(negedge clk);
+    batch_end = 1'b0;
     request(1'b0, 11'd555, 64'h0);
+    settle();
+
+    // offer a request at the edge of the first measurement beat, which the port takes
+    $display("covport: request with the first measurement beat");
+    @(negedge clk);
+    cov_req_valid = 1'b1;
+    cov_req_write = 1'b0;
+    cov_req_addr = 11'd556;
+    batch_start_next = 1'b1;
+    accepted_before = accepted;
+    @(posedge clk);
+    @(negedge clk);
+    cov_req_valid = 1'b0;
+    batch_start_next = 1'b0;
+    check(accepted == accepted_before + 1, "request at the first measurement beat's edge not taken");
+    repeat (10) @(negedge clk);
+    batch_end = 1'b1;
+    @(negedge clk);
+    batch_end = 1'b0;
     settle();
 
     // hold a response
@@ -346,9 +397,14 @@ module ekf_covport_tb;
       begin
         repeat (600) begin
           @(negedge clk);
-          allow = $urandom_range(0, 99) >= 20;
+          batch_start_next = !batch_active && !batch_start && !batch_start_next && ($urandom_range(0, 99) < 5);
+          batch_end = batch_active && ($urandom_range(0, 99) < 20);
         end
-        allow = 1'b1;
+        @(negedge clk);
+        batch_start_next = 1'b0;
+        batch_end = 1'b1;
+        repeat (2) @(negedge clk);
+        batch_end = 1'b0;
       end
     join
     settle();

@@ -19,6 +19,7 @@ module ekf_frontend_tb;
   logic [3:0]   cfg_m;
   logic [255:0] cfg_r;
   logic         batch_start;
+  logic         batch_start_next;
   logic         packet_end;
   logic [3:0]   input_status;
   logic [6:0]   h_columns;
@@ -39,7 +40,8 @@ module ekf_frontend_tb;
     .cfg_n        (cfg_n),
     .cfg_m        (cfg_m),
     .cfg_r        (cfg_r),
-    .batch_start  (batch_start),
+    .batch_start      (batch_start),
+    .batch_start_next (batch_start_next),
     .packet_end   (packet_end),
     .input_status (input_status),
     .h_columns    (h_columns),
@@ -141,6 +143,7 @@ module ekf_frontend_tb;
       // check batch_start in the cycle after each accepted measurement header
       check(batch_start == header_taken, $sformatf("batch_start %0b at the wrong cycle", batch_start));
       header_taken = meas_valid && meas_ready && parse_remaining == 0 && !hold && meas_data[63:60] == PKT_MEASURE;
+      check(batch_start_next == header_taken, $sformatf("batch_start_next %0b with the header taken %0b", batch_start_next, header_taken));
       if (batch_start) begin
         columns_written = 0;
       end
