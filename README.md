@@ -34,7 +34,7 @@ target with the measured figure, the run and the commit that made it, and whethe
 | Top routing | no router violation | 3,386 violations, 3,015 of them at x = 100 to 150 um; global route overflow 7,437 | top-route-02, RTL of 01:55 | open: the floorplan needs more horizontal room where the spine's traffic crosses |
 | Top timing after routing (flow) | 1,111 ps at SS, hold at FF | setup +44.3 ps SS, hold +9.4 ps FF, extracted | top-route-02 | measured on a layout older than the RTL |
 | Clock skew across both levels | 100 ps | 80.0 ps at SS, 54.0 ps at FF (the flow's report of register and SRAM clock arrivals) | top-route-02 | open until the flat-timing check runs on a signed-off top |
-| Top sign-off | SIGNOFF PASS | TOP_SIGNOFF | signoff-top-01 | open |
+| Top sign-off | SIGNOFF PASS | first full run on the layout of top-route-02: slack (42 items, both modes, SS/TT/FF), size, structure, bench, coverage, crossings, grid and placement pass; LVS, electrical (2 slew pins, 66 ports without a buffer) and equivalence (the tiles' rewired scan inputs) fail; the rest was still running at this commit | signoff-top-01 | open |
 
 Figures at placement use ideal clocks, 5% OCV, 33 ps setup uncertainty and scan flops. The SRAM
 timing rests on its typical-only view with a 10% derate, so every figure that includes an SRAM
