@@ -42,3 +42,4 @@ top-route-02,2026-12-20,bf4ce0f+,ekf_engine,fill,44.3,0.0,9.4,7437,3386,75175,10
 signoff-tile-03,2026-12-20,cf8be35,ekf_tile,sign-off,35.7,0.0,6.4,0,0,23592,3678.8
 top-place-17,2026-12-20,fe6eb9e,ekf_engine,detailed placement,-103.6,-479.6,,,,79482,10948.3
 signoff-top-01,2026-12-20,fbd8399,ekf_engine,sign-off (partial),44.3,0.0,9.4,,3386,75175,10994.3
+top-route-03,2026-12-20,fe6eb9e,ekf_engine,detailed route,-17.3,-31.2,9.1,,26135,,
