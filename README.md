@@ -31,10 +31,11 @@ target with the measured figure, the run and the commit that made it, and whethe
 | Bank read to tile operand | 4 cycles | exactly 4, by RTL assertion in every bench run and by netlist trace | bench, `scripts/bank_bound.tcl` | closed |
 | Mutants, engine | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants check, 74be22f | closed |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks: setup +35.7 ps SS, hold +6.4 ps FF, IR drop 0.16% (limit 1.0%), 0 DRC | signoff-tile-03, cf8be35 | closed |
-| Top routing | no router violation | 3,386 violations, 3,015 of them at x = 100 to 150 um; global route overflow 7,437 | top-route-02, RTL of 01:55 | open: the floorplan needs more horizontal room where the spine's traffic crosses |
-| Top timing after routing (flow) | 1,111 ps at SS, hold at FF | setup +44.3 ps SS, hold +9.4 ps FF, extracted | top-route-02 | measured on a layout older than the RTL |
-| Clock skew across both levels | 100 ps | 80.0 ps at SS, 54.0 ps at FF (the flow's report of register and SRAM clock arrivals) | top-route-02 | open until the flat-timing check runs on a signed-off top |
-| Top sign-off | SIGNOFF PASS | first full run on the layout of top-route-02: slack (42 items, both modes, SS/TT/FF), size, structure, bench, coverage, crossings, grid and placement pass; LVS, electrical (2 slew pins, 66 ports without a buffer) and equivalence (the tiles' rewired scan inputs) fail; the rest was still running at this commit | signoff-top-01 | open |
+| Top routing | no router violation | 3,386 violations left by a hand-stopped route of the RTL of 01:55 (top-route-02); 26,135 when the current RTL's route ended its time limit (top-route-03), all in the spine's west half | top-route-02, -03 | open: the floorplan needs more horizontal tracks where the spine's traffic crosses |
+| Top timing, flat across both levels | 1,111 ps at SS, hold at FF | setup +35.7 ps SS, hold +4.2 ps FF, both modes, with each tile's parasitics | `scripts/flat_timing.sh` on signoff-top-01's netlist and SPEF | measured on a layout older than the RTL |
+| Clock skew across both levels | 100 ps | 228.9 ps at SS, 140.2 ps at FF between registers on one path: the factor unit's gated register file is clocked late | `scripts/flat_timing.sh`, signoff-top-01 | open |
+| Bank read to operand on the routed netlist | exactly 4 edges | 4 for every SRAM bit that reaches a tile operand register | `scripts/bank_bound.tcl`, signoff-top-01 | closed |
+| Top sign-off | SIGNOFF PASS | first full run: slack (42 items, both modes, SS/TT/FF), IR drop, size, structure, bench, coverage, crossings, grid, placement, power and macros pass; LVS, electrical, equivalence, rtl and clock slew fail, each in `signoff/pending` | signoff-top-01 | open |
 
 Figures at placement use ideal clocks, 5% OCV, 33 ps setup uncertainty and scan flops. The SRAM
 timing rests on its typical-only view with a 10% derate, so every figure that includes an SRAM
