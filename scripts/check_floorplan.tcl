@@ -146,7 +146,12 @@ if {$level eq "ekf_tile"} {
     set sides [list \
         {cov_*} north $vertical_pin_layer  clk north $vertical_pin_layer \
         {meas_*} west $horizontal_pin_layer  {res_*} east $horizontal_pin_layer \
-        rst_n south $vertical_pin_layer  {scan_*} south $vertical_pin_layer]
+        rst_n south $vertical_pin_layer  scan_en south $vertical_pin_layer]
+    # chains 0 to 7 end in the north tiles, 8 to 15 in the south ones
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set edge [expr {$chain < 8 ? "north" : "south"}]
+        lappend sides "scan_in\\\[$chain\\\]" $edge $vertical_pin_layer "scan_out\\\[$chain\\\]" $edge $vertical_pin_layer
+    }
 }
 set misplaced {}
 set checked 0

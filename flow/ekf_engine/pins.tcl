@@ -44,8 +44,28 @@ foreach x [lrange $tile_x 0 2] {
 set north_y [expr {$die_height - [lindex $vertical_pin_size 1] / 2}]
 set south_y [expr {[lindex $vertical_pin_size 1] / 2}]
 
-# North edge: the covariance port dealt over the three channels in name order, 48 pins each, and
-# the clock in the middle of the centre channel, where its trunk runs down to the spine.
+# Scan chain k ends in its tile's chain, so its pins stand on the edge behind the tile's row, in the
+# channel nearest the tile's scan pins (columns 0 to 3 to channels 0, 1, 2 and 2 in the north row,
+# 0, 1, 1 and 2 in the south row). A north tile's scan output on the south edge crossed the whole
+# spine and missed its budget by 183 ps (top-place-18). The reset and scan enable stand in the
+# south centre channel.
+set north_groups {{} {} {}}
+set south_groups [list {} [list rst_n scan_en] {}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set tile [expr {$chain / 2}]
+    set pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
+    if {$tile < 4} {
+        set index [lindex {0 1 2 2} $tile]
+        lset north_groups $index [concat [lindex $north_groups $index] $pins]
+    } else {
+        set index [lindex {0 1 1 2} [expr {$tile - 4}]]
+        lset south_groups $index [concat [lindex $south_groups $index] $pins]
+    }
+}
+
+# North edge: the covariance port dealt over the three channels in name order, 48 pins each, the
+# clock in the middle of the centre channel, where its trunk runs down to the spine, and the north
+# tiles' scan pins.
 set covariance [ports_matching cov_*]
 set share [expr {([llength $covariance] + 2) / 3}]
 set groups [list [lrange $covariance 0 [expr {$share - 1}]] \
@@ -53,19 +73,11 @@ set groups [list [lrange $covariance 0 [expr {$share - 1}]] \
 set centre_group [lindex $groups 1]
 set half [expr {[llength $centre_group] / 2}]
 lset groups 1 [concat [lrange $centre_group 0 [expr {$half - 1}]] clk [lrange $centre_group $half end]]
-foreach group $groups centre $channel_centres {
-    place_across $group $centre $north_y
+foreach group $groups scan $north_groups centre $channel_centres {
+    place_across [concat $group $scan] $centre $north_y
 }
 
-# South edge: each scan chain's pins in the channel beside its tile's column (columns 0 to 3 to
-# channels 0, 1, 1 and 2), and the reset and scan enable in the centre channel.
-set channel_of_column {0 1 1 2}
-set south_groups [list {} [list rst_n scan_en] {}]
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set column [expr {($chain / 2) % 4}]
-    set index [lindex $channel_of_column $column]
-    lset south_groups $index [concat [lindex $south_groups $index] "scan_in\[$chain\]" "scan_out\[$chain\]"]
-}
+# South edge: the south tiles' scan pins, the reset and the scan enable.
 foreach group $south_groups centre $channel_centres {
     place_across $group $centre $south_y
 }
@@ -84,6 +96,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 if {[llength $unplaced]} {
     error "pins: [llength $unplaced] ports without a place: [lrange $unplaced 0 9]"
 }
-puts "pins: [llength [get_ports *]] ports placed, cov_ and clk north, meas_ west, res_ east, reset and scan south"
+puts "pins: [llength [get_ports *]] ports placed, cov_, clk and the north tiles' scan north, meas_ west, res_ east, reset and the rest of scan south"
 
 save_stage 3_pins

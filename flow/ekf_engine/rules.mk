@@ -53,23 +53,36 @@ check-floorplan: $(TILE_DIR)/8_detail_place.odb $(TOP_DIR)/9_detail_place.odb
 
 # The stages from the clock tree on are timed at the slow and fast corners together, so that hold
 # repair at the fast one keeps setup at the slow one.
-TOP_ROUTE_STAGES = cts global_route detail_route
+TOP_ROUTE_STAGES = cts global_route
 TOP_REPAIR_CORNERS = ss ff
 
-.PHONY: route-top gds-top image-top
+.PHONY: global-route-top route-top gds-top image-top
 
-# clock tree, global route with repair and antennas, detailed route
-# The tool include may give the tree builder and the detailed router options of the router's own
-# (ROUTER_TREE_OPTIONS, ROUTER_ROUTE_OPTIONS).
+# clock tree, global route with repair and antennas
+# The tool include may give the tree builder options of the router's own (ROUTER_TREE_OPTIONS).
 $(TOP_DIR)/route.sha: $(TOP_DIR)/9_detail_place.odb FORCE
-	$(call stamp,$< $(TOP_TILE_VIEWS) constraints/ekf_engine.sdc $(TOP_LAYOUT) $(TOP_ROUTE_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(TOP_ROUTE_STAGES) $(TOP_REPAIR_CORNERS) $(ROUTER_TREE_OPTIONS) $(ROUTER_ROUTE_OPTIONS))
+	$(call stamp,$< $(TOP_TILE_VIEWS) constraints/ekf_engine.sdc $(TOP_LAYOUT) $(TOP_ROUTE_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(TOP_ROUTE_STAGES) $(TOP_REPAIR_CORNERS) $(ROUTER_TREE_OPTIONS))
 
-$(TOP_DIR)/12_detail_route.odb: $(TOP_DIR)/route.sha
-	@echo "routing: ekf_engine"
+$(TOP_DIR)/11_global_route.odb: $(TOP_DIR)/route.sha
+	@echo "clock tree and global route: ekf_engine"
 	@ENGINE_BUILD=$(TOP_DIR) STAGES="$(TOP_ROUTE_STAGES)" CORNERS="$(TOP_REPAIR_CORNERS)" TREE_OPTIONS="$(ROUTER_TREE_OPTIONS)" \
-		ROUTE_OPTIONS="$(ROUTER_ROUTE_OPTIONS)" $(ROUTER_RUN) -log $(TOP_DIR)/route.log flow/ekf_engine/run.tcl > /dev/null \
+		$(ROUTER_RUN) -log $(TOP_DIR)/route.log flow/ekf_engine/run.tcl > /dev/null \
 		|| { tail -20 $(TOP_DIR)/route.log; exit 1; }
-	@grep -E '^(clock tree|tree|global route|detailed route)' $(TOP_DIR)/route.log
+	@grep -E '^(clock tree|tree|global route)' $(TOP_DIR)/route.log
+
+global-route-top: $(TOP_DIR)/11_global_route.odb
+
+# detailed route
+# The tool include may give the detailed router options of the router's own (ROUTER_ROUTE_OPTIONS).
+$(TOP_DIR)/detail_route.sha: $(TOP_DIR)/11_global_route.odb FORCE
+	$(call stamp,$< $(TOP_LAYOUT) flow/ekf_engine/detail_route.tcl tools/tools.mk,$(ROUTER_RUN) detail_route $(TOP_REPAIR_CORNERS) $(ROUTER_ROUTE_OPTIONS))
+
+$(TOP_DIR)/12_detail_route.odb: $(TOP_DIR)/detail_route.sha
+	@echo "detailed route: ekf_engine"
+	@ENGINE_BUILD=$(TOP_DIR) STAGES=detail_route CORNERS="$(TOP_REPAIR_CORNERS)" ROUTE_OPTIONS="$(ROUTER_ROUTE_OPTIONS)" \
+		$(ROUTER_RUN) -log $(TOP_DIR)/detail_route.log flow/ekf_engine/run.tcl > /dev/null \
+		|| { tail -20 $(TOP_DIR)/detail_route.log; exit 1; }
+	@grep -E '^detailed route' $(TOP_DIR)/detail_route.log
 
 route-top: $(TOP_DIR)/12_detail_route.odb
 

@@ -41,7 +41,7 @@ set sram_width 16.72
 set sram_height 42.0
 
 # Four rows lie between the die and the core, as in the tile, and eight between the die and the
-# outer edges of the tiles (2.16 um, a whole number of M5 tracks).
+# north and south edges of the tiles (2.16 um, a whole number of M5 tracks).
 set core_margin 1.08
 set tile_margin 2.16
 
@@ -51,34 +51,42 @@ set tile_margin 2.16
 set tile_pitch [snap [expr {$tile_width + 8.0}] $track_pitch]
 set channel [format %.3f [expr {$tile_pitch - $tile_width}]]
 
-# Width: two margins, four tiles and three channels, 4.32 + 304.56 + 24.012 = 332.892 um, widened
-# to a core of whole sites, 6125 x 0.054 = 330.75 um, so the die is 332.91 um wide.
-set core_width [format %.3f [expr {ceil((2 * $tile_margin + 4 * $tile_width + 3 * $channel \
+# The spine must be about 113 um tall. Every wire between the west banks and tiles and the centre
+# crosses it on M2, M4 and M6, and over the SRAM row on M6 alone: at 93 um about 3,000 nets met
+# about 2,700 tracks at the third west pair, and detailed routing could not finish there (runs
+# top-route-02 and top-route-03). The die grows to 360 x 270 um to stay at 4:3, and the extra width
+# goes to the ends beside the outer tiles (15.696 um, 327 M5 tracks), where the spine widens the
+# centre region between the SRAM pairs from 49 to 76 um.
+set tile_end_margin 15.696
+
+# Width: two end margins, four tiles and three channels, 31.392 + 304.56 + 24.012 = 359.964 um,
+# widened to a core of whole sites, 6626 x 0.054 = 357.804 um, so the die is 359.964 um wide.
+set core_width [format %.3f [expr {ceil((2 * $tile_end_margin + 4 * $tile_width + 3 * $channel \
     - 2 * $core_margin) / $site_width - 1e-6) * $site_width}]]
 set die_width [format %.3f [expr {$core_width + 2 * $core_margin}]]
 
-# Height: three quarters of the width, 249.68 um, rounded to whole rows in the core,
-# 917 x 0.27 = 247.59 um, so the die is 249.75 um tall (4:3 within 0.03%).
+# Height: three quarters of the width, 269.97 um, rounded to whole rows in the core,
+# 992 x 0.27 = 267.84 um, so the die is 270.0 um tall (4:3 within 0.02%).
 set core_height [snap [expr {0.75 * $die_width - 2 * $core_margin}] $row_height]
 set die_height [format %.3f [expr {$core_height + 2 * $core_margin}]]
 
-# Rows of tiles: the south row from the tile margin up to 78.30 um, the north row from 171.45 um
-# to the tile margin below the top edge. The spine between them is 93.15 um tall.
+# Rows of tiles: the south row from the tile margin up to 78.30 um, the north row from 191.70 um
+# to the tile margin below the top edge. The spine between them is 113.4 um tall.
 set south_tile_y $tile_margin
 set north_tile_y [format %.3f [expr {$die_height - $tile_margin - $tile_height}]]
 set spine_bottom [format %.3f [expr {$south_tile_y + $tile_height}]]
 set spine_top $north_tile_y
-set tile_x [lmap column {0 1 2 3} { format %.3f [expr {$tile_margin + $column * $tile_pitch}] }]
+set tile_x [lmap column {0 1 2 3} { format %.3f [expr {$tile_end_margin + $column * $tile_pitch}] }]
 set north_tiles {u_tile0 u_tile1 u_tile2 u_tile3}
 set south_tiles {u_tile4 u_tile5 u_tile6 u_tile7}
 
 # Keep one row clear around each tile, so that its pins stay open to the spine's wires.
 set tile_halo 1.08
 
-# The SRAM row sits in the middle of the spine, (93.15 - 42) / 2 = 25.575 um above its floor. Its
+# The SRAM row sits in the middle of the spine, (113.4 - 42) / 2 = 35.7 um above its floor. Its
 # lower edge is rounded to 2.16 um, a whole number of both rows and M4 tracks, so that the SRAM pins
-# land on M4 tracks: 103.68 um. The logic bands are then 25.38 um below and 25.77 um above the row.
-# They come out wider than the plan's 23 um because the 4:3 outline sets the spine's height.
+# land on M4 tracks: 114.48 um. The logic bands are then 36.18 um below and 35.22 um above the row,
+# against the plan's 23 um, for the horizontal tracks that the crossing wires need.
 set sram_y [snap [expr {$spine_bottom + ($spine_top - $spine_bottom - $sram_height) / 2}] 2.16]
 
 # A facing pair is a west SRAM mirrored (MY, pins east) and an east SRAM upright (R0, pins west)
@@ -95,8 +103,8 @@ set pair_pitch [snap_up [expr {$pair_width + 2 * $sram_halo}] $track_pitch]
 
 # Three pairs stand on each side of the centre region. The west pair starts 12 um inside the core,
 # which leaves room for the front end beside the meas_ pins: x = 13.104 um on the track grid. The
-# east pairs mirror the west ones about the die centre (x = 191.088, 234.720 and 278.352 um), so
-# the crossbar and factor unit get the 49.28 um between 141.808 and 191.088 um.
+# east pairs mirror the west ones about the die centre (x = 218.160, 261.792 and 305.424 um), so
+# the crossbar and factor unit get the 76.35 um between 141.808 and 218.160 um.
 set end_gap 12.0
 set west_pair_x [snap [expr {$core_margin + $end_gap}] $track_pitch]
 set east_pair_x [snap [expr {$die_width - $west_pair_x - $pair_width - 2 * $pair_pitch}] $track_pitch]
