@@ -2,6 +2,39 @@
 
 load_stage 8_scan_stitch
 
+# Buffer every port whose net meets logic other than registers and repeaters, since sign-off wants a
+# buffer at each switching port (66 ports of the covariance port and the streams had none in
+# signoff-top-01). Repair must not take the buffers out again.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    set direction [$bterm getIoType]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![$master isSequential] && ![string match BUF* [$master getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    if {$direction eq "INPUT"} {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [$net getName] \
+            -buffer_name ${name}_buffer -net_name ${name}_buffered]
+    } else {
+        set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
+            -buffer_name ${name}_buffer -net_name ${name}_unbuffered]
+    }
+    set_dont_touch $buffer
+    incr port_buffers
+}
+puts "port buffers: $port_buffers"
+
 # Buffer long and heavy nets, scan_en among them, and size drivers for slew and load.
 estimate_parasitics -placement
 repair_design
