@@ -1,6 +1,7 @@
 # Tools of the flow and their options
 
-THREADS ?= 4
+# A run repeats exactly only at the same thread count, and the recorded layouts were made at 8.
+THREADS ?= 8
 
 # synthesis: gatesyn with the project's own script
 SYNTHESIS ?= gatesyn
