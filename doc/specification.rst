@@ -338,8 +338,10 @@ and idle units are gated.
      - 10 ns
 
 Scan flops are swapped in after the floorplan and stitched by location after the first
-global placement. Each tile has two chains. Each top chain k is a segment of top flops
-followed by chain k mod 2 of tile k div 2, so the top has sixteen chains of about 2,000 flops.
+global placement. Each tile has two chains. Each top chain k enters chain k mod 2 of tile
+k div 2 from ``scan_in[k]`` and then runs through a segment of top flops to ``scan_out[k]``, so
+the top has sixteen chains of about 2,000 flops. The pins of chains 0 to 7 are on the north
+edge, behind their tiles, and those of chains 8 to 15 on the south edge.
 The synchronizer's flops stay out of the chains.
 
 Floorplan
@@ -352,7 +354,8 @@ Its ports sit on M5 along the south edge, grouped from west to east as ``wb_``, 
 with their multiplier arrays apart, the accumulator between them and the port registers in a
 band along the south edge.
 
-The top is a rectangle of about 4:3. The four north tiles are placed R0 and the four south
+The top is a rectangle of 4:3, 360 x 270 um, with a spine 113.4 um tall between the tile
+rows and 15.7 um margins beside the outer tiles. The four north tiles are placed R0 and the four south
 tiles MX, so every tile's ports face the spine between the rows. Plain channels between tiles
 are 8 um wide (10 um at most). The spine holds the twelve SRAMs upright in one row, in facing
 pairs whose pin edges share an 8 um channel for the bank logic. From west to east the row
@@ -428,3 +431,11 @@ given.
   therefore hold 18 elements.
 * Step 2 runs on the tiles that are idle in the last HP round instead of being split over
   column ranges, so the factor unit adds no partial sums.
+* The spine is 113.4 um tall instead of about 90 um, and the die 360 x 270 um instead of about
+  330 x 248 um. Over the tiles no horizontal layer is free, so every wire between the west banks
+  and tiles and the centre crosses the spine on M2, M4 and M6, and over the SRAM row on M6 alone.
+  At 93 um about 3,000 nets met about 2,700 tracks there, and the detailed route could not
+  finish (runs top-route-02 and top-route-03). The die keeps 4:3 by taking the extra width as
+  margins beside the outer tiles, which also widens the centre region to 76 um.
+* Each top scan chain passes through its tile's chain before the top's segment, so the tiles'
+  scan inputs stay as the RTL connects them and each chain leaves the top from a top flop.

@@ -43,10 +43,10 @@ declare -a lengths
 while IFS= read -r line; do
   if [[ $line =~ ^scan\ stitch:\ chain\ ([0-9]+)\ holds\ ([0-9]+)\ flops$ ]]; then
     lengths[${BASH_REMATCH[1]}]=${BASH_REMATCH[2]}
-  elif [[ $line =~ ^scan\ stitch:\ chain\ ([0-9]+)\ holds\ ([0-9]+)\ top\ flops,\ then\ tile\ [^\ ]+\ chain\ ([0-9]+)$ ]]; then
-    inner=${tile_length[${BASH_REMATCH[3]}]:-}
-    [[ -n $inner ]] || fail "chain ${BASH_REMATCH[1]} enters tile chain ${BASH_REMATCH[3]}, which no tile report gives"
-    lengths[${BASH_REMATCH[1]}]=$(( BASH_REMATCH[2] + inner ))
+  elif [[ $line =~ ^scan\ stitch:\ chain\ ([0-9]+)\ enters\ tile\ [^\ ]+\ chain\ ([0-9]+),\ then\ holds\ ([0-9]+)\ top\ flops$ ]]; then
+    inner=${tile_length[${BASH_REMATCH[2]}]:-}
+    [[ -n $inner ]] || fail "chain ${BASH_REMATCH[1]} enters tile chain ${BASH_REMATCH[2]}, which no tile report gives"
+    lengths[${BASH_REMATCH[1]}]=$(( BASH_REMATCH[3] + inner ))
   elif [[ $line =~ ^scan\ stitch:\ chain ]]; then
     fail "can't read the report line '$line'"
   fi

@@ -4,11 +4,12 @@ load_stage 7_global_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Each top chain k runs from scan_in[k] through a segment of top flops into chain k mod 2 of tile
-# k div 2, whose scan_out leaves on scan_out[k]. Tiles 0 to 3 stand in the north row and 4 to 7 in
-# the south row, so the northern half of the top's flops feeds chains 0 to 7 and the southern half
-# chains 8 to 15. Each half is cut from west to east into eight segments of equal length, so that
-# a segment lies below or above its tile.
+# Each top chain k runs from scan_in[k] through chain k mod 2 of tile k div 2, whose scan_out feeds
+# a segment of top flops that ends on scan_out[k]. The tile keeps the scan input that the RTL gives
+# it, so its inputs stay as synthesized, and the chain leaves the top from a flop of its own. Tiles 0
+# to 3 stand in the north row and 4 to 7 in the south row, so the northern half of the top's flops
+# takes chains 0 to 7 and the southern half chains 8 to 15. Each half is cut from west to east into
+# eight segments of equal length, so that a segment lies below or above its tile.
 set flops {}
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -23,7 +24,7 @@ set north_half [lrange $flops [expr {$count / 2}] end]
 set per_half [expr {$scan_chains / 2}]
 
 # Cut a half into segments by x, and order each segment along a serpentine of horizontal bands
-# that ends at the tile's edge: northwards in the north half, southwards in the south half.
+# that starts at the tile's edge: southwards in the north half, northwards in the south half.
 proc cut_segments {half parts direction} {
     global scan_band_height dbu
     set band [expr {round($scan_band_height * $dbu)}]
@@ -58,24 +59,20 @@ proc output_net {iterm} {
     return $net
 }
 
-# Link each chain. The net that reaches the tile's scan input from scan_in[k] now feeds the first
-# flop, and the last flop's QN feeds the tile. A buffer takes the tile's scan output to scan_out[k],
-# in place of the RTL's constant driver.
+# Link each chain. The tile's scan output feeds the first flop, and a buffer takes the last flop's
+# QN to scan_out[k], in place of the RTL's constant driver.
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set replaced {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set tile [$block findInst "u_tile[expr {$chain / 2}]"]
-    set tile_in [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
     set tile_out [$tile findITerm "scan_out\[[expr {$chain % 2}]\]"]
-    set segment [lindex $segments $chain]
+    set segment [lreverse [lindex $segments $chain]]
 
-    set previous [$tile_in getNet]
-    $tile_in disconnect
+    set previous [output_net $tile_out]
     foreach inst $segment {
         [$inst findITerm SI] connect $previous
         set previous [output_net [$inst findITerm QN]]
     }
-    $tile_in connect $previous
 
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     foreach iterm [$out_net getITerms] {
@@ -85,11 +82,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         }
     }
     set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
-    [$buffer findITerm A] connect [output_net $tile_out]
+    [$buffer findITerm A] connect $previous
     [$buffer findITerm Y] connect $out_net
     $buffer setLocation {*}[[lindex $segment end] getLocation]
     $buffer setPlacementStatus PLACED
-    puts "scan stitch: chain $chain holds [llength $segment] top flops, then tile [$tile getName] chain [expr {$chain % 2}]"
+    puts "scan stitch: chain $chain enters tile [$tile getName] chain [expr {$chain % 2}], then holds [llength $segment] top flops"
 }
 
 # Remove the RTL's constant drivers of scan_out, and then every tie or buffer left without a load.
