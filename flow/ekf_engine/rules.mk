@@ -102,13 +102,18 @@ $(TOP_DIR)/final.def: $(TOP_DIR)/finish.sha
 TOP_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x64.lef $(TOP_DIR)/ekf_tile.lef
 TOP_CELL_GDS = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds \
-	$(TILE_DIR)/final.gds
+	$(TOP_DIR)/ekf_tile_merge.gds
+
+# The merge reads each GDS into one layout, where cells of one name add up. The tile's copy for the
+# merge holds only its own cell's shapes, so that the kit's cells inside it are drawn once.
+$(TOP_DIR)/ekf_tile_merge.gds: $(TILE_DIR)/final.gds flow/ekf_engine/tile_gds.py
+	@$(PYTHON_EXE) flow/ekf_engine/tile_gds.py $< $@ ekf_tile
 
 $(TOP_DIR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(TOP_DIR)/ekf_tile.lef
 	@$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)
 
-$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(TILE_DIR)/final.gds
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.def $(TOP_DIR)/klayout.lyt $(TOP_DIR)/ekf_tile_merge.gds
 	@echo "gds: ekf_engine"
 	@GDS_ALLOW_EMPTY=fakeram_256x64 klayout -zz -rd design_name=ekf_engine -rd in_def=$(TOP_DIR)/final.def \
 		-rd in_files="$(TOP_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP_DIR)/klayout.lyt \
