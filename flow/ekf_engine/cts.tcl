@@ -26,6 +26,11 @@ puts "clock tree: [llength $sram_clocks] SRAM clock pins held apart"
 # register file detoured through the crowded centre of the spine (one net of 132 um routed in
 # 600 um), and the spread of the clock at global route rose from 118 to 203 ps.
 set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Hold the tree's slew at the registers to 70 ps at the slow corner. Sign-off limits clock pins to
+# 60 ps at the typical corner, and 217 pins of the leaves in the spine's centre reached 86 ps there
+# with the libraries' own limit (signoff-top-02).
+set_max_transition 70 -clock_path [all_clocks]
 set tree_options {}
 if {[info exists ::env(TREE_OPTIONS)]} {
     set tree_options $::env(TREE_OPTIONS)
@@ -33,9 +38,11 @@ if {[info exists ::env(TREE_OPTIONS)]} {
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers -apply_ndr none {*}$tree_options
 report_cts
 
-# Hang each SRAM on the leaf of the register tree whose driver stands nearest to its clock pin. A
-# leaf is a net that drives flip-flops and reaches the clock port through buffers alone: the SRAMs
-# are clocked on every cycle, so a leaf behind a clock gate will not do.
+# Give each SRAM a buffer of its own beside its clock pin, driven from the net one level above the
+# leaf of the register tree that stands nearest. A leaf is a net that drives flip-flops and reaches
+# the clock port through buffers alone: the SRAMs are clocked on every cycle, so a leaf behind a
+# clock gate will not do. Hung on the leaf itself, with up to 34 um of wire, the SRAMs came 20 to
+# 40 ps after the registers at the slow corner and set the spread across both levels (signoff-top-02).
 proc ungated {net} {
     while {1} {
         if {[llength [$net getBTerms]]} {
@@ -83,6 +90,7 @@ proc leaf_nets {} {
     return $leaves
 }
 set leaves [leaf_nets]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 foreach iterm $sram_clocks {
     lassign [$iterm getAvgXY] found x y
     set best ""
@@ -92,13 +100,27 @@ foreach iterm $sram_clocks {
         lassign [$driver getLocation] driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $net
+            set best $driver
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "clock tree: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [$best getName] [expr {$best_distance / double($dbu)}]]
+    set parent ""
+    foreach driver_pin [$best getITerms] {
+        if {[$driver_pin isInputSignal]} {
+            set parent [$driver_pin getNet]
+        }
+    }
+    set name [lindex [split [[$iterm getInst] getName] .] 0]
+    set buffer [odb::dbInst_create $block $sram_buffer ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: %s on %s through %s, its leaf's driver %.1f um away" [[$iterm getInst] getName] \
+        [$parent getName] [$buffer getName] [expr {$best_distance / double($dbu)}]]
 }
 
 # Count the port budgets from the tree's mean arrival from now on.
