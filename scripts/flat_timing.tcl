@@ -121,27 +121,50 @@ foreach check {setup hold} side {-max -min} {
     item [expr {$worst >= 0}] $check/$mode/$corner "WNS $worst ps, TNS $total ps"
 }
 
-# Skew between registers and SRAM clock pins that share a path, with the clock uncertainty taken out.
-# The timer counts the SRAMs among its registers, so their clock pins take part.
+# worst paths and the largest skew on one path, derated and clock gates included, for the record
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+# Spread of the clock's arrival over the registers of both levels and the SRAM clock pins, which
+# the specification holds within 100 ps. Clock gates are not sinks, so the tiles' gates, clocked
+# early by the tiles' own insertion delay, take no part. The spread is judged without the 5%
+# derates, which time every path already; with the early derate on the earliest pin and the late
+# one on the latest it is printed as well.
 set registers [lmap cell [all_registers -cells] { get_full_name $cell }]
 set srams [llength [lsearch -all $registers *u_ram]]
 item [expr {$srams == 12}] srams "$srams SRAMs among [llength $registers] registers, 12 expected"
 
-foreach check {setup hold} {
-    if {[catch {
-        set skew [figure "report_clock_skew -$check -digits 3" "$check skew"]
-        set uncertainty [figure "report_clock_skew -$check -digits 3" "clock uncertainty"]
-    } message]} {
-        item 0 skew/$check/$mode/$corner $message
-        continue
+proc clock_spread {} {
+    with_output_to_variable text { report_clock_latency -include_internal_latency -digits 3 }
+    puts $text
+    set pins {}
+    set rise [string range $text [string first "rise -> rise" $text] [string first "fall -> fall" $text]]
+    foreach line [split $rise \n] {
+        if {[regexp {^\s*(-?[0-9.]+)\s+network latency (\S+)\s*$} $line -> value pin]} {
+            lappend pins $value $pin
+        }
+        regexp {^\s*(-?[0-9.]+)\s+skew\s*$} $line -> spread
     }
-    set arrival [expr {abs($skew - $uncertainty)}]
-    item [expr {$arrival <= $skew_limit}] skew/$check/$mode/$corner \
-        [format "%.1f ps between registers on one path, derates kept, at most %.0f ps" $arrival $skew_limit]
+    if {[llength $pins] != 4 || ![info exists spread]} {
+        error "no earliest and latest clock pin and skew in the clock latency report"
+    }
+    return [concat $pins $spread]
+}
+if {[catch {
+    set derated [clock_spread]
+    unset_timing_derate
+    set nominal [clock_spread]
+} message]} {
+    item 0 skew/$mode/$corner $message
+} else {
+    lassign $nominal early first_pin late last_pin spread
+    item [expr {$spread <= $skew_limit}] skew/$mode/$corner [format \
+        "clock arrival from %.1f ps (%s) to %.1f ps (%s), %.1f ps across both levels, at most %.0f ps" \
+        $early $first_pin $late $last_pin $spread $skew_limit]
+    puts [format "flat timing: with the derates, %.1f to %.1f ps, %.1f ps across both levels" \
+        [lindex $derated 0] [lindex $derated 2] [lindex $derated 4]]
 }
 
-# worst paths and the spread of clock arrival over both levels, for the record
-report_checks -path_delay max -digits 1
-report_checks -path_delay min -digits 1
-report_clock_latency -include_internal_latency -digits 3
 finish

@@ -3,10 +3,14 @@
 include = "signoff/ekf_engine.limits.toml"
 design = "design.json"
 
+# The layout's folder can be set with -D engine_build=FOLDER, to judge a trial build beside the main one.
+[vars]
+engine_build = "build/ekf_engine"
+
 [files]
-synth = "build/ekf_engine/synth.v"
-def = "build/ekf_engine/final.def"
-gds = "build/ekf_engine/final.gds"
+synth = "$engine_build/synth.v"
+def = "$engine_build/final.def"
+gds = "$engine_build/final.gds"
 
 # modes
 [[mode]]

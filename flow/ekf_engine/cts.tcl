@@ -132,27 +132,50 @@ report_clock_levels "tree"
 report_corners "tree"
 
 # The tree builder reaches the tiles through the spine's trunk and leaves the south tiles' registers
-# up to 80 ps ahead of the top's. Delay the clock pin of each tile that runs ahead by more than the
-# window, one buffer at a time, since a step of a small buffer is about the window's width.
+# up to 80 ps ahead of the top's. Delay the clock pin of each tile that runs ahead of the mean, one
+# buffer at a time, while each buffer brings its registers nearer to the mean. A buffer's step is
+# 30 to 45 ps, and adding one to every tile more than 12 ps ahead left five tiles 17 to 33 ps
+# behind and the spread over both levels at 124 ps in flat timing (signoff-top-03), so a buffer
+# that overshoots further than the tile stood ahead is taken out again.
 set first_corner [lindex $corners 0]
 set registers [register_arrivals [::clock_arrival::sinks clk] $first_corner]
 set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
-set tile_window 12.0
 set delay_cell BUFx2_ASAP7_75t_R
-foreach tile [concat $north_tiles $south_tiles] {
+proc tile_ahead {tile} {
+    global first_corner mean
     set pin [get_pins $tile/clk]
-    lassign [[[$block findInst $tile] findITerm clk] getAvgXY] found x y
+    set inside [tile_insertion $first_corner [get_property $pin slew_max]]
+    expr {$mean - [clock_arrival $pin $first_corner] - $inside}
+}
+foreach tile [concat $north_tiles $south_tiles] {
+    set clock_pin [[$block findInst $tile] findITerm clk]
+    lassign [$clock_pin getAvgXY] found x y
     set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    for {set count 0} {$count < 8} {incr count} {
-        set inside [tile_insertion $first_corner [get_property $pin slew_max]]
-        set ahead [expr {$mean - [clock_arrival $pin $first_corner] - $inside}]
-        if {$ahead < $tile_window} {
+    set ahead [tile_ahead $tile]
+    set count 0
+    while {$ahead > 0 && $count < 8} {
+        set before [$clock_pin getNet]
+        insert_buffer -buffer_cell $delay_cell -load_pins $tile/clk -location $location \
+            -buffer_name ${tile}_clock_delay -net_name ${tile}_clock_delayed
+        set after [$clock_pin getNet]
+        foreach iterm [$after getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        estimate_parasitics -placement
+        set delayed [tile_ahead $tile]
+        if {abs($delayed) >= abs($ahead)} {
+            $clock_pin disconnect
+            $clock_pin connect $before
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $after
+            estimate_parasitics -placement
             break
         }
-        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $tile/clk -location $location \
-            -buffer_name ${tile}_clock_delay -net_name ${tile}_clock_delayed]
-        set_dont_touch $buffer
-        estimate_parasitics -placement
+        set_dont_touch [get_cells [$buffer getName]]
+        set ahead $delayed
+        incr count
     }
     puts [format "clock tree: %s %d delay buffers, registers %.1f ps ahead of the mean at %s" \
         $tile $count $ahead $first_corner]
