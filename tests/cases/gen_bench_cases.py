@@ -710,9 +710,13 @@ def run_errors(engine_class):
 # the edges that rst_n stays low.
 RESET_DELAYS = (("factor program", 500, 2), ("gain and difference jobs", 840, 2))
 
+# Edges from the second y word of an n = 0 packet, sent at full rate, to the first cycle in
+# which its BAD_CONFIG status word waits on the result stream.
+STATUS_EDGES = 8
+
 
 def run_reset(engine_class):
-    """Reset in mid-traffic, at an accepting edge, with a response waiting, and the first accesses after it."""
+    """Reset in mid-traffic, at an accepting edge, with a response or a status word waiting, and the first accesses after it."""
     s = Script("reset", 6, engine_class)
     s.limit(100000)
     n = 16
@@ -795,6 +799,18 @@ def run_reset(engine_class):
         s.sync()
         s.symmetry(n)
         s.read_tiles(tile_count(n))
+
+    # A rejected batch ends with its packet, so its status word shows when the y words were
+    # taken. Reset falls in the first cycle of that word, and a y word taken a cycle late
+    # leaves no word waiting.
+    s.note("reset: in the first cycle of a status word, y words at full rate")
+    s.configure(0, 8, r)
+    s.sync()
+    s.res_ready(READY_LOW)
+    s.send(s.measurement([[]] * 8, [f32(1.0)] * 8), expect=False, status=BAD_CONFIG)
+    s.reset_assert(RES_PENDING, s.accepted - 2, STATUS_EDGES)
+    s.res_ready(READY_HIGH)
+    s.reset_release(4)
     return s
 
 
