@@ -7,8 +7,10 @@ ci_mk_read := 1
 CI_DIR := build/ci
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-# Each function lane gets six cores: the mutants check is the longest step of CI.
+# Each function lane gets six cores, since the mutants check is the longest step of CI, and the flow
+# lane four.
 CI_FUNCTION_THREADS ?= 6
+CI_FLOW_THREADS ?= 4
 
 # Three lanes run side by side: the sign-off function checks of each level, and the tile flow with
 # its checks. Within a lane, STEP:NEED runs STEP only once NEED has passed.
@@ -35,7 +37,7 @@ for entry in $(1); do \
   fi; \
   echo "ci: $$step started at $$(date -u +%H:%M:%S)"; \
   start=$$(date +%s); \
-  if $(MAKE) --no-print-directory -f Makefile ci-$$step > $(CI_DIR)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+  if $(MAKE) --no-print-directory -f Makefile THREADS=$(CI_FLOW_THREADS) ci-$$step > $(CI_DIR)/$$step.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
   seconds=$$(( $$(date +%s) - start )); \
   echo "ci: $$step $$verdict in $$seconds s"; \
   [ $$verdict = PASS ] || tail -25 $(CI_DIR)/$$step.log; \
