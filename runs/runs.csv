@@ -43,3 +43,15 @@ signoff-tile-03,2026-12-20,cf8be35,ekf_tile,sign-off,35.7,0.0,6.4,0,0,23592,3678
 top-place-17,2026-12-20,fe6eb9e,ekf_engine,detailed placement,-103.6,-479.6,,,,79482,10948.3
 signoff-top-01,2026-12-20,fbd8399,ekf_engine,sign-off (partial),44.3,0.0,9.4,,3386,75175,10994.3
 top-route-03,2026-12-20,fe6eb9e,ekf_engine,detailed route,-17.3,-31.2,9.1,,26135,,
+tile-route-05,2026-12-20,1a472c6,ekf_tile,fill,14.3,0.0,8.0,0,0,23592,3678.8
+top-syn-08,2026-12-20,1a472c6,ekf_engine,synthesis,-359,,,,,52200,45356.6
+top-place-18,2026-12-20,c821285+,ekf_engine,detailed placement,-183.1,-304.5,,,,76996,10774.1
+top-place-19,2026-12-20,8e6ae15,ekf_engine,detailed placement,-24.2,-152.3,,,,77075,10781.1
+top-route-04,2026-12-20,8e6ae15,ekf_engine,detailed route,81.5,0.0,10.1,17,0,,
+top-route-05,2026-12-20,f7c28c9,ekf_engine,fill,109.0,0.0,7.9,,0,74154,10680.5
+top-route-06,2026-12-20,8008801,ekf_engine,fill,95.0,0.0,7.1,19,0,73388,10621.7
+signoff-tile-04,2026-12-20,8008801,ekf_tile,sign-off,35.7,0.0,6.4,0,0,23592,3678.8
+top-route-07,2026-12-20,d7308d0,ekf_engine,fill,96.3,0.0,9.0,13,0,72803,10596.8
+signoff-top-03,2026-12-20,d7308d0,ekf_engine,sign-off,100.5,0.0,8.7,,0,72803,10596.8
+top-route-08,2026-12-20,e3d720f,ekf_engine,fill,102.3,0.0,10.6,13,0,72387,10543.8
+signoff-top-04,2026-12-20,e3d720f,ekf_engine,sign-off,102.1,0.0,9.6,,0,72387,10543.8

@@ -1,4 +1,18 @@
 name,figure,value
+ekf_engine,bench_batch_cycles,9765
+ekf_engine,cell_area_um2,10543.8
+ekf_engine,core_area_um2,40575
+ekf_engine,die_area_um2,97190.3
+ekf_engine,excepted_endpoints,40
+ekf_engine,exceptions,3
+ekf_engine,hold_slack_ns,0.009637
+ekf_engine,max_delays_ns,0.8
+ekf_engine,period_ns,1.111
+ekf_engine,power_mw,101.863
+ekf_engine,setup_slack_ns,0.102059
+ekf_engine,synth_cells,52180
+ekf_engine,timed_endpoints,54488
+ekf_engine,wire_length_um,1.10872e+06
 ekf_tile,bench_batch_cycles,9765
 ekf_tile,cell_area_um2,3678.78
 ekf_tile,core_area_um2,5473.04
