@@ -10,10 +10,11 @@ tile `ekf_tile`, each with two FP32 fused multiply-add lanes.
 
 ![The routed top level, eight tiles around the spine of SRAMs and central logic](doc/images/ekf_engine.png)
 
-The tile is signed off; the top is not. The top reaches a merged GDS, but its detailed route
-still has router violations where the spine's traffic crosses the west half, and its layout was
-built from the RTL of 01:55 UTC, before the last timing and reset changes. The table gives each
-target with the measured figure, the run and the commit that made it, and whether it is closed.
+Both levels reach a merged GDS with no router violation. The tile is signed off (SIGNOFF PASS).
+The top's sign-off ends OPEN with every check passing except the size check: the top's own logic
+is 52,082 cells, 2.1% over the ceiling that the specification's limits give, which stays listed
+in `signoff/pending`. The table gives each target with the measured figure, the run and the
+commit that made it, and whether it is closed.
 
 ## Targets and results
 
@@ -22,20 +23,19 @@ target with the measured figure, the run and the commit that made it, and whethe
 | Batch time, m = 8, n = 88 | 10,000 cycles | 9,765 cycles (first measurement beat to the trailer) | bench `+test=workload`, 9720c1f | closed |
 | Batch estimate before the RTL | under 10,000 with margin | 9,660 cycles at LANES = 2 (3.4% margin) | `model/ekf_schedule.py`, 64f0dcf | closed |
 | Tile setup at SS after placement | within about 5% of 1,111 ps | +21.5 ps | tile-place-04, 6f175b9 | closed |
-| Top setup at SS after placement | within about 5% of 1,111 ps | -40.5 ps, TNS -0.14 ns | top-place-16, RTL of 9720c1f | closed |
-| Size, about 209,000 placed cells | nearest at LANES 1 to 3 | 213,900 synthesized (8 x 20,234 + 52,030) at LANES = 2 | tile-syn-05, top-place-16, lanes-sizing | closed |
-| Top cell ceiling | 51,000 logic cells (1.5 x 34,000) | 52,030 synthesized, buffers included | top-place-16 | open: measured by the sign-off size check at routing |
+| Top setup at SS after placement | within about 5% of 1,111 ps | -7.3 ps, TNS -7.3 ps | top-route-08, e3d720f | closed |
+| Size, about 209,000 placed cells | nearest at LANES 1 to 3 | 213,930 synthesized (8 x 20,234 + 52,180) at LANES = 2 | signoff-top-04, e3d720f | closed |
+| Top cell ceiling | 51,000 logic cells (1.5 x 34,000) | 52,082, buffers and ties aside | signoff-top-04, e3d720f | open: the top's own logic came out about three times the plan's estimate, the tile under its own |
 | Tile utilization | 62% | 61.3% after the scan swap, 64.3% after repair | tile-place-04 | closed |
-| SLVT share | 28% of cells per level | 0% (the flow uses LVT and RVT only) | `scripts/slvt_share.tcl` on the routed tile and placed top | closed at placement |
-| Floorplan and scan targets | pin sides, orientation, channels at most 10 um, chains | all items pass at both levels | `scripts/check_floorplan.tcl`, a56d3e5 | closed at placement |
-| Bank read to tile operand | 4 cycles | exactly 4, by RTL assertion in every bench run and by netlist trace | bench, `scripts/bank_bound.tcl` | closed |
-| Mutants, engine | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | sign-off mutants check, 74be22f | closed |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks: setup +35.7 ps SS, hold +6.4 ps FF, IR drop 0.16% (limit 1.0%), 0 DRC | signoff-tile-03, cf8be35 | closed |
-| Top routing | no router violation | 3,386 violations left by a hand-stopped route of the RTL of 01:55 (top-route-02); 26,135 when the current RTL's route ended its time limit (top-route-03), all in the spine's west half | top-route-02, -03 | open: the floorplan needs more horizontal tracks where the spine's traffic crosses |
-| Top timing, flat across both levels | 1,111 ps at SS, hold at FF | setup +35.7 ps SS, hold +4.2 ps FF, both modes, with each tile's parasitics | `scripts/flat_timing.sh` on signoff-top-01's netlist and SPEF | measured on a layout older than the RTL |
-| Clock skew across both levels | 100 ps | 228.9 ps at SS, 140.2 ps at FF between registers on one path: the factor unit's gated register file is clocked late | `scripts/flat_timing.sh`, signoff-top-01 | open |
-| Bank read to operand on the routed netlist | exactly 4 edges | 4 for every SRAM bit that reaches a tile operand register | `scripts/bank_bound.tcl`, signoff-top-01 | closed |
-| Top sign-off | SIGNOFF PASS | first full run: slack (42 items, both modes, SS/TT/FF), IR drop, size, structure, bench, coverage, crossings, grid, placement, power and macros pass; LVS, electrical, equivalence, rtl and clock slew fail, each in `signoff/pending` | signoff-top-01 | open |
+| SLVT share | 28% of cells per level | 0% (the flow uses LVT and RVT only) | `make signoff-checks` on signoff-tile-04 and signoff-top-04 | closed |
+| Floorplan and scan targets | pin sides, orientation, channels at most 10 um, chains | all items pass at both levels, 360 x 270 um top (4:3) | `scripts/check_floorplan.tcl`, e3d720f | closed |
+| Bank read to tile operand | 4 cycles | exactly 4, by RTL assertion in every bench run and on the routed netlists | bench, `scripts/bank_bound.tcl` | closed |
+| Mutants, engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; the five survivors are argued unable to change an output (signoff-top-03) | signoff-top-04, 17700af | closed |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks: setup +35.7 ps SS, hold +6.4 ps FF, IR drop 0.16% (limit 1.0%), 0 DRC | signoff-tile-04, 8008801 | closed |
+| Top routing | no router violation | 0 violations, 13 gcell edges over the adjusted limit at global route | top-route-08, e3d720f | closed |
+| Top timing, flat across both levels | 1,111 ps at SS, hold at FF | setup +35.7 ps SS, hold +6.8 ps FF, both modes, with each tile's parasitics | `scripts/flat_timing.sh` on signoff-top-04 | closed |
+| Clock balance across both levels | 100 ps | 75.9 ps at SS, 36.6 ps at FF without derates; 116.4 and 60.3 ps with 5% derates on the extremes | `scripts/flat_timing.sh` on signoff-top-04 | closed |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass (setup +102.1 ps SS, hold +9.6 ps FF, IR drop 0.21% against 2.0%, LVS, DRC, clocks, electrical, equivalence, gate simulation, mutants, levels), size open | signoff-top-04, e3d720f | open: size |
 
 Figures at placement use ideal clocks, 5% OCV, 33 ps setup uncertainty and scan flops. The SRAM
 timing rests on its typical-only view with a 10% derate, so every figure that includes an SRAM
@@ -62,13 +62,26 @@ runs.
 | `make test` | lock, design description and testbench of both levels through the sign-off command |
 | `make place-tile`, `make place-top` | synthesis, floorplan and placement of each level, a database after each stage |
 | `make gds-tile views-tile` | the tile's clock tree, routing, GDS and its LEF and Liberty at SS, TT and FF |
+| `make global-route-top`, `make gds-top` | the top's clock tree and global route, then its detailed route, fill and merged GDS |
 | `make check-floorplan` | floorplan and scan targets of both placed levels |
 | `make early` | the sign-off command's constraint and tap checks before routing |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
+| `make signoff-checks` | the project's own checks alone, on the sign-off command's last outputs |
 | `make ci` | continuous integration |
 
 `build/` may be a link to a folder outside the checkout. A stage is redone when the content of
-its inputs changes. `tests/run_bench.sh` runs the testbench alone in about 15 seconds.
+its inputs changes, the thread count included: the recorded layouts were made at the default of
+8 threads, and a run repeats exactly only at the same count. `tests/run_bench.sh` runs the
+testbench alone in about 15 seconds.
+
+The project's own checks cover what the sign-off command doesn't measure: the SLVT share of each
+level, a scan shift through every chain of both levels, the four-cycle bound from an SRAM to a
+tile operand register on the routed netlists, a four-state simulation in which no control output
+is unknown after reset, flat timing across both levels with each tile's parasitics at SS and FF
+in both modes, and the floorplan and scan targets. The flat timing check judges the balance of
+the clock over every register and SRAM clock pin of both levels without derates, as the
+specification states it, and prints the spread with 5% derates on the two extremes beside it.
+Open items stand in `signoff/pending`, a row each with its figure and cause.
 
 ## Documents
 
