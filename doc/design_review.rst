@@ -6,6 +6,10 @@ was shown with a failing case, and the plan was changed as the fix column says. 
 column names the test or run that now covers the finding. Runs of the testbench are named by
 their ``+test=`` argument, and sign-off items by the check that reports them.
 
+A second review of the plan, again against the requirements alone, gave DR-15 to DR-20 after the
+first full layout. Each case was then tried on the design as it stood, and the fix column says
+whether the design already handled it or was changed.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -55,7 +59,8 @@ their ``+test=`` argument, and sign-off items by the check that reports them.
        H or y while the batch still uses them.
      - high
      - ``meas_ready`` is low from the last beat of a measurement packet to the end of its
-       batch, and a configuration applies from the next measurement packet.
+       batch (since DR-17, until its result's trailer is taken), and a configuration applies
+       from the next measurement packet.
      - ``+test=workload``; ``+test=backpressure`` (configuration sent mid-batch)
    * - DR-07
      - H = [2^64, 0, 0, 0], R = 1 gives an infinite pivot that a non-positive check passes,
@@ -75,8 +80,9 @@ their ``+test=`` argument, and sign-off items by the check that reports them.
      - ``rst_n`` falls just after an edge while ``meas_valid`` is high, and a registered
        ready takes a beat that is then lost.
      - medium
-     - Readies and valids at the ports are gated by the synchronized reset, with a written
-       timing exception for the asynchronous path.
+     - Readies and valids at the ports are gated by the synchronized reset. Since DR-20 the
+       reset also asserts through the synchronizers, so the ports close in the cycle in which
+       the units enter reset.
      - ``+test=reset``
    * - DR-10
      - +inf written into a padding half at n = 87 gives 0 x inf = NaN in HP. Stale padding,
@@ -107,3 +113,53 @@ their ``+test=`` argument, and sign-off items by the check that reports them.
      - low
      - ``cov_`` pins are spread over the three channels, with their wires on M7 over the tiles.
      - floorplan check in CI (pin sides); top global route overflow in the run record
+   * - DR-15
+     - Solved by forward and back substitution, each gain column is a chain of 30 dependent
+       multiply-adds. With an FMA latency of 5, steps 4 to 6 take about 1,300 cycles against
+       850, and the batch about 10,270.
+     - high
+     - Already handled. The factor unit forms Sinv = W^T W from W = L^-1, so every K^T
+       element is an independent dot product, and the model's schedule counts the FMA latency
+       and the drains. The specification bounds the status word at 5,888 cycles.
+     - model cycle estimate (phase C, 752 cycles); ``+test=workload``, FIGURE status_cycles
+       and batch_cycles
+   * - DR-16
+     - A batch starts while the propagation block is halfway through rewriting P. The batch
+       updates a half-propagated P, and the propagation's last writes then overwrite updated
+       tiles.
+     - high
+     - Fixed. A write of 1 to covariance address 2,047 claims P and a write of 0 releases it.
+       While P is claimed no packet starts, and a batch whose header came with the claim
+       waits before its first P access.
+     - ``+test=claim``
+   * - DR-17
+     - Batch N's result is held by a state manager that waits for a propagation, the
+       propagation waits for the covariance port, and the port is closed by batch N+1, whose
+       step 6 waits for result N. Nothing moves.
+     - high
+     - Fixed. The next packet is accepted only after the previous result's trailer has been
+       taken, so the covariance port stays open during that wait. The step-6 wait is gone.
+     - ``+test=handoff``
+   * - DR-18
+     - The top's static IR drop counts its own cells and 1.5 mW for each SRAM but no current
+       of the eight tiles, which all passes through the top's M7 to M9.
+     - high
+     - Already handled. Sign-off adds each tile's own run's power to every tile instance at
+       the top, and the tile's run takes its activity from the engine's sustained workload,
+       because the tile is tested where it stands.
+     - sign-off ir at the top (power per instance in the run record)
+   * - DR-19
+     - After a reset of the engine alone in mid-packet, the tracker's next payload word is
+       parsed as a header. A cut result packet leaves the receiver reading the next status
+       word as a correction.
+     - high
+     - Fixed. ``meas_first`` and ``res_first`` mark each packet's first word. Where a header
+       is expected, the front end discards unflagged beats.
+     - ``+test=reset``
+   * - DR-20
+     - ``rst_n`` clears the synchronizers asynchronously, so ``meas_ready`` and the other
+       gated port outputs can fall between clock edges, inside the neighbours' setup windows.
+     - medium
+     - Fixed. The synchronizers sample ``rst_n`` without an asynchronous clear, so every port
+       output changes only at a clock edge.
+     - ``+test=reset`` (port change monitor in every run)

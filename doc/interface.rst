@@ -27,7 +27,7 @@ Top level ports
      - in
      - 1
      - south
-     - reset, active low, asserted asynchronously
+     - reset, active low, sampled by two-flop synchronizers
    * - ``scan_en``
      - in
      - 1
@@ -38,16 +38,16 @@ Top level ports
      - 16 each
      - south
      - scan chains
-   * - ``meas_valid``, ``meas_ready``, ``meas_data``
-     - in, out, in
-     - 1, 1, 64
+   * - ``meas_valid``, ``meas_ready``, ``meas_data``, ``meas_first``
+     - in, out, in, in
+     - 1, 1, 64, 1
      - west
-     - configuration and measurement packets
-   * - ``res_valid``, ``res_ready``, ``res_data``
-     - out, in, out
-     - 1, 1, 64
+     - configuration and measurement packets, ``meas_first`` set on a header word
+   * - ``res_valid``, ``res_ready``, ``res_data``, ``res_first``
+     - out, in, out, out
+     - 1, 1, 64, 1
      - east
-     - result packets
+     - result packets, ``res_first`` set on a status word
    * - ``cov_req_valid``, ``cov_req_ready``
      - in, out
      - 1, 1
@@ -71,8 +71,12 @@ synchronized reset at the port.
 Measurement stream
 ------------------
 
-A packet starts with a header word whose bits 63:60 give its type. Other header bits are
-reserved and ignored.
+A packet starts with a header word, which the tracker marks by setting ``meas_first``. Bits
+63:60 of the header give the packet's type, and other header bits are reserved and ignored.
+Where the front end expects a header, it takes a beat with ``meas_first`` low and discards it.
+After a reset of the engine alone, the rest of a packet that the tracker had begun is
+therefore dropped, and the next flagged beat starts a packet. Inside a packet ``meas_first``
+is not read, and every beat is taken as the packet's next word.
 
 .. list-table::
    :header-rows: 1
@@ -102,10 +106,11 @@ Measurement packet
    (y0, y1), (y2, y3), (y4, y5), (y6, y7). Rows m to 7 of H and y are ignored. The packet is
    consumed in full even when the configuration is out of range, with n up to 127 columns.
 
-``meas_ready`` is high while no batch runs, and during a measurement packet's payload
-whenever the front end can take the word. From the packet's last beat it is low until the
-batch ends, so a configuration packet sent during a batch waits and then applies from the
-next measurement packet.
+``meas_ready`` is high where a header is expected, and during a packet's payload whenever
+the front end can take the word. From a measurement packet's last beat it is low until the
+trailer word of that batch's result packet has been taken, so a configuration packet sent
+during a batch waits and then applies from the next measurement packet. It is also low where
+a header is expected while P is claimed on the covariance port.
 
 Result stream
 -------------
@@ -128,11 +133,17 @@ Each measurement packet gives one result packet.
      - bit 0 set when an element of P in a real position (row and column below n) written
        by step 7 is NaN or infinite, bits 47:32 batch number, 63:60 = 0xB
 
-Reserved bits are zero. The batch number counts measurement packets since reset, from 0,
-modulo 2^16. The status and dx words are sent once steps 1 to 6 are done and may leave while
-step 7 runs. The trailer follows the last P write of the batch, or comes right after dx for a
-batch that ends with an error. Back-pressure on ``res_ready`` never stalls the computation,
-but the next batch's step 6 waits until this packet has been sent in full.
+Reserved bits are zero. ``res_first`` is high with the status word and low with the dx and
+trailer words. The batch number counts measurement packets since reset, from 0, modulo 2^16.
+The status and dx words are sent once steps 1 to 6 are done and may leave while step 7 runs.
+The trailer follows the last P write of the batch, or comes right after dx for a batch that
+ends with an error. Back-pressure on ``res_ready`` never stalls the computation. It holds off
+the next packet instead, since ``meas_ready`` stays low until the trailer has been taken. The
+covariance port is served during that wait, so a state manager that takes the result only
+after a propagation has used P does not hang the engine.
+
+A reset drops a result packet that has not been sent in full. The next packet starts with
+``res_first`` set, so the receiver must drop an unfinished packet when it sees a flagged word.
 
 Status codes
 ------------
@@ -183,27 +194,47 @@ a >= b, has t = a(a+1)/2 + b.
    * - 0 to 2,023
      - the stored word, also for tiles past the current n
      - stores the word
-   * - 2,024 to 2,047
+   * - 2,024 to 2,046
      - zero
      - ignored
+   * - 2,047
+     - zero
+     - bit 0 set claims P, bit 0 clear releases it, other bits ignored
 
 The port is served only between batches. ``cov_req_ready`` is low from the edge after the
 first measurement beat is accepted until the batch ends. A request accepted at the same edge
 as the first measurement beat is outstanding and completes before the batch's first P access,
 so a write is visible to that batch and a read returns the value from before the batch.
 
+Claiming P
+   A propagation that reads all of P and writes it back must not be interleaved with a
+   batch. The propagation block therefore claims P with a write of 1 to address 2,047 before
+   its first access and releases it with a write of 0 after its last. While P is claimed no
+   packet header is accepted on the measurement stream, and the port stays open. A claim is
+   taken only between batches, since the port is closed during a batch. A measurement packet
+   whose header is accepted at the same edge as the claiming write, or at the edge after it,
+   is taken, but its batch waits before its first P access until the release, and the port
+   stays open until then. Claiming a claimed P and releasing a free one change nothing. Reset
+   releases P.
+
 Reset
 -----
 
-``rst_n`` may fall at any time. The synchronized reset asserts at once and releases at the
-second rising edge of ``clk`` after ``rst_n`` rises. While it is asserted, ``meas_ready`` and
-``cov_req_ready`` are low, so no transfer is accepted at the first edge after ``rst_n``
-falls, and ``res_valid`` and ``cov_rsp_valid`` are low. The units leave reset one edge after
-the synchronizer, and the ports accept transfers from the third rising edge after ``rst_n``
-rises.
+``rst_n`` may fall and rise at any time, and ``clk`` must run while it is low. It is sampled by
+two-flop synchronizers without an asynchronous clear, so every port output changes only at a
+rising edge of ``clk``, also when ``rst_n`` falls. Let E1 be the first rising edge at which
+``rst_n`` is low. The synchronized reset asserts at the next edge, E2. From E2 on,
+``meas_ready`` and ``cov_req_ready`` are low and ``res_valid`` and ``cov_rsp_valid`` are low, so
+no transfer is accepted from the edge after E2. The units apply the reset at that edge. A
+transfer at E1 or E2 is taken by the running engine and then dropped with everything else in
+flight. A low pulse of ``rst_n`` that spans no rising edge may be missed, and one that spans a
+rising edge resets the engine in full. The synchronized reset releases at the second rising
+edge after ``rst_n`` rises, the units leave reset one edge later, and the ports accept
+transfers from the third rising edge after ``rst_n`` rises.
 
 A reset returns every unit to idle. It drops the stored configuration (n = 0, m = 0), the
-batch number, a batch in progress, and any result or response not yet taken. It does not
+batch number, a claim of P, a packet or batch in progress, and any result or response not yet
+taken. It does not
 clear the SRAMs, so P keeps its contents, apart from the words that a batch interrupted in
 step 7 has already written.
 
@@ -224,10 +255,19 @@ Where requests meet
      - waits with ``meas_ready`` low, then applies from the next measurement packet
    * - the next measurement packet during a batch
      - waits with ``meas_ready`` low until the batch ends
-   * - a result packet not yet taken when the next batch reaches step 6
-     - the next batch waits before it writes its correction
+   * - a result packet not yet taken in full when the next packet is offered
+     - the next header waits with ``meas_ready`` low until the trailer is taken, and the
+       covariance port is served meanwhile
+   * - a claiming write to address 2,047 and a packet header at the same edge, or the header
+       one edge later
+     - both are taken, and the batch waits before its first P access until the release
+   * - a packet header offered while P is claimed
+     - waits with ``meas_ready`` low until the release
    * - reset during any transfer
-     - the transfer is not accepted, and a response or result not yet taken is dropped
+     - a transfer from the third edge at which ``rst_n`` is low on is not accepted, and a
+       packet, response or result not yet finished is dropped
+   * - the first beat offered after a reset is a payload word of an interrupted packet
+     - it is taken and discarded, as is every beat up to the next one with ``meas_first`` set
 
 Tile ports
 ----------

@@ -268,11 +268,14 @@ Phase D, step 7
    eight values of k. For each k the bus carries one beat for each block row that the
    round's tiles touch (at most nine), with four floats of K^T and four of D.
 
-Step 6 of a batch waits until the previous batch's result packet has been sent in full,
-because the correction sits in the H/K banks until it is sent.
+The correction sits in the H/K banks until it is sent. The front end accepts the next packet
+only after the previous result packet's trailer has been taken, so step 6 never finds an
+unsent correction there, and the sequencer asserts this.
 
 The batch time runs from the first accepted beat of a measurement packet to the last P write
-of its update. The target is at most 10,000 cycles at m = 8, n = 88. The reference model's
+of its update. The target is at most 10,000 cycles at m = 8, n = 88. The status word of such a
+batch must be taken within 5,888 cycles of its first beat, because the Joseph update that
+follows takes 4,112 cycles of the schedule (32 rounds of 128 cycles and the last P write). The reference model's
 estimate of this schedule (``model/ekf_schedule.py``) gives, phase by phase:
 
 .. include:: schedule_estimate.rst
@@ -314,12 +317,15 @@ same registers. The RTL asserts the bound for every bank word that reaches a til
 Clocks, resets and test
 -----------------------
 
-There is one clock, ``clk``, and one clock domain. ``rst_n`` is asserted asynchronously and
-released through two-flop synchronizers, the wrapper ``ekf_reset_sync``. Each port unit has
-one beside it, the sequencer one, and the factor unit, the data path and the tiles share one,
-so every unit sees the reset as soon as ``rst_n`` falls and a transfer at the third edge after
-the release is taken. Every other flop has a synchronous reset or none, because no ASAP7 scan
-flop has an asynchronous reset. The tiles register their reset once more at the port. Clock gates are the
+There is one clock, ``clk``, and one clock domain. ``rst_n`` is sampled on both edges by
+two-flop synchronizers without an asynchronous clear, the wrapper ``ekf_reset_sync``. Each port
+unit has one beside it, the sequencer one, and the factor unit, the data path and the tiles
+share one. They all assert at the second edge at which ``rst_n`` is low and release at the
+second edge after it rises, so the ports close in the same cycle as the units enter reset, and
+no port output changes between clock edges. An asynchronous assertion would let ``meas_ready``
+fall inside the tracker's setup window. The synchronizers' flops stay out of the scan chains.
+Every flop has a synchronous reset or none, since no ASAP7 scan flop has an asynchronous
+reset. The tiles register their reset once more at the port. Clock gates are the
 wrapper ``ekf_clock_gate`` around an ASAP7 integrated clock gate, with its test enable on
 ``scan_en``. The accumulators, the operand and drain registers, the factor unit's registers
 and idle units are gated.
@@ -439,3 +445,16 @@ given.
   margins beside the outer tiles, which also widens the centre region to 76 um.
 * Each top scan chain passes through its tile's chain before the top's segment, so the tiles'
   scan inputs stay as the RTL connects them and each chain leaves the top from a top flop.
+* Both packet streams carry a first-word flag (``meas_first``, ``res_first``). Without it a
+  reset of the engine alone in mid-packet would leave the front end reading the tracker's next
+  payload word as a header, and a receiver of a cut result packet would read the next status
+  word as a correction.
+* A write of 1 to covariance address 2,047 claims P and a write of 0 releases it. A batch could
+  otherwise start halfway through a propagation's reads and writes of P.
+* The next packet is accepted only after the previous result packet's trailer has been taken,
+  in place of a wait at step 6. With the wait, a state manager that takes the result only
+  after a propagation could hang the engine, because the covariance port stays closed while
+  the next batch runs.
+* The reset synchronizers sample ``rst_n`` on both edges. With an asynchronous assertion the
+  ports' ready and valid outputs could fall between clock edges, inside the neighbours' setup
+  windows.
