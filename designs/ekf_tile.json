@@ -64,6 +64,8 @@
       "+test=covport",
       "+test=errors",
       "+test=reset",
+      "+test=claim",
+      "+test=handoff",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

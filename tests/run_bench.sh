@@ -28,10 +28,12 @@ declare -A plusargs=(
   [covport]="+test=covport"
   [errors]="+test=errors"
   [reset]="+test=reset"
+  [claim]="+test=claim"
+  [handoff]="+test=handoff"
   [random_1]="+test=random +seed=1"
   [random_2]="+test=random +seed=2"
 )
-order=(workload limits backpressure covport errors reset random_1 random_2)
+order=(workload limits backpressure covport errors reset claim handoff random_1 random_2)
 if [ $# -gt 0 ]; then
   order=("$@")
 fi

@@ -31,28 +31,51 @@ OP_RESET_ASSERT = 0x0A
 OP_RESET_RELEASE = 0x0B
 OP_LIMIT = 0x0C
 OP_NOTE = 0x0D
+OP_WAITING = 0x0E
+OP_TRAILER = 0x0F
 OP_END = 0xFF
 
 # record flags
 TIMED = 1 << 0
+FIRST = 1 << 1
+STATUS_TIMED = 1 << 1
 SAME_EDGE = 1 << 0
 IN_BATCH = 1 << 1
 LOST = 1 << 2
 AFTER_HEADER = 1 << 3
-FLUSH = 1 << 0
+BESIDE = 1 << 4
+OPEN = 1 << 5
 OFFER = 1 << 1
 RES_PENDING = 1 << 2
 RSP_PENDING = 1 << 3
 READY_BEFORE = 1 << 4
 NO_RESULT = 1 << 5
+RES_CUT = 1 << 6
+RESULT_TRIGGER = 1 << 7
+COV_AT_E2 = 1 << 8
 MORE = 1 << 0
 CYCLES_ONLY = 1 << 0
+COV_ONLY = 1 << 1
+TAKE = 1 << 0
 
 # result stream modes
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2
 READY_BURSTS = 3
+READY_COUNT = 4
+
+# Where rst_n falls inside a cycle: the clock edge it is placed from (the rising edge, the
+# falling edge, or the next rising edge) and the picoseconds from it.
+FALL_AFTER_RISE = 0
+FALL_AFTER_FALL = 1
+FALL_BEFORE_RISE = 2
+JUST_AFTER_RISE = (FALL_AFTER_RISE, 1)
+THIRD_OF_CYCLE = (FALL_AFTER_RISE, 333)
+JUST_BEFORE_FALL = (FALL_AFTER_FALL, -1)
+JUST_AFTER_FALL = (FALL_AFTER_FALL, 1)
+SETUP_BEFORE_RISE = (FALL_BEFORE_RISE, -300)
+JUST_BEFORE_RISE = (FALL_BEFORE_RISE, -1)
 
 # status codes
 OK = 0
@@ -62,15 +85,25 @@ BAD_PIVOT = 3
 NONFINITE = 4
 
 WORDS_STORED = 2024
+CLAIM_ADDR = 2047
 POS_INF = 0x7F800000
 NEG_INF = 0xFF800000
 QNAN = 0x7FC00000
 NEG_ZERO = 0x80000000
 
+# Cycles within which a held header must be taken once P is free or the trailer is taken, and
+# the cycles that a handoff holds the next header, several times an n = 24 batch.
+TAKE_CYCLES = 64
+HANDOFF_WAIT = 6000
+
 
 def f32(value):
     """Encoding of the nearest binary32 value."""
     return struct.unpack("<I", struct.pack("<f", value))[0]
+
+
+def value32(encoding):
+    return struct.unpack("<f", struct.pack("<I", encoding & 0xFFFFFFFF))[0]
 
 
 def pack(low, high):
@@ -146,8 +179,13 @@ class Script:
     def wait_cycles(self, cycles):
         self.record(OP_SYNC, CYCLES_ONLY, cycles)
 
-    def res_ready(self, mode):
-        self.record(OP_RES_READY, 0, mode)
+    def cov_sync(self):
+        """Wait for the covariance requests and responses alone."""
+        self.record(OP_SYNC, COV_ONLY)
+
+    def res_ready(self, mode, words=0):
+        """Result stream mode; READY_COUNT takes the given number of words and then holds."""
+        self.record(OP_RES_READY, 0, mode, words)
 
     def rsp_ready(self, mode):
         self.record(OP_RSP_READY, 0, mode)
@@ -155,14 +193,35 @@ class Script:
     def hold(self, meas, cov):
         self.record(OP_HOLD, 0, int(meas) | (int(cov) << 1))
 
+    def waiting(self, cycles, queued):
+        """Check that the header offered once only `queued` beats remain is not taken for `cycles`."""
+        self.record(OP_WAITING, 0, cycles, queued)
+
+    def taken(self, cycles):
+        """Check that a beat is taken within `cycles` once the covariance requests are in."""
+        self.record(OP_WAITING, TAKE, cycles)
+
+    def trailer_waiting(self):
+        """Wait until the trailer of the result packet under way waits on the result stream."""
+        self.record(OP_TRAILER)
+
     # measurement stream
-    def send(self, words, gaps=None, timed=False, expect=True, status=None, trailer=None):
-        """Queue one packet's beats and the result words the model gives for it."""
+    def offer(self, words, gaps=None, timed=False, header=True):
+        """Queue one packet's beats, meas_first on the header, without giving them to the model."""
         for index, word in enumerate(words):
             flags = TIMED if timed and index == 0 else 0
+            if header and index == 0:
+                flags |= FIRST
             gap = gaps[index] if gaps else 0
             self.record(OP_MEAS, flags, gap, word)
         self.accepted += len(words)
+
+    def stray(self, words):
+        """Beats without meas_first where a header is expected, which the engine drops."""
+        self.offer(words, header=False)
+
+    def account(self, words, timed=False, expect=True, status=None, trailer=None):
+        """Give an offered packet to the model and queue the result words it gives."""
         results = self.engine.packet(words)
         if words[0] >> 60 == 1:
             self.config_n = words[0] & 0x7F
@@ -175,15 +234,26 @@ class Script:
                 raise RuntimeError(f"{self.name}: trailer flag {results[-1] & 1}, the case is meant to give {trailer}")
             if expect:
                 for index, word in enumerate(results):
-                    flags = TIMED if timed and index == len(results) - 1 else 0
+                    flags = 0
+                    if timed and index == 0:
+                        flags |= STATUS_TIMED
+                    if timed and index == len(results) - 1:
+                        flags |= TIMED
                     self.record(OP_RESULT, flags, 0, word)
         return results
 
-    def configure(self, n, m, r):
+    def send(self, words, gaps=None, timed=False, expect=True, status=None, trailer=None):
+        """Queue one packet's beats and the result words the model gives for it."""
+        self.offer(words, gaps=gaps, timed=timed)
+        return self.account(words, timed=timed, expect=expect, status=status, trailer=trailer)
+
+    def configuration(self, n, m, r):
         words = [(1 << 60) | ((m & 0xF) << 8) | (n & 0x7F)]
         r = list(r) + [f32(1.0)] * (8 - len(r))
-        words += [pack(r[2 * q], r[2 * q + 1]) for q in range(4)]
-        self.send(words)
+        return words + [pack(r[2 * q], r[2 * q + 1]) for q in range(4)]
+
+    def configure(self, n, m, r):
+        self.send(self.configuration(n, m, r))
 
     def measurement(self, h, y):
         """Packet with the stored n columns; h[i][k] and y[i] are encodings, rows 0..7."""
@@ -242,13 +312,32 @@ class Script:
                     halves.append(p[row][column] if row < n and column < n else padding)
                 self.cov_write(8 * t + w, pack(halves[0], halves[1]))
 
+    def claim(self, value=1, flags=0):
+        self.cov_write(CLAIM_ADDR, value, flags)
+
+    def propagate(self, addrs, flags, step=0.0625):
+        """Read words of P and write them back with `step` added to the diagonal elements."""
+        for addr in addrs:
+            self.cov_read(addr, flags)
+            a, b = tile_blocks(addr // 8)
+            w = addr % 8
+            row = 4 * a + w // 2
+            halves = []
+            for half in range(2):
+                column = 4 * b + 2 * (w % 2) + half
+                element = (self.engine.cov_read(addr) >> (32 * half)) & 0xFFFFFFFF
+                halves.append(f32(value32(element) + step) if row == column else element)
+            self.cov_write(addr, pack(halves[0], halves[1]), flags)
+
     # reset
     def reset_model(self):
         self.engine.reset()
         self.config_n = 0
 
-    def reset_assert(self, flags, trigger=0, delay=0):
-        self.record(OP_RESET_ASSERT, flags, trigger, delay)
+    def reset_assert(self, flags, trigger=0, delay=0, fall=THIRD_OF_CYCLE):
+        """Reset after `trigger` beats (or the result stream's count) and `delay` more edges."""
+        anchor, picoseconds = fall
+        self.record(OP_RESET_ASSERT, flags, trigger, ((picoseconds & 0xFFFF) << 48) | (anchor << 32) | delay)
         self.reset_model()
 
     def reset_release(self, edges):
@@ -333,6 +422,10 @@ def run_limits(engine_class):
     for kind in (0x0, 0x3, 0xF):
         s.send([(kind << 60) | 0x0123456789])
 
+    # headers of both types, and a payload word, all without meas_first
+    s.note("limits: words without meas_first where a header is expected")
+    s.stray([(2 << 60), (1 << 60) | (8 << 8) | 88, f32(1.0)])
+
     # n = 1, stale values in the padding of tile 0
     s.note("limits: n = 1, m = 1")
     p = s.covariance(1)
@@ -399,7 +492,7 @@ def run_backpressure(engine_class):
         h, y = s.jacobian(n, 8, scale=0.3)
         s.batch(h, y, status=OK)
 
-    # long stalls, so that a batch reaches step 6 before the previous packet has left
+    # long stalls, so that the next header waits for the previous trailer
     s.note("backpressure: res_ready low for long stretches")
     s.res_ready(READY_BURSTS)
     for _ in range(3):
@@ -408,8 +501,8 @@ def run_backpressure(engine_class):
     s.sync()
     s.symmetry(n)
 
-    # An error batch waits with its result until the packet ahead has left, and the next packet
-    # waits for the error batch, so res_ready is raised after a fixed time.
+    # Each header waits until the trailer ahead of it has been taken, so res_ready is raised
+    # after a fixed time.
     s.note("backpressure: res_ready low through an OK, an error and an OK batch")
     s.res_ready(READY_LOW)
     h, y = s.jacobian(n, 8, scale=0.3)
@@ -424,7 +517,7 @@ def run_backpressure(engine_class):
     s.sync()
     s.symmetry(n)
 
-    # The second batch reaches step 4 while the first one's packet still waits, and holds there.
+    # The second header waits through the whole of the first batch's result packet.
     s.note("backpressure: res_ready low through two OK batches")
     s.res_ready(READY_LOW)
     for _ in range(2):
@@ -706,9 +799,12 @@ def run_errors(engine_class):
 
 
 # Cycles from the last beat of an n = 16 packet to a reset in the factor unit's program and in
-# the gain and difference jobs (the status word is ready 940 to 960 cycles after that beat), and
-# the edges that rst_n stays low.
-RESET_DELAYS = (("factor program", 500, 2), ("gain and difference jobs", 840, 2))
+# the gain and difference jobs (the status word is ready 940 to 960 cycles after that beat), the
+# edges that rst_n stays low, and where in the cycle it falls.
+RESET_DELAYS = (
+    ("factor program", 500, 2, THIRD_OF_CYCLE),
+    ("gain and difference jobs", 840, 2, JUST_AFTER_FALL),
+)
 
 # Edges from the second y word of an n = 0 packet, sent at full rate, to the first cycle in
 # which its BAD_CONFIG status word waits on the result stream.
@@ -718,7 +814,7 @@ STATUS_EDGES = 8
 def run_reset(engine_class):
     """Reset in mid-traffic, at an accepting edge, with a response or a status word waiting, and the first accesses after it."""
     s = Script("reset", 6, engine_class)
-    s.limit(100000)
+    s.limit(120000)
     n = 16
     r = s.r_diagonal(8)
     s.note("reset: loading P, n = 16")
@@ -728,18 +824,18 @@ def run_reset(engine_class):
     s.batch(h, y, status=OK)
     s.sync()
 
-    # mid-traffic: a result packet waiting and the next packet half sent
-    s.note("reset: during a packet, with a result packet waiting")
-    s.res_ready(READY_LOW)
+    # The tracker goes on offering the interrupted packet through the reset, with meas_first low,
+    # and the engine takes and drops those beats up to the next header. Rows 1 and 3 of H hold
+    # tiny values whose words read as measurement and configuration headers by their top bits,
+    # so that only meas_first tells the dropped beats apart.
+    s.note("reset: in the middle of a packet, the rest of it offered after release")
+    trigger = s.accepted + 7
     h, y = s.jacobian(n, 8, scale=0.3)
-    s.send(s.measurement(h, y), expect=False, status=OK)
-    h, y = s.jacobian(n, 8, scale=0.3)
-    interrupted = s.measurement(h, y)
-    for word in interrupted:
-        s.record(OP_MEAS, 0, 0, word)
-    s.reset_assert(FLUSH | RES_PENDING, s.accepted + 7)
-    s.accepted += 7
-    s.res_ready(READY_HIGH)
+    for k in range(n):
+        h[1][k] = 0x20000000 + k
+        h[3][k] = 0x10000000 + k
+    s.offer(s.measurement(h, y))
+    s.reset_assert(0, trigger, fall=JUST_AFTER_RISE)
     s.configure(n, 8, r)
     s.cov_read(8 * 3 + 2)
     s.reset_release(6)
@@ -749,26 +845,32 @@ def run_reset(engine_class):
     s.symmetry(n)
     s.read_tiles(tile_count(n))
 
-    # both ports offering and ready when reset falls
-    s.note("reset: at an edge where both ports would accept")
-    s.sync()
-    s.hold(True, True)
-    s.reset_model()
-    s.configure(n, 4, r[:4])
-    s.cov_read(8 * 5 + 7)
-    s.record(OP_RESET_ASSERT, OFFER | READY_BEFORE, 0)
-    s.reset_release(5)
-    h, y = s.jacobian(n, 4, scale=0.3)
-    s.batch(h, y, status=OK)
-    s.sync()
-    s.symmetry(n)
+    # Both ports are ready when rst_n falls. The engine takes a configuration word at each of the
+    # first two edges with rst_n low (E1 and E2), a covariance write at E1 or, offered one cycle
+    # later, at E2, and nothing after. The writes store the words already held, so P is the same
+    # whether they land or not, and the three configuration words left are dropped after release.
+    for fall, where, edge in ((SETUP_BEFORE_RISE, "0.3 ns", 0), (JUST_BEFORE_RISE, "1 ps", COV_AT_E2)):
+        s.note(f"reset: {where} before an edge at which both ports accept")
+        s.sync()
+        s.hold(True, True)
+        s.offer(s.configuration(n, 2, r[:2]))
+        for addr in (8 * 5 + 6, 8 * 5 + 7):
+            s.cov_write(addr, s.engine.cov_read(addr))
+        s.cov_read(8 * 5 + 7)
+        s.reset_assert(OFFER | READY_BEFORE | edge, fall=fall)
+        s.configure(n, 4, r[:4])
+        s.reset_release(5)
+        h, y = s.jacobian(n, 4, scale=0.3)
+        s.batch(h, y, status=OK)
+        s.sync()
+        s.symmetry(n)
 
     # a covariance response waiting
     s.note("reset: with a covariance response waiting")
-    s.rsp_ready(0)
+    s.rsp_ready(READY_LOW)
     s.record(OP_COV_READ, LOST, 8 * 6 + 1, 0)
-    s.reset_assert(RSP_PENDING)
-    s.rsp_ready(1)
+    s.reset_assert(RSP_PENDING, fall=JUST_BEFORE_FALL)
+    s.rsp_ready(READY_HIGH)
     s.batch([[0] * 0] * 8, [f32(1.0)] * 8, status=BAD_CONFIG)
     s.cov_read(8 * 6 + 1)
     s.reset_release(4)
@@ -782,15 +884,12 @@ def run_reset(engine_class):
     # Reset while the factor unit runs and while the gain and difference jobs broadcast their
     # operands, each time before step 7 starts, so P keeps its old values. The next packets
     # go in from the first accepting edge.
-    for phase, delay, edges in RESET_DELAYS:
+    for phase, delay, edges, fall in RESET_DELAYS:
         s.note(f"reset: during the {phase}, traffic right after release")
         s.res_ready(READY_LOW)
         h, y = s.jacobian(n, 8, scale=0.3)
-        interrupted = s.measurement(h, y)
-        for word in interrupted:
-            s.record(OP_MEAS, 0, 0, word)
-        s.accepted += len(interrupted)
-        s.reset_assert(NO_RESULT, s.accepted, delay)
+        s.offer(s.measurement(h, y))
+        s.reset_assert(NO_RESULT, s.accepted, delay, fall=fall)
         s.res_ready(READY_HIGH)
         s.configure(n, 8, r)
         h, y = s.jacobian(n, 8, scale=0.3)
@@ -799,6 +898,24 @@ def run_reset(engine_class):
         s.sync()
         s.symmetry(n)
         s.read_tiles(tile_count(n))
+
+    # The state manager takes the status word and three dx words, and reset falls while the
+    # fourth waits. Step 7 may have begun, so P is loaded again, and the next packet must start
+    # with res_first.
+    s.note("reset: in the middle of a result packet's dx words")
+    s.res_ready(READY_COUNT, 4)
+    h, y = s.jacobian(n, 8, scale=0.3)
+    s.batch(h, y, status=OK)
+    s.reset_assert(RESULT_TRIGGER | RES_CUT | RES_PENDING, delay=3, fall=SETUP_BEFORE_RISE)
+    s.res_ready(READY_HIGH)
+    s.reset_release(3)
+    s.write_p(s.covariance(n), n)
+    s.configure(n, 8, r)
+    h, y = s.jacobian(n, 8, scale=0.3)
+    s.batch(h, y, status=OK)
+    s.sync()
+    s.symmetry(n)
+    s.read_tiles(tile_count(n))
 
     # A rejected batch ends with its packet, so its status word shows when the y words were
     # taken. Reset falls in the first cycle of that word, and a y word taken a cycle late
@@ -811,6 +928,154 @@ def run_reset(engine_class):
     s.reset_assert(RES_PENDING, s.accepted - 2, STATUS_EDGES)
     s.res_ready(READY_HIGH)
     s.reset_release(4)
+    return s
+
+
+def run_claim(engine_class):
+    """Claims of P on the covariance port against measurement packets, and their races."""
+    s = Script("claim", 7, engine_class)
+    s.limit(100000)
+    n = 16
+    r = s.r_diagonal(8)
+    s.note("claim: loading P, n = 16")
+    s.write_p(s.covariance(n), n)
+    s.configure(n, 8, r)
+
+    # the header waits while the claimant reads and writes P
+    s.note("claim: header offered while P is claimed")
+    s.sync()
+    s.claim()
+    h, y = s.jacobian(n, 8, scale=0.3)
+    words = s.measurement(h, y)
+    s.offer(words)
+    s.waiting(200, len(words))
+    s.cov_read(CLAIM_ADDR, BESIDE | OPEN)
+    s.propagate(range(8 * tile_count(n)), BESIDE | OPEN)
+    s.claim(0, BESIDE | OPEN)
+    s.taken(TAKE_CYCLES)
+    s.account(words, status=OK)
+    s.sync()
+    s.symmetry(n)
+    s.read_tiles(tile_count(n))
+
+    # A header accepted at the claiming write's edge, or at the edge after it, is taken, and the
+    # batch waits for the release with the port open.
+    for offset in (0, 1):
+        s.note(f"claim: header {offset} edges after the claiming write")
+        s.sync()
+        h, y = s.jacobian(n, 8, scale=0.3)
+        words = s.measurement(h, y)
+        s.record(OP_COV_WRITE, SAME_EDGE, (offset << 16) | CLAIM_ADDR, 1)
+        s.offer(words)
+        s.propagate([8 * t + w for t in (0, 2, 5, 9) for w in range(8)], BESIDE | OPEN)
+        s.cov_read(CLAIM_ADDR, BESIDE | OPEN)
+        s.claim(0, BESIDE | OPEN)
+        s.account(words, status=OK)
+        s.sync()
+        s.symmetry(n)
+        s.read_tiles(tile_count(n))
+
+    # Only bit 0 of the written word counts, a second claim changes nothing, and one release
+    # frees P.
+    s.note("claim: P claimed twice, released once")
+    s.sync()
+    s.claim(0xFFFFFFFFFFFFFFFF)
+    s.claim(1)
+    h, y = s.jacobian(n, 8, scale=0.3)
+    words = s.measurement(h, y)
+    s.offer(words)
+    s.waiting(100, len(words))
+    s.claim(0xFFFFFFFFFFFFFFFE, BESIDE | OPEN)
+    s.taken(TAKE_CYCLES)
+    s.account(words, status=OK)
+    s.sync()
+
+    # a release of a free P leaves no credit for the next claim
+    s.note("claim: release of a free P, then a claim")
+    s.claim(0)
+    s.claim(1)
+    h, y = s.jacobian(n, 8, scale=0.3)
+    words = s.measurement(h, y)
+    s.offer(words)
+    s.waiting(100, len(words))
+    s.claim(0, BESIDE | OPEN)
+    s.taken(TAKE_CYCLES)
+    s.account(words, status=OK)
+    s.sync()
+    s.symmetry(n)
+    s.read_tiles(tile_count(n))
+
+    # the header right after the reset is taken at the first accepting edge
+    s.note("claim: reset drops a claim")
+    s.claim(1)
+    s.sync()
+    s.reset_assert(0)
+    s.configure(n, 8, r)
+    s.reset_release(4)
+    s.taken(TAKE_CYCLES)
+    s.cov_read(CLAIM_ADDR)
+    h, y = s.jacobian(n, 8, scale=0.3)
+    s.batch(h, y, status=OK)
+    s.sync()
+    s.symmetry(n)
+    s.read_tiles(tile_count(n))
+    return s
+
+
+def run_handoff(engine_class):
+    """Result back-pressure with a propagation between two batches."""
+    s = Script("handoff", 8, engine_class)
+    s.limit(100000)
+    n = 24
+    r = s.r_diagonal(8)
+    s.note("handoff: loading P, n = 24")
+    s.write_p(s.covariance(n), n)
+    s.configure(n, 8, r)
+    s.sync()
+
+    # The state manager takes the status word and two dx words, and the rest only after a
+    # propagation has read P and written it back. The next header waits for the trailer, well
+    # past the end of the batch (about 1,800 cycles from its first beat), and the covariance
+    # port serves the propagation meanwhile.
+    s.note("handoff: result held after two dx words, next packet offered")
+    s.res_ready(READY_COUNT, 3)
+    h, y = s.jacobian(n, 8, scale=0.3)
+    s.batch(h, y, status=OK)
+    h, y = s.jacobian(n, 8, scale=0.3)
+    words = s.measurement(h, y)
+    s.offer(words)
+    s.waiting(HANDOFF_WAIT, len(words))
+    s.propagate(range(8 * tile_count(n)), BESIDE | OPEN)
+    s.cov_sync()
+    s.res_ready(READY_HIGH)
+    s.taken(TAKE_CYCLES)
+    s.account(words, status=OK)
+    s.sync()
+    s.symmetry(n)
+    s.read_tiles(tile_count(n))
+
+    # held at the trailer, with a configuration packet ahead of the next measurement packet
+    s.note("handoff: trailer held, configuration and packet offered")
+    s.res_ready(READY_COUNT, 1 + (n + 1) // 2)
+    h, y = s.jacobian(n, 8, scale=0.3)
+    s.batch(h, y, status=OK)
+    configuration = s.configuration(n, 5, r[:5])
+    s.offer(configuration)
+    h, y = s.jacobian(n, 5, scale=0.3, padding=QNAN)
+    words = s.measurement(h, y)
+    s.offer(words)
+    s.trailer_waiting()
+    s.waiting(100, len(configuration) + len(words))
+    addrs = [8 * t + w for t in range(1, tile_count(n), 4) for w in range(8)]
+    s.propagate(addrs, BESIDE | OPEN, step=0.25)
+    s.cov_sync()
+    s.res_ready(READY_HIGH)
+    s.taken(TAKE_CYCLES)
+    s.account(configuration)
+    s.account(words, status=OK)
+    s.sync()
+    s.symmetry(n)
+    s.read_tiles(tile_count(n))
     return s
 
 
@@ -868,6 +1133,8 @@ RUNS = {
     "covport": run_covport,
     "errors": run_errors,
     "reset": run_reset,
+    "claim": run_claim,
+    "handoff": run_handoff,
     "random_1": lambda engine_class: run_random(engine_class, 1),
     "random_2": lambda engine_class: run_random(engine_class, 2),
 }
