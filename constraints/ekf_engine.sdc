@@ -50,12 +50,12 @@ if {![info exists ::env(TIMING_VIEWS)]} {
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set measurement [get_ports {meas_valid meas_data*}]
+set measurement [get_ports {meas_valid meas_data* meas_first}]
 set result [get_ports res_ready]
 set covariance [get_ports {cov_req_valid cov_req_write cov_req_addr* cov_req_data* cov_rsp_ready}]
 set test [get_ports {scan_en scan_in*}]
 set data_inputs [concat $measurement $result $covariance $test]
-set data_outputs [get_ports {meas_ready res_valid res_data* cov_req_ready cov_rsp_valid cov_rsp_data* scan_out*}]
+set data_outputs [get_ports {meas_ready res_valid res_data* res_first cov_req_ready cov_rsp_valid cov_rsp_data* scan_out*}]
 
 if {$mode eq "func"} {
     # measurement stream, west edge: the tracker sits across the die
@@ -64,7 +64,7 @@ if {$mode eq "func"} {
 
     # result stream, east edge, and covariance port, north edge: both neighbours abut
     set_input_delay {*}$outside -max 445 [concat $result $covariance]
-    set_output_delay {*}$outside -max 445 [get_ports {res_valid res_data* cov_req_ready cov_rsp_valid cov_rsp_data*}]
+    set_output_delay {*}$outside -max 445 [get_ports {res_valid res_data* res_first cov_req_ready cov_rsp_valid cov_rsp_data*}]
 
     # Leave half the period outside on the scan ports, which the test controller drives from the
     # south edge and which only capture uses in this mode.
@@ -91,8 +91,9 @@ set_output_delay {*}$outside -min 0 $data_outputs
 # The input delay of rst_n only names its clock, since the bound below sets its timing.
 set_input_delay {*}$outside -max 0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-# rst_n is asserted asynchronously and only clears the reset synchronizer, whose release is retimed
-# to clk. Bound the wire from the south edge to both synchronizer flops within most of a cycle.
+# rst_n is asynchronous to clk and only reaches the first flop of each reset synchronizer, whose
+# second flop gives a late sample a cycle to settle. Bound the wire from the south edge to those
+# first flops within most of a cycle, in place of a setup check against a clock it doesn't follow.
 set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
-# Drop the hold check of rst_n, which the synchronizer makes meaningless.
+# Drop the hold check of rst_n, since a sample that misses an edge is taken at the next one.
 set_false_path -hold -from [get_ports rst_n]

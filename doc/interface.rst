@@ -108,8 +108,9 @@ Measurement packet
 
 ``meas_ready`` is high where a header is expected, and during a packet's payload whenever
 the front end can take the word. From a measurement packet's last beat it is low until the
-trailer word of that batch's result packet has been taken, so a configuration packet sent
-during a batch waits and then applies from the next measurement packet. It is also low where
+trailer word of that batch's result packet has been taken, and the next header can be taken
+from the third edge after the trailer's. A configuration packet sent during a batch therefore
+waits and then applies from the next measurement packet. It is also low where
 a header is expected while P is claimed on the covariance port.
 
 Result stream
@@ -178,8 +179,8 @@ Covariance port
 ---------------
 
 A request reads or writes one 64-bit word of P. A read gives one response word and a write
-gives none. Requests are served in order and one at a time. ``cov_req_ready`` is low while a
-response waits on ``cov_rsp_`` or a read is in flight.
+gives none. Requests are served in order and one at a time, at most one every three cycles.
+``cov_req_ready`` is low while a response waits on ``cov_rsp_`` or a read is in flight.
 
 The address is 8t + w for word w of tile t, so address bits 10:3 give t and bits 2:0 give w.
 Word w holds row w div 2 and columns 2(w mod 2) and 2(w mod 2)+1 of the tile. Tile (a, b),
@@ -214,23 +215,27 @@ Claiming P
    taken only between batches, since the port is closed during a batch. A measurement packet
    whose header is accepted at the same edge as the claiming write, or at the edge after it,
    is taken, but its batch waits before its first P access until the release, and the port
-   stays open until then. Claiming a claimed P and releasing a free one change nothing. Reset
+   stays open until then. From the second edge after the claiming write, ``meas_ready`` is low
+   where a header is expected, and a header is taken again from the second edge after the
+   releasing write. Claiming a claimed P and releasing a free one change nothing. Reset
    releases P.
 
 Reset
 -----
 
-``rst_n`` may fall and rise at any time, and ``clk`` must run while it is low. It is sampled by
-two-flop synchronizers without an asynchronous clear, so every port output changes only at a
-rising edge of ``clk``, also when ``rst_n`` falls. Let E1 be the first rising edge at which
-``rst_n`` is low. The synchronized reset asserts at the next edge, E2. From E2 on,
-``meas_ready`` and ``cov_req_ready`` are low and ``res_valid`` and ``cov_rsp_valid`` are low, so
-no transfer is accepted from the edge after E2. The units apply the reset at that edge. A
-transfer at E1 or E2 is taken by the running engine and then dropped with everything else in
-flight. A low pulse of ``rst_n`` that spans no rising edge may be missed, and one that spans a
-rising edge resets the engine in full. The synchronized reset releases at the second rising
-edge after ``rst_n`` rises, the units leave reset one edge later, and the ports accept
-transfers from the third rising edge after ``rst_n`` rises.
+``rst_n`` may fall and rise at any time. It must stay low across at least two rising edges of
+``clk``, which must run meanwhile. Its fall and its rise both pass through two-flop
+synchronizers without an asynchronous clear, so every port output changes only at a rising
+edge of ``clk``, also when ``rst_n`` falls. Let E1 be the first rising edge at which ``rst_n`` is
+sampled low, and E2 and E3 the two rising edges after it. The synchronized reset asserts at
+E2. From E2 on, ``meas_ready`` and ``cov_req_ready`` are low and ``res_valid`` and
+``cov_rsp_valid`` are low, so no transfer is accepted at E3 or later, and the units apply the
+reset at E3. Transfers at E1 and E2 are taken by the running engine and then dropped with
+everything else in flight, except that a covariance write taken at E1 is still stored in P.
+The synchronized reset releases at the second rising edge after ``rst_n`` rises, the units
+leave reset one edge later, and the ports accept transfers from the third rising edge after
+``rst_n`` rises. Each port unit and the core have a synchronizer of their own, so where ``rst_n``
+changes close to an edge, these edges may differ by one between the ports.
 
 A reset returns every unit to idle. It drops the stored configuration (n = 0, m = 0), the
 batch number, a claim of P, a packet or batch in progress, and any result or response not yet

@@ -274,7 +274,7 @@ unsent correction there, and the sequencer asserts this.
 
 The batch time runs from the first accepted beat of a measurement packet to the last P write
 of its update. The target is at most 10,000 cycles at m = 8, n = 88. The status word of such a
-batch must be taken within 5,888 cycles of its first beat, because the Joseph update that
+batch must be taken within 5,888 cycles of its first beat, with ``res_ready`` high, because the Joseph update that
 follows takes 4,112 cycles of the schedule (32 rounds of 128 cycles and the last P write). The reference model's
 estimate of this schedule (``model/ekf_schedule.py``) gives, phase by phase:
 
@@ -317,12 +317,12 @@ same registers. The RTL asserts the bound for every bank word that reaches a til
 Clocks, resets and test
 -----------------------
 
-There is one clock, ``clk``, and one clock domain. ``rst_n`` is sampled on both edges by
-two-flop synchronizers without an asynchronous clear, the wrapper ``ekf_reset_sync``. Each port
-unit has one beside it, the sequencer one, and the factor unit, the data path and the tiles
-share one. They all assert at the second edge at which ``rst_n`` is low and release at the
-second edge after it rises, so the ports close in the same cycle as the units enter reset, and
-no port output changes between clock edges. An asynchronous assertion would let ``meas_ready``
+There is one clock, ``clk``, and one clock domain. Both the fall and the rise of ``rst_n`` pass
+through two-flop synchronizers without an asynchronous clear, the wrapper ``ekf_reset_sync``.
+Each port unit has one beside it, the sequencer one, and the factor unit, the data path and the
+tiles share one. They assert at the second rising edge at which ``rst_n`` is low and release at
+the second rising edge after it rises, so the ports close in the same cycle as the units enter
+reset, and no port output changes between clock edges. An asynchronous assertion would let ``meas_ready``
 fall inside the tracker's setup window. The synchronizers' flops stay out of the scan chains.
 Every flop has a synchronous reset or none, since no ASAP7 scan flop has an asynchronous
 reset. The tiles register their reset once more at the port. Clock gates are the

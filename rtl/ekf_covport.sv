@@ -14,6 +14,7 @@ module ekf_covport (
   input  logic        allow,
   input  logic        batch_start_next,
   output logic        busy,
+  output logic        claimed,
   output logic        p_req_valid,
   input  logic        p_req_ready,
   output logic        p_req_write,
@@ -31,6 +32,7 @@ module ekf_covport (
   logic        read_waiting_q;
   logic        cov_rsp_valid_q;
   logic [63:0] cov_rsp_data_q;
+  logic        claimed_q;
   logic        request_write_q;
   logic [10:0] request_addr_q;
   logic [63:0] request_data_q;
@@ -41,6 +43,16 @@ module ekf_covport (
   logic accept;
 
   assign accept = cov_req_valid && cov_req_ready_q;
+
+  // Decode a write to 2047 at the port instead, because the front end must close to headers
+  // in the cycle after it. Bit 0 claims P or releases it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claimed_q <= 1'b0;
+    end else if (accept && cov_req_write && (&cov_req_addr)) begin
+      claimed_q <= cov_req_data[0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -67,7 +79,7 @@ module ekf_covport (
   end
 
   // Addresses 2024 to 2047 lie past the last tile of the largest n. They never reach a bank:
-  // a read answers 0 and a write is dropped.
+  // a read answers 0, and a write is dropped or, at 2047, taken by the claim above.
   logic beyond_store;
   logic bank_done;
   logic read_done;
@@ -103,10 +115,11 @@ module ekf_covport (
     end
   end
 
-  // close for an open request, a waiting response or the next batch
+  // Close for an open request, a waiting response or the next batch. A claim keeps the port open
+  // into a batch, which then waits for the release before its first P access.
   logic ready_next;
 
-  assign ready_next = allow && !batch_start_next && !accept && !bank_pending_next && !read_waiting_next && !response_next && !cov_rsp_valid_q;
+  assign ready_next = (claimed_q || (allow && !batch_start_next)) && !accept && !bank_pending_next && !read_waiting_next && !response_next && !cov_rsp_valid_q;
 
   // Keep a copy of the ready register for the pin alone, away from the field enables' load.
   always_ff @(posedge clk) begin
@@ -134,19 +147,20 @@ module ekf_covport (
     end
   end
 
-  // check that the port never stays open into a batch
-  assert property (@(posedge clk) disable iff (!rst_n) cov_req_ready_q |-> allow)
-    else $error("cov_req_ready high while allow is low");
+  // check that the port stays open into a batch only while P is claimed
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cov_req_ready_q |-> allow || claimed_q)
+    else $error("cov_req_ready high while allow is low and P is free");
 
   // check that read data comes only for a read in flight
-  assert property (@(posedge clk) disable iff (!rst_n) p_rsp_valid |-> read_waiting_q)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) p_rsp_valid |-> read_waiting_q)
     else $error("p_rsp_valid without a read in flight");
 
   // drive the outputs
   assign cov_req_ready = cov_req_ready_port_q;
   assign cov_rsp_valid = cov_rsp_valid_q;
   assign cov_rsp_data = cov_rsp_data_q;
-  assign busy = (taken_q && !beyond_store) || bank_pending_q || read_waiting_q;
+  assign busy = (taken_q && !beyond_store) || bank_pending_q || read_waiting_q || claimed_q;
+  assign claimed = claimed_q;
   assign p_req_valid = bank_pending_q;
   assign p_req_write = request_write_q;
   assign p_req_bank = request_addr_q[5:3];

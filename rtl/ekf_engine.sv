@@ -12,9 +12,11 @@ module ekf_engine
   input  logic        meas_valid,
   output logic        meas_ready,
   input  logic [63:0] meas_data,
+  input  logic        meas_first,
   output logic        res_valid,
   input  logic        res_ready,
   output logic [63:0] res_data,
+  output logic        res_first,
   input  logic        cov_req_valid,
   output logic        cov_req_ready,
   input  logic        cov_req_write,
@@ -42,8 +44,8 @@ module ekf_engine
     .rst_n_sync  (rst_sync)
   );
 
-  // Each port unit has a synchronizer of its own beside it. They release on the same edge as
-  // the sequencer's, and spare the synchronized reset a tree across the whole spine.
+  // Each port unit has a synchronizer of its own beside it. They assert and release on the same
+  // edges as the sequencer's, and spare the synchronized reset a tree across the whole spine.
   ekf_reset_sync u_reset_sync_frontend (
     .clk         (clk),
     .rst_n_async (rst_n),
@@ -62,8 +64,7 @@ module ekf_engine
     .rst_n_sync  (rst_result)
   );
 
-  // The tiles and the other units have a synchronizer of their own, so their reset asserts as
-  // soon as rst_n falls, before any clock edge, and no check judges them from a power-up state.
+  // tiles, factor unit and data path
   ekf_reset_sync u_reset_sync_units (
     .clk         (clk),
     .rst_n_async (rst_n),
@@ -73,6 +74,8 @@ module ekf_engine
   // Front end
 
   logic         frontend_meas_ready;
+  logic         claimed;
+  logic         result_sent;
   logic         batch_active;
   logic [6:0]   cfg_n;
   logic [3:0]   cfg_m;
@@ -94,8 +97,10 @@ module ekf_engine
     .rst_n        (rst_frontend),
     .meas_valid   (meas_valid),
     .meas_data    (meas_data),
+    .meas_first   (meas_first),
     .meas_ready   (frontend_meas_ready),
-    .batch_active (batch_active),
+    .claimed      (claimed),
+    .result_sent  (result_sent),
     .cfg_n        (cfg_n),
     .cfg_m        (cfg_m),
     .cfg_r        (cfg_r),
@@ -135,6 +140,7 @@ module ekf_engine
     .rst_n             (rst_result),
     .res_valid         (result_res_valid),
     .res_data          (res_data),
+    .res_first         (res_first),
     .res_ready         (res_ready),
     .status_valid      (status_valid),
     .status_code       (status_code),
@@ -149,7 +155,8 @@ module ekf_engine
     .dx_rd_data        (dx_rd_data),
     .trailer_valid     (trailer_valid),
     .trailer_nonfinite (trailer_nonfinite),
-    .idle              (result_idle)
+    .idle              (result_idle),
+    .sent              (result_sent)
   );
 
   // Covariance port
@@ -181,6 +188,7 @@ module ekf_engine
     .allow            (allow),
     .batch_start_next (batch_start_next),
     .busy          (cov_busy),
+    .claimed       (claimed),
     .p_req_valid   (p_req_valid),
     .p_req_ready   (p_req_ready),
     .p_req_write   (p_req_write),
@@ -191,8 +199,8 @@ module ekf_engine
     .p_rsp_data    (p_rsp_data)
   );
 
-  // Port gates: the synchronized reset falls at once, so no transfer is taken while the
-  // logic behind the port is held in reset.
+  // Gate the ports with the synchronized reset. It falls one edge before the units apply it, so
+  // no transfer is taken at the edge that resets them or later.
   assign meas_ready = frontend_meas_ready & rst_frontend;
   assign cov_req_ready = covport_req_ready & rst_covport;
   assign res_valid = result_res_valid & rst_result;
@@ -787,20 +795,20 @@ module ekf_engine
   // the address edge and the operand edge.
   for (genvar x = 0; x < 8; x++) begin : g_xbar_bound
     for (genvar b = 0; b < 8; b++) begin : g_bank
-      assert property (@(posedge clk) disable iff (!rst_unit)
+      assert property (@(posedge clk) disable iff (rst_unit !== 1'b1)
         $past(rst_unit, 1) && $past(rst_unit, 2) && $past(rst_unit, 3) && $past(rst_unit, 4) && $past(rst_unit, 5)
         && xbar_valid[x] && $past(action.xbar_bank[x], 5) == 3'(b) |-> cmd_valid[x] && cmd_op[x] == OP_LOAD_P
           && $past(sram_ce[b] && !sram_we[b], 3) && xbar_data[x] == $past(sram_rdata[b], 2));
     end
-    assert property (@(posedge clk) disable iff (!rst_unit)
+    assert property (@(posedge clk) disable iff (rst_unit !== 1'b1)
       cmd_valid[x] && cmd_op[x] == OP_LOAD_P |-> xbar_valid[x]);
-    assert property (@(posedge clk) disable iff (!rst_unit)
+    assert property (@(posedge clk) disable iff (rst_unit !== 1'b1)
       cmd_valid[x] && cmd_op[x] == OP_LOAD_BUS |-> bcast_valid[x]);
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_bus_bound
     for (genvar r = 0; r < 4; r++) begin : g_repeater
-      assert property (@(posedge clk) disable iff (!rst_unit)
+      assert property (@(posedge clk) disable iff (rst_unit !== 1'b1)
         $past(rst_unit, 1) && $past(rst_unit, 2) && $past(rst_unit, 3) && $past(rst_unit, 4) && $past(rst_unit, 5)
         && $past(action.beat_valid && action.beat_source == BEAT_BANKS && action.buffer_read[l]
           && !(l == 3 && action.beat_y_lane), 5)

@@ -7,8 +7,10 @@ module ekf_frontend
   input  logic         rst_n,
   input  logic         meas_valid,
   input  logic [63:0]  meas_data,
+  input  logic         meas_first,
   output logic         meas_ready,
-  input  logic         batch_active,
+  input  logic         claimed,
+  input  logic         result_sent,
   output logic [6:0]   cfg_n,
   output logic [3:0]   cfg_m,
   output logic [255:0] cfg_r,
@@ -80,6 +82,7 @@ module ekf_frontend
   logic [6:0]   h_columns_q;
   logic         input_bad_q;
   logic         ended_q;
+  logic         result_sent_q;
   logic         packet_end_q;
   logic [1:0]   input_status_q;
 
@@ -100,12 +103,12 @@ module ekf_frontend
     end
   end
 
-  // decode the header type with the beat
+  // decode the header type of a flagged beat with the beat
   always_ff @(posedge clk) begin
     if (meas_ready_q) begin
       beat_q <= meas_data;
-      beat_measure_q <= meas_data[63:60] == PKT_MEASURE;
-      beat_config_q <= meas_data[63:60] == PKT_CONFIG;
+      beat_measure_q <= meas_first && meas_data[63:60] == PKT_MEASURE;
+      beat_config_q <= meas_first && meas_data[63:60] == PKT_CONFIG;
     end
   end
 
@@ -156,7 +159,7 @@ module ekf_frontend
         end
       end
       PORT_WAIT: begin
-        if (ended_q && !batch_active) begin
+        if (result_sent_q) begin
           port_state_next = PORT_IDLE;
         end
       end
@@ -168,8 +171,10 @@ module ekf_frontend
 
   // The ready register can't see the beat that the port takes at this edge, so it assumes one
   // whenever ready is high. It falls right after a beat that would be the packet's last, and it
-  // keeps a skid place for that beat and one more. It is high in reset, where the port gate
-  // masks it, so the first edge out of reset can take a beat.
+  // keeps a skid place for that beat and one more. While P is claimed it also falls right after
+  // a beat that would end a configuration packet, and stays low where a header is expected. It
+  // is high in reset, where the port gate masks it, so the first edge out of reset can take a
+  // beat.
   //
   // Its next state is written out per present state from registered decodes. The state and
   // word decodes are copies of their own, kept off the high fanout of the field enables, and
@@ -191,6 +196,8 @@ module ekf_frontend
   logic       room_keep;
   logic       room_pop;
   logic       skid_room;
+  logic       packet_open;
+  logic       words_left;
   logic       idle_next;
 
   always_comb begin
@@ -232,28 +239,32 @@ module ekf_frontend
   assign room_pop = skid_both ? count_low : skid_one ? count_below_full : 1'b1;
   assign skid_room = pop ? room_pop : room_keep;
 
+  // a header opens a packet, and a word is left beyond the one assumed at the port
+  assign packet_open = accept && (beat_config_q || beat_measure_q);
+  assign words_left = !(accept && word_last) && !(meas_ready_q && (accept ? word_two : word_last));
+
   always_comb begin
     meas_ready_next = skid_room;
     if (state_idle) begin
-      meas_ready_next = (accept && (beat_config_q || (beat_measure_q && cfg_n_zero_q))) || skid_room;
+      meas_ready_next = (accept && (beat_config_q || (beat_measure_q && cfg_n_zero_q))) || (skid_room && (packet_open || !claimed));
     end
     if (state_config) begin
-      meas_ready_next = !(accept && word_last) || skid_room;
+      meas_ready_next = claimed ? words_left : (!(accept && word_last) || skid_room);
     end
     if (state_columns) begin
       meas_ready_next = (accept && word_last && last_column) || skid_room;
     end
     if (state_residual) begin
-      meas_ready_next = !(accept && word_last) && !(meas_ready_q && (accept ? word_two : word_last));
+      meas_ready_next = words_left;
     end
     if (state_wait) begin
-      meas_ready_next = ended_q && !batch_active && skid_room;
+      meas_ready_next = result_sent_q && !claimed;
     end
   end
 
   // Tell the covariance port a cycle ahead that a measurement header is taken at this edge.
   assign idle_next = port_state_next == PORT_IDLE;
-  assign batch_start_next = meas_valid && meas_ready_q && idle_next && (meas_data[63:60] == PKT_MEASURE);
+  assign batch_start_next = meas_valid && meas_ready_q && idle_next && meas_first && (meas_data[63:60] == PKT_MEASURE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,7 +305,7 @@ module ekf_frontend
   end
 
   // check the ready side's copies against the port state
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     state_idle == (port_state == PORT_IDLE) && state_config == (port_state == PORT_CONFIG) &&
     state_columns == (port_state == PORT_COLUMNS) && state_residual == (port_state == PORT_RESIDUAL) &&
     state_wait == (port_state == PORT_WAIT) && word_two == (port_word == 2'd2) && word_last == last_word &&
@@ -510,6 +521,19 @@ module ekf_frontend
       end
     end
   end
+
+  // Take the result unit's pulse into a register at this end of the spine. The trailer leaves
+  // only after the batch has ended, so the port then waits behind a measurement packet.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_sent_q <= 1'b0;
+    end else begin
+      result_sent_q <= result_sent;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_sent_q |-> port_state == PORT_WAIT && ended_q && fifo_count == 2'd0)
+    else $error("result packet sent while no measurement packet waits for it");
 
   // drive the outputs
   assign meas_ready = meas_ready_q;

@@ -7,6 +7,7 @@ module ekf_result
   input  logic        rst_n,
   output logic        res_valid,
   output logic [63:0] res_data,
+  output logic        res_first,
   input  logic        res_ready,
   input  logic        status_valid,
   input  logic [3:0]  status_code,
@@ -21,7 +22,8 @@ module ekf_result
   input  logic [63:0] dx_rd_data,
   input  logic        trailer_valid,
   input  logic        trailer_nonfinite,
-  output logic        idle
+  output logic        idle,
+  output logic        sent
 );
 
   localparam int BUFFER_DEPTH = 2;
@@ -45,8 +47,11 @@ module ekf_result
   logic          trailer_nonfinite_q;
   logic          res_valid_q;
   logic [63:0]   res_data_q;
+  logic          res_first_q;
   logic          spare_valid_q;
   logic [63:0]   spare_data_q;
+  logic          spare_first_q;
+  logic          sent_q;
   logic          dx_rd_valid_q;
   logic          dx_rd_bank_q;
   logic [4:0]    dx_rd_offset_q;
@@ -102,6 +107,10 @@ module ekf_result
   end
 
   // step through the packet
+  logic trailer_taken;
+
+  assign trailer_taken = (result_state == RESULT_TRAILER) && res_valid_q && res_ready && !spare_valid_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_state <= RESULT_IDLE;
@@ -123,7 +132,7 @@ module ekf_result
           end
         end
         RESULT_TRAILER: begin
-          if (res_valid_q && res_ready && !spare_valid_q) begin
+          if (trailer_taken) begin
             result_state <= RESULT_IDLE;
           end
         end
@@ -188,15 +197,27 @@ module ekf_result
     end
   end
 
+  // the status word is the packet's first
   always_ff @(posedge clk) begin
     if (port_free) begin
       res_data_q <= spare_valid_q ? spare_data_q : next_word;
+      res_first_q <= spare_valid_q ? spare_first_q : status_load;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!spare_valid_q) begin
       spare_data_q <= next_word;
+      spare_first_q <= status_load;
+    end
+  end
+
+  // tell the front end that the trailer has been taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_q <= 1'b0;
+    end else begin
+      sent_q <= trailer_taken;
     end
   end
 
@@ -267,17 +288,19 @@ module ekf_result
     end
   end
 
-  // A status comes only while idle: the previous packet must be out before the next batch
-  // reports, also for an error batch.
-  assert property (@(posedge clk) disable iff (!rst_n) status_valid |-> result_state == RESULT_IDLE)
+  // A status comes only while idle, since the front end takes the next packet only after the
+  // previous trailer has been taken.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) status_valid |-> result_state == RESULT_IDLE)
     else $error("status_valid while a result packet is in progress");
 
   // drive the outputs
   assign res_valid = res_valid_q;
   assign res_data = res_data_q;
+  assign res_first = res_first_q;
   assign dx_rd_valid = dx_rd_valid_q;
   assign dx_rd_bank = dx_rd_bank_q;
   assign dx_rd_addr = 8'd192 + 8'(dx_rd_offset_q);
   assign idle = result_state == RESULT_IDLE;
+  assign sent = sent_q;
 
 endmodule

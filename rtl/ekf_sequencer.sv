@@ -70,7 +70,6 @@ module ekf_sequencer
     STATE_PRODUCT_END,
     STATE_ABANDON,
     STATE_FACTOR,
-    STATE_GAIN_WAIT,
     STATE_GAIN,
     STATE_GAIN_END,
     STATE_UPDATE,
@@ -250,19 +249,13 @@ module ekf_sequencer
               error_code <= STATUS_NONFINITE;
               state <= STATE_ERROR;
             end else begin
-              state <= STATE_GAIN_WAIT;
+              gain_start <= 1'b1;
+              state <= STATE_GAIN;
             end
           end
         end
 
-        // steps 4 to 6 once the previous result packet is out
-        STATE_GAIN_WAIT: begin
-          if (result_idle) begin
-            gain_start <= 1'b1;
-            state <= STATE_GAIN;
-          end
-        end
-
+        // steps 4 to 6
         STATE_GAIN: begin
           if (!gain_running && !gain_start) begin
             update_start <= 1'b1;
@@ -312,13 +305,10 @@ module ekf_sequencer
           end
         end
 
-        // the result unit holds one packet, so wait for the previous one to leave
         STATE_ERROR: begin
-          if (result_idle) begin
-            status_valid <= 1'b1;
-            status_code <= error_code;
-            state <= STATE_TRAILER;
-          end
+          status_valid <= 1'b1;
+          status_code <= error_code;
+          state <= STATE_TRAILER;
         end
 
         STATE_TRAILER: begin
@@ -449,7 +439,13 @@ module ekf_sequencer
   end
 
   // A header is taken only while no batch runs
-  assert property (@(posedge clk) disable iff (!rst_n) batch_start |-> state == STATE_IDLE);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) batch_start |-> state == STATE_IDLE);
+
+  // The front end takes a packet only once the previous result packet has left, so the result
+  // unit is idle, and the spare words of the H/K banks are free, when a batch starts step 4 or
+  // reports an error.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (gain_start || state == STATE_ERROR) |-> result_idle)
+    else $error("a batch reached step 4 or its error status while a result packet was still out");
 
   assign cmd_valid = valid_pipe[COMMAND_DELAY - 1];
   assign cmd_op = op_pipe[COMMAND_DELAY - 1];

@@ -52,7 +52,7 @@ load_ff = 5.0
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+reason = "rst_n is asynchronous to clk and reaches only the first flops of the two-flop reset synchronizers, which pass both its fall and its rise without an asynchronous clear"
 
 [[crossing]]
 scheme = "other"
