@@ -164,6 +164,9 @@ module ekf_engine_tb;
 
   // reset state
   int low_edges = 0;
+  // The port outputs hold power-up values until the first reset has acted at its E2, so the
+  // result and response checks start there.
+  bit reset_acted = 1'b0;
   logic [23:0] reset_flags = '0;
   int reset_beats = 0;
   int reset_requests = 0;
@@ -509,6 +512,7 @@ module ekf_engine_tb;
 
   // drop what a reset discards, once the engine has applied it
   function automatic void apply_reset();
+    reset_acted = 1'b1;
     $display("[%0d] reset applied at E2, after %0d measurement beats and %0d covariance requests taken at E1 and E2",
              cycle, reset_beats, reset_requests);
     reset_beats = 0;
@@ -578,7 +582,7 @@ module ekf_engine_tb;
     end
 
     // drive covariance requests
-    if (rst_n && cov_req_ready && cov_rsp_valid)
+    if (reset_acted && rst_n && cov_req_ready && cov_rsp_valid)
       fail("cov_req_ready high while a covariance response is waiting");
     if (cov_req_valid && cov_req_ready) begin
       request_t request;
@@ -656,11 +660,11 @@ module ekf_engine_tb;
     end
 
     // take result words
-    if (low_edges < GATED_EDGE && res_stalled && !(res_valid && res_data === res_held))
+    if (reset_acted && low_edges < GATED_EDGE && res_stalled && !(res_valid && res_data === res_held))
       fail("res_valid or res_data changed while res_ready was low");
-    res_stalled = low_edges < GATED_EDGE && res_valid && !res_ready;
+    res_stalled = reset_acted && low_edges < GATED_EDGE && res_valid && !res_ready;
     res_held = res_data;
-    if (res_valid && res_ready) begin
+    if (reset_acted && res_valid && res_ready) begin
       last_transfer = cycle;
       check_result(res_data, res_first);
     end
@@ -681,11 +685,11 @@ module ekf_engine_tb;
     endcase
 
     // take covariance responses
-    if (low_edges < GATED_EDGE && rsp_stalled && !(cov_rsp_valid && cov_rsp_data === rsp_held))
+    if (reset_acted && low_edges < GATED_EDGE && rsp_stalled && !(cov_rsp_valid && cov_rsp_data === rsp_held))
       fail("cov_rsp_valid or cov_rsp_data changed while cov_rsp_ready was low");
-    rsp_stalled = low_edges < GATED_EDGE && cov_rsp_valid && !cov_rsp_ready;
+    rsp_stalled = reset_acted && low_edges < GATED_EDGE && cov_rsp_valid && !cov_rsp_ready;
     rsp_held = cov_rsp_data;
-    if (cov_rsp_valid && cov_rsp_ready) begin
+    if (reset_acted && cov_rsp_valid && cov_rsp_ready) begin
       last_transfer = cycle;
       check_response(cov_rsp_data);
     end
