@@ -9,6 +9,7 @@
     "rtl/ekf_divsqrt.sv",
     "rtl/ekf_clock_gate.sv",
     "rtl/ekf_reset_sync.sv",
+    "rtl/ekf_port_reset_sync.sv",
     "rtl/ekf_sram.sv",
     "rtl/ekf_tile_operands.sv",
     "rtl/ekf_tile_lane.sv",

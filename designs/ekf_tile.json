@@ -32,6 +32,7 @@
       "rtl/ekf_sequencer_pkg.sv",
       "rtl/ekf_divsqrt.sv",
       "rtl/ekf_reset_sync.sv",
+      "rtl/ekf_port_reset_sync.sv",
       "rtl/ekf_sram.sv",
       "rtl/ekf_factor_regfile.sv",
       "rtl/ekf_factor_rom.sv",

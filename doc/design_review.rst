@@ -81,8 +81,8 @@ whether the design already handled it or was changed.
        ready takes a beat that is then lost.
      - medium
      - Readies and valids at the ports are gated by the synchronized reset. Since DR-20 the
-       reset also asserts through the synchronizers, so the ports close in the cycle in which
-       the units enter reset.
+       port units' reset also asserts through their synchronizers, so the ports close in the
+       cycle in which those units enter reset.
      - ``+test=reset``
    * - DR-10
      - +inf written into a padding half at n = 87 gives 0 x inf = NaN in HP. Stale padding,
@@ -160,6 +160,7 @@ whether the design already handled it or was changed.
      - ``rst_n`` clears the synchronizers asynchronously, so ``meas_ready`` and the other
        gated port outputs can fall between clock edges, inside the neighbours' setup windows.
      - medium
-     - Fixed. The synchronizers sample ``rst_n`` without an asynchronous clear, so every port
-       output changes only at a clock edge.
+     - Fixed. The port units' synchronizers pass both edges of ``rst_n`` through two flops
+       without an asynchronous clear and gate the ports, so every port output changes only at
+       a clock edge. The core keeps its asynchronous assertion, which no port output sees.
      - ``+test=reset`` (port change monitor in every run)

@@ -27,7 +27,7 @@ Top level ports
      - in
      - 1
      - south
-     - reset, active low, sampled by two-flop synchronizers
+     - reset, active low (see Reset)
    * - ``scan_en``
      - in
      - 1
@@ -224,18 +224,22 @@ Reset
 -----
 
 ``rst_n`` may fall and rise at any time. It must stay low across at least two rising edges of
-``clk``, which must run meanwhile. Its fall and its rise both pass through two-flop
-synchronizers without an asynchronous clear, so every port output changes only at a rising
-edge of ``clk``, also when ``rst_n`` falls. Let E1 be the first rising edge at which ``rst_n`` is
-sampled low, and E2 and E3 the two rising edges after it. The synchronized reset asserts at
-E2. From E2 on, ``meas_ready`` and ``cov_req_ready`` are low and ``res_valid`` and
-``cov_rsp_valid`` are low, so no transfer is accepted at E3 or later, and the units apply the
-reset at E3. Transfers at E1 and E2 are taken by the running engine and then dropped with
-everything else in flight, except that a covariance write taken at E1 is still stored in P.
-The synchronized reset releases at the second rising edge after ``rst_n`` rises, the units
-leave reset one edge later, and the ports accept transfers from the third rising edge after
-``rst_n`` rises. Each port unit and the core have a synchronizer of their own, so where ``rst_n``
-changes close to an edge, these edges may differ by one between the ports.
+``clk``, which must run meanwhile. The sequencer, the factor unit, the data path and the tiles
+enter reset as soon as ``rst_n`` falls. The three port units (front end, result stream and
+covariance port) each pass both the fall and the rise of ``rst_n`` through a two-flop
+synchronizer without an asynchronous clear, which also gates their ready and valid outputs, so
+every port output changes only at a rising edge of ``clk``, also when ``rst_n`` falls.
+
+Let E1 be the first rising edge at which ``rst_n`` is sampled low, and E2 and E3 the two rising
+edges after it. The port units' synchronized reset asserts at E2. From E2 on, ``meas_ready`` and
+``cov_req_ready`` are low and ``res_valid`` and ``cov_rsp_valid`` are low, so no transfer is
+accepted at E3 or later, and the port units apply the reset at E3. Transfers at E1 and E2 are
+taken by the port units and then dropped with everything else in flight. Whether a covariance
+write taken at E1 or E2 reaches P is not specified. All synchronized resets release at the
+second rising edge after ``rst_n`` rises, the units leave reset one edge later, and the ports
+accept transfers from the third rising edge after ``rst_n`` rises. Each port unit has a
+synchronizer of its own, so where ``rst_n`` changes close to an edge, these edges may differ by
+one between the ports.
 
 A reset returns every unit to idle. It drops the stored configuration (n = 0, m = 0), the
 batch number, a claim of P, a packet or batch in progress, and any result or response not yet

@@ -317,14 +317,16 @@ same registers. The RTL asserts the bound for every bank word that reaches a til
 Clocks, resets and test
 -----------------------
 
-There is one clock, ``clk``, and one clock domain. Both the fall and the rise of ``rst_n`` pass
-through two-flop synchronizers without an asynchronous clear, the wrapper ``ekf_reset_sync``.
-Each port unit has one beside it, the sequencer one, and the factor unit, the data path and the
-tiles share one. They assert at the second rising edge at which ``rst_n`` is low and release at
-the second rising edge after it rises, so the ports close in the same cycle as the units enter
-reset, and no port output changes between clock edges. An asynchronous assertion would let ``meas_ready``
+There is one clock, ``clk``, and one clock domain. In the core, ``rst_n`` is asserted
+asynchronously and released through two-flop synchronizers, the wrapper ``ekf_reset_sync``. The
+sequencer has one, and the factor unit, the data path and the tiles share one, so the core sees
+the reset as soon as ``rst_n`` falls. Each port unit has a synchronizer of its own beside it,
+the wrapper ``ekf_port_reset_sync``, which passes both the fall and the rise of ``rst_n``
+through two flops without an asynchronous clear and also gates the unit's ready and valid
+outputs. The ports therefore close in the same cycle as their units enter reset, and no port
+output changes between clock edges. An asynchronous assertion there would let ``meas_ready``
 fall inside the tracker's setup window. The synchronizers' flops stay out of the scan chains.
-Every flop has a synchronous reset or none, since no ASAP7 scan flop has an asynchronous
+Every other flop has a synchronous reset or none, since no ASAP7 scan flop has an asynchronous
 reset. The tiles register their reset once more at the port. Clock gates are the
 wrapper ``ekf_clock_gate`` around an ASAP7 integrated clock gate, with its test enable on
 ``scan_en``. The accumulators, the operand and drain registers, the factor unit's registers
@@ -455,6 +457,7 @@ given.
   in place of a wait at step 6. With the wait, a state manager that takes the result only
   after a propagation could hang the engine, because the covariance port stays closed while
   the next batch runs.
-* The reset synchronizers sample ``rst_n`` on both edges. With an asynchronous assertion the
-  ports' ready and valid outputs could fall between clock edges, inside the neighbours' setup
-  windows.
+* The port units' reset synchronizers have no asynchronous clear. With an asynchronous
+  assertion the ports' ready and valid outputs could fall between clock edges, inside the
+  neighbours' setup windows. The core keeps its asynchronous assertion, which no port output
+  sees.

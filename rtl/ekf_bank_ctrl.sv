@@ -83,6 +83,6 @@ module ekf_bank_ctrl (
   end
 
   // A granted write never meets a sequencer read
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_now && write_enable));
+  assert property (@(posedge clk) disable iff (!rst_n) !(read_now && write_enable));
 
 endmodule

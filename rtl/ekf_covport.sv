@@ -3,6 +3,7 @@
 module ekf_covport (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_async,
   input  logic        cov_req_valid,
   input  logic        cov_req_write,
   input  logic [10:0] cov_req_addr,
@@ -148,11 +149,11 @@ module ekf_covport (
   end
 
   // check that the port stays open into a batch only while P is claimed
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cov_req_ready_q |-> allow || claimed_q)
+  assert property (@(posedge clk) disable iff (rst_n_async !== 1'b1 || rst_n !== 1'b1) cov_req_ready_q |-> allow || claimed_q)
     else $error("cov_req_ready high while allow is low and P is free");
 
   // check that read data comes only for a read in flight
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) p_rsp_valid |-> read_waiting_q)
+  assert property (@(posedge clk) disable iff (rst_n_async !== 1'b1 || rst_n !== 1'b1) p_rsp_valid |-> read_waiting_q)
     else $error("p_rsp_valid without a read in flight");
 
   // drive the outputs

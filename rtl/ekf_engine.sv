@@ -44,27 +44,29 @@ module ekf_engine
     .rst_n_sync  (rst_sync)
   );
 
-  // Each port unit has a synchronizer of its own beside it. They assert and release on the same
-  // edges as the sequencer's, and spare the synchronized reset a tree across the whole spine.
-  ekf_reset_sync u_reset_sync_frontend (
+  // Each port unit has a synchronizer of its own beside it, which also gates the port. It asserts
+  // and releases only at clock edges, so the port's handshake never moves between edges, and it
+  // spares the synchronized reset a tree across the whole spine.
+  ekf_port_reset_sync u_reset_sync_frontend (
     .clk         (clk),
     .rst_n_async (rst_n),
     .rst_n_sync  (rst_frontend)
   );
 
-  ekf_reset_sync u_reset_sync_covport (
+  ekf_port_reset_sync u_reset_sync_covport (
     .clk         (clk),
     .rst_n_async (rst_n),
     .rst_n_sync  (rst_covport)
   );
 
-  ekf_reset_sync u_reset_sync_result (
+  ekf_port_reset_sync u_reset_sync_result (
     .clk         (clk),
     .rst_n_async (rst_n),
     .rst_n_sync  (rst_result)
   );
 
-  // tiles, factor unit and data path
+  // The tiles and the other units have a synchronizer of their own, so their reset asserts as
+  // soon as rst_n falls, before any clock edge, and no check judges them from a power-up state.
   ekf_reset_sync u_reset_sync_units (
     .clk         (clk),
     .rst_n_async (rst_n),
@@ -95,6 +97,7 @@ module ekf_engine
   ekf_frontend u_frontend (
     .clk          (clk),
     .rst_n        (rst_frontend),
+    .rst_n_async  (rst_n),
     .meas_valid   (meas_valid),
     .meas_data    (meas_data),
     .meas_first   (meas_first),
@@ -138,6 +141,7 @@ module ekf_engine
   ekf_result u_result (
     .clk               (clk),
     .rst_n             (rst_result),
+    .rst_n_async       (rst_n),
     .res_valid         (result_res_valid),
     .res_data          (res_data),
     .res_first         (res_first),
@@ -177,6 +181,7 @@ module ekf_engine
   ekf_covport u_covport (
     .clk           (clk),
     .rst_n         (rst_covport),
+    .rst_n_async   (rst_n),
     .cov_req_valid (cov_req_valid),
     .cov_req_write (cov_req_write),
     .cov_req_addr  (cov_req_addr),
@@ -199,7 +204,7 @@ module ekf_engine
     .p_rsp_data    (p_rsp_data)
   );
 
-  // Gate the ports with the synchronized reset. It falls one edge before the units apply it, so
+  // Gate the ports with their units' reset. It falls one edge before those units apply it, so
   // no transfer is taken at the edge that resets them or later.
   assign meas_ready = frontend_meas_ready & rst_frontend;
   assign cov_req_ready = covport_req_ready & rst_covport;
@@ -795,20 +800,20 @@ module ekf_engine
   // the address edge and the operand edge.
   for (genvar x = 0; x < 8; x++) begin : g_xbar_bound
     for (genvar b = 0; b < 8; b++) begin : g_bank
-      assert property (@(posedge clk) disable iff (rst_unit !== 1'b1)
+      assert property (@(posedge clk) disable iff (!rst_unit)
         $past(rst_unit, 1) && $past(rst_unit, 2) && $past(rst_unit, 3) && $past(rst_unit, 4) && $past(rst_unit, 5)
         && xbar_valid[x] && $past(action.xbar_bank[x], 5) == 3'(b) |-> cmd_valid[x] && cmd_op[x] == OP_LOAD_P
           && $past(sram_ce[b] && !sram_we[b], 3) && xbar_data[x] == $past(sram_rdata[b], 2));
     end
-    assert property (@(posedge clk) disable iff (rst_unit !== 1'b1)
+    assert property (@(posedge clk) disable iff (!rst_unit)
       cmd_valid[x] && cmd_op[x] == OP_LOAD_P |-> xbar_valid[x]);
-    assert property (@(posedge clk) disable iff (rst_unit !== 1'b1)
+    assert property (@(posedge clk) disable iff (!rst_unit)
       cmd_valid[x] && cmd_op[x] == OP_LOAD_BUS |-> bcast_valid[x]);
   end
 
   for (genvar l = 0; l < 4; l++) begin : g_bus_bound
     for (genvar r = 0; r < 4; r++) begin : g_repeater
-      assert property (@(posedge clk) disable iff (rst_unit !== 1'b1)
+      assert property (@(posedge clk) disable iff (!rst_unit)
         $past(rst_unit, 1) && $past(rst_unit, 2) && $past(rst_unit, 3) && $past(rst_unit, 4) && $past(rst_unit, 5)
         && $past(action.beat_valid && action.beat_source == BEAT_BANKS && action.buffer_read[l]
           && !(l == 3 && action.beat_y_lane), 5)

@@ -5,6 +5,7 @@ module ekf_frontend
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_n_async,
   input  logic         meas_valid,
   input  logic [63:0]  meas_data,
   input  logic         meas_first,
@@ -305,7 +306,7 @@ module ekf_frontend
   end
 
   // check the ready side's copies against the port state
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n_async !== 1'b1 || rst_n !== 1'b1)
     state_idle == (port_state == PORT_IDLE) && state_config == (port_state == PORT_CONFIG) &&
     state_columns == (port_state == PORT_COLUMNS) && state_residual == (port_state == PORT_RESIDUAL) &&
     state_wait == (port_state == PORT_WAIT) && word_two == (port_word == 2'd2) && word_last == last_word &&
@@ -532,7 +533,7 @@ module ekf_frontend
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_sent_q |-> port_state == PORT_WAIT && ended_q && fifo_count == 2'd0)
+  assert property (@(posedge clk) disable iff (rst_n_async !== 1'b1 || rst_n !== 1'b1) result_sent_q |-> port_state == PORT_WAIT && ended_q && fifo_count == 2'd0)
     else $error("result packet sent while no measurement packet waits for it");
 
   // drive the outputs

@@ -8,14 +8,15 @@ module ekf_reset_sync (
 
   logic stage;
 
-  // Pass both the fall and the rise of rst_n through two plain flops. Without an asynchronous
-  // clear the output changes only at a clock edge, so the port gates behind it never move
-  // between edges.
-  // The output is unknown until two edges have sampled rst_n, so the assertions behind it are
-  // disabled while it is not 1.
-  always_ff @(posedge clk) begin
-    stage <= rst_n_async;
-    rst_n_sync <= stage;
+  // assert at once, release after two edges
+  always_ff @(posedge clk or negedge rst_n_async) begin
+    if (!rst_n_async) begin
+      stage <= 1'b0;
+      rst_n_sync <= 1'b0;
+    end else begin
+      stage <= 1'b1;
+      rst_n_sync <= stage;
+    end
   end
 
 endmodule

@@ -5,6 +5,7 @@ module ekf_result
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_n_async,
   output logic        res_valid,
   output logic [63:0] res_data,
   output logic        res_first,
@@ -290,7 +291,7 @@ module ekf_result
 
   // A status comes only while idle, since the front end takes the next packet only after the
   // previous trailer has been taken.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) status_valid |-> result_state == RESULT_IDLE)
+  assert property (@(posedge clk) disable iff (rst_n_async !== 1'b1 || rst_n !== 1'b1) status_valid |-> result_state == RESULT_IDLE)
     else $error("status_valid while a result packet is in progress");
 
   // drive the outputs

@@ -439,12 +439,12 @@ module ekf_sequencer
   end
 
   // A header is taken only while no batch runs
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) batch_start |-> state == STATE_IDLE);
+  assert property (@(posedge clk) disable iff (!rst_n) batch_start |-> state == STATE_IDLE);
 
   // The front end takes a packet only once the previous result packet has left, so the result
   // unit is idle, and the spare words of the H/K banks are free, when a batch starts step 4 or
   // reports an error.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (gain_start || state == STATE_ERROR) |-> result_idle)
+  assert property (@(posedge clk) disable iff (!rst_n) (gain_start || state == STATE_ERROR) |-> result_idle)
     else $error("a batch reached step 4 or its error status while a result packet was still out");
 
   assign cmd_valid = valid_pipe[COMMAND_DELAY - 1];

@@ -396,22 +396,22 @@ module ekf_writeback
     && stage2_valid == 8'h00 && !s_valid;
 
   // The next-state flags follow the descriptors
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) drain_free == $past(drain_free_next));
+  assert property (@(posedge clk) disable iff (!rst_n) drain_free == $past(drain_free_next));
 
   for (genvar x = 0; x < 8; x++) begin : g_nearly_free
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!rst_n)
       drain_nearly_free[x] == (!queued_valid[x] && (!descriptor_valid[x]
         || ((descriptor[x].kind == DRAIN_D) ? 4'd9 : 4'd8) - granted[x] <= 4'd3)));
   end
 
   // Every granted word reaches its bank or the factor unit
   for (genvar x = 0; x < 8; x++) begin : g_granted_written
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!rst_n)
       $past(grant[x], 2) && stage2_tag[x].destination != 4'(BANK_FACTOR) |-> wb_valid[x]
         && write_enable[stage2_tag[x].destination] && write_data[stage2_tag[x].destination] == wb_data[x]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!rst_n)
       $past(grant[x], 2) && stage2_tag[x].destination == 4'(BANK_FACTOR) |-> wb_valid[x]);
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!rst_n)
       $past(grant[x], 3) && $past(stage2_tag[x].destination) == 4'(BANK_FACTOR) |-> s_valid
         && s_data == $past(wb_data[x]));
   end

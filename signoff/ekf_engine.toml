@@ -52,7 +52,7 @@ load_ff = 5.0
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous to clk and reaches only the first flops of the two-flop reset synchronizers, which pass both its fall and its rise without an asynchronous clear"
+reason = "rst_n is asynchronous to clk and reaches only the two-flop reset synchronizers: it clears the core's two and is sampled by the first flop of each port unit's own, which has no asynchronous clear"
 
 [[crossing]]
 scheme = "other"

@@ -5,10 +5,11 @@ load_stage 5_power
 # Swap each flop for its scan twin by hand, as in the tile: the router has no scan commands and
 # OpenROAD's scan_replace crashes on this kit. DFFHQNxN gives way to SDFHxN under the same name, on
 # the same D, CLK and QN nets and in the same region, with SE on scan_en and SI open until the
-# chains are stitched. The reset synchronizers' flops, found by their instance names, stay plain
-# and out of the chains. Their first stage samples rst_n, which is asynchronous to clk, so a test
-# can't predict what it captures, and a scan mux between the stages would take time from a
-# metastable first stage.
+# chains are stitched. The port units' reset synchronizers, found by their instance names, stay
+# plain and out of the chains. Their first stage samples rst_n, which is asynchronous to clk, so a
+# test can't predict what it captures, and a scan mux between the stages would take time from a
+# metastable first stage. The core's synchronizers have an asynchronous reset, which no scan flop
+# of the kit has, so they stay out too.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
