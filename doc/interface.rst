@@ -179,8 +179,10 @@ Covariance port
 ---------------
 
 A request reads or writes one 64-bit word of P. A read gives one response word and a write
-gives none. Requests are served in order and one at a time, at most one every three cycles.
-``cov_req_ready`` is low while a response waits on ``cov_rsp_`` or a read is in flight.
+gives none. Requests are served in order and one at a time. After a request is taken, the next can be
+taken at the third edge at the earliest, or at the second after a write to an address from
+2,024 to 2,047. ``cov_req_ready`` is low while a response waits on ``cov_rsp_`` or a read is in
+flight.
 
 The address is 8t + w for word w of tile t, so address bits 10:3 give t and bits 2:0 give w.
 Word w holds row w div 2 and columns 2(w mod 2) and 2(w mod 2)+1 of the tile. Tile (a, b),

@@ -20,6 +20,7 @@ module ekf_covport_tb;
   logic        allow;
   logic        batch_start_next = 1'b0;
   logic        busy;
+  logic        claimed;
   logic        p_req_valid;
   logic        p_req_ready = 1'b1;
   logic        p_req_write;
@@ -32,6 +33,7 @@ module ekf_covport_tb;
   ekf_covport u_covport (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_n_async   (rst_n),
     .cov_req_valid (cov_req_valid),
     .cov_req_write (cov_req_write),
     .cov_req_addr  (cov_req_addr),
@@ -43,6 +45,7 @@ module ekf_covport_tb;
     .allow            (allow),
     .batch_start_next (batch_start_next),
     .busy          (busy),
+    .claimed       (claimed),
     .p_req_valid   (p_req_valid),
     .p_req_ready   (p_req_ready),
     .p_req_write   (p_req_write),
@@ -74,6 +77,8 @@ module ekf_covport_tb;
   end
 
   assign allow = !batch_active && !batch_start;
+
+  localparam logic [10:0] CLAIM_ADDRESS = 11'd2047;
 
   task automatic check(input bit condition, input string what);
     if (!condition) begin
@@ -147,23 +152,45 @@ module ekf_covport_tb;
   int          bank_accesses = 0;
   int          accepted_before;
   int          closed_cycles = 0;
+  int          last_accept = -100;
+  bit          claim_model = 1'b0;
+  bit          claim_before = 1'b0;
+  bit          claim_next;
+  int          claims = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (rst_n) begin
-      // Check ready against allow and the open request. Ready may stay low for one cycle after
-      // a request closes, but never longer.
-      check(!cov_req_ready || (allow && allow_before && !open_before),
-            $sformatf("cov_req_ready 1, allow %0b, allow before %0b, request open %0b", allow, allow_before, open_before));
-      if (allow && allow_before && !open_before && !cov_req_ready) begin
+    if (!rst_n) begin
+      // forget the request in progress and the claim
+      claim_model = 1'b0;
+      claim_before = 1'b0;
+      open_request = 1'b0;
+      bank_expected = 1'b0;
+      read_returning = 1'b0;
+      response_due = 1'b0;
+      reads_in_flight.delete();
+      held = 1'b0;
+      allow_before = 1'b1;
+      open_before = 1'b0;
+      closed_cycles = 0;
+    end else begin
+      // Check ready against allow, the claim and the open request. A claim seen two edges back
+      // keeps the port open into a batch. From the third edge after the last request, ready may
+      // stay low for one cycle after a request closes, but never longer.
+      check(!cov_req_ready || (!open_before && (claim_before || (allow && allow_before))),
+            $sformatf("cov_req_ready 1, allow %0b, allow before %0b, claimed before %0b, request open %0b",
+                      allow, allow_before, claim_before, open_before));
+      if (cycle - last_accept >= 3 && !open_before && (claim_before || (allow && allow_before)) && !cov_req_ready) begin
         closed_cycles++;
       end else begin
         closed_cycles = 0;
       end
       check(closed_cycles <= 1, $sformatf("cov_req_ready low for %0d cycles with no request open", closed_cycles));
 
-      // check busy during a bank access
-      check(busy == (bank_expected || read_returning), $sformatf("busy %0b", busy));
+      // check the claim, and busy during a bank access or a claim
+      check(claimed == claim_model, $sformatf("claimed %0b, expected %0b", claimed, claim_model));
+      check(busy == (bank_expected || read_returning || claim_model), $sformatf("busy %0b", busy));
+      claim_next = claim_model;
 
       // hold a stalled response unchanged
       if (held) begin
@@ -208,6 +235,15 @@ module ekf_covport_tb;
       // record an accepted request
       if (cov_req_valid && cov_req_ready) begin
         accepted++;
+        // A request that reaches P holds the port for three cycles, a write past the store for two.
+        check(cycle - last_accept >= ((current.write && current.addr >= 11'd2024) ? 2 : 3),
+              $sformatf("request taken %0d edges after the previous one (%s address %0d)",
+                        cycle - last_accept, current.write ? "write to" : "read of", current.addr));
+        last_accept = cycle;
+        if (cov_req_write && cov_req_addr == CLAIM_ADDRESS) begin
+          claim_next = cov_req_data[0];
+          claims++;
+        end
         current.write = cov_req_write;
         current.addr = cov_req_addr;
         current.data = cov_req_data;
@@ -227,6 +263,8 @@ module ekf_covport_tb;
       end
       allow_before = allow;
       open_before = open_request;
+      claim_before = claim_model;
+      claim_model = claim_next;
     end
   end
 
@@ -294,16 +332,124 @@ module ekf_covport_tb;
     request(1'b0, 11'd2023, 64'h0);
     settle();
 
-    // access addresses 2024 to 2047
+    // access addresses 2024 to 2046, and read 2047
     $display("covport: addresses past the store");
     request(1'b1, 11'd2024, 64'hFFFF_FFFF_FFFF_FFFF);
-    request(1'b1, 11'd2047, 64'hFFFF_FFFF_FFFF_FFFF);
+    request(1'b1, 11'd2046, 64'hFFFF_FFFF_FFFF_FFFF);
     request(1'b0, 11'd2024, 64'h0);
     request(1'b0, 11'd2031, 64'h0);
-    request(1'b0, 11'd2047, 64'h0);
+    request(1'b0, 11'd2046, 64'h0);
+    request(1'b0, CLAIM_ADDRESS, 64'h0);
     settle();
     check(banks[5][248] == reference[2024], "write to 2024 reached a bank");
-    check(banks[7][255] == reference[2047], "write to 2047 reached a bank");
+    check(banks[7][254] == reference[2046], "write to 2046 reached a bank");
+    check(!claimed, "a read of 2047 or a write elsewhere claimed P");
+
+    // claim with all ones, read 2047 as zero, claim again
+    $display("covport: claim of P");
+    request(1'b1, CLAIM_ADDRESS, 64'hFFFF_FFFF_FFFF_FFFF);
+    request(1'b0, CLAIM_ADDRESS, 64'h0);
+    request(1'b1, CLAIM_ADDRESS, 64'h0000_0000_0000_0001);
+    settle();
+    check(claimed && busy, "P not claimed");
+    check(banks[7][255] == reference[2047], "claiming write reached a bank");
+
+    // keep the port open through a batch while P is claimed
+    $display("covport: claimed P keeps the port open during a batch");
+    @(negedge clk);
+    batch_start_next = 1'b1;
+    @(negedge clk);
+    batch_start_next = 1'b0;
+    accepted_before = accepted;
+    for (int a = 0; a < 4; a++) begin
+      request(1'b1, 11'(400 + a), {$urandom(), $urandom()});
+      request(1'b0, 11'(400 + a), 64'h0);
+    end
+    settle();
+    check(batch_active && accepted == accepted_before + 8, "requests not taken during a batch while P is claimed");
+
+    // release with bit 0 clear, the other bits set, and the port closes until the batch ends
+    $display("covport: release during a batch");
+    request(1'b1, CLAIM_ADDRESS, 64'hFFFF_FFFF_FFFF_FFFE);
+    accepted_before = accepted;
+    fork
+      request(1'b1, 11'd101, 64'h1234_5678_9ABC_DEF0);
+      begin
+        repeat (20) @(negedge clk);
+        check(!claimed && accepted == accepted_before, "request taken during a batch after the release");
+        batch_end = 1'b1;
+        @(negedge clk);
+        batch_end = 1'b0;
+      end
+    join
+    request(1'b1, CLAIM_ADDRESS, 64'h0);
+    settle();
+    check(!claimed, "releasing a free P claimed it");
+
+    // claim at the edge of the first measurement beat
+    $display("covport: claim with the first measurement beat");
+    @(negedge clk);
+    cov_req_valid = 1'b1;
+    cov_req_write = 1'b1;
+    cov_req_addr = CLAIM_ADDRESS;
+    cov_req_data = 64'h1;
+    batch_start_next = 1'b1;
+    accepted_before = accepted;
+    @(posedge clk);
+    @(negedge clk);
+    cov_req_valid = 1'b0;
+    batch_start_next = 1'b0;
+    check(accepted == accepted_before + 1, "claim at the first measurement beat's edge not taken");
+    request(1'b0, 11'd300, 64'h0);
+    settle();
+    check(batch_active && accepted == accepted_before + 2, "port closed after a claim with the first measurement beat");
+    request(1'b1, CLAIM_ADDRESS, 64'h0);
+    settle();
+    batch_end = 1'b1;
+    @(negedge clk);
+    batch_end = 1'b0;
+
+    // claim one edge before the first measurement beat
+    $display("covport: claim an edge before the first measurement beat");
+    accepted_before = accepted;
+    request(1'b1, CLAIM_ADDRESS, 64'h1);
+    batch_start_next = 1'b1;
+    @(negedge clk);
+    batch_start_next = 1'b0;
+    request(1'b1, 11'd301, {$urandom(), $urandom()});
+    settle();
+    check(batch_active && accepted == accepted_before + 2, "port closed after a claim an edge before the first measurement beat");
+    request(1'b1, CLAIM_ADDRESS, 64'h0);
+    settle();
+    batch_end = 1'b1;
+    @(negedge clk);
+    batch_end = 1'b0;
+
+    // reset releases P
+    $display("covport: reset releases P");
+    request(1'b1, CLAIM_ADDRESS, 64'h1);
+    settle();
+    check(claimed, "P not claimed before the reset");
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    @(negedge clk);
+    check(!claimed && !busy, "P still claimed after reset");
+    batch_start_next = 1'b1;
+    @(negedge clk);
+    batch_start_next = 1'b0;
+    accepted_before = accepted;
+    fork
+      request(1'b0, 11'd302, 64'h0);
+      begin
+        repeat (10) @(negedge clk);
+        check(accepted == accepted_before, "request taken during a batch after the reset released P");
+        batch_end = 1'b1;
+        @(negedge clk);
+        batch_end = 1'b0;
+      end
+    join
+    settle();
 
     // hold a request through a batch
     $display("covport: request during a batch");
@@ -391,6 +537,9 @@ module ekf_covport_tb;
         for (int i = 0; i < 400; i++) begin
           logic [10:0] address;
           address = ($urandom_range(0, 9) == 0) ? 11'($urandom_range(2024, 2047)) : 11'($urandom_range(0, 2047));
+          if ($urandom_range(0, 19) == 0) begin
+            address = CLAIM_ADDRESS;
+          end
           request(1'($urandom()), address, {$urandom(), $urandom()});
         end
       end
@@ -409,7 +558,7 @@ module ekf_covport_tb;
     join
     settle();
 
-    $display("covport: %0d requests, %0d bank accesses, %0d responses", accepted, bank_accesses, responses);
+    $display("covport: %0d requests, %0d bank accesses, %0d responses, %0d writes to 2047", accepted, bank_accesses, responses, claims);
     if (errors == 0) begin
       $display("PASS ekf_covport_tb");
       $finish;

@@ -13,8 +13,10 @@ module ekf_frontend_tb;
   // connect the unit
   logic         meas_valid = 1'b0;
   logic [63:0]  meas_data = '0;
+  logic         meas_first = 1'b0;
   logic         meas_ready;
-  logic         batch_active = 1'b0;
+  logic         claimed = 1'b0;
+  logic         result_sent = 1'b0;
   logic [6:0]   cfg_n;
   logic [3:0]   cfg_m;
   logic [255:0] cfg_r;
@@ -33,10 +35,13 @@ module ekf_frontend_tb;
   ekf_frontend u_frontend (
     .clk          (clk),
     .rst_n        (rst_n),
+    .rst_n_async  (rst_n),
     .meas_valid   (meas_valid),
     .meas_data    (meas_data),
+    .meas_first   (meas_first),
     .meas_ready   (meas_ready),
-    .batch_active (batch_active),
+    .claimed      (claimed),
+    .result_sent  (result_sent),
     .cfg_n        (cfg_n),
     .cfg_m        (cfg_m),
     .cfg_r        (cfg_r),
@@ -80,20 +85,24 @@ module ekf_frontend_tb;
     h_wr_ready <= !stall_window && ($urandom_range(0, 99) >= stall_percent);
   end
 
-  // model batch_active, cleared a few cycles after packet_end
-  int end_countdown = 0;
+  // Model the result unit's pulse, a cycle after the edge that takes the trailer. The trailer
+  // leaves a few cycles after packet_end, or once the bench lets it go.
+  bit result_hold = 1'b0;
+  bit result_pending = 1'b0;
+  int result_countdown = 0;
 
   always @(posedge clk) begin
-    if (batch_start) begin
-      batch_active <= 1'b1;
-    end
-    if (packet_end) begin
-      end_countdown <= $urandom_range(2, 12);
-    end else if (end_countdown == 1) begin
-      batch_active <= 1'b0;
-      end_countdown <= 0;
-    end else if (end_countdown > 1) begin
-      end_countdown <= end_countdown - 1;
+    result_sent <= 1'b0;
+    if (!rst_n) begin
+      result_pending = 1'b0;
+    end else if (packet_end) begin
+      result_pending = 1'b1;
+      result_countdown = $urandom_range(2, 12);
+    end else if (result_pending && result_countdown > 0) begin
+      result_countdown--;
+    end else if (result_pending && !result_hold) begin
+      result_sent <= 1'b1;
+      result_pending = 1'b0;
     end
   end
 
@@ -114,9 +123,12 @@ module ekf_frontend_tb;
   bit  parse_in_measure = 1'b0;
   int  model_n = 0;
   bit  hold = 1'b0;
-  int  hold_release = 0;
-  int  idle_cycles = 0;
+  int  release_cycle = -1;
+  int  trailer_cycle = -1;
+  bit  claim_block = 1'b0;
+  bit  header_expected;
   int  beats_accepted = 0;
+  int  beats_discarded = 0;
   int  header_cycle = 0;
   int  last_beat_cycle = 0;
   int  cycle = 0;
@@ -131,7 +143,10 @@ module ekf_frontend_tb;
       model_n = 0;
       parse_remaining = 0;
       hold = 1'b0;
+      release_cycle = -1;
       header_taken = 1'b0;
+      expected_writes.delete();
+      columns_written = 0;
     end
     if (rst_n && meas_valid && meas_ready && beats_accepted == 0) begin
       cycle_of_first_beat = cycle;
@@ -142,53 +157,59 @@ module ekf_frontend_tb;
 
       // check batch_start in the cycle after each accepted measurement header
       check(batch_start == header_taken, $sformatf("batch_start %0b at the wrong cycle", batch_start));
-      header_taken = meas_valid && meas_ready && parse_remaining == 0 && !hold && meas_data[63:60] == PKT_MEASURE;
+      header_expected = parse_remaining == 0 && !hold;
+      header_taken = meas_valid && meas_ready && header_expected && meas_first && meas_data[63:60] == PKT_MEASURE;
       check(batch_start_next == header_taken, $sformatf("batch_start_next %0b with the header taken %0b", batch_start_next, header_taken));
       if (batch_start) begin
         columns_written = 0;
       end
 
-      // check meas_ready from the last beat to the batch end
+      // The result unit pulses result_sent a cycle after the edge that takes the trailer, and the
+      // next header may be taken from the third edge after that one.
+      if (result_sent) begin
+        check(hold && release_cycle < 0, "result_sent with no measurement packet waiting for it");
+        trailer_cycle = cycle - 1;
+        release_cycle = cycle + 2;
+      end
+      if (hold && cycle == release_cycle) begin
+        hold = 1'b0;
+        release_cycle = -1;
+      end
+
+      // Check meas_ready where a header is expected. A claim seen at the previous edge closes it.
       if (hold) begin
-        if (batch_active) begin
-          check(!meas_ready, "meas_ready high during the batch");
-          hold_release = 0;
-        end else begin
-          hold_release++;
-          if (meas_ready) begin
-            hold = 1'b0;
-            idle_cycles = 0;
-          end else begin
-            check(hold_release < 3, "meas_ready still low after the batch ended");
-          end
-        end
+        check(!meas_ready, "meas_ready high before the third edge after the trailer");
       end else if (parse_remaining == 0) begin
-        idle_cycles++;
-        if (idle_cycles > 2) begin
-          check(meas_ready, "meas_ready low while idle");
+        if (claim_block) begin
+          check(!meas_ready, "meas_ready high where a header is expected while P is claimed");
+        end else begin
+          check(meas_ready, "meas_ready low where a header is expected");
         end
       end
 
-      // follow the packet structure
+      // follow the packet structure, discarding unflagged beats where a header is expected
       if (meas_valid && meas_ready) begin
         beats_accepted++;
         check(!hold, "beat accepted while meas_ready should be low");
         if (parse_remaining == 0) begin
-          idle_cycles = 0;
-          header_cycle = cycle;
-          if (meas_data[63:60] == PKT_CONFIG) begin
-            model_n = int'(meas_data[6:0]);
-            parse_remaining = 4;
-            parse_in_measure = 1'b0;
-          end else if (meas_data[63:60] == PKT_MEASURE) begin
-            parse_remaining = 4 * model_n + 4;
-            parse_in_measure = 1'b1;
+          if (!meas_first) begin
+            beats_discarded++;
+          end else begin
+            header_cycle = cycle;
+            if (meas_data[63:60] == PKT_CONFIG) begin
+              model_n = int'(meas_data[6:0]);
+              parse_remaining = 4;
+              parse_in_measure = 1'b0;
+            end else if (meas_data[63:60] == PKT_MEASURE) begin
+              parse_remaining = 4 * model_n + 4;
+              parse_in_measure = 1'b1;
+            end
           end
         end else begin
           parse_remaining--;
           if (parse_remaining == 0 && parse_in_measure) begin
             hold = 1'b1;
-            hold_release = 0;
+            release_cycle = -1;
             last_beat_cycle = cycle;
           end
         end
@@ -215,29 +236,53 @@ module ekf_frontend_tb;
         packet_ends++;
         last_status = input_status;
         check(expected_writes.size() == 0, $sformatf("packet_end with %0d writes missing", expected_writes.size()));
-        check(!hold || parse_remaining == 0, "packet_end before the last beat");
+        check(hold, "packet_end before the last beat");
       end
     end
+    claim_block = claimed;
   end
 
-  // send one packet, a beat at a time
-  task automatic send_packet(input logic [63:0] words[$]);
+  // Send beats with their first-word flags. A claim can be given at the edge that takes the
+  // first beat (offset 0) or at the edge before it (offset 1).
+  int claim_offset = -1;
+  bit flag_every_word = 1'b0;
+
+  task automatic send_beats(input logic [63:0] words[$], input bit flags[$]);
     foreach (words[i]) begin
       @(negedge clk);
+      if (i == 1 && claim_offset == 0) begin
+        claimed = 1'b1;
+      end
       while ($urandom_range(0, 99) < gap_percent) begin
         meas_valid = 1'b0;
         meas_data = {$urandom(), $urandom()};
+        meas_first = 1'($urandom());
         @(negedge clk);
       end
       meas_valid = 1'b1;
       meas_data = words[i];
+      meas_first = flags[i];
       while (!meas_ready) begin
         @(negedge clk);
+      end
+      if (i == 0 && claim_offset == 1) begin
+        claimed = 1'b1;
       end
       @(posedge clk);
     end
     @(negedge clk);
     meas_valid = 1'b0;
+    meas_first = 1'b0;
+    claim_offset = -1;
+  endtask
+
+  // send one packet with meas_first on its header
+  task automatic send_packet(input logic [63:0] words[$]);
+    bit flags[$];
+    foreach (words[i]) begin
+      flags.push_back(i == 0 || flag_every_word);
+    end
+    send_beats(words, flags);
   endtask
 
   task automatic send_config(input int n, input int m, input logic [31:0] r[8]);
@@ -249,16 +294,14 @@ module ekf_frontend_tb;
     send_packet(words);
   endtask
 
-  // run one measurement packet and check its writes and status
-  task automatic measure(input string name, input int n, input int m, input logic [31:0] h[][8],
-                         input logic [31:0] y[8], input logic [3:0] status);
-    logic [63:0] words[$];
-    int          ends_before;
+  // list a measurement packet's words and queue its H writes
+  task automatic measure_words(input int n, input int m, input logic [31:0] h[][8], input logic [31:0] y[8],
+                               output logic [63:0] words[$]);
     int          nc;
     logic [31:0] low;
     logic [31:0] high;
 
-    $display("frontend: %s (n %0d, m %0d)", name, n, m);
+    words.delete();
     words.push_back({PKT_MEASURE, 60'h0123_4567_89A_BCDE});
     for (int k = 0; k < n; k++) begin
       for (int q = 0; q < 4; q++) begin
@@ -281,7 +324,18 @@ module ekf_frontend_tb;
     for (int w = 0; w < 4; w++) begin
       words.push_back({y[2*w+1], y[2*w]});
     end
+  endtask
 
+  // run one measurement packet and check its writes and status
+  task automatic measure(input string name, input int n, input int m, input logic [31:0] h[][8],
+                         input logic [31:0] y[8], input logic [3:0] status);
+    logic [63:0] words[$];
+    int          ends_before;
+    int          nc;
+
+    $display("frontend: %s (n %0d, m %0d)", name, n, m);
+    measure_words(n, m, h, y, words);
+    nc = (n + 3) / 4 * 4;
     ends_before = packet_ends;
     send_packet(words);
     while (packet_ends == ends_before) begin
@@ -297,8 +351,8 @@ module ekf_frontend_tb;
       check(int'(h_columns) == ((n > N_MAX) ? N_MAX : 0), $sformatf("%s: h_columns %0d at n %0d", name, h_columns, n));
     end
 
-    // wait for the batch to end
-    while (batch_active || hold) begin
+    // wait for the result's trailer
+    while (hold) begin
       @(negedge clk);
     end
   endtask
@@ -326,6 +380,12 @@ module ekf_frontend_tb;
       r[i] = {1'b0, 8'($urandom_range(1, 254)), 23'($urandom())};
     end
   endtask
+
+  // Run the cases in several blocks. Verilator splits a long initial block into functions and
+  // loses a fork's state across the split.
+  event reset_cases_done;
+  event stream_cases_done;
+  event flag_cases_done;
 
   initial begin
     if ($test$plusargs("seed")) begin
@@ -418,6 +478,12 @@ module ekf_frontend_tb;
     send_config(4, 4, r);
     measure("infinite R", 4, 4, h, y, STATUS_BAD_CONFIG);
 
+    -> reset_cases_done;
+  end
+
+  initial begin
+    @(reset_cases_done);
+
     // run full size with back-pressure and gaps
     random_inputs(88);
     send_config(88, 8, r);
@@ -480,8 +546,183 @@ module ekf_frontend_tb;
     random_inputs(6);
     measure("after the late configuration", 6, 6, h, y, STATUS_OK);
 
+    -> stream_cases_done;
+  end
+
+  int count_before;
+  int ends_before;
+  int accepted_before;
+  int release_edge;
+
+  initial begin
+    logic [63:0] words[$];
+
+    @(stream_cases_done);
+
+    // Offer headers and payload without meas_first where a header is expected. They are taken
+    // and dropped, and nothing else happens.
+    $display("frontend: beats without meas_first where a header is expected");
+    gap_percent = 0;
+    stall_percent = 0;
+    count_before = beats_discarded;
+    ends_before = packet_ends;
+    send_beats('{{PKT_CONFIG, 48'h0, 4'd2, 1'b0, 7'd40}, {PKT_MEASURE, 60'h0}, 64'h0, {PKT_MEASURE, 60'h1}}, '{0, 0, 0, 0});
     repeat (5) @(negedge clk);
-    $display("frontend: %0d beats accepted, %0d packets ended", beats_accepted, packet_ends);
+    check(beats_discarded == count_before + 4, $sformatf("%0d unflagged beats discarded, expected 4", beats_discarded - count_before));
+    check(packet_ends == ends_before, "an unflagged beat started a packet");
+    check(int'(cfg_n) == 6 && int'(cfg_m) == 6, $sformatf("after unflagged beats: cfg_n %0d cfg_m %0d", cfg_n, cfg_m));
+
+    // Set meas_first on every word, with payload words that look like headers. Inside a packet
+    // the flag is not read.
+    $display("frontend: meas_first on payload words");
+    flag_every_word = 1'b1;
+    r = '{32'h3F00_0000, 32'h2000_0000, 32'h3F00_0000, 32'h1000_0000, FP_ONE, 32'h2400_0000, FP_ONE, 32'h2800_0000};
+    send_config(5, 7, r);
+    check_config("flagged payload", 5, 7, r);
+    random_inputs(5);
+    for (int k = 0; k < 5; k++) begin
+      h[k][1] = 32'h2000_0001;
+      h[k][3] = 32'h1000_0002;
+    end
+    y[1] = 32'h2080_0000;
+    measure("flagged payload", 5, 7, h, y, STATUS_OK);
+    flag_every_word = 1'b0;
+
+    // Reset in the middle of a measurement packet. The rest of the packet follows without the
+    // flag and is discarded, and the next flagged header starts a packet.
+    $display("frontend: reset in the middle of a measurement packet");
+    random_inputs(20);
+    send_config(20, 4, r);
+    measure_words(20, 4, h, y, words);
+    count_before = beats_discarded;
+    ends_before = packet_ends;
+    accepted_before = beats_accepted;
+    fork
+      send_packet(words);
+      begin
+        while (beats_accepted < accepted_before + 30) begin
+          @(negedge clk);
+        end
+        rst_n = 1'b0;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+      end
+    join
+    repeat (5) @(negedge clk);
+    check(packet_ends == ends_before, "the interrupted packet ended");
+    check(beats_discarded - count_before > 40, $sformatf("%0d beats of the interrupted packet discarded", beats_discarded - count_before));
+    check_config("reset in a packet", 0, 0, '{default: FP_ONE});
+    random_inputs(9);
+    send_config(9, 4, r);
+    measure("after the interrupted packet", 9, 4, h, y, STATUS_OK);
+
+    -> flag_cases_done;
+  end
+
+  initial begin
+    @(flag_cases_done);
+
+    // Claim P while idle with a header offered. It is taken from the second edge after the release.
+    $display("frontend: header offered while P is claimed");
+    @(negedge clk);
+    claimed = 1'b1;
+    fork
+      send_config(3, 3, r);
+      begin
+        repeat (20) @(negedge clk);
+        check(meas_valid && !meas_ready, "header taken while P is claimed");
+        claimed = 1'b0;
+        release_edge = cycle - 1;
+      end
+    join
+    check(header_cycle == release_edge + 2, $sformatf("header taken %0d edges after the release, expected 2", header_cycle - release_edge));
+    check_config("after the release", 3, 3, r);
+
+    // claim at the header's edge, hold the claim through the batch, then release
+    $display("frontend: claim at the edge of a measurement header");
+    random_inputs(3);
+    claim_offset = 0;
+    measure("claim with the header", 3, 3, h, y, STATUS_OK);
+    repeat (10) @(negedge clk);
+    check(claimed && !meas_ready, "meas_ready high after the batch while P is claimed");
+    claimed = 1'b0;
+    release_edge = cycle - 1;
+    send_config(4, 2, r);
+    check(header_cycle == release_edge + 2, $sformatf("header taken %0d edges after the release, expected 2", header_cycle - release_edge));
+
+    // claim an edge before the header
+    $display("frontend: claim an edge before a measurement header");
+    random_inputs(4);
+    claim_offset = 1;
+    measure("claim before the header", 4, 2, h, y, STATUS_OK);
+    check(claimed, "claim not given");
+    repeat (5) @(negedge clk);
+    claimed = 1'b0;
+
+    // claim during a configuration packet's payload, which is still taken in full
+    $display("frontend: claim during a configuration packet");
+    accepted_before = beats_accepted;
+    fork
+      send_config(7, 8, r);
+      begin
+        while (beats_accepted < accepted_before + 2) begin
+          @(negedge clk);
+        end
+        claimed = 1'b1;
+      end
+    join
+    repeat (10) @(negedge clk);
+    check_config("claim during a configuration", 7, 8, r);
+    claimed = 1'b0;
+
+    // claim while the trailer is outstanding, so the header stays closed after it
+    $display("frontend: claim while a result is outstanding");
+    random_inputs(7);
+    result_hold = 1'b1;
+    ends_before = packet_ends;
+    fork
+      measure("claim before the trailer", 7, 8, h, y, STATUS_OK);
+      begin
+        while (packet_ends == ends_before) begin
+          @(negedge clk);
+        end
+        claimed = 1'b1;
+        repeat (5) @(negedge clk);
+        result_hold = 1'b0;
+      end
+    join
+    repeat (15) @(negedge clk);
+    check(!meas_ready, "meas_ready high after the trailer while P is claimed");
+    claimed = 1'b0;
+
+    // Hold the trailer with the next header offered. It is taken at the third edge after the
+    // trailer's.
+    $display("frontend: next header waits for the trailer");
+    random_inputs(6);
+    send_config(6, 5, r);
+    result_hold = 1'b1;
+    ends_before = packet_ends;
+    fork
+      measure("trailer held", 6, 5, h, y, STATUS_OK);
+      begin
+        while (packet_ends == ends_before) begin
+          @(negedge clk);
+        end
+        repeat (30) @(negedge clk);
+        result_hold = 1'b0;
+      end
+      begin
+        while (!hold) begin
+          @(negedge clk);
+        end
+        send_config(2, 1, r);
+      end
+    join
+    check(header_cycle == trailer_cycle + 3, $sformatf("header taken %0d edges after the trailer, expected 3", header_cycle - trailer_cycle));
+    check_config("header behind the trailer", 2, 1, r);
+
+    repeat (5) @(negedge clk);
+    $display("frontend: %0d beats accepted, %0d discarded, %0d packets ended", beats_accepted, beats_discarded, packet_ends);
     if (errors == 0) begin
       $display("PASS ekf_frontend_tb");
       $finish;

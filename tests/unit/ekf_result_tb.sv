@@ -13,6 +13,7 @@ module ekf_result_tb;
   // connect the unit
   logic        res_valid;
   logic [63:0] res_data;
+  logic        res_first;
   logic        res_ready = 1'b0;
   logic        status_valid = 1'b0;
   logic [3:0]  status_code = '0;
@@ -28,12 +29,15 @@ module ekf_result_tb;
   logic        trailer_valid = 1'b0;
   logic        trailer_nonfinite = 1'b0;
   logic        idle;
+  logic        sent;
 
   ekf_result u_result (
     .clk               (clk),
     .rst_n             (rst_n),
+    .rst_n_async       (rst_n),
     .res_valid         (res_valid),
     .res_data          (res_data),
+    .res_first         (res_first),
     .res_ready         (res_ready),
     .status_valid      (status_valid),
     .status_code       (status_code),
@@ -48,7 +52,8 @@ module ekf_result_tb;
     .dx_rd_data        (dx_rd_data),
     .trailer_valid     (trailer_valid),
     .trailer_nonfinite (trailer_nonfinite),
-    .idle              (idle)
+    .idle              (idle),
+    .sent              (sent)
   );
 
   task automatic check(input bit condition, input string what);
@@ -63,13 +68,15 @@ module ekf_result_tb;
   int  read_stall_percent = 0;
   bit  res_hold = 1'b0;
   bit  read_hold = 1'b0;
+  bit  trailer_hold = 1'b0;
 
   // model the spare words of the H/K banks
   logic [63:0] spare [0:1][192:255];
 
   // drive the ready inputs after each falling edge
   always @(negedge clk) begin
-    res_ready <= !res_hold && ($urandom_range(0, 99) >= res_stall_percent);
+    res_ready <= !res_hold && !(trailer_hold && res_valid && res_data[63:60] == RES_TRAILER_TAG)
+                 && ($urandom_range(0, 99) >= res_stall_percent);
     dx_rd_ready <= !read_hold && ($urandom_range(0, 99) >= read_stall_percent);
   end
 
@@ -107,18 +114,37 @@ module ekf_result_tb;
   bit          expect_idle = 1'b1;
   bit          held = 1'b0;
   logic [63:0] held_data;
+  logic        held_first;
   int          packets_done = 0;
   int          dx_taken = 0;
+  bit          trailer_taken = 1'b0;
+  int          sent_pulses = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (rst_n) begin
+    if (!rst_n) begin
+      // drop the packet in progress
+      expected_words.delete();
+      expected_kinds.delete();
+      reads_in_flight.delete();
+      expect_idle = 1'b1;
+      held = 1'b0;
+      trailer_taken = 1'b0;
+    end else begin
       // hold a stalled word unchanged
       if (held) begin
-        check(res_valid && res_data == held_data, "result word changed while stalled");
+        check(res_valid && res_data == held_data && res_first == held_first, "result word changed while stalled");
       end
       held = res_valid && !res_ready;
       held_data = res_data;
+      held_first = res_first;
+
+      // pulse sent in the cycle after the trailer is taken, and only then
+      check(sent == trailer_taken, $sformatf("sent %0b, trailer taken at the previous edge %0b", sent, trailer_taken));
+      if (sent) begin
+        sent_pulses++;
+      end
+      trailer_taken = 1'b0;
 
       // check idle from the status word to the trailer
       check(idle == expect_idle, $sformatf("idle %0b, expected %0b", idle, expect_idle));
@@ -137,8 +163,10 @@ module ekf_result_tb;
           expected = expected_words.pop_front();
           kind = expected_kinds.pop_front();
           check(res_data == expected, $sformatf("result word %h, expected %h", res_data, expected));
+          check(res_first == (kind == KIND_STATUS), $sformatf("res_first %0b on result word %h", res_first, res_data));
           if (kind == KIND_TRAILER) begin
             expect_idle = 1'b1;
+            trailer_taken = 1'b1;
             packets_done++;
           end else if (kind == KIND_DX) begin
             dx_taken++;
@@ -162,11 +190,10 @@ module ekf_result_tb;
     end
   end
 
-  // queue one packet's expected words and start it
-  task automatic run_packet(input string name, input int code, input int n, input int m, input int batch,
-                            input int trailer_delay, input bit nonfinite);
+  // queue one packet's expected words and pulse its status
+  task automatic start_packet(input string name, input int code, input int n, input int m, input int batch,
+                              input bit nonfinite);
     int words;
-    int done_before;
 
     $display("result: %s (code %0d, n %0d, batch %0d)", name, code, n, batch);
     for (int b = 0; b < 2; b++) begin
@@ -191,15 +218,22 @@ module ekf_result_tb;
     requests_seen = 0;
     requests_expected = (code == 0) ? words : 0;
     dx_taken = 0;
-    done_before = packets_done;
 
-    // pulse the status, and the trailer after the delay
     @(negedge clk);
     status_valid = 1'b1;
     status_code = 4'(code);
     status_n = 7'(n);
     status_m = 4'(m);
     batch_number = 16'(batch);
+  endtask
+
+  // run one packet, with the trailer pulse after the delay
+  task automatic run_packet(input string name, input int code, input int n, input int m, input int batch,
+                            input int trailer_delay, input bit nonfinite);
+    int done_before;
+
+    done_before = packets_done;
+    start_packet(name, code, n, m, batch, nonfinite);
     if (trailer_delay == 0) begin
       trailer_valid = 1'b1;
       trailer_nonfinite = nonfinite;
@@ -229,6 +263,8 @@ module ekf_result_tb;
   endtask
 
   initial begin
+    int pulses_before;
+
     if ($test$plusargs("seed")) begin
       int seed;
       void'($value$plusargs("seed=%d", seed));
@@ -283,6 +319,47 @@ module ekf_result_tb;
     for (int i = 0; i < 6; i++) begin
       run_packet("back to back", (i % 3 == 2) ? 2 : 0, 1 + 17 * i, 1 + i, 9 + i, 0, 1'(i));
     end
+
+    // hold the trailer at the port, so sent waits for the edge that takes it
+    $display("result: trailer held at the port");
+    trailer_hold = 1'b1;
+    repeat (2) @(negedge clk);
+    pulses_before = sent_pulses;
+    fork
+      run_packet("held trailer", 0, 9, 3, 15, 4, 1'b0);
+      begin
+        while (!(res_valid && res_data[63:60] == RES_TRAILER_TAG)) begin
+          @(negedge clk);
+        end
+        repeat (25) @(negedge clk);
+        check(sent_pulses == pulses_before && res_valid && !idle, "trailer held: sent before the trailer was taken");
+        trailer_hold = 1'b0;
+      end
+    join
+    repeat (3) @(negedge clk);
+    check(sent_pulses == pulses_before + 1, $sformatf("trailer held: %0d sent pulses, expected 1", sent_pulses - pulses_before));
+
+    // Reset in the middle of a packet. Nothing more of it may leave, and the next packet
+    // starts with a flagged status word.
+    $display("result: reset in the middle of a packet");
+    res_stall_percent = 50;
+    repeat (2) @(negedge clk);
+    pulses_before = sent_pulses;
+    start_packet("cut by reset", 0, 88, 8, 16, 1'b0);
+    @(negedge clk);
+    status_valid = 1'b0;
+    while (dx_taken < 5) begin
+      @(negedge clk);
+    end
+    rst_n = 1'b0;
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (20) @(negedge clk);
+    check(idle && !res_valid && !dx_rd_valid, "reset: packet not dropped");
+    check(sent_pulses == pulses_before, "reset: sent for a dropped packet");
+    run_packet("after the reset", 0, 6, 2, 0, 3, 1'b1);
+    repeat (2) @(negedge clk);
+    check(sent_pulses == pulses_before + 1, "reset: no sent pulse for the next packet");
 
     repeat (5) @(negedge clk);
     check(idle && !res_valid, "idle at the end");

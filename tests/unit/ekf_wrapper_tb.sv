@@ -41,15 +41,37 @@ module ekf_wrapper_tb;
     gated_edges++;
   end
 
-  // connect the reset synchronizer
+  // connect the core's and a port unit's reset synchronizers
   logic rst_async = 1'b0;
-  logic rst_sync;
+  logic rst_core;
+  logic rst_port;
 
   ekf_reset_sync u_sync (
     .clk         (clk),
     .rst_n_async (rst_async),
-    .rst_n_sync  (rst_sync)
+    .rst_n_sync  (rst_core)
   );
+
+  ekf_port_reset_sync u_port_sync (
+    .clk         (clk),
+    .rst_n_async (rst_async),
+    .rst_n_sync  (rst_port)
+  );
+
+  // The port synchronizer's output may change only at a rising edge of clk, also when rst_n falls.
+  realtime last_rise = 0.0;
+  int      port_changes = 0;
+
+  always @(posedge clk) begin
+    last_rise = $realtime;
+  end
+
+  always @(rst_port) begin
+    if ($realtime > 0.0) begin
+      port_changes++;
+      check($realtime == last_rise, $sformatf("port synchronizer output changed to %b between clock edges", rst_port));
+    end
+  end
 
   task automatic check(input bit condition, input string what);
     if (!condition) begin
@@ -143,28 +165,84 @@ module ekf_wrapper_tb;
     check(gated_edges - base_edges == 8, "enable after the rising edge does not clock");
     gate_enable = 1'b0;
 
-    // assert and release the reset
-    $display("wrapper: reset synchronizer");
+    // release the reset
+    $display("wrapper: reset synchronizers, release");
     @(negedge clk);
     rst_async = 1'b1;
     @(posedge clk);
     #1;
-    check(rst_sync === 1'b0, "held low after the first edge");
+    check(rst_core === 1'b0 && rst_port === 1'b0, "release: released at the first edge that samples rst_n high");
     @(posedge clk);
     #1;
-    check(rst_sync === 1'b1, "released after the second edge");
+    check(rst_core === 1'b1 && rst_port === 1'b1, "release: not released at the second edge");
+
+    // Let rst_n fall between edges. The core asserts at once, the port unit at E2, the second
+    // edge that samples rst_n low.
+    $display("wrapper: reset synchronizers, fall between edges");
     #2;
     rst_async = 1'b0;
     #0.1;
-    check(rst_sync === 1'b0, "asserts without a clock edge");
+    check(rst_core === 1'b0, "core: not asserted as rst_n falls");
+    check(rst_port === 1'b1, "port: output moved without a clock edge");
+    @(posedge clk);
+    #1;
+    check(rst_port === 1'b1, "port: asserted at E1, the first edge that samples rst_n low");
+    @(posedge clk);
+    #1;
+    check(rst_port === 1'b0, "port: not asserted at E2");
+    repeat (3) @(posedge clk);
+    #1;
+    check(rst_core === 1'b0 && rst_port === 1'b0, "released while rst_n is low");
+
+    // rise just before an edge, which then samples it
+    $display("wrapper: reset synchronizers, edges just before a clock edge");
     @(negedge clk);
+    #4.5;
     rst_async = 1'b1;
     @(posedge clk);
     #1;
-    check(rst_sync === 1'b0, "release again takes two edges");
+    check(rst_core === 1'b0 && rst_port === 1'b0, "late rise: released at the edge that first samples rst_n high");
     @(posedge clk);
     #1;
-    check(rst_sync === 1'b1, "released again");
+    check(rst_core === 1'b1 && rst_port === 1'b1, "late rise: not released at the second edge");
+
+    // fall just before an edge
+    @(negedge clk);
+    #4.5;
+    rst_async = 1'b0;
+    #0.1;
+    check(rst_core === 1'b0 && rst_port === 1'b1, "late fall: core not asserted at once, or port asserted without an edge");
+    @(posedge clk);
+    #1;
+    check(rst_port === 1'b1, "late fall: port asserted at E1");
+    @(posedge clk);
+    #1;
+    check(rst_port === 1'b0, "late fall: port not asserted at E2");
+
+    // hold rst_n low across exactly two edges
+    $display("wrapper: reset synchronizers, shortest reset pulse");
+    @(posedge clk);
+    #2;
+    rst_async = 1'b1;
+    repeat (3) @(posedge clk);
+    #2;
+    rst_async = 1'b0;
+    @(posedge clk);
+    #1;
+    check(rst_core === 1'b0 && rst_port === 1'b1, "short pulse: wrong outputs after E1");
+    @(posedge clk);
+    #1;
+    check(rst_core === 1'b0 && rst_port === 1'b0, "short pulse: not asserted at E2");
+    #1;
+    rst_async = 1'b1;
+    @(posedge clk);
+    #1;
+    check(rst_core === 1'b0 && rst_port === 1'b0, "short pulse: released at the first edge after the rise");
+    @(posedge clk);
+    #1;
+    check(rst_core === 1'b1 && rst_port === 1'b1, "short pulse: not released at the second edge after the rise");
+    repeat (2) @(posedge clk);
+    check(port_changes == 7, $sformatf("%0d port synchronizer output changes, expected 7", port_changes));
 
     if (errors == 0) begin
       $display("PASS ekf_wrapper_tb");

@@ -6,7 +6,7 @@ root="$(cd "$(dirname "$0")/../.." && pwd)"
 n="${1:-8}"
 m="${2:-2}"
 seed="${3:-1}"
-build="${root}/build/engine_smoke"
+build="${BUILD_DIR:-${root}/build/engine_smoke}"
 data="${build}/n${n}_m${m}_s${seed}"
 mkdir -p "${data}"
 
@@ -33,16 +33,18 @@ engine = em.Engine()
 engine.reset()
 engine.write_p(matrix, n)
 cov = [(address, engine.cov_read(address)) for address in range(8 * em.tile_count(n))]
-stream = em.config_packet(n, m, r_diag) + em.measurement_packet(h_rows, y, n)
+config = em.config_packet(n, m, r_diag)
+stream = config + em.measurement_packet(h_rows, y, n)
 result = engine.feed(stream)
 p_after = [engine.cov_read(address) for address in range(8 * em.tile_count(n))]
 
 with open(data + "/cov.hex", "w") as f:
     for address, value in cov:
         f.write("%04x%016x\n" % (address, value))
+# meas_first goes above bit 63, set on the two headers
 with open(data + "/meas.hex", "w") as f:
-    for value in stream:
-        f.write("%016x\n" % value)
+    for index, value in enumerate(stream):
+        f.write("%x%016x\n" % (int(index in (0, len(config))), value))
 with open(data + "/result.hex", "w") as f:
     for value in result:
         f.write("%016x\n" % value)

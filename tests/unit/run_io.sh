@@ -9,7 +9,7 @@ mkdir -p "$build"
 
 # list the benches and their sources
 benches=${*:-"ekf_wrapper_tb ekf_frontend_tb ekf_result_tb ekf_covport_tb"}
-sources_ekf_wrapper_tb="rtl/ekf_sram.sv rtl/ekf_clock_gate.sv rtl/ekf_reset_sync.sv rtl/models/fakeram_256x64.sv rtl/models/ICGx3_ASAP7_75t_R.sv"
+sources_ekf_wrapper_tb="rtl/ekf_sram.sv rtl/ekf_clock_gate.sv rtl/ekf_reset_sync.sv rtl/ekf_port_reset_sync.sv rtl/models/fakeram_256x64.sv rtl/models/ICGx3_ASAP7_75t_R.sv"
 sources_ekf_frontend_tb="rtl/ekf_pkg.sv rtl/ekf_frontend.sv"
 sources_ekf_result_tb="rtl/ekf_pkg.sv rtl/ekf_result.sv"
 sources_ekf_covport_tb="rtl/ekf_covport.sv"
