@@ -55,3 +55,7 @@ top-route-07,2026-12-20,d7308d0,ekf_engine,fill,96.3,0.0,9.0,13,0,72803,10596.8
 signoff-top-03,2026-12-20,d7308d0,ekf_engine,sign-off,100.5,0.0,8.7,,0,72803,10596.8
 top-route-08,2026-12-20,e3d720f,ekf_engine,fill,102.3,0.0,10.6,13,0,72387,10543.8
 signoff-top-04,2026-12-20,e3d720f,ekf_engine,sign-off,102.1,0.0,9.6,,0,72387,10543.8
+top-route-09,2026-12-20,c8edd3a,ekf_engine,fill,89.0,0.0,10.1,,0,74256,10783.0
+top-route-09,2026-12-20,0b95ef6,ekf_engine,fill,78.8,0.0,10.0,21,0,73628,10692.4
+signoff-tile-05,2026-12-20,c8edd3a,ekf_tile,sign-off (gatesim failed from all ones),35.7,0.0,6.4,0,0,23592,3678.8
+signoff-tile-05,2026-12-20,2e63014,ekf_tile,sign-off,35.7,0.0,6.4,0,0,23592,3678.8
