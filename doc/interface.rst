@@ -107,7 +107,9 @@ Measurement packet
    consumed in full even when the configuration is out of range, with n up to 127 columns.
 
 ``meas_ready`` is high where a header is expected, and during a packet's payload whenever
-the front end can take the word. From a measurement packet's last beat it is low until the
+the front end can take the word. The last three words of a packet (of a configuration packet's
+payload, or of a measurement packet's residuals) are each taken at the first edge that offers
+them. From a measurement packet's last beat it is low until the
 trailer word of that batch's result packet has been taken, and the next header can be taken
 from the third edge after the trailer's. A configuration packet sent during a batch therefore
 waits and then applies from the next measurement packet. It is also low where

@@ -628,6 +628,11 @@ module ekf_engine_tb;
       cov_req_valid <= 1'b0;
     end
 
+    // The last three words of a packet are taken at the first edge that offers them.
+    if (reset_acted && rst_n && low_edges == 0 && meas_valid && !meas_ready
+        && parse_remaining >= 1 && parse_remaining <= 3)
+      fail($sformatf("meas_ready low for one of the last three words of a packet (%0d left)", parse_remaining));
+
     // drive the measurement stream
     if (meas_valid && meas_ready) begin
       last_transfer = cycle;
