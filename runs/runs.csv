@@ -59,3 +59,6 @@ top-route-09,2026-12-20,c8edd3a,ekf_engine,fill,89.0,0.0,10.1,,0,74256,10783.0
 top-route-09,2026-12-20,0b95ef6,ekf_engine,fill,78.8,0.0,10.0,21,0,73628,10692.4
 signoff-tile-05,2026-12-20,c8edd3a,ekf_tile,sign-off (gatesim failed from all ones),35.7,0.0,6.4,0,0,23592,3678.8
 signoff-tile-05,2026-12-20,2e63014,ekf_tile,sign-off,35.7,0.0,6.4,0,0,23592,3678.8
+signoff-top-05,2026-12-20,0b95ef6,ekf_engine,sign-off,91.1,0.0,9.2,,0,73628,10692.4
+signoff-tile-05,2026-12-20,664cfbc,ekf_tile,sign-off,35.7,0.0,6.4,0,0,23592,3678.8
+signoff-top-06,2026-12-20,664cfbc,ekf_engine,sign-off,91.1,0.0,9.2,,0,73628,10692.4

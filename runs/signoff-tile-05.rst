@@ -59,3 +59,11 @@ The record check was not applicable, since ``--record`` rewrote the tile's rows 
 ``runs/signoff.csv``. Survivor 11 is the one argued in signoff-tile-04. Mutant 109, the other
 survivor there, is now set down as equivalent in ``mutants.csv``: sign-off's own proof showed
 that it changes no output.
+
+Fourth run, at 664cfbc
+----------------------
+
+The engine's bench gained the check that the last three words of a packet are taken at once
+(see signoff-top-05), and the tile is tested by that bench, so the tile was signed off once more
+on the same layout. It ended in SIGNOFF PASS with 26 checks passed, the same figures as the third
+run, and survivor 11 alone.

@@ -1,19 +1,21 @@
 name,figure,value
-ekf_engine,bench_batch_cycles,9765
-ekf_engine,cell_area_um2,10543.8
+ekf_engine,bench_batch_cycles,9764
+ekf_engine,bench_status_cycles,5703
+ekf_engine,cell_area_um2,10692.4
 ekf_engine,core_area_um2,40575
 ekf_engine,die_area_um2,97190.3
-ekf_engine,excepted_endpoints,40
+ekf_engine,excepted_endpoints,28
 ekf_engine,exceptions,3
-ekf_engine,hold_slack_ns,0.009637
+ekf_engine,hold_slack_ns,0.009236
 ekf_engine,max_delays_ns,0.8
 ekf_engine,period_ns,1.111
-ekf_engine,power_mw,101.863
-ekf_engine,setup_slack_ns,0.102059
-ekf_engine,synth_cells,52180
-ekf_engine,timed_endpoints,54488
-ekf_engine,wire_length_um,1.10872e+06
-ekf_tile,bench_batch_cycles,9765
+ekf_engine,power_mw,102.235
+ekf_engine,setup_slack_ns,0.091072
+ekf_engine,synth_cells,51869
+ekf_engine,timed_endpoints,54504
+ekf_engine,wire_length_um,1.10464e+06
+ekf_tile,bench_batch_cycles,9764
+ekf_tile,bench_status_cycles,5703
 ekf_tile,cell_area_um2,3678.78
 ekf_tile,core_area_um2,5473.04
 ekf_tile,die_area_um2,5797.3
@@ -21,7 +23,7 @@ ekf_tile,excepted_endpoints,0
 ekf_tile,exceptions,1
 ekf_tile,hold_slack_ns,0.006386
 ekf_tile,period_ns,1.111
-ekf_tile,power_mw,4.47082
+ekf_tile,power_mw,4.47037
 ekf_tile,setup_slack_ns,0.035733
 ekf_tile,synth_cells,20234
 ekf_tile,timed_endpoints,19154
