@@ -62,3 +62,4 @@ signoff-tile-05,2026-12-20,2e63014,ekf_tile,sign-off,35.7,0.0,6.4,0,0,23592,3678
 signoff-top-05,2026-12-20,0b95ef6,ekf_engine,sign-off,91.1,0.0,9.2,,0,73628,10692.4
 signoff-tile-05,2026-12-20,664cfbc,ekf_tile,sign-off,35.7,0.0,6.4,0,0,23592,3678.8
 signoff-top-06,2026-12-20,664cfbc,ekf_engine,sign-off,91.1,0.0,9.2,,0,73628,10692.4
+make-signoff-01,2026-12-20,c3fef06,both,sign-off from a clean checkout,91.1,0.0,9.2,,0,73628,10692.4

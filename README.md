@@ -13,8 +13,10 @@ tile `ekf_tile`, each with two FP32 fused multiply-add lanes.
 Both levels reach a merged GDS with no router violation. The tile is signed off (SIGNOFF PASS).
 The top's sign-off ends OPEN with every check passing except the size check: the top's own logic
 is 51,794 cells, 1.6% over the ceiling that the specification's limits give, which stays listed
-in `signoff/pending`. The top is therefore not signed off. The table gives each target with the
-measured figure, the run and the commit that made it, and whether it is closed.
+in `signoff/pending`. The top is therefore not signed off. `make signoff` from a clean checkout
+of c3fef06 rebuilt both levels and reproduced these results in 71 minutes (make-signoff-01). The
+table gives each target with the measured figure, the run and the commit that made it, and
+whether it is closed.
 
 ## Targets and results
 
