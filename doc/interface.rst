@@ -106,14 +106,14 @@ Measurement packet
    (y0, y1), (y2, y3), (y4, y5), (y6, y7). Rows m to 7 of H and y are ignored. The packet is
    consumed in full even when the configuration is out of range, with n up to 127 columns.
 
-``meas_ready`` is high where a header is expected, and during a packet's payload whenever
-the front end can take the word. The last three words of a packet (of a configuration packet's
+``meas_ready`` is high where a header is expected, and during a packet's payload whenever the
+front end can take the word. The last three words of a packet (of a configuration packet's
 payload, or of a measurement packet's residuals) are each taken at the first edge that offers
-them. From a measurement packet's last beat it is low until the
-trailer word of that batch's result packet has been taken, and the next header can be taken
-from the third edge after the trailer's. A configuration packet sent during a batch therefore
-waits and then applies from the next measurement packet. It is also low where
-a header is expected while P is claimed on the covariance port.
+them. From a measurement packet's last beat it is low until the trailer word of that batch's
+result packet has been taken, and the next header can be taken from the third edge after the
+trailer's. A configuration packet sent during a batch therefore waits and then applies from the
+next measurement packet. It is also low where a header is expected while P is claimed on the
+covariance port.
 
 Result stream
 -------------
@@ -181,10 +181,10 @@ Covariance port
 ---------------
 
 A request reads or writes one 64-bit word of P. A read gives one response word and a write
-gives none. Requests are served in order and one at a time. After a request is taken, the next can be
-taken at the third edge at the earliest, or at the second after a write to an address from
-2,024 to 2,047. ``cov_req_ready`` is low while a response waits on ``cov_rsp_`` or a read is in
-flight.
+gives none. Requests are served in order and one at a time. After a request is taken, the next
+can be taken at the third edge at the earliest, or at the second after a write to an address
+from 2,024 to 2,047. ``cov_req_ready`` is low while a response waits on ``cov_rsp_`` or a read
+is in flight.
 
 The address is 8t + w for word w of tile t, so address bits 10:3 give t and bits 2:0 give w.
 Word w holds row w div 2 and columns 2(w mod 2) and 2(w mod 2)+1 of the tile. Tile (a, b),

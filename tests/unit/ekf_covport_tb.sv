@@ -285,6 +285,19 @@ module ekf_covport_tb;
     cov_req_addr = 11'($urandom());
   endtask
 
+  // pulse the front end's notice of a measurement header, and the batch's end
+  task automatic start_batch();
+    batch_start_next = 1'b1;
+    @(negedge clk);
+    batch_start_next = 1'b0;
+  endtask
+
+  task automatic end_batch();
+    batch_end = 1'b1;
+    @(negedge clk);
+    batch_end = 1'b0;
+  endtask
+
   task automatic settle();
     while (open_request) begin
       @(negedge clk);
@@ -357,9 +370,7 @@ module ekf_covport_tb;
     // keep the port open through a batch while P is claimed
     $display("covport: claimed P keeps the port open during a batch");
     @(negedge clk);
-    batch_start_next = 1'b1;
-    @(negedge clk);
-    batch_start_next = 1'b0;
+    start_batch();
     accepted_before = accepted;
     for (int a = 0; a < 4; a++) begin
       request(1'b1, 11'(400 + a), {$urandom(), $urandom()});
@@ -377,9 +388,7 @@ module ekf_covport_tb;
       begin
         repeat (20) @(negedge clk);
         check(!claimed && accepted == accepted_before, "request taken during a batch after the release");
-        batch_end = 1'b1;
-        @(negedge clk);
-        batch_end = 1'b0;
+        end_batch();
       end
     join
     request(1'b1, CLAIM_ADDRESS, 64'h0);
@@ -405,25 +414,19 @@ module ekf_covport_tb;
     check(batch_active && accepted == accepted_before + 2, "port closed after a claim with the first measurement beat");
     request(1'b1, CLAIM_ADDRESS, 64'h0);
     settle();
-    batch_end = 1'b1;
-    @(negedge clk);
-    batch_end = 1'b0;
+    end_batch();
 
     // claim one edge before the first measurement beat
     $display("covport: claim an edge before the first measurement beat");
     accepted_before = accepted;
     request(1'b1, CLAIM_ADDRESS, 64'h1);
-    batch_start_next = 1'b1;
-    @(negedge clk);
-    batch_start_next = 1'b0;
+    start_batch();
     request(1'b1, 11'd301, {$urandom(), $urandom()});
     settle();
     check(batch_active && accepted == accepted_before + 2, "port closed after a claim an edge before the first measurement beat");
     request(1'b1, CLAIM_ADDRESS, 64'h0);
     settle();
-    batch_end = 1'b1;
-    @(negedge clk);
-    batch_end = 1'b0;
+    end_batch();
 
     // reset releases P
     $display("covport: reset releases P");
@@ -435,18 +438,14 @@ module ekf_covport_tb;
     rst_n = 1'b1;
     @(negedge clk);
     check(!claimed && !busy, "P still claimed after reset");
-    batch_start_next = 1'b1;
-    @(negedge clk);
-    batch_start_next = 1'b0;
+    start_batch();
     accepted_before = accepted;
     fork
       request(1'b0, 11'd302, 64'h0);
       begin
         repeat (10) @(negedge clk);
         check(accepted == accepted_before, "request taken during a batch after the reset released P");
-        batch_end = 1'b1;
-        @(negedge clk);
-        batch_end = 1'b0;
+        end_batch();
       end
     join
     settle();
@@ -463,9 +462,7 @@ module ekf_covport_tb;
       begin
         repeat (20) @(negedge clk);
         check(accepted == accepted_before, "request accepted during a batch");
-        batch_end = 1'b1;
-        @(negedge clk);
-        batch_end = 1'b0;
+        end_batch();
       end
     join
     request(1'b0, 11'd100, 64'h0);
@@ -474,9 +471,7 @@ module ekf_covport_tb;
     // offer a request right after the first measurement beat, which the port refuses
     $display("covport: request after the first measurement beat");
     @(negedge clk);
-    batch_start_next = 1'b1;
-    @(negedge clk);
-    batch_start_next = 1'b0;
+    start_batch();
     cov_req_valid = 1'b1;
     cov_req_write = 1'b0;
     cov_req_addr = 11'd555;
@@ -486,9 +481,7 @@ module ekf_covport_tb;
     cov_req_valid = 1'b0;
     check(accepted == accepted_before, "request taken in the cycle after the first measurement beat");
     repeat (2) @(negedge clk);
-    batch_end = 1'b1;
-    @(negedge clk);
-    batch_end = 1'b0;
+    end_batch();
     request(1'b0, 11'd555, 64'h0);
     settle();
 
@@ -506,9 +499,7 @@ module ekf_covport_tb;
     batch_start_next = 1'b0;
     check(accepted == accepted_before + 1, "request at the first measurement beat's edge not taken");
     repeat (10) @(negedge clk);
-    batch_end = 1'b1;
-    @(negedge clk);
-    batch_end = 1'b0;
+    end_batch();
     settle();
 
     // hold a response

@@ -81,6 +81,27 @@ module ekf_wrapper_tb;
   endtask
 
   // one SRAM access, driven after the falling edge
+  // Follow a release: both synchronizers stay low at the first edge that samples rst_n high
+  // and release at the second.
+  task automatic expect_release(input string what);
+    @(posedge clk);
+    #1;
+    check(rst_core === 1'b0 && rst_port === 1'b0, {what, ": released at the first edge that samples rst_n high"});
+    @(posedge clk);
+    #1;
+    check(rst_core === 1'b1 && rst_port === 1'b1, {what, ": not released at the second edge"});
+  endtask
+
+  // Follow a fall: the core is in reset, and the port unit asserts at E2, not at E1.
+  task automatic expect_port_assert(input string what);
+    @(posedge clk);
+    #1;
+    check(rst_core === 1'b0 && rst_port === 1'b1, {what, ": wrong outputs at E1"});
+    @(posedge clk);
+    #1;
+    check(rst_core === 1'b0 && rst_port === 1'b0, {what, ": not asserted at E2"});
+  endtask
+
   task automatic ram_access(input bit write, input logic [7:0] address, input logic [63:0] data);
     @(negedge clk);
     ram_ce = 1'b1;
@@ -169,12 +190,7 @@ module ekf_wrapper_tb;
     $display("wrapper: reset synchronizers, release");
     @(negedge clk);
     rst_async = 1'b1;
-    @(posedge clk);
-    #1;
-    check(rst_core === 1'b0 && rst_port === 1'b0, "release: released at the first edge that samples rst_n high");
-    @(posedge clk);
-    #1;
-    check(rst_core === 1'b1 && rst_port === 1'b1, "release: not released at the second edge");
+    expect_release("release");
 
     // Let rst_n fall between edges. The core asserts at once, the port unit at E2, the second
     // edge that samples rst_n low.
@@ -184,12 +200,7 @@ module ekf_wrapper_tb;
     #0.1;
     check(rst_core === 1'b0, "core: not asserted as rst_n falls");
     check(rst_port === 1'b1, "port: output moved without a clock edge");
-    @(posedge clk);
-    #1;
-    check(rst_port === 1'b1, "port: asserted at E1, the first edge that samples rst_n low");
-    @(posedge clk);
-    #1;
-    check(rst_port === 1'b0, "port: not asserted at E2");
+    expect_port_assert("fall between edges");
     repeat (3) @(posedge clk);
     #1;
     check(rst_core === 1'b0 && rst_port === 1'b0, "released while rst_n is low");
@@ -199,12 +210,7 @@ module ekf_wrapper_tb;
     @(negedge clk);
     #4.5;
     rst_async = 1'b1;
-    @(posedge clk);
-    #1;
-    check(rst_core === 1'b0 && rst_port === 1'b0, "late rise: released at the edge that first samples rst_n high");
-    @(posedge clk);
-    #1;
-    check(rst_core === 1'b1 && rst_port === 1'b1, "late rise: not released at the second edge");
+    expect_release("late rise");
 
     // fall just before an edge
     @(negedge clk);
@@ -212,12 +218,7 @@ module ekf_wrapper_tb;
     rst_async = 1'b0;
     #0.1;
     check(rst_core === 1'b0 && rst_port === 1'b1, "late fall: core not asserted at once, or port asserted without an edge");
-    @(posedge clk);
-    #1;
-    check(rst_port === 1'b1, "late fall: port asserted at E1");
-    @(posedge clk);
-    #1;
-    check(rst_port === 1'b0, "late fall: port not asserted at E2");
+    expect_port_assert("late fall");
 
     // hold rst_n low across exactly two edges
     $display("wrapper: reset synchronizers, shortest reset pulse");
@@ -227,20 +228,10 @@ module ekf_wrapper_tb;
     repeat (3) @(posedge clk);
     #2;
     rst_async = 1'b0;
-    @(posedge clk);
-    #1;
-    check(rst_core === 1'b0 && rst_port === 1'b1, "short pulse: wrong outputs after E1");
-    @(posedge clk);
-    #1;
-    check(rst_core === 1'b0 && rst_port === 1'b0, "short pulse: not asserted at E2");
+    expect_port_assert("short pulse");
     #1;
     rst_async = 1'b1;
-    @(posedge clk);
-    #1;
-    check(rst_core === 1'b0 && rst_port === 1'b0, "short pulse: released at the first edge after the rise");
-    @(posedge clk);
-    #1;
-    check(rst_core === 1'b1 && rst_port === 1'b1, "short pulse: not released at the second edge after the rise");
+    expect_release("short pulse");
     repeat (2) @(posedge clk);
     check(port_changes == 7, $sformatf("%0d port synchronizer output changes, expected 7", port_changes));
 
