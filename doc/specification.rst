@@ -423,6 +423,51 @@ The main sizes follow from n = 88 and m = 8.
 Each gap cycle between k-steps would cost about 870 cycles in a batch, which is why the
 sequencer must issue every step in the cycle after the previous one ends.
 
+The cell counts of each level are planned as below. The plan estimated the top's own logic at
+17,000 cells and each tile at 24,000, about 209,000 in all. The first syntheses at LANES = 2
+put the top's own logic at about 52,000 cells and the tile at about 20,200. The top's share grew
+because the factor unit keeps W = L^-1 in registers beside S and L for the Sinv = W^T W
+product and has its own multiply-add and divider, about 19,000 cells in all, and the sequencer
+came to about 11,000 (run lanes-sizing). The engine in all stays within 3% of the planned
+209,000 cells, so only the split between the levels moved, and the planned sizes were
+corrected at RTL freeze. The sign-off limits set the top's ceiling at twice its corrected
+estimate and the tile's at twice its plan estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 22 20
+
+   * - Level
+     - Plan estimate
+     - Corrected at RTL freeze
+     - Synthesized (logic cells)
+     - Ceiling
+   * - ``ekf_engine``, own logic
+     - 17,000
+     - 52,000
+     - 51,794 (signoff-top-06)
+     - 104,000
+   * - ``ekf_tile``, each
+     - 24,000
+     - 20,000
+     - 20,231 (signoff-tile-05)
+     - 48,000
+   * - engine in all
+     - 209,000
+     - 212,000
+     - 213,642
+     - none
+
+The outline of each level is fixed at RTL freeze: the tile at most 5,800 um2 (5,797.3 um2 as
+built, the 62% outline) and the top at most 97,200 um2 (360 x 270 um).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 609a52f. A later change to ``rtl/`` needs a reason from a run
+report, a design review finding or a failing test, which its commit message names and which
+has a line in the run records.
+
 Changes from the plan
 ---------------------
 

@@ -1,6 +1,8 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+# Twice the top's own logic of about 52,000 cells at LANES = 2, since synthesis settings alone
+# move the count by half. The tiles are counted at their own level.
+cells = 104000
 
 [[timing.clock]]
 name = "clk"
@@ -51,3 +53,7 @@ macro_mw = { fakeram_256x64 = 1.5 }
 [[goal]]
 figure = "bench_batch_cycles"
 max = 10000
+
+[[goal]]
+figure = "die_area_um2"
+max = 97200

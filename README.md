@@ -18,6 +18,9 @@ of c3fef06 rebuilt both levels and reproduced these results in 71 minutes (make-
 table gives each target with the measured figure, the run and the commit that made it, and
 whether it is closed.
 
+The RTL is frozen at commit 609a52f. A later change to `rtl/` names its reason, a run report,
+a design review finding or a failing test, in its commit message and in `runs/`.
+
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit | Status |
