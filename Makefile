@@ -39,7 +39,7 @@ $(TILE_DIR)/synth.v: $(TILE_DIR)/synth.sha
 synth-tile: $(TILE_DIR)/synth.v
 
 # tile floorplan: outline, pins, taps, power grid and scan flops
-TILE_LAYOUT = flow/ekf_tile/run.tcl flow/ekf_tile/settings.tcl flow/ekf_tile/setup.tcl
+TILE_LAYOUT = flow/ekf_tile/run.tcl flow/ekf_tile/settings.tcl flow/ekf_tile/setup.tcl flow/common.tcl
 TILE_FLOORPLAN_STAGES = floorplan pins taps power scan_swap
 TILE_PLACE_STAGES = global_place scan_stitch detail_place
 

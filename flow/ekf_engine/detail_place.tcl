@@ -54,18 +54,7 @@ if {[string trim $problems] ne ""} {
 # Connect the supplies of the repair buffers, then stop at a cell or block without a supply or a
 # grid that misses one.
 global_connect
-set unpowered {}
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            lappend unpowered [$inst getName]
-            break
-        }
-    }
-}
-if {[llength $unpowered]} {
-    error "detailed placement: [llength $unpowered] cells lack a supply, such as [lindex $unpowered 0]"
-}
+check_supplies "detailed placement"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
@@ -83,25 +72,10 @@ report_checks -path_delay max -through [get_pins -of_objects [get_cells -filter 
 report_design_area
 
 # count the placed cells and their area, taps and blocks aside
+lassign [count_cells] cells area tap_area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cells 0
-set area 0.0
-set tap_area 0.0
 set row_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        continue
-    }
-    set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[$master getType] eq "CORE_WELLTAP"} {
-        set tap_area [expr {$tap_area + $size}]
-        continue
-    }
-    incr cells
-    set area [expr {$area + $size}]
-}
 foreach row [$block getRows] {
     set box [$row getBBox]
     set row_area [expr {$row_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]

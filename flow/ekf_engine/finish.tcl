@@ -1,7 +1,7 @@
 # Engine fill and final reports
 
 set ::clock_tree_built 1
-load_stage 12_detail_route
+load_stage 12_eco
 
 # Fill the gaps in the spine's rows, and join the fillers' rails to the supplies.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -33,16 +33,5 @@ report_clock_skew
 report_clock_latency -include_internal_latency
 
 # Count the cells and their area, taps, fillers and blocks aside.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cells 0
-set area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [string match FILLER* [$master getName]]} {
-        continue
-    }
-    incr cells
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
+lassign [count_cells] cells area
 puts [format "final: %d cells of %.1f um2" $cells $area]

@@ -1,6 +1,6 @@
 # Engine layout rules
 
-TOP_LAYOUT = flow/ekf_engine/run.tcl flow/ekf_engine/settings.tcl flow/ekf_engine/setup.tcl
+TOP_LAYOUT = flow/ekf_engine/run.tcl flow/ekf_engine/settings.tcl flow/ekf_engine/setup.tcl flow/common.tcl
 TOP_FLOORPLAN_STAGES = floorplan macros pins taps power scan_swap
 TOP_PLACE_STAGES = global_place scan_stitch detail_place
 TOP_TILE_VIEWS = $(TOP_DIR)/ekf_tile.lef $(TOP_DIR)/ekf_tile_ss.lib $(TOP_DIR)/ekf_tile_ff.lib
@@ -56,7 +56,7 @@ check-floorplan: $(TILE_DIR)/8_detail_place.odb $(TOP_DIR)/9_detail_place.odb
 TOP_ROUTE_STAGES = cts global_route
 TOP_REPAIR_CORNERS = ss ff
 
-.PHONY: global-route-top route-top gds-top image-top
+.PHONY: global-route-top route-top eco-top gds-top image-top
 
 # clock tree, global route with repair and antennas
 # The tool include may give the tree builder options of the router's own (ROUTER_TREE_OPTIONS).
@@ -86,8 +86,22 @@ $(TOP_DIR)/12_detail_route.odb: $(TOP_DIR)/detail_route.sha
 
 route-top: $(TOP_DIR)/12_detail_route.odb
 
+# Repair what the extracted wires miss, setup at SS or hold at FF, and route the changes with the
+# detailed route's options. A layout that meets both is passed on unchanged.
+$(TOP_DIR)/eco.sha: $(TOP_DIR)/12_detail_route.odb FORCE
+	$(call stamp,$< $(TOP_TILE_VIEWS) constraints/ekf_engine.sdc $(TOP_LAYOUT) flow/ekf_engine/eco.tcl tools/tools.mk,$(ROUTER_RUN) eco $(TOP_REPAIR_CORNERS) $(ROUTER_ROUTE_OPTIONS))
+
+$(TOP_DIR)/12_eco.odb: $(TOP_DIR)/eco.sha
+	@echo "eco: ekf_engine"
+	@ENGINE_BUILD=$(TOP_DIR) STAGES=eco CORNERS="$(TOP_REPAIR_CORNERS)" ROUTE_OPTIONS="$(ROUTER_ROUTE_OPTIONS)" \
+		$(ROUTER_RUN) -log $(TOP_DIR)/eco.log flow/ekf_engine/run.tcl > /dev/null \
+		|| { tail -20 $(TOP_DIR)/eco.log; exit 1; }
+	@grep -E '^eco:' $(TOP_DIR)/eco.log
+
+eco-top: $(TOP_DIR)/12_eco.odb
+
 # fillers, final DEF and netlist, and timing on extracted wires
-$(TOP_DIR)/finish.sha: $(TOP_DIR)/12_detail_route.odb FORCE
+$(TOP_DIR)/finish.sha: $(TOP_DIR)/12_eco.odb FORCE
 	$(call stamp,$< $(TOP_LAYOUT) flow/ekf_engine/finish.tcl,$(ROUTER_RUN) finish $(TOP_REPAIR_CORNERS))
 
 $(TOP_DIR)/final.def: $(TOP_DIR)/finish.sha

@@ -1,5 +1,7 @@
 # Engine layout session setup
 
+source flow/common.tcl
+
 # technology, cells and blocks
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R} {
@@ -15,17 +17,6 @@ set corners {}
 if {[info exists ::env(CORNERS)]} {
     set corners $::env(CORNERS)
     define_corners {*}$corners
-}
-proc read_cell_libraries {process args} {
-    global platform vt_flavours
-    set lib_dir $platform/lib/NLDM
-    foreach vt $vt_flavours {
-        read_liberty {*}$args $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
-        read_liberty {*}$args $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
-        read_liberty {*}$args $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
-        read_liberty {*}$args $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
-        read_liberty {*}$args $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
-    }
 }
 if {[llength $corners]} {
     foreach corner $corners {
@@ -79,24 +70,6 @@ proc save_stage {stage {def 0}} {
         write_def $build/$stage.def
     }
     puts "saved: $build/$stage.odb"
-}
-
-# Print the worst setup and hold slack, and the total negative slack, at each corner.
-proc report_corners {label} {
-    foreach corner $::corners {
-        set setup [sta::worst_slack -max -corner $corner]
-        set hold [sta::worst_slack -min -corner $corner]
-        set tns [sta::total_negative_slack -max -corner $corner]
-        puts [format "%s: %s setup %.1f ps, tns %.1f ps, hold %.1f ps" $label $corner $setup $tns $hold]
-    }
-}
-
-# Count the violations in a report of the detailed router.
-proc count_violations {report} {
-    set file [open $report]
-    set count [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
-    return $count
 }
 
 # Give the middle of the early and late arrival of the clock at a pin, at one corner.

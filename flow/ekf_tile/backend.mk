@@ -1,10 +1,10 @@
 # Tile clock tree, routing, GDS and views
 
-.PHONY: route-tile gds-tile views-tile image-tile
+.PHONY: route-tile eco-tile gds-tile views-tile image-tile
 
 # The stages from the clock tree on are timed at the slow and fast corners together, so that hold
 # repair at the fast one keeps setup at the slow one.
-TILE_BACKEND = flow/ekf_tile/run_corners.tcl flow/ekf_tile/settings.tcl
+TILE_BACKEND = flow/ekf_tile/run_corners.tcl flow/ekf_tile/settings.tcl flow/common.tcl
 TILE_ROUTE_STAGES = cts global_route detail_route
 TILE_REPAIR_CORNERS = ss ff
 
@@ -22,8 +22,21 @@ $(TILE_DIR)/11_detail_route.odb: $(TILE_DIR)/route.sha
 
 route-tile: $(TILE_DIR)/11_detail_route.odb
 
+# Repair what the extracted wires miss, setup at SS or hold at FF, and route the changes. A layout
+# that meets both is passed on unchanged.
+$(TILE_DIR)/eco.sha: $(TILE_DIR)/11_detail_route.odb FORCE
+	$(call stamp,$< constraints/ekf_tile.sdc $(TILE_BACKEND) flow/ekf_tile/eco.tcl,$(ROUTER_RUN) eco $(TILE_REPAIR_CORNERS))
+
+$(TILE_DIR)/11_eco.odb: $(TILE_DIR)/eco.sha
+	@echo "eco: ekf_tile"
+	@STAGES=eco CORNERS="$(TILE_REPAIR_CORNERS)" $(ROUTER_RUN) -log $(TILE_DIR)/eco.log \
+		flow/ekf_tile/run_corners.tcl > /dev/null || { tail -20 $(TILE_DIR)/eco.log; exit 1; }
+	@grep -E '^eco:' $(TILE_DIR)/eco.log
+
+eco-tile: $(TILE_DIR)/11_eco.odb
+
 # fillers, final DEF and netlist, and timing on extracted wires
-$(TILE_DIR)/finish.sha: $(TILE_DIR)/11_detail_route.odb FORCE
+$(TILE_DIR)/finish.sha: $(TILE_DIR)/11_eco.odb FORCE
 	$(call stamp,$< $(TILE_BACKEND) flow/ekf_tile/finish.tcl,$(ROUTER_RUN) finish $(TILE_REPAIR_CORNERS))
 
 $(TILE_DIR)/final.def: $(TILE_DIR)/finish.sha

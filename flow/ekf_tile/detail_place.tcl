@@ -21,18 +21,7 @@ if {[string trim $problems] ne ""} {
 # Connect the supplies of the repair buffers, then stop at a cell without a supply or a grid that
 # misses a cell.
 global_connect
-set unpowered {}
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-            lappend unpowered [$inst getName]
-            break
-        }
-    }
-}
-if {[llength $unpowered]} {
-    error "detailed placement: [llength $unpowered] cells lack a supply, such as [lindex $unpowered 0]"
-}
+check_supplies "detailed placement"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
@@ -49,25 +38,9 @@ report_checks -path_delay max -from [all_registers] -to [all_registers] -digits 
 report_design_area
 
 # count the placed cells and their area, taps aside
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cells 0
-set area 0.0
-set tap_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[$master getType] eq "CORE_WELLTAP"} {
-        set tap_area [expr {$tap_area + $size}]
-        continue
-    }
-    incr cells
-    set area [expr {$area + $size}]
-}
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+lassign [count_cells] cells area tap_area
 puts [format "placed: %d cells of %.1f um2, taps %.1f um2, %.1f%% of the core" \
-    $cells $area $tap_area [expr {100.0 * ($area + $tap_area) / $core_area}]]
+    $cells $area $tap_area [expr {100.0 * ($area + $tap_area) / [core_area]}]]
 
 save_stage 8_detail_place 1
 write_verilog $build/8_detail_place.v

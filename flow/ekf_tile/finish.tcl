@@ -1,7 +1,7 @@
 # Tile fill and final reports
 
 set ::clock_tree_built 1
-load_stage 11_detail_route
+load_stage 11_eco
 
 # Fill the gaps in the rows, and join the fillers' rails to the supplies.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
@@ -35,22 +35,6 @@ foreach corner $corners {
 }
 
 # Count the cells and their area, taps and fillers aside.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set cells 0
-set area 0.0
-set tap_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set size [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-    if {[$master getType] eq "CORE_WELLTAP"} {
-        set tap_area [expr {$tap_area + $size}]
-    } elseif {![string match FILLER* [$master getName]]} {
-        incr cells
-        set area [expr {$area + $size}]
-    }
-}
-set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+lassign [count_cells] cells area tap_area
 puts [format "final: %d cells of %.1f um2, taps %.1f um2, %.1f%% of the core" \
-    $cells $area $tap_area [expr {100.0 * ($area + $tap_area) / $core_area}]]
+    $cells $area $tap_area [expr {100.0 * ($area + $tap_area) / [core_area]}]]

@@ -1,18 +1,13 @@
 # Tile layout session setup
 
+source flow/common.tcl
+
 # technology, cells and the slow corner
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach vt $vt_flavours {
-    set lib_dir $platform/lib/NLDM
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-}
+read_cell_libraries SS
 
 # Load a stage's database with its constraints, unless the session already holds the design.
 proc load_stage {stage} {
