@@ -67,7 +67,7 @@ if {$mode eq "func"} {
     set_output_delay {*}$outside -max 445 [get_ports {res_valid res_data* res_first cov_req_ready cov_rsp_valid cov_rsp_data*}]
 
     # Leave half the period outside on the scan ports, which the test controller drives from the
-    # south edge and which only capture uses in this mode.
+    # north and south edges and which only capture uses in this mode.
     set_input_delay {*}$outside -max 555 [get_ports scan_in*]
     set_output_delay {*}$outside -max 555 [get_ports scan_out*]
 

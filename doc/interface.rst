@@ -36,8 +36,8 @@ Top level ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16 each
-     - south
-     - scan chains
+     - north, south
+     - scan chains, 0 to 7 on the north edge and 8 to 15 on the south edge
    * - ``meas_valid``, ``meas_ready``, ``meas_data``, ``meas_first``
      - in, out, in, in
      - 1, 1, 64, 1

@@ -348,7 +348,7 @@ and idle units are gated.
 Scan flops are swapped in after the floorplan and stitched by location after the first
 global placement. Each tile has two chains. Each top chain k enters chain k mod 2 of tile
 k div 2 from ``scan_in[k]`` and then runs through a segment of top flops to ``scan_out[k]``, so
-the top has sixteen chains of about 2,000 flops. The pins of chains 0 to 7 are on the north
+the top has sixteen chains of about 3,100 flops. The pins of chains 0 to 7 are on the north
 edge, behind their tiles, and those of chains 8 to 15 on the south edge.
 The synchronizer's flops stay out of the chains.
 
