@@ -410,4 +410,12 @@ module ekf_factor_issue (
     end
   end
 
+  // Flag a divider result forwarded into the issue stage, which the program's order never asks for
+  assert property (@(posedge clk) disable iff (!rst_n) !(!fma_match_a && div_match_a && div_done))
+    else $error("operand a takes the divider result in the issue stage");
+  assert property (@(posedge clk) disable iff (!rst_n) !(!fma_match_b && div_match_b && div_done))
+    else $error("operand b takes the divider result in the issue stage");
+  assert property (@(posedge clk) disable iff (!rst_n) !(!fma_match_c && div_match_c && div_done))
+    else $error("operand c takes the divider result in the issue stage");
+
 endmodule

@@ -494,4 +494,9 @@ module ekf_sequencer_gain
     end
   end
 
+  // Flag an N load held by an H/K bank that the write-back reserves
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(window_open && !pending_sinv && (pending_n1 || pending_n2) && bank_reserve[BANK_HB1:BANK_HB0] != 2'b00))
+    else $error("N load waits for reserved H/K banks %b", bank_reserve[BANK_HB1:BANK_HB0]);
+
 endmodule

@@ -603,4 +603,10 @@ module ekf_sequencer_product
     drain_descriptor = window_open ? open_descriptor : '0;
   end
 
+  // Flag a P word served to a pair in which a tile takes no word
+  for (genvar s = 0; s < 4; s++) begin : g_pair_served
+    assert property (@(posedge clk) disable iff (!rst_n) serve_x[s] |-> xbar_tiles[2 * s] && xbar_tiles[2 * s + 1])
+      else $error("P word served to tile pair %0d, taken by tiles %b only", s, xbar_tiles[2 * s +: 2]);
+  end
+
 endmodule

@@ -372,4 +372,13 @@ module ekf_sequencer_update
     end
   end
 
+  // Flag a last k-step held for a drain or the status, which the two-lane schedule never holds
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(has_step && k == 3'd7 && ((step_tiles & ~drain_free) != 8'h00 || !permit)))
+    else $error("Joseph round %0d holds its last k-step for a drain or the status", round);
+
+  // Flag a k-step held for the walk to the next round's tiles
+  assert property (@(posedge clk) disable iff (!rst_n) !(kind == KIND_ROUND && k != 3'd0 && walk_count != 4'd8))
+    else $error("Joseph round %0d holds k-step %0d for the walk to the next round", round, k);
+
 endmodule

@@ -239,8 +239,16 @@ module ekf_tile #(
                         || valid_stage[4][lane] || valid_stage[5][lane];
 
     // A revisit six cycles apart reads the result as it leaves the multiply-add, since the
-    // accumulator takes it only at the end of that cycle.
-    assign bypass = valid_stage[6][lane] && group_stage[6] == group;
+    // accumulator takes it only at the end of that cycle. Only three lanes revisit that soon.
+    if (LANES > 2) begin : g_bypass
+      assign bypass = valid_stage[6][lane] && group_stage[6] == group;
+    end else begin : g_no_bypass
+      assign bypass = 1'b0;
+
+      // Flag a same-cycle revisit, which this lane count has no bypass for
+      assert property (@(posedge clk) disable iff (!rst_q || !rst_n) !(valid_stage[6][lane] && group_stage[6] == group))
+        else $error("lane %0d revisits group %0d as its result leaves the multiply-add", lane, group);
+    end
 
     ekf_tile_lane #(
       .LANES (LANES),

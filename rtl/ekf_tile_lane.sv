@@ -37,6 +37,18 @@ module ekf_tile_lane #(
   logic [31:0] c_operand;
   logic        operand_clock;
   logic        fma_clock;
+  logic [GROUPS-1:0][31:0] previous;
+
+  // pick each group's running sum, bypassed at three lanes
+  if (LANES > 2) begin : g_bypass
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign previous[g] = bypass ? result : accumulator[g * LANES + LANE];
+    end
+  end else begin : g_accumulator
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      assign previous[g] = accumulator[g * LANES + LANE];
+    end
+  end
 
   // Select the operands of this lane's element one cycle ahead, so the multiply-add
   // takes all three straight from registers.
@@ -98,10 +110,8 @@ module ekf_tile_lane #(
       end
       if (first && !second_half) begin
         addend = init_value;
-      end else if (bypass) begin
-        addend = result;
       end else begin
-        addend = accumulator[element];
+        addend = previous[g];
       end
 
       if (group_select[g]) begin

@@ -416,4 +416,12 @@ module ekf_writeback
         && s_data == $past(wb_data[x]));
   end
 
+  // Flag a bank reservation, which the two-lane schedule never needs because a drain ends
+  // long before the tile's next last step
+  for (genvar x = 0; x < 8; x++) begin : g_no_reserve
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(descriptor_valid[x] && queued_valid[x] && !finished[x] && destination[x] != 4'(BANK_FACTOR)))
+      else $error("tile %0d reserves bank %0d for a queued drain", x, destination[x]);
+  end
+
 endmodule

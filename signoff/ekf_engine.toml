@@ -99,7 +99,7 @@ reason = "a pivot that passes its check lies in [2^-126, 2^128), so its root lie
 [[coverage.exclude]]
 module = "ekf_factor_issue"
 text = ["(div_match_a && div_done) ? div_y", "(div_match_b && div_done) ? div_y", "(div_match_c && div_done) ? div_y"]
-reason = "ops issue in the program's order, which places every reader of a root or reciprocal no earlier than the divider's write-back, and a stall only delays later ops, so no reader waits in the issue stage while the divider writes back; the FMA forward beside it is covered"
+reason = "ops issue in the program's order, which places every reader of a root or reciprocal no earlier than the divider's write-back, and a stall only delays later ops, so no reader waits in the issue stage while the divider writes back; the FMA forward beside it is covered, and an assertion flags the divider forward"
 
 [[coverage.exclude]]
 module = "ekf_frontend"
@@ -119,24 +119,19 @@ reason = "the factor unit flags non-finite diagonal elements after S += R and no
 [[coverage.exclude]]
 module = "ekf_sequencer_product"
 text = ["if (xbar_tiles[2 * s + h]) begin"]
-reason = "a tile pair is served only when its even tile takes the P words (xbar_pairs follows the even tile), so the even tile's pass of the loop never takes the else arm"
+reason = "a tile pair is served only when its even tile takes the P words (xbar_pairs follows the even tile), and the P tile count np is even, so its odd tile takes them too and neither pass of the loop takes the else arm; an assertion flags a pair served to one tile"
 
 [[coverage.exclude]]
 module = "ekf_writeback"
 text = ["if (descriptor_valid[x] && queued_valid[x] && !finished[x] && destination[x] != 4'(BANK_FACTOR)) begin"]
-reason = "a bank is reserved only when a tile issues its next last step while its previous drain still has words to write; at LANES = 2 every job after the first on a tile lasts at least 64 cycles, and a drain takes at most 36 (eight tiles sharing two banks), so this never happens"
+reason = "a bank is reserved only when a tile issues its next last step while its previous drain still has words to write; at LANES = 2 every job after the first on a tile lasts at least 64 cycles, and a drain takes at most 36 (eight tiles sharing two banks), so this never happens; an assertion flags a reservation"
 
 [[coverage.exclude]]
 module = "ekf_sequencer_gain"
 text = ["end else if (!pending_n1 && !pending_n2) begin"]
-reason = "the else arm needs an N load to find the H/K banks reserved by the write-back, which never happens at LANES = 2 (see the ekf_writeback exclusion)"
+reason = "the else arm needs an N load to find the H/K banks reserved by the write-back, which never happens at LANES = 2 (see the ekf_writeback exclusion); an assertion flags such a wait"
 
 [[coverage.exclude]]
 module = "ekf_sequencer_update"
 text = ["k == 3'd7 && ((step_tiles & ~drain_free) != 8'h00 || !permit)", "if (kind == KIND_ROUND && k != 3'd0 && walk_count != 4'd8) begin"]
-reason = "at LANES = 2 a Joseph round's eight P loads end within its first k-step (16 cycles), its previous drain of eight words into the tile's own bank ends early in the round, and the status permit comes about 100 cycles before round 0 reaches its last k-step, so these waits never hold"
-
-[[coverage.exclude]]
-module = "ekf_tile_lane"
-text = ["end else if (bypass) begin"]
-reason = "at LANES = 2 an element is revisited 8 (COL, JOS) or 9 (COLX) cycles after its previous fma, after that result is in the accumulator; the same-cycle bypass serves LANES = 3, whose COL steps take 6 cycles"
+reason = "at LANES = 2 a Joseph round's eight P loads end within its first k-step (16 cycles), its previous drain of eight words into the tile's own bank ends early in the round, and the status permit comes about 100 cycles before round 0 reaches its last k-step, so these waits never hold; an assertion flags each of them"

@@ -102,9 +102,3 @@ mode = "func"
 what = "unread_input"
 names = ["cmd_arg[17]", "cmd_arg[18]", "cmd_arg[19]"]
 reason = "bits 19:17 of the command argument are reserved; the sequencer drives them 0 and the tile reads no field there"
-
-# coverage items that no input reaches
-[[coverage.exclude]]
-module = "ekf_tile_lane"
-text = ["end else if (bypass) begin"]
-reason = "at LANES = 2 an element is revisited 8 (COL, JOS) or 9 (COLX) cycles after its previous fma, after that result is in the accumulator; the same-cycle bypass serves LANES = 3, whose COL steps take 6 cycles"
