@@ -110,6 +110,9 @@ include flow/ekf_tile/backend.mk
 # the engine's layout
 include flow/ekf_engine/rules.mk
 
+# hand-off views of both levels
+include handoff.mk
+
 # continuous integration
 include ci.mk
 

@@ -4,22 +4,24 @@
 # PASS or FAIL line, and fails on a missing input.
 TILE_SIGNOFF := build/signoff/ekf_tile
 TOP_SIGNOFF := build/signoff/ekf_engine
-SIGNOFF_CHECKS := slvt-tile slvt-top scan-tile scan-top bank-bound xprop flat-timing floorplan
+SIGNOFF_CHECKS := slvt-tile slvt-top scan-tile scan-top bank-bound xprop flat-timing floorplan \
+	handoff-sdc timing-model
 
 # check-floorplan, the floorplan and scan targets of both placed levels, comes with the top's rules.
 .PHONY: signoff signoff-tile signoff-top signoff-checks check-slvt-tile check-slvt-top check-scan-tile \
-	check-scan-top check-bank-bound check-xprop check-flat-timing
+	check-scan-top check-bank-bound check-xprop check-flat-timing check-handoff-sdc
 
-# Rebuild each level to GDS and run the sign-off command on it, the tile first, since the top's
-# levels check reads the tile's report. An open item leaves the command's exit at 0; the checks
+# Rebuild each level to GDS with its hand-off views and run the sign-off command on it, the tile
+# first, since the top's levels check reads the tile's report. The command compares the committed
+# views with the ones just built. An open item leaves the command's exit at 0; the checks
 # below then run whatever the verdict, and any of them failing fails the target.
 signoff: signoff-tile signoff-top
 	@$(MAKE) --no-print-directory signoff-checks
 
-signoff-tile: gds-tile views-tile
+signoff-tile: gds-tile views-tile handoff-tile
 	signoff run signoff/ekf_tile.toml -j $(THREADS)
 
-signoff-top: signoff-tile gds-top
+signoff-top: signoff-tile gds-top handoff-engine
 	signoff run signoff/ekf_engine.toml -j $(THREADS)
 
 signoff-checks:
@@ -57,3 +59,6 @@ check-xprop:
 # flat timing across both levels at SS and FF in both modes, and the clock skew across them
 check-flat-timing:
 	ROUTER_RUN="$(ROUTER_RUN)" scripts/flat_timing.sh $(TOP_SIGNOFF) $(TILE_SIGNOFF)
+
+# each hand-off constraint file in the timer alone, against the project's constraints
+check-handoff-sdc: handoff-sdc-check

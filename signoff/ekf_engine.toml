@@ -135,3 +135,16 @@ reason = "the else arm needs an N load to find the H/K banks reserved by the wri
 module = "ekf_sequencer_update"
 text = ["k == 3'd7 && ((step_tiles & ~drain_free) != 8'h00 || !permit)", "if (kind == KIND_ROUND && k != 3'd0 && walk_count != 4'd8) begin"]
 reason = "at LANES = 2 a Joseph round's eight P loads end within its first k-step (16 cycles), its previous drain of eight words into the tile's own bank ends early in the round, and the status permit comes about 100 cycles before round 0 reaches its last k-step, so these waits never hold; an assertion flags each of them"
+
+# hand-off views, committed for integration and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/ekf_engine/*.lef"
+built = "build/handoff/ekf_engine/*.lef"
+
+[[rebuilt]]
+committed = "views/ekf_engine/*.lib"
+built = "build/handoff/ekf_engine/*.lib"
+
+[[rebuilt]]
+committed = "views/ekf_engine/*.sdc"
+built = "build/handoff/ekf_engine/*.sdc"

@@ -102,3 +102,16 @@ mode = "func"
 what = "unread_input"
 names = ["cmd_arg[17]", "cmd_arg[18]", "cmd_arg[19]"]
 reason = "bits 19:17 of the command argument are reserved; the sequencer drives them 0 and the tile reads no field there"
+
+# hand-off views, committed for integration and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/ekf_tile/*.lef"
+built = "build/handoff/ekf_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/ekf_tile/*.lib"
+built = "build/handoff/ekf_tile/*.lib"
+
+[[rebuilt]]
+committed = "views/ekf_tile/*.sdc"
+built = "build/handoff/ekf_tile/*.sdc"
