@@ -1,6 +1,7 @@
 # Shiyan-EKF build
 
 include tools/tools.mk
+include tools/mutants.mk
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
