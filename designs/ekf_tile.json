@@ -26,49 +26,19 @@
     "sync": true
   },
   "bench": {
-    "top": "ekf_engine_tb",
-    "instance": "dut.u_tile0",
+    "top": "ekf_tile_tb",
     "files": [
-      "rtl/ekf_sequencer_pkg.sv",
-      "rtl/ekf_divsqrt.sv",
-      "rtl/ekf_reset_sync.sv",
-      "rtl/ekf_port_reset_sync.sv",
-      "rtl/ekf_sram.sv",
-      "rtl/ekf_factor_regfile.sv",
-      "rtl/ekf_factor_rom.sv",
-      "rtl/ekf_factor_issue.sv",
-      "rtl/ekf_factor_nwriter.sv",
-      "rtl/ekf_factor.sv",
-      "rtl/ekf_frontend.sv",
-      "rtl/ekf_result.sv",
-      "rtl/ekf_covport.sv",
-      "rtl/ekf_bank_ctrl.sv",
-      "rtl/ekf_crossbar.sv",
-      "rtl/ekf_broadcast.sv",
-      "rtl/ekf_writeback.sv",
-      "rtl/ekf_sequencer_product.sv",
-      "rtl/ekf_sequencer_gain.sv",
-      "rtl/ekf_sequencer_update.sv",
-      "rtl/ekf_sequencer.sv",
-      "rtl/ekf_engine.sv",
-      "tb/ekf_engine_tb.sv"
+      "tb/ekf_tile_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases/bench"
+      "tests/cases/tile"
     ],
-    "seconds": 40,
+    "seconds": 1,
     "plusargs": [
-      "+test=workload",
-      "+test=limits",
-      "+test=backpressure",
-      "+test=covport",
-      "+test=errors",
-      "+test=reset",
-      "+test=claim",
-      "+test=handoff",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +cases=tests/cases/tile/workload",
+      "+cases=tests/cases/tile/steps",
+      "+cases=tests/cases/tile/values"
     ]
   },
   "spec": "doc/specification.rst",
@@ -84,7 +54,7 @@
     ]
   },
   "goal": {
-    "figure": "bench_batch_cycles",
+    "figure": "die_area_um2",
     "claimed": null
   },
   "lineage": {

@@ -73,12 +73,6 @@ output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
-# tile bench at the tile's own ports
-[[extra_bench]]
-top = "ekf_tile_tb"
-files = ["tb/ekf_tile_tb.sv"]
-plusargs = ["+cases=tests/cases/tile/steps", "+cases=tests/cases/tile/values"]
-
 # memories and cells with models of their own
 [[macro]]
 name = "fakeram_256x64"
@@ -96,6 +90,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into two ch
 
 [power]
 mode = "func"
+workload = "+test=workload +cases=tests/cases/tile/workload"
 
 # reserved command bits
 [[allow]]

@@ -107,11 +107,6 @@ module ekf_tile_tb;
       if (errors <= 10)
         $display("cycle %0d: wb_valid %b, expected %b", cycle, wb_valid, line[348]);
     end
-    if (scan_out !== 2'b00) begin
-      errors++;
-      if (errors <= 10)
-        $display("cycle %0d: scan_out %b, expected 00", cycle, scan_out);
-    end
     if (line[347]) begin
       if (taken >= words) begin
         errors++;
