@@ -145,8 +145,9 @@ whether the design already handled it or was changed.
        of the eight tiles, which all passes through the top's M7 to M9.
      - high
      - Already handled. Sign-off adds each tile's own run's power to every tile instance at
-       the top, and the tile's run takes its activity from the engine's sustained workload,
-       because the tile is tested where it stands.
+       the top. The tile's run takes its activity from the engine's sustained workload, first
+       with the tile tested where it stands and now from a replay of that workload at the
+       tile's ports (R-06).
      - sign-off ir at the top (power per instance in the run record)
    * - DR-19
      - After a reset of the engine alone in mid-packet, the tracker's next payload word is
@@ -164,3 +165,69 @@ whether the design already handled it or was changed.
        without an asynchronous clear and gate the ports, so every port output changes only at
        a clock edge. The core keeps its asynchronous assertion, which no port output sees.
      - ``+test=reset`` (port change monitor in every run)
+
+Closure review
+--------------
+
+A reading of the landed design before closure, at the RTL freeze, gave R-01 to R-05, and
+preparing the release gave R-06. Each is closed as the fix column says or stays listed with its
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R-01
+     - Neither flow has a post-route ECO stage, so a miss found on the routed wires can only
+       be mended by routing again from the tree.
+     - medium
+     - Closed. Both levels run an eco stage on the routed database before fill. It extracts
+       the wires, repairs setup at SS and hold at FF where they miss, legalizes only the new
+       and resized cells, reroutes the nets whose pins changed and checks the routing. On a top
+       routed without its global-route repair it took hold at FF from -4.4 to +13.1 ps with 0
+       routing violations. On the final layouts it found nothing.
+     - run eco-01; the eco lines of each flow log
+   * - R-02
+     - Mutant survivors of the sign-off command's mutants check were only argued, or proved
+       outside the repository.
+     - medium
+     - Partly closed. ``make prove-survivors`` proves engine mutants 23 and 106 equal to the
+       RTL from reset, and fails on a control mutant of each method. Engine mutants 6, 19 and
+       104 and tile mutant 11 found no proof within 900 s and stay argued. Tile mutant 109 is
+       proved by the sign-off command's own proof.
+     - run mutants-01
+   * - R-03
+     - Coverage exclusions that rest on the two-lane schedule have no check that the excluded
+       arm is never taken.
+     - medium
+     - Closed. Each such arm has an assertion in its module, active in every bench run. Each
+       assertion fired on a deliberate fault, and every bench run passes without one.
+     - ``tests/faults/run_assertion_faults.sh``; every bench run
+   * - R-04
+     - The tile lane's same-cycle bypass serves only LANES = 3 and is dead logic at two lanes.
+     - low
+     - Closed. The bypass and its compare are generated only for LANES > 2, and at two lanes an
+       assertion flags a same-cycle revisit. The source at LANES = 3 was proved equal to the
+       previous one.
+     - tile bench and engine bench; signoff-tile-06
+   * - R-05
+     - The flows repeat the cell count of detailed placement and the corner reading of the
+       timing setup at both levels.
+     - low
+     - Closed. Both stand once in ``flow/common.tcl``. Both flows rebuilt to identical
+       databases.
+     - eco-01 (rebuild from the floorplan)
+   * - R-06
+     - An extra bench does not count at a release. Without the tile's own bench the engine's
+       bench caught 22 of 30 tile mutants and 12 of 20 in control, because the engine never
+       puts those conditions on the tile's ports.
+     - high
+     - Closed. The tile's own bench is its main bench. Its first run replays the engine's
+       workload at the tile's ports, recorded from u_tile0 in the engine's workload run, and
+       gives the tile's power.
+     - signoff-tile-06 (bench, mutants, power)

@@ -63,3 +63,10 @@ signoff-top-05,2026-12-20,0b95ef6,ekf_engine,sign-off,91.1,0.0,9.2,,0,73628,1069
 signoff-tile-05,2026-12-20,664cfbc,ekf_tile,sign-off,35.7,0.0,6.4,0,0,23592,3678.8
 signoff-top-06,2026-12-20,664cfbc,ekf_engine,sign-off,91.1,0.0,9.2,,0,73628,10692.4
 make-signoff-01,2026-12-20,c3fef06,both,sign-off from a clean checkout,91.1,0.0,9.2,,0,73628,10692.4
+eco-01,2026-12-20,609a52f+,ekf_engine,eco on a route without global-route repair (before),48.4,0.0,-4.4,,0,72418,
+eco-01,2026-12-20,609a52f+,ekf_engine,eco on a route without global-route repair (after),48.4,0.0,13.1,,0,74383,
+eco-01,2026-12-20,609a52f+,ekf_tile,eco on a route without tree and global-route repair (before),-35.8,,-28.9,,0,22381,
+eco-01,2026-12-20,609a52f+,ekf_tile,eco on a route without tree and global-route repair (after),-17.4,,10.3,,0,23933,
+tile-route-05,2026-12-20,93ae0f5,ekf_tile,fill,20.7,0.0,8.3,,0,23523,3665.0
+top-route-10,2026-12-20,93ae0f5,ekf_engine,fill,82.9,0.0,10.5,18,0,73313,10729.2
+signoff-tile-06,2026-12-20,15996d5,ekf_tile,sign-off,39.0,0.0,8.5,0,0,23523,3665.0

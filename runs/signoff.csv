@@ -14,17 +14,15 @@ ekf_engine,setup_slack_ns,0.091072
 ekf_engine,synth_cells,51869
 ekf_engine,timed_endpoints,54504
 ekf_engine,wire_length_um,1.10464e+06
-ekf_tile,bench_batch_cycles,9764
-ekf_tile,bench_status_cycles,5703
-ekf_tile,cell_area_um2,3678.78
+ekf_tile,cell_area_um2,3665
 ekf_tile,core_area_um2,5473.04
 ekf_tile,die_area_um2,5797.3
 ekf_tile,excepted_endpoints,0
 ekf_tile,exceptions,1
-ekf_tile,hold_slack_ns,0.006386
+ekf_tile,hold_slack_ns,0.008521
 ekf_tile,period_ns,1.111
-ekf_tile,power_mw,4.47037
-ekf_tile,setup_slack_ns,0.035733
-ekf_tile,synth_cells,20234
+ekf_tile,power_mw,6.8614
+ekf_tile,setup_slack_ns,0.039043
+ekf_tile,synth_cells,20337
 ekf_tile,timed_endpoints,19154
-ekf_tile,wire_length_um,118996
+ekf_tile,wire_length_um,120894
