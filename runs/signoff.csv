@@ -1,19 +1,19 @@
 name,figure,value
 ekf_engine,bench_batch_cycles,9764
 ekf_engine,bench_status_cycles,5703
-ekf_engine,cell_area_um2,10692.4
+ekf_engine,cell_area_um2,10729.2
 ekf_engine,core_area_um2,40575
 ekf_engine,die_area_um2,97190.3
 ekf_engine,excepted_endpoints,28
 ekf_engine,exceptions,3
-ekf_engine,hold_slack_ns,0.009236
+ekf_engine,hold_slack_ns,0.009926
 ekf_engine,max_delays_ns,0.8
 ekf_engine,period_ns,1.111
-ekf_engine,power_mw,102.235
-ekf_engine,setup_slack_ns,0.091072
-ekf_engine,synth_cells,51869
+ekf_engine,power_mw,121.184
+ekf_engine,setup_slack_ns,0.092957
+ekf_engine,synth_cells,52012
 ekf_engine,timed_endpoints,54504
-ekf_engine,wire_length_um,1.10464e+06
+ekf_engine,wire_length_um,1.11911e+06
 ekf_tile,cell_area_um2,3665
 ekf_tile,core_area_um2,5473.04
 ekf_tile,die_area_um2,5797.3
