@@ -445,17 +445,17 @@ estimate and the tile's at twice its plan estimate.
    * - ``ekf_engine``, own logic
      - 17,000
      - 52,000
-     - 51,794 (signoff-top-06)
+     - 51,928 (signoff-top-07)
      - 104,000
    * - ``ekf_tile``, each
      - 24,000
      - 20,000
-     - 20,231 (signoff-tile-05)
+     - 20,334 (signoff-tile-06)
      - 48,000
    * - engine in all
      - 209,000
      - 212,000
-     - 213,642
+     - 214,600
      - none
 
 The outline of each level is fixed at RTL freeze: the tile at most 5,800 um2 (5,797.3 um2 as

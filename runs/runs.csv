@@ -70,3 +70,5 @@ eco-01,2026-12-20,609a52f+,ekf_tile,eco on a route without tree and global-route
 tile-route-05,2026-12-20,93ae0f5,ekf_tile,fill,20.7,0.0,8.3,,0,23523,3665.0
 top-route-10,2026-12-20,93ae0f5,ekf_engine,fill,82.9,0.0,10.5,18,0,73313,10729.2
 signoff-tile-06,2026-12-20,15996d5,ekf_tile,sign-off,39.0,0.0,8.5,0,0,23523,3665.0
+signoff-top-07,2026-12-20,76cbd3b,ekf_engine,sign-off,93.0,0.0,9.9,,0,73313,10729.2
+signoff-tile-07,2026-12-20,dbd729e,ekf_tile,release run,39.0,0.0,8.5,0,0,23523,3665.0
