@@ -56,3 +56,26 @@ The mutant survivors are the same five as in signoff-top-06. Mutants 23 and 106 
 equal to the RTL by ``make prove-survivors``, and 6, 19 and 104 stay argued (mutants-01). The
 record check was not applicable, since ``--record`` rewrote the top's rows of
 ``runs/signoff.csv``.
+
+The project's own checks (``make signoff-checks``, run on a copy of this run's outputs) all
+passed. Flat timing across both levels, with each tile's parasitics, gives setup +39.0 ps at SS
+and hold +3.3 ps at FF, and the clock arrives at every register and SRAM clock pin of both levels
+within 88.2 ps at SS and 45.5 ps at FF::
+
+    PASS setup/func/SS: WNS 38.998 ps, TNS 0.000 ps
+    PASS hold/func/FF: WNS 3.293 ps, TNS 0.000 ps
+    PASS skew/func/SS: clock arrival from 311.3 ps (u_tile5/xbar_data_q[5]$_DFF_P_/CLK) to 399.5 ps
+      (u_tile1/u_operands.g_row_slot[1].a_slot[38]$_DFF_P_/CLK), 88.2 ps across both levels, at most 100 ps
+    flat timing: with the derates, 295.8 to 419.5 ps, 123.7 ps across both levels
+
+Two of these margins shrank against signoff-top-06 (flat setup +35.7 ps, hold +5.5 ps, spread
+75.1 ps at SS and 44.8 ps at FF). The spread at SS grew by 13.1 ps because the top's tree, which
+balances each tile by its model's mean insertion delay, placed the tile clock pins from 190.5 to
+231.1 ps where they lay from 194.9 to 216.6 ps, and the spread's ends are the earliest register
+of ``u_tile5`` and the latest of ``u_tile1``. The flat hold slack fell by 2.2 ps on the input
+``meas_data[31]`` to the front end's ``beat_q[31]``. The flat check reads the project's
+constraints on the flat netlist, so the port budgets count from a reference register chosen over
+the registers of both levels, whose early arrival there is 198.6 ps at FF. Sign-off times the
+ports at the top alone, from the top's own registers (mean 220.7 ps), and finds +9.9 ps. Both stay within
+their bars, and neither was repaired.
+

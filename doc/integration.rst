@@ -1,0 +1,349 @@
+Shiyan-EKF integration notes
+============================
+
+``ekf_engine`` is handed to chip integration as one hard macro in the ASAP7 kit. It contains
+twelve ``fakeram_256x64`` SRAMs, the top's own logic and eight copies of the hardened tile
+``ekf_tile``, and it runs on one clock, ``clk``, at 900 MHz (1,111 ps). The ports and their
+behaviour are given in the interface specification, and the floorplan and clocking in the engine
+specification.
+
+Each figure below names the run that gave it. Both levels are signed off, the tile at
+signoff-tile-06 and the top at signoff-top-07, on the layouts that the hand-off views come from.
+
+Outline and pins
+----------------
+
+The macro is a rectangle of 359.964 x 270.000 um (97,190 um2) with its origin at the lower left
+corner. Positions below are given for the macro placed R0. It has 313 signal pins and two supply
+pins. Each signal pin is a rectangle of 0.024 x 0.192 um on M5 (0.192 x 0.024 um on M4) that
+touches the die edge, so your wires reach a pin from outside the outline on the pin's layer.
+
+======  ====  =====  ============================================  ==========================================
+Edge    Pins  Layer  Ports                                         Placement
+======  ====  =====  ============================================  ==========================================
+north   161   M5     ``cov_`` (144), ``clk``, scan chains 0 to 7   three groups, 0.144 um apart (three tracks)
+south   18    M5     ``rst_n``, ``scan_en``, scan chains 8 to 15   three groups, 0.144 um apart
+west    67    M4     ``meas_``                                     y = 80.220 to 189.804 um, 1.632 or 1.680 um apart
+east    67    M4     ``res_``                                      y = 80.220 to 189.804 um, as on the west
+======  ====  =====  ============================================  ==========================================
+
+The north and south groups are centred on the three 8 um channels between the tile columns, at
+x = 95.838, 179.982 and 264.126 um. Within a group the pins run west to east in the order below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Group
+     - Span in x (um)
+     - Pins, west to east
+   * - north, west
+     - 92.172 to 99.516
+     - ``cov_req_addr[0]`` to ``[10]``, ``cov_req_data[0]`` to ``[36]``, then
+       ``scan_in[0]``, ``scan_out[0]``, ``scan_in[1]``, ``scan_out[1]``
+   * - north, centre
+     - 176.220 to 183.708
+     - ``cov_req_data[37]`` to ``[60]``, ``clk`` (x = 179.676 um), ``cov_req_data[61]`` to
+       ``[63]``, ``cov_req_ready``, ``cov_req_valid``, ``cov_req_write``, ``cov_rsp_data[0]``
+       to ``[17]``, then the scan pins of chains 2 and 3
+   * - north, east
+     - 260.172 to 268.092
+     - ``cov_rsp_data[18]`` to ``[63]``, ``cov_rsp_ready``, ``cov_rsp_valid``, then the scan
+       pins of chains 4 to 7
+   * - south, west
+     - 95.628 to 96.060
+     - the scan pins of chains 8 and 9
+   * - south, centre
+     - 179.340 to 180.636
+     - ``rst_n``, ``scan_en``, then the scan pins of chains 10 to 13
+   * - south, east
+     - 263.916 to 264.348
+     - the scan pins of chains 14 and 15
+
+The scan pins of each chain stand as ``scan_in[k]`` followed by ``scan_out[k]``, in rising k.
+On the west edge the pins run from south to north as ``meas_data[0]`` to ``meas_data[63]``,
+``meas_first``, ``meas_ready`` and ``meas_valid``. The east edge holds ``res_data[0]`` to
+``res_data[63]``, ``res_first``, ``res_ready`` and ``res_valid`` in the same order. The port
+budgets below assume that the state manager abuts the east edge and the propagation block the
+north edge, and that the tracker's wires cross the die to the west edge.
+
+Power
+-----
+
+The macro has one supply net, ``VDD``, and one ground net, ``VSS``. Their pins are the top
+straps of its grid on M9, which run north to south over the whole height. Each net has 33 straps,
+1.6 um wide and 10.8 um apart, from y = 1.071 to 268.929 um. The ``VDD`` straps are centred at
+x = 11.88 + 10.8 i um and the ``VSS`` straps at x = 6.48 + 10.8 i um, for i = 0 to 32, so the
+two nets alternate every 5.4 um. Below them the grid has M8 straps across the die, M7 straps that
+drop onto the tiles' M6 supply pins, and rails with M5 and M6 straps in the spine.
+
+Your chip grid must connect to all 33 straps of each net. Sign-off fed each net over all its
+M9 pin shapes as ideal supplies, so feed each strap at points spread along it. The drop of your
+grid up to the M9 pins is not part of the macro's budget below, and you must count it in the
+chip's budget.
+
+The static IR-drop limit of 3% a rail is shared between the levels, because their drops add. The
+top may drop 2.0% from its M9 pins to its cells, its SRAMs and the tiles' M6 pins, and the tile
+1.0% from its M6 pins to its cells. Sign-off computes the drop at TT (0.70 V) with the power of
+the sustained workload (``+test=workload`` on the final netlist in mode ``func``). Each tile
+draws the power of its sign-off run, and each SRAM the power of its Liberty view plus the 1.5 mW that
+the limits add.
+
+=====================================  ======================  ===============
+Power at the workload, TT              Value                   Run
+=====================================  ======================  ===============
+engine in all                          121.2 mW                signoff-top-07
+eight tiles (8 x 6.86 mW)              54.9 mW                 signoff-top-07
+twelve SRAMs (12 x (2.56 + 1.5) mW)    48.7 mW                 signoff-top-07
+the top's own cells                    17.6 mW                 signoff-top-07
+leakage, included above                1.6 mW                  signoff-top-07
+one tile                               6.86 mW                 signoff-tile-06
+=====================================  ======================  ===============
+
+===========  =====  ===============================  ===============================  ===============
+Level        Limit  Static drop on VDD               Static drop on VSS               Run
+===========  =====  ===============================  ===============================  ===============
+ekf_engine   2.0%   0.300%, 2.10 mV (at u_tile7)     0.277%, 1.94 mV (at u_tile2)     signoff-top-07
+ekf_tile     1.0%   0.287%, 2.01 mV                  0.237%, 1.66 mV                  signoff-tile-06
+===========  =====  ===============================  ===============================  ===============
+
+The drops of the two levels add to at most 0.59% (0.30% + 0.29%) against 3%. The tile's power is
+that of back-to-back batches, with its clock running in every cycle, so these drops hold for the
+sustained workload.
+
+Clock
+-----
+
+``clk`` is one M5 pin on the north edge at x = 179.676 um. The macro's tree runs from it down the
+centre channel to a trunk along the spine. It balances the top's registers, the SRAM clock pins
+and, through each tile's tree, the tile registers within 100 ps across both levels. The tile
+clock pins are therefore reached earlier than the top's registers by the tile's insertion
+delay.
+
+The constraints take the last buffer of your clock tree to be a ``BUFx4_ASAP7_75t_R`` or
+smaller, and time the pin as driven by a ``BUFx4_ASAP7_75t_R``. The Liberty models leave this
+driver out, because a model would count it into each arc, so your timing adds the buffer that
+you place.
+
+The port budgets count from the mean clock arrival at the engine's registers, not from the
+``clk`` pin. Your tree should therefore reach ``clk`` earlier than the neighbours' registers by
+the insertion delay below, so that the engine's port registers and the neighbours' registers
+are clocked together.
+
+==============================================  ==================  ==================  ============================
+Clock arrival after the ``clk`` pin             SS                  FF                  Run
+==============================================  ==================  ==================  ============================
+mean at the top's registers                     357.9 ps            220.7 ps            signoff-top-07
+largest offset of a port register from it       22.3 ps             10.9 ps             signoff-top-07
+all registers and SRAMs of both levels          311.3 to 399.5 ps   194.6 to 240.1 ps   flat timing, signoff-top-07
+tile clock pins                                 190.5 to 231.1 ps   119.5 to 133.7 ps   top-route-10
+mean at a tile's registers after its clk pin    160.6 ps            93.5 ps             signoff-tile-06
+==============================================  ==================  ==================  ============================
+
+The mean at TT is 269.8 ps (signoff-top-07). The range over both levels is taken without
+derates. With 5% derates on its two ends it widens to 123.7 ps at SS and 67.2 ps at FF.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous to ``clk``. It is one M5 pin in the south centre group
+at x = 179.340 um. You may assert and release it at any time, but it must stay low across at
+least two rising edges of ``clk``, and ``clk`` must run meanwhile.
+
+The core enters reset as soon as ``rst_n`` falls. Each of the three port units passes both edges of
+``rst_n`` through a two-flop synchronizer, so the port outputs change only at a rising edge of
+``clk``. No transfer is accepted from the third rising edge after ``rst_n`` falls, and the ports
+accept transfers again from the third rising edge after it rises. Where ``rst_n`` changes close to
+an edge, the ports may differ from each other by one edge. The interface specification, section
+Reset, gives these edges and what a reset drops.
+
+Because ``rst_n`` is synchronized inside, your reset network need not be timed against
+``clk``. The constraints bound the delay from the pin to each synchronizer at 800 ps instead,
+most of a cycle, and cut its hold check, since a sample that misses an edge is taken at the next
+one. The bound is met with 260 ps of slack at SS (signoff-top-07). Sign-off assumes that a
+``BUFx2_ASAP7_75t_R`` drives the pin. Hold ``rst_n`` high while the scan chains shift.
+
+Scan
+----
+
+The macro has sixteen scan chains and one enable, ``scan_en``. Chain k runs from ``scan_in[k]``
+through chain k mod 2 of tile k div 2 (``u_tile0`` to ``u_tile7``), and then through a segment of
+the top's flops to ``scan_out[k]``. Tiles 0 to 3 stand in the north row, so chains 0 to 7 have
+their pins on the north edge, and chains 8 to 15 on the south edge. A tile's chain 0 holds 2,369
+flops and its chain 1 holds 2,368. The top's 11,689 scan flops are cut into segments that lie
+beside their tiles. The ten flops of the reset synchronizers stay out of the chains.
+
+=====  ======  =============  ==========  =========  ======
+Chain  Pins    Tile, chain    Tile flops  Top flops  Length
+=====  ======  =============  ==========  =========  ======
+0      north   u_tile0, 0     2,369       730        3,099
+1      north   u_tile0, 1     2,368       731        3,099
+2      north   u_tile1, 0     2,369       730        3,099
+3      north   u_tile1, 1     2,368       731        3,099
+4      north   u_tile2, 0     2,369       731        3,100
+5      north   u_tile2, 1     2,368       730        3,098
+6      north   u_tile3, 0     2,369       731        3,100
+7      north   u_tile3, 1     2,368       731        3,099
+8      south   u_tile4, 0     2,369       730        3,099
+9      south   u_tile4, 1     2,368       731        3,099
+10     south   u_tile5, 0     2,369       730        3,099
+11     south   u_tile5, 1     2,368       731        3,099
+12     south   u_tile6, 0     2,369       730        3,099
+13     south   u_tile6, 1     2,368       731        3,099
+14     south   u_tile7, 0     2,369       730        3,099
+15     south   u_tile7, 1     2,368       731        3,099
+=====  ======  =============  ==========  =========  ======
+
+The lengths are those of the layout of top-route-10, which signoff-top-07 judged, and a
+simulated shift through each chain of its routed netlist passed. The scan flops have only an
+inverted output, and each one feeds the next flop's scan input from it, so a chain of odd length
+returns its pattern inverted. The gate netlist
+holds the chains as stitched, and your test tool reads their order and inversions from it.
+
+The chains shift in mode ``shift`` at 100 MHz (10 ns) with ``scan_en`` high. ``scan_en`` also
+drives the test enable of the clock gates, so gated registers shift too. Capture runs in mode
+``func`` with ``scan_en`` low. Sign-off holds ``scan_en`` constant in each mode, so none of its
+transitions is timed. The layout built its network to settle within one 1,111 ps cycle, which
+sign-off does not check, so change it only while ``clk`` is stopped.
+
+Port budgets
+------------
+
+Each budget is the delay outside the macro, counted from the mean clock arrival at the engine's
+registers. An input must arrive within its maximum and stay stable until that arrival (minimum
+0 ps). An output leaves the receiver its maximum and changes no earlier than that arrival.
+Inputs are timed as driven by the cell in the last column and outputs with the load given there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 18 14 22
+
+   * - Ports
+     - Dir
+     - ``func``, max / min
+     - ``shift``, max / min
+     - Driver or load
+   * - ``meas_valid``, ``meas_data``, ``meas_first``
+     - in
+     - 555 / 0 ps
+     - 5,000 / 0 ps
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``meas_ready``
+     - out
+     - 555 / 0 ps
+     - 5,000 / 0 ps
+     - 5 fF
+   * - ``res_ready``
+     - in
+     - 445 / 0 ps
+     - 5,000 / 0 ps
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``res_valid``, ``res_data``, ``res_first``
+     - out
+     - 445 / 0 ps
+     - 5,000 / 0 ps
+     - 5 fF
+   * - ``cov_req_valid``, ``cov_req_write``, ``cov_req_addr``, ``cov_req_data``,
+       ``cov_rsp_ready``
+     - in
+     - 445 / 0 ps
+     - 5,000 / 0 ps
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``cov_req_ready``, ``cov_rsp_valid``, ``cov_rsp_data``
+     - out
+     - 445 / 0 ps
+     - 5,000 / 0 ps
+     - 5 fF
+   * - ``scan_in``
+     - in
+     - 555 / 0 ps
+     - 5,000 / 0 ps
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``scan_out``
+     - out
+     - 555 / 0 ps
+     - 5,000 / 0 ps
+     - 5 fF
+   * - ``scan_en``
+     - in
+     - held at 0
+     - held at 1
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``rst_n``
+     - in
+     - asynchronous, 800 ps from the pin to the synchronizers
+     - as ``func``
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``clk``
+     - in
+     - 1,111 ps period
+     - 10 ns period
+     - ``BUFx4_ASAP7_75t_R``
+
+The clock uncertainty is 33 ps for setup and 8 ps for hold in both modes, and the macro is timed
+with 5% on-chip variation. The table below gives the slack that these budgets left.
+
+========================================  ===================  ===========================
+Slack                                     Value                Run
+========================================  ===================  ===========================
+setup, ``func``, SS                       +93.0 ps             signoff-top-07
+hold, ``func`` and ``shift``, FF          +9.9 ps              signoff-top-07
+output setup at a port, ``func``, SS      +162.7 ps            signoff-top-07
+output hold at a port, FF                 +77.6 ps             signoff-top-07
+setup at SS across both levels            +39.0 ps             flat timing, signoff-top-07
+hold at FF across both levels             +3.3 ps              flat timing, signoff-top-07
+tile setup at SS, hold at FF              +39.0 ps, +8.5 ps    signoff-tile-06
+========================================  ===================  ===========================
+
+Routing over the macro
+----------------------
+
+The macro routes its signals on M2 to M7 and has no signal wire on M8 or M9. Its grid uses M1,
+M2 and M5 to M9, and its M7, M8 and M9 straps cover the whole outline. Route no chip signal over
+the macro on any layer up to M9, and place no chip cell inside the outline. M8 and M9 over the
+macro carry power only, and your grid reaches the macro only through the M9 pins.
+
+SRAM timing
+-----------
+
+The kit gives ``fakeram_256x64`` a Liberty view at the typical corner only. The constraints
+derate its cell delays by 10% (0.90 early, 1.10 late) in place of the 5% on-chip variation, to
+stand for the missing slow and fast views. Each timing figure that includes an SRAM path is
+therefore an estimate, and so are the SRAMs' share of the power and the IR drop. The kit's SRAM
+has no layout, so its cell is empty in the merged GDS. When the production memory is chosen,
+you must merge its layout, time the macro again with its slow and fast views, and drop the 10%
+derate.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels into ``build/handoff/ekf_engine/`` and
+``build/handoff/ekf_tile/``. The constraints in the hand-off stand alone and need no file of the
+sign-off command. Each mode has one file for each corner, because the port budgets count from the
+mean clock arrival at the level's registers, which differs by corner, and the files hold it as
+numbers.
+
+==================================  =================================  =================================
+View                                ``ekf_engine``                     ``ekf_tile``
+==================================  =================================  =================================
+GDS                                 merged with the tile's GDS         the tile alone
+LEF abstract                        yes                                yes
+Liberty timing model                SS and FF                          SS, TT and FF
+gate netlist with the scan chains   yes                                yes
+SPEF                                slow and fast extraction corners   slow and fast extraction corners
+SDC                                 ``func`` and ``shift``, each at    ``func`` and ``shift``, each at
+                                    SS and at FF                       SS and at FF
+==================================  =================================  =================================
+
+The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C. The kit
+has one set of extraction rules, so sign-off found the same wire capacitance at the slow and fast
+corners (204.2 pF, signoff-top-07), and the two SPEF files can be expected to agree. The text views
+of both levels (LEF, Liberty and SDC) are kept under ``views/`` in the repository, and ``make
+handoff-views`` refreshes them from a new build. ``make check-timing-model`` compares the top's
+Liberty model with timing on the routed netlist.
+
+The tile is 76.14 x 76.14 um with its 420 signal pins on M5 along its south edge, 0.096 um apart.
+Its supply pins are horizontal M6 straps, 0.288 um wide, 13 of ``VDD`` and 14 of ``VSS``. Its
+budgets leave 778 ps outside on each port in ``func`` and 5,000 ps in ``shift``, with a
+``BUFx2_ASAP7_75t_R`` driver, a 3 fF load and a ``BUFx4_ASAP7_75t_R`` on ``clk``, because the
+top's registers sit at the tile's edge.
