@@ -5,13 +5,13 @@ handoff-01: hand-off views of both levels
 finished routed database: the GDS, the LEF abstract, Liberty models at SS and FF (and TT for the
 tile), the gate netlist with its scan chains, the parasitics at the slow and fast extraction
 corners, and the constraints of each mode. The abstracts, models and constraints are committed in
-``views/`` by ``make handoff-views``. The run was made at 4 threads into a build folder of its own.
-The engine's views come from its present layout (``13_finish``, +78.8 ps setup at SS and +10.0 ps
-hold at FF in the flow's report), and the tile's from its layout as rebuilt during the run
-(``12_finish``, +20.7 ps and +8.3 ps). The engine's six router sessions took 38 s and the tile's
-15 s. A second build of every text view into another folder was equal byte for byte, and the
-tile's models and abstract are equal, past their first line, to the ones that the tile's own rule
-wrote from the same layout at 8 threads.
+``views/`` by ``make handoff-views``. The scripts were developed at 4 threads on the layouts of
+top-route-09 and the tile as then rebuilt. The committed views were then written at the default
+8 threads from the final layouts (top-route-10, +82.9 ps setup at SS and +10.5 ps hold at FF in
+the flow's report, and tile-route-05, +20.7 ps and +8.3 ps), which signoff-top-07 and
+signoff-tile-06 signed off, and a clean checkout of cfb825e built every text view equal to the
+committed one, byte for byte (release-1.0). The engine's six router sessions took 38 s and the
+tile's 15 s.
 
 Constraints
 -----------
@@ -106,10 +106,11 @@ view holds a date. The sign-off command's rebuilt check passed on the tile, 8 of
 failed on a built constraint file with its setup uncertainty changed. The engine's configuration
 was only validated.
 
-Not run or not checked: the engine's rebuilt check; the engine's views from the present revision
-of ``flow/handoff_sdc.tcl``, whose output for the tile is unchanged from the one that wrote them;
-the views at 8 threads, apart from the tile's models; the model check in shift mode and on
-``rst_n``, whose bound is a maximum delay from the pin; the GDS, which is copied. The kit has one
-set of extraction rules, so the slow and fast SPEF hold the same parasitics. The tile's layout was
-rebuilt during the run, so the engine's views rest on the tile before that change, and all views
-are written again from the final layouts.
+On the final layouts both checks passed again in ``make signoff-checks`` (signoff-top-07): every
+hand-off constraint file within 10 ps of the project's, and the top's models within 2.83 ps of the
+routed netlist. The sign-off command's rebuilt check passed at both levels in signoff-tile-06
+and signoff-top-07.
+
+Not run or not checked: the model check in shift mode and on ``rst_n``, whose bound is a maximum
+delay from the pin, and the GDS, which is copied. The kit has one set of extraction rules, so the
+slow and fast SPEF hold the same parasitics.

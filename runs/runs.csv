@@ -72,3 +72,7 @@ top-route-10,2026-12-20,93ae0f5,ekf_engine,fill,82.9,0.0,10.5,18,0,73313,10729.2
 signoff-tile-06,2026-12-20,15996d5,ekf_tile,sign-off,39.0,0.0,8.5,0,0,23523,3665.0
 signoff-top-07,2026-12-20,76cbd3b,ekf_engine,sign-off,93.0,0.0,9.9,,0,73313,10729.2
 signoff-tile-07,2026-12-20,dbd729e,ekf_tile,release run,39.0,0.0,8.5,0,0,23523,3665.0
+signoff-top-08-first,2026-12-20,5b62710,ekf_engine,release run (levels failed: the tile's GDS written again after its run),93.0,0.0,9.9,,0,73313,10729.2
+signoff-tile-08,2026-12-20,cfb825e,ekf_tile,release run,39.0,0.0,8.5,0,0,23523,3665.0
+signoff-top-08,2026-12-20,cfb825e,ekf_engine,release run,93.0,0.0,9.9,,0,73313,10729.2
+make-signoff-02,2026-12-20,cfb825e,both,release 1.0 from a clean checkout,93.0,0.0,9.9,,0,73313,10729.2

@@ -11,7 +11,10 @@ tile `ekf_tile`, each with two FP32 fused multiply-add lanes.
 ![The routed top level, eight tiles around the spine of SRAMs and central logic](doc/images/ekf_engine.png)
 
 Both levels are signed off: the sign-off command ends SIGNOFF PASS on the tile (signoff-tile-06)
-and on the top (signoff-top-07), with the specification's limits as they stand at RTL freeze. The table gives each target with the measured figure, the
+and on the top (signoff-top-07), with the specification's limits as they stand at RTL freeze.
+Release 1.0 is commit cfb825e, tagged `v1.0`. Both levels passed `signoff run --release` on it
+(signoff-tile-08, signoff-top-08), and `make signoff` and `make handoff` from a clean checkout of
+it rebuilt both levels and every view and reproduced these results (release-1.0). The table gives each target with the measured figure, the
 run and the commit that made it, and whether it is closed. What stays open is listed below it.
 
 The RTL is frozen at commit 609a52f. A later change to `rtl/` names its reason, a run report,
@@ -32,6 +35,8 @@ bypass only for three lanes, for review findings R-03 and R-04.
 | Top outline | at most 97,200 um2 | 97,190 um2 (360 x 270 um) | signoff-top-07, 76cbd3b | closed |
 | Tile utilization | 62% | 61.2% after the scan swap, 67.4% with the tree and repair | tile-route-05, 93ae0f5 | closed |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +39.0 ps SS, hold +8.5 ps FF, IR drop 0.29% (limit 1.0%), 0 DRC | signoff-tile-06, 15996d5 | closed |
+| Tile release | `signoff run --release` passes | SIGNOFF PASS, 29 checks, figures within 2% of the record | signoff-tile-08, cfb825e | closed |
+| Top release | `signoff run --release` passes | SIGNOFF PASS, 31 checks, levels and figures within 2% of the record | signoff-top-08, cfb825e | closed |
 | Top routing | no router violation | 0 violations; the eco stage found nothing to repair | top-route-10, 93ae0f5 | closed |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +93.0 ps SS, hold +9.9 ps FF, IR drop 0.30% (limit 2.0%), 0 DRC, levels, goals | signoff-top-07, 76cbd3b | closed |
 | Top timing, flat across both levels | 1,111 ps at SS, hold at FF | setup +39.0 ps SS, hold +3.3 ps FF, both modes, with each tile's parasitics | `make signoff-checks` on signoff-top-07 | closed |
