@@ -90,6 +90,11 @@ def record(build, instance, threads):
     return trace
 
 
+def is_step(line):
+    """A STEP command outside reset, in a stimulus line."""
+    return not line >> 349 & 1 and line & 1 and (line >> 1 & 3) == OP_STEP
+
+
 def read_trace(path):
     edges = []
     with open(path) as handle:
@@ -114,11 +119,7 @@ def replay(edges):
     if first_reset is None:
         fail("the trace holds no reset")
 
-    def is_step(edge):
-        line = edge["line"]
-        return not edge["reset"] and line & 1 and (line >> 1 & 3) == OP_STEP
-
-    first_step = next((i for i in range(first_reset, len(edges)) if is_step(edges[i])), None)
+    first_step = next((i for i in range(first_reset, len(edges)) if is_step(edges[i]["line"])), None)
     if first_step is None:
         fail("the trace holds no STEP command")
 
@@ -189,7 +190,7 @@ def main():
     os.makedirs(options.out, exist_ok=True)
     write(options.out, "workload", stimulus, expected)
     resets = sum(1 for edge in kept if edge["reset"])
-    steps = sum(1 for line in stimulus if line & 1 and (line >> 1 & 3) == OP_STEP and not line >> 349 & 1)
+    steps = sum(1 for line in stimulus if is_step(line))
     print("workload: %d cycles (%d in reset, %d clock stops joined), %d STEP commands, %d jobs drained"
           % (len(stimulus), resets, gaps, steps, jobs))
     print("  %d words checked, %d grants while no word is shown, engine cycles %d to %d"
