@@ -39,15 +39,15 @@ bypass only for three lanes, for review findings R-03 and R-04.
 | Top release | `signoff run --release` passes | SIGNOFF PASS, 31 checks, levels and figures within 2% of the record | signoff-top-08, cfb825e | closed |
 | Top routing | no router violation | 0 violations; the eco stage found nothing to repair | top-route-10, 93ae0f5 | closed |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +93.0 ps SS, hold +9.9 ps FF, IR drop 0.30% (limit 2.0%), 0 DRC, levels, goals | signoff-top-07, 76cbd3b | closed |
-| Top timing, flat across both levels | 1,111 ps at SS, hold at FF | setup +39.0 ps SS, hold +3.3 ps FF, both modes, with each tile's parasitics | `make signoff-checks` on signoff-top-07 | closed |
-| Clock balance across both levels | 100 ps | 88.2 ps at SS, 45.5 ps at FF without derates; 123.7 and 67.2 ps with 5% derates on the extremes | `make signoff-checks` on signoff-top-07 | closed |
-| Static IR drop, with the tiles' load | 2.0% at the top, 1.0% in the tile | 0.30% and 0.29%, each tile counted with its 6.86 mW in back-to-back batches | signoff-top-07, signoff-tile-06 | closed |
-| Mutants, engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; survivors 23 and 106 proved equal to the RTL, 6, 19 and 104 argued | signoff-top-07; `make prove-survivors` (mutants-01) | closed, three argued |
-| Mutants, tile | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; survivor 11 argued | signoff-tile-06 | closed, one argued |
-| SLVT share | 28% of cells per level | 0% (the flow uses LVT and RVT only) | `make signoff-checks` on signoff-tile-06 and signoff-top-07 | closed |
-| Floorplan and scan targets | pin sides, orientation, channels at most 10 um, chains | all items pass at both levels, 313 ports, 16 chains of 3,098 to 3,100 flops | `make signoff-checks` on signoff-top-07 | closed |
-| Bank read to tile operand | 4 cycles | exactly 4, by RTL assertion in every bench run and on the routed netlists | bench, `scripts/bank_bound.tcl` on signoff-top-07 | closed |
-| Hand-off views | every view from `make handoff`, models true to the routed netlist | LEF, Liberty, SDC committed in `views/` and equal to the built ones; the top's models within 2.8 ps of the routed netlist (tolerance 10 ps) | handoff-01; signoff-top-07 (rebuilt) | closed |
+| Top timing, flat across both levels | 1,111 ps at SS, hold at FF | setup +39.0 ps SS, hold +3.3 ps FF, both modes, with each tile's parasitics | `make signoff-checks` on signoff-top-07, 76cbd3b | closed |
+| Clock balance across both levels | 100 ps | 88.2 ps at SS, 45.5 ps at FF without derates; 123.7 and 67.2 ps with 5% derates on the extremes | `make signoff-checks` on signoff-top-07, 76cbd3b | closed |
+| Static IR drop, with the tiles' load | 2.0% at the top, 1.0% in the tile | 0.30% and 0.29%, each tile counted with its 6.86 mW in back-to-back batches | signoff-top-07, 76cbd3b; signoff-tile-06, 15996d5 | closed |
+| Mutants, engine | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20; survivors 23 and 106 proved equal to the RTL, 6, 19 and 104 argued | signoff-top-07, 76cbd3b; `make prove-survivors` (mutants-01), 75bdbbd | closed, three argued |
+| Mutants, tile | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20; survivor 11 argued | signoff-tile-06, 15996d5 | closed, one argued |
+| SLVT share | 28% of cells per level | 0% (the flow uses LVT and RVT only) | `make signoff-checks` on signoff-tile-06 and signoff-top-07, 76cbd3b | closed |
+| Floorplan and scan targets | pin sides, orientation, channels at most 10 um, chains | all items pass at both levels, 313 ports, 16 chains of 3,098 to 3,100 flops | `make signoff-checks` on signoff-top-07, 76cbd3b | closed |
+| Bank read to tile operand | 4 cycles | exactly 4, by RTL assertion in every bench run and on the routed netlists | bench, `scripts/bank_bound.tcl` on signoff-top-07, 76cbd3b | closed |
+| Hand-off views | every view from `make handoff`, models true to the routed netlist | LEF, Liberty, SDC committed in `views/` and equal to the built ones; the top's models within 2.8 ps of the routed netlist (tolerance 10 ps) | handoff-01, eccfd9b; signoff-top-07 (rebuilt), 76cbd3b | closed |
 
 Figures that include an SRAM path rest on the kit's typical-only SRAM view with a 10% derate, so
 they are estimates. The tile's power is that of its own bench's replay of the engine's workload,
