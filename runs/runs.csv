@@ -76,3 +76,6 @@ signoff-top-08-first,2026-12-20,5b62710,ekf_engine,release run (levels failed: t
 signoff-tile-08,2026-12-20,cfb825e,ekf_tile,release run,39.0,0.0,8.5,0,0,23523,3665.0
 signoff-top-08,2026-12-20,cfb825e,ekf_engine,release run,93.0,0.0,9.9,,0,73313,10729.2
 make-signoff-02,2026-12-20,cfb825e,both,release 1.0 from a clean checkout,93.0,0.0,9.9,,0,73313,10729.2
+tile-norel-01,2026-12-20,5abb4cb,ekf_tile,coverage and mutants without the extra bench (mutants failed 22 of 30 and 12 of 20),,,,,,,
+mutants-01,2026-12-20,75bdbbd,both,proofs of mutant survivors (23 and 106 proved; 6 19 104 and tile 11 argued),,,,,,,
+handoff-01,2026-12-20,eccfd9b,both,hand-off views and their checks,,,,,,,

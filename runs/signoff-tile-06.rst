@@ -7,7 +7,7 @@ signoff/ekf_tile.toml -j 10 --record`` at 15996d5.
 
 Since that commit the tile's main bench is its own bench, whose first run replays the engine's
 workload at the tile's ports (R-06). A run of the coverage and mutants checks without the
-tile's extra bench, as a release judges them, had caught only 22 of 30 mutants and 12 of 20 in
+tile's extra bench, as a release judges them (tile-norel-01), had caught only 22 of 30 mutants and 12 of 20 in
 control, since the engine never puts those conditions on the tile's ports. With the tile bench
 as the main bench the run caught 29 of 30 and 20 of 20.
 
