@@ -111,6 +111,9 @@ include flow/ekf_tile/backend.mk
 # the engine's layout
 include flow/ekf_engine/rules.mk
 
+# release 1.1, the ECO on the routed top
+include eco/eco1.mk
+
 # hand-off views of both levels
 include handoff.mk
 
