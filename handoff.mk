@@ -10,53 +10,55 @@ HANDOFF_SCRIPTS = flow/handoff_load.tcl flow/handoff_views.tcl
 
 .PHONY: handoff handoff-engine handoff-tile handoff-views handoff-sdc-check check-timing-model
 
-# $(call handoff_level,level,finished database,build folder,constraints,model corners)
+# $(call handoff_level,level,finished database,build folder,constraints,model corners[,release,session variables])
+# A later release names its folder (1.1/), which its views take under the hand-off folder and
+# views/, and its variables in their names: $(1.1/ekf_engine_HANDOFF).
 define handoff_level
-$(1)_HANDOFF = $(HANDOFF_DIR)/$(1)
-$(1)_TEXT_VIEWS = $(1)/$(1).lef $(5:%=$(1)/$(1)_%.lib) \
-	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_CORNERS:%=$(1)/$(1)_$(mode)_%.sdc))
-$(1)_HANDOFF_FILES = $$($(1)_TEXT_VIEWS:%=$(HANDOFF_DIR)/%) $$($(1)_HANDOFF)/$(1).gds $$($(1)_HANDOFF)/$(1).v \
-	$(HANDOFF_SDC_CORNERS:%=$$($(1)_HANDOFF)/$(1)_%.spef)
-$(1)_HANDOFF_RUN = HANDOFF_LEVEL=$(1) HANDOFF_OUT=$$($(1)_HANDOFF) $(ROUTER_RUN)
+$(6)$(1)_HANDOFF = $(HANDOFF_DIR)/$(6)$(1)
+$(6)$(1)_TEXT_VIEWS = $(6)$(1)/$(1).lef $(5:%=$(6)$(1)/$(1)_%.lib) \
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_CORNERS:%=$(6)$(1)/$(1)_$(mode)_%.sdc))
+$(6)$(1)_HANDOFF_FILES = $$($(6)$(1)_TEXT_VIEWS:%=$(HANDOFF_DIR)/%) $$($(6)$(1)_HANDOFF)/$(1).gds $$($(6)$(1)_HANDOFF)/$(1).v \
+	$(HANDOFF_SDC_CORNERS:%=$$($(6)$(1)_HANDOFF)/$(1)_%.spef)
+$(6)$(1)_HANDOFF_RUN = $(if $(7),$(7) )HANDOFF_LEVEL=$(1) HANDOFF_OUT=$$($(6)$(1)_HANDOFF) $(ROUTER_RUN)
 
 # GDS: the level's merged layout as it stands
-$$($(1)_HANDOFF)/$(1).gds: $(3)/final.gds
+$$($(6)$(1)_HANDOFF)/$(1).gds: $(3)/final.gds
 	@mkdir -p $$(@D)
 	@echo "handoff: $(1) GDS"
 	@cp $(3)/final.gds $$@
 
 # abstract
-$$($(1)_HANDOFF)/$(1).lef: $(2) $(HANDOFF_SCRIPTS)
+$$($(6)$(1)_HANDOFF)/$(1).lef: $(2) $(HANDOFF_SCRIPTS)
 	@echo "handoff: $(1) abstract"
 	@mkdir -p $$(@D)/work
-	@HANDOFF_VIEW=abstract CORNERS=ss $$($(1)_HANDOFF_RUN) -log $$(@D)/work/abstract.log flow/handoff_views.tcl > /dev/null \
+	@HANDOFF_VIEW=abstract CORNERS=ss $$($(6)$(1)_HANDOFF_RUN) -log $$(@D)/work/abstract.log flow/handoff_views.tcl > /dev/null \
 		|| { tail -20 $$(@D)/work/abstract.log; exit 1; }
 
 # timing models, each corner in a session of its own, from constraints without driving cells
-$$($(1)_HANDOFF)/work/$(1)_model.sdc: $(4)
+$$($(6)$(1)_HANDOFF)/work/$(1)_model.sdc: $(4)
 	@mkdir -p $$(@D)
 	@grep -v 'set_driving_cell' $$< > $$@
 
-$$($(1)_HANDOFF)/$(1)_%.lib: $(2) $$($(1)_HANDOFF)/work/$(1)_model.sdc $(HANDOFF_SCRIPTS)
+$$($(6)$(1)_HANDOFF)/$(1)_%.lib: $(2) $$($(6)$(1)_HANDOFF)/work/$(1)_model.sdc $(HANDOFF_SCRIPTS)
 	@echo "handoff: $(1) timing model at $$*"
-	@HANDOFF_VIEW=liberty CORNERS=$$* HANDOFF_SDC=$$($(1)_HANDOFF)/work/$(1)_model.sdc \
-		$$($(1)_HANDOFF_RUN) -log $$(@D)/work/liberty_$$*.log flow/handoff_views.tcl > /dev/null \
+	@HANDOFF_VIEW=liberty CORNERS=$$* HANDOFF_SDC=$$($(6)$(1)_HANDOFF)/work/$(1)_model.sdc \
+		$$($(6)$(1)_HANDOFF_RUN) -log $$(@D)/work/liberty_$$*.log flow/handoff_views.tcl > /dev/null \
 		|| { tail -20 $$(@D)/work/liberty_$$*.log; exit 1; }
 	@grep '^handoff:' $$(@D)/work/liberty_$$*.log
 
 # netlist with its scan chains, and parasitics
-$$($(1)_HANDOFF)/$(1).v $(HANDOFF_SDC_CORNERS:%=$$($(1)_HANDOFF)/$(1)_%.spef) &: $(2) $(HANDOFF_SCRIPTS)
+$$($(6)$(1)_HANDOFF)/$(1).v $(HANDOFF_SDC_CORNERS:%=$$($(6)$(1)_HANDOFF)/$(1)_%.spef) &: $(2) $(HANDOFF_SCRIPTS)
 	@echo "handoff: $(1) netlist and parasitics"
-	@mkdir -p $$($(1)_HANDOFF)/work
-	@HANDOFF_VIEW=netlist CORNERS=ss $$($(1)_HANDOFF_RUN) -log $$($(1)_HANDOFF)/work/netlist.log flow/handoff_views.tcl > /dev/null \
-		|| { tail -20 $$($(1)_HANDOFF)/work/netlist.log; exit 1; }
+	@mkdir -p $$($(6)$(1)_HANDOFF)/work
+	@HANDOFF_VIEW=netlist CORNERS=ss $$($(6)$(1)_HANDOFF_RUN) -log $$($(6)$(1)_HANDOFF)/work/netlist.log flow/handoff_views.tcl > /dev/null \
+		|| { tail -20 $$($(6)$(1)_HANDOFF)/work/netlist.log; exit 1; }
 
 # constraints of each mode at each corner, with the port budgets' reference in numbers
-$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_CORNERS:%=$$($(1)_HANDOFF)/$(1)_$(mode)_%.sdc)): \
-$$($(1)_HANDOFF)/$(1)_%.sdc: $(2) $(4) $(HANDOFF_SCRIPTS) flow/handoff_sdc.tcl
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_CORNERS:%=$$($(6)$(1)_HANDOFF)/$(1)_$(mode)_%.sdc)): \
+$$($(6)$(1)_HANDOFF)/$(1)_%.sdc: $(2) $(4) $(HANDOFF_SCRIPTS) flow/handoff_sdc.tcl
 	@echo "handoff: $(1) constraints $$*"
 	@mkdir -p $$(@D)/work
-	@stem=$$*; SIGNOFF_MODE=$$$${stem%_*} CORNERS=$$$${stem##*_} $$($(1)_HANDOFF_RUN) -log $$(@D)/work/sdc_$$*.log \
+	@stem=$$*; SIGNOFF_MODE=$$$${stem%_*} CORNERS=$$$${stem##*_} $$($(6)$(1)_HANDOFF_RUN) -log $$(@D)/work/sdc_$$*.log \
 		flow/handoff_sdc.tcl > /dev/null || { tail -20 $$(@D)/work/sdc_$$*.log; exit 1; }
 	@grep '^handoff:' $$(@D)/work/sdc_$$*.log
 endef
@@ -72,21 +74,26 @@ handoff: handoff-engine handoff-tile
 # first. This copies the ones just built over them.
 HANDOFF_TEXT_VIEWS = $(ekf_engine_TEXT_VIEWS) $(ekf_tile_TEXT_VIEWS)
 
+# Each release's target names its own views in COPIED_VIEWS and shares the recipe.
+handoff-views: COPIED_VIEWS = $(HANDOFF_TEXT_VIEWS)
 handoff-views: $(HANDOFF_TEXT_VIEWS:%=$(HANDOFF_DIR)/%)
-	@for view in $(HANDOFF_TEXT_VIEWS); do \
+
+handoff-views handoff-views-1.1:
+	@for view in $(COPIED_VIEWS); do \
 		mkdir -p views/$$(dirname $$view) && cp $(HANDOFF_DIR)/$$view views/$$view || exit 1; \
 	done
-	@echo "handoff: $(words $(HANDOFF_TEXT_VIEWS)) views copied to views/"
+	@echo "handoff: $(words $(COPIED_VIEWS)) views copied to views/"
 
 # The timer alone reads each hand-off constraint file with the netlist, the models and the
 # parasitics, and every port must keep the slack that the project's constraints give it. The
 # engine's netlist takes the tile's models that its layout was built with.
 TIMER ?= sta
 
+# $(call handoff_check,level,constraints[,release])
 define handoff_check
-$$($(1)_HANDOFF)/work/check_%.passed: $$($(1)_HANDOFF)/$(1)_%.sdc $$($(1)_HANDOFF)/$(1).v flow/handoff_check.tcl
+$$($(3)$(1)_HANDOFF)/work/check_%.passed: $$($(3)$(1)_HANDOFF)/$(1)_%.sdc $$($(3)$(1)_HANDOFF)/$(1).v flow/handoff_check.tcl
 	@echo "handoff: $(1) constraints $$* in the timer"
-	@stem=$$*; export HANDOFF_LEVEL=$(1) HANDOFF_OUT=$$($(1)_HANDOFF) CHECK_TILE_MODELS=$(TOP_DIR) CORNER=$$$${stem##*_}; \
+	@stem=$$*; export HANDOFF_LEVEL=$(1) HANDOFF_OUT=$$($(3)$(1)_HANDOFF) CHECK_TILE_MODELS=$(TOP_DIR) CORNER=$$$${stem##*_}; \
 	SIGNOFF_MODE=$$$${stem%_*} CHECK_SDC=$(2) CHECK_SLACKS=$$(@D)/check_$$*.project \
 		$(TIMER) -no_splash -exit flow/handoff_check.tcl > $$(@D)/check_$$*_project.log 2>&1 \
 		|| { grep '^check:' $$(@D)/check_$$*_project.log; exit 1; }; \
@@ -110,11 +117,80 @@ TIMING_MODEL_DIR ?= $(HANDOFF_DIR)/check_timing_model
 TIMING_MODEL_SS ?= $(ekf_engine_HANDOFF)/ekf_engine_ss.lib
 TIMING_MODEL_FF ?= $(ekf_engine_HANDOFF)/ekf_engine_ff.lib
 
-check-timing-model: $(ekf_engine_HANDOFF)/ekf_engine.v $(ekf_engine_HANDOFF)/ekf_engine.lef \
-		$(HANDOFF_SDC_CORNERS:%=$(ekf_engine_HANDOFF)/ekf_engine_func_%.sdc) \
-		$(filter $(HANDOFF_DIR)/%,$(TIMING_MODEL_SS) $(TIMING_MODEL_FF))
-	@mkdir -p $(TIMING_MODEL_DIR)
-	@CHECK_HANDOFF=$(ekf_engine_HANDOFF) CHECK_DIR=$(TIMING_MODEL_DIR) CHECK_MODEL_SS=$(TIMING_MODEL_SS) \
-		CHECK_MODEL_FF=$(TIMING_MODEL_FF) $(ROUTER_RUN) scripts/check_timing_model.tcl 2>&1 \
-		| grep -E '^(timing model|PASS|FAIL|TIMING_MODEL)' | tee $(TIMING_MODEL_DIR)/check.log
-	@grep -q '^TIMING_MODEL PASS' $(TIMING_MODEL_DIR)/check.log
+# $(call timing_model_check,target,hand-off folder,check folder,SS model,FF model[,session variables])
+# gives a release's target its inputs and the variables of the recipe that the releases share.
+define timing_model_check
+$(1): $(2)/ekf_engine.v $(2)/ekf_engine.lef \
+		$(HANDOFF_SDC_CORNERS:%=$(2)/ekf_engine_func_%.sdc) \
+		$(filter $(HANDOFF_DIR)/%,$(4) $(5))
+$(1): TIMING_CHECK_HANDOFF = $(2)
+$(1): TIMING_CHECK_DIR = $(3)
+$(1): TIMING_CHECK_SS = $(4)
+$(1): TIMING_CHECK_FF = $(5)
+$(1): TIMING_CHECK_SESSION = $(6)
+endef
+
+$(eval $(call timing_model_check,check-timing-model,$(ekf_engine_HANDOFF),$(TIMING_MODEL_DIR),$(TIMING_MODEL_SS),$(TIMING_MODEL_FF)))
+
+check-timing-model check-timing-model-1.1:
+	@mkdir -p $(TIMING_CHECK_DIR)
+	@$(TIMING_CHECK_SESSION:%=% )CHECK_HANDOFF=$(TIMING_CHECK_HANDOFF) CHECK_DIR=$(TIMING_CHECK_DIR) CHECK_MODEL_SS=$(TIMING_CHECK_SS) \
+		CHECK_MODEL_FF=$(TIMING_CHECK_FF) $(ROUTER_RUN) scripts/check_timing_model.tcl 2>&1 \
+		| grep -E '^(timing model|PASS|FAIL|TIMING_MODEL)' | tee $(TIMING_CHECK_DIR)/check.log
+	@grep -q '^TIMING_MODEL PASS' $(TIMING_CHECK_DIR)/check.log
+
+# Release 1.1
+# The release changes the engine alone, by an ECO on 1.0's routed database. Its views are written
+# from the ECO folder's finished database by the same rules as 1.0's, into 1.1/ under the hand-off
+# folder, and the tile keeps its 1.0 views.
+ECO1_DIR ?= build/ekf_engine_eco1
+ECO1_TILE_VIEWS = ekf_tile.lef ekf_tile_ss.lib ekf_tile_ff.lib
+ECO1_TILE_CHECK = $(HANDOFF_DIR)/1.1/ekf_engine/work/tile_views.same
+
+.PHONY: handoff-1.1 handoff-views-1.1 handoff-sdc-check-1.1 check-timing-model-1.1 compare-lef-1.1 compare-liberty-1.1
+
+# Check that the ECO folder holds the tile views that 1.0's layout read. The 1.1 models are written
+# with them, and the checks time the tiles with 1.0's models, so every view of 1.1 waits for this.
+$(ECO1_TILE_CHECK): $(ECO1_TILE_VIEWS:%=$(ECO1_DIR)/%)
+	@mkdir -p $(@D)
+	@for view in $(ECO1_TILE_VIEWS); do \
+		cmp -s $(TOP_DIR)/$$view $(ECO1_DIR)/$$view \
+			|| { echo "handoff: $(ECO1_DIR)/$$view is not the $(TOP_DIR)/$$view of 1.0"; exit 1; }; \
+	done
+	@echo "handoff: $(ECO1_DIR) holds the tile views of 1.0"
+	@touch $@
+
+$(eval $(call handoff_level,ekf_engine,$(ECO1_DIR)/final.def $(ECO1_TILE_CHECK),$(ECO1_DIR),constraints/ekf_engine.sdc,ss ff,1.1/,ENGINE_BUILD=$(ECO1_DIR)))
+$(eval $(call handoff_check,ekf_engine,constraints/ekf_engine.sdc,1.1/))
+
+handoff-1.1: $(1.1/ekf_engine_HANDOFF_FILES)
+
+handoff-views-1.1: COPIED_VIEWS = $(1.1/ekf_engine_TEXT_VIEWS)
+handoff-views-1.1: $(1.1/ekf_engine_TEXT_VIEWS:%=$(HANDOFF_DIR)/%)
+
+handoff-sdc-check-1.1: $(foreach mode,$(HANDOFF_MODES),\
+	$(HANDOFF_SDC_CORNERS:%=$(1.1/ekf_engine_HANDOFF)/work/check_$(mode)_%.passed))
+
+# the 1.1 models against the ECO's routed netlist
+ECO1_TIMING_MODEL_DIR ?= $(HANDOFF_DIR)/1.1/check_timing_model
+ECO1_TIMING_MODEL_SS ?= $(1.1/ekf_engine_HANDOFF)/ekf_engine_ss.lib
+ECO1_TIMING_MODEL_FF ?= $(1.1/ekf_engine_HANDOFF)/ekf_engine_ff.lib
+
+$(eval $(call timing_model_check,check-timing-model-1.1,$(1.1/ekf_engine_HANDOFF),$(ECO1_TIMING_MODEL_DIR),\
+	$(ECO1_TIMING_MODEL_SS),$(ECO1_TIMING_MODEL_FF),ENGINE_BUILD=$(ECO1_DIR)))
+
+# Compare the 1.1 abstract and models with the committed views of 1.0. The abstract must keep every
+# pin and the outline. The models' differences are listed and not failed, since the ECO changes
+# logic behind the ports.
+ECO1_COMPARE = $(HANDOFF_DIR)/1.1/compare
+
+compare-lef-1.1: views/ekf_engine/ekf_engine.lef $(1.1/ekf_engine_HANDOFF)/ekf_engine.lef
+	@mkdir -p $(ECO1_COMPARE)
+	@python3 scripts/compare_lef.py $^ | tee $(ECO1_COMPARE)/lef.txt; exit $${PIPESTATUS[0]}
+
+compare-liberty-1.1: $(1.1/ekf_engine_HANDOFF)/ekf_engine_ss.lib $(1.1/ekf_engine_HANDOFF)/ekf_engine_ff.lib
+	@mkdir -p $(ECO1_COMPARE)
+	@for corner in ss ff; do \
+		python3 scripts/compare_liberty.py views/ekf_engine/ekf_engine_$$corner.lib \
+			$(1.1/ekf_engine_HANDOFF)/ekf_engine_$$corner.lib --out $(ECO1_COMPARE)/liberty_$$corner.txt || exit 1; \
+	done
