@@ -4,10 +4,12 @@
 # PASS or FAIL line, and fails on a missing input.
 TILE_SIGNOFF := build/signoff/ekf_tile
 TOP_SIGNOFF := build/signoff/ekf_engine
+TOP_SCAN_LOG := $(TOP_DIR)/place.log
 SIGNOFF_CHECKS := slvt-tile slvt-top scan-tile scan-top bank-bound xprop flat-timing floorplan \
 	handoff-sdc timing-model
 
-# check-floorplan, the floorplan and scan targets of both placed levels, comes with the top's rules.
+# check-floorplan, the floorplan and scan targets of both placed levels, comes with the top's rules,
+# and check-timing-model with the hand-off's, each beside its 1.1 target.
 .PHONY: signoff signoff-tile signoff-top signoff-checks check-slvt-tile check-slvt-top check-scan-tile \
 	check-scan-top check-bank-bound check-xprop check-flat-timing check-handoff-sdc
 
@@ -24,41 +26,88 @@ signoff-tile: gds-tile views-tile handoff-tile
 signoff-top: signoff-tile gds-top handoff-engine
 	signoff run signoff/ekf_engine.toml -j $(THREADS)
 
-signoff-checks:
+# A later release runs each check by its target of the same name with the release appended.
+signoff-checks signoff-checks-1.1:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  echo "signoff: $$check"; \
-	  $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	  echo "signoff$(SIGNOFF_RELEASE:%= %): $$check"; \
+	  $(MAKE) --no-print-directory $(SIGNOFF_MAKE_OPTIONS:%=% )check-$$check$(SIGNOFF_RELEASE:%=-%) || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff checks: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff checks: PASS"
+	if [ -n "$$failed" ]; then echo "signoff checks$(SIGNOFF_RELEASE:%= %): FAIL:$$failed"; exit 1; fi; \
+	echo "signoff checks$(SIGNOFF_RELEASE:%= %): PASS"
 
 # SLVT share of each level's final netlist
 check-slvt-tile:
 	tclsh scripts/slvt_share.tcl ekf_tile $(TILE_SIGNOFF)/layout/final.v
 
-check-slvt-top:
+check-slvt-top check-slvt-top-1.1:
 	tclsh scripts/slvt_share.tcl ekf_engine $(TOP_SIGNOFF)/layout/final.v
 
 # a shift through every chain of each level
 check-scan-tile:
 	THREADS=$(THREADS) scripts/scan_shift.sh ekf_tile $(TILE_DIR)/place.log $(TILE_SIGNOFF)/layout/final.v
 
-check-scan-top:
-	THREADS=$(THREADS) scripts/scan_shift.sh ekf_engine $(TOP_DIR)/place.log,$(TILE_DIR)/place.log \
+check-scan-top check-scan-top-1.1:
+	$(CHECK_SESSION:%=% )THREADS=$(THREADS) scripts/scan_shift.sh ekf_engine $(TOP_SCAN_LOG),$(TILE_DIR)/place.log \
 		$(TOP_SIGNOFF)/layout/final.v $(TILE_SIGNOFF)/layout/final.v rtl/models/fakeram_256x64.sv
 
 # the four-cycle bank-to-operand bound on the routed netlists
-check-bank-bound:
+check-bank-bound check-bank-bound-1.1:
 	BOUND_NETLISTS="$(TOP_SIGNOFF)/layout/final.v $(TILE_SIGNOFF)/layout/final.v" $(ROUTER_RUN) scripts/bank_bound.tcl
 
 # no control output unknown after reset, in four states
-check-xprop:
-	SIMULATOR_RUN="$(SIMULATOR_RUN)" scripts/xprop_sim.sh
+check-xprop check-xprop-1.1:
+	$(CHECK_SESSION:%=% )SIMULATOR_RUN="$(SIMULATOR_RUN)" scripts/xprop_sim.sh$(XPROP_DESIGN:%= %)
 
 # flat timing across both levels at SS and FF in both modes, and the clock skew across them
-check-flat-timing:
-	ROUTER_RUN="$(ROUTER_RUN)" scripts/flat_timing.sh $(TOP_SIGNOFF) $(TILE_SIGNOFF)
+check-flat-timing check-flat-timing-1.1:
+	$(CHECK_SESSION:%=% )ROUTER_RUN="$(ROUTER_RUN)" scripts/flat_timing.sh $(TOP_SIGNOFF) $(TILE_SIGNOFF)
 
 # each hand-off constraint file in the timer alone, against the project's constraints
 check-handoff-sdc: handoff-sdc-check
+
+# Release 1.1
+# The ECO changes the engine alone, so the tile's checks are the ones of 1.0. The engine's checks
+# read the ECO folder, the sign-off command's run on it and the patched RTL, each writing into a
+# folder of its own. No target here builds a layout stage, and a missing file fails its check.
+ECO1_SIGNOFF := build/signoff/ekf_engine-eco1
+ECO1_CHECKS := build/checks/1.1
+
+.PHONY: signoff-checks-1.1 check-slvt-tile-1.1 check-slvt-top-1.1 check-scan-tile-1.1 check-scan-top-1.1 \
+	check-bank-bound-1.1 check-xprop-1.1 check-flat-timing-1.1 check-floorplan-1.1 check-handoff-sdc-1.1
+
+# The ECO's DEF has a layout rule, which a check must never start. Each check is told to take the
+# DEF as it stands.
+signoff-checks-1.1: SIGNOFF_RELEASE = 1.1
+signoff-checks-1.1: SIGNOFF_MAKE_OPTIONS = --assume-old=$(ECO1_DIR)/final.def
+
+check-slvt-tile-1.1: check-slvt-tile
+check-scan-tile-1.1: check-scan-tile
+
+check-slvt-top-1.1 check-scan-top-1.1 check-bank-bound-1.1 check-flat-timing-1.1: TOP_SIGNOFF = $(ECO1_SIGNOFF)
+
+# The ECO stage's log gives the chains after the new registers were stitched in.
+check-scan-top-1.1: TOP_SCAN_LOG = $(ECO1_DIR)/eco.log
+check-scan-top-1.1: CHECK_SESSION = SCAN_BUILD=$(ECO1_CHECKS)/scan_ekf_engine
+
+check-xprop-1.1: XPROP_DESIGN = $(ECO1_DIR)/design.json
+check-xprop-1.1: CHECK_SESSION = XPROP_BUILD=$(ECO1_CHECKS)/xprop
+
+check-flat-timing-1.1: CHECK_SESSION = FLAT_BUILD=$(ECO1_CHECKS)/flat_timing
+
+# The ECO leaves no placed database, so the engine's floorplan and pins are checked on the
+# finished one, and the tile's on its placed database of 1.0.
+check-floorplan-1.1: FLOORPLAN_ENGINE = ENGINE_BUILD=$(ECO1_DIR) FLOORPLAN_DB=$(ECO1_DIR)/13_finish.odb
+
+# The hand-off views of 1.1 are made from the ECO's finished layout as it stands. Check that the
+# layout is there and that no view is older than its DEF, since the DEF is not remade here.
+ECO1_FINISHED = $(ECO1_DIR)/final.def $(ECO1_DIR)/13_finish.odb $(ECO1_TILE_VIEWS:%=$(ECO1_DIR)/%)
+
+check-handoff-sdc-1.1:
+	@for file in $(ECO1_FINISHED); do \
+	  [ -s $$file ] || { echo "FAIL missing $$file"; exit 1; }; \
+	done
+	@for view in $(filter-out %.gds,$(1.1/ekf_engine_HANDOFF_FILES)); do \
+	  [ ! -e $$view -o $$view -nt $(ECO1_DIR)/final.def ] || { echo "FAIL $$view is older than $(ECO1_DIR)/final.def"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory --assume-old=$(ECO1_DIR)/final.def handoff-sdc-check-1.1

@@ -468,18 +468,23 @@ set tech [ord::get_db_tech]
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set database_level [$block getMaxRoutingLayer]
 set high {}
+# Walk each routed wire's path with the decoder, since a wire keeps its layers encoded. A placed
+# database has no wires.
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
-            if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
-                lappend high [$net getName]
-                break
-            }
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            lappend high [$net getName]
+            break
         }
     }
 }

@@ -47,16 +47,20 @@ $(TOP_DIR)/9_detail_place.odb: $(TOP_DIR)/place.sha
 place-top: $(TOP_DIR)/9_detail_place.odb
 
 # floorplan and scan targets of both placed levels
+# A release after an ECO names its engine's database in FLOORPLAN_ENGINE and builds no stage.
 check-floorplan: $(TILE_DIR)/8_detail_place.odb $(TOP_DIR)/9_detail_place.odb
+check-floorplan: FLOORPLAN_ENGINE = ENGINE_BUILD=$(TOP_DIR)
+
+check-floorplan check-floorplan-1.1:
 	FLOORPLAN_LEVEL=ekf_tile $(ROUTER_RUN) scripts/check_floorplan.tcl
-	ENGINE_BUILD=$(TOP_DIR) FLOORPLAN_LEVEL=ekf_engine $(ROUTER_RUN) scripts/check_floorplan.tcl
+	$(FLOORPLAN_ENGINE) FLOORPLAN_LEVEL=ekf_engine $(ROUTER_RUN) scripts/check_floorplan.tcl
 
 # The stages from the clock tree on are timed at the slow and fast corners together, so that hold
 # repair at the fast one keeps setup at the slow one.
 TOP_ROUTE_STAGES = cts global_route
 TOP_REPAIR_CORNERS = ss ff
 
-.PHONY: global-route-top route-top eco-top gds-top image-top
+.PHONY: global-route-top route-top eco-top gds-top image-top image-floorplan-top
 
 # clock tree, global route with repair and antennas
 # The tool include may give the tree builder options of the router's own (ROUTER_TREE_OPTIONS).
@@ -152,3 +156,18 @@ doc/images/ekf_engine.png: $(TOP_DIR)/final.def flow/ekf_engine/image.tcl
 	@convert $(TOP_DIR)/layout.png -colors 32 PNG8:$@
 
 image-top: doc/images/ekf_engine.png
+
+# Floorplan picture for the README, drawn from the DEF that the floorplan stage writes. The DEF
+# has no rule of its own, so the picture never starts a layout stage. Two threads are enough to
+# draw a DEF without placed logic.
+doc/images/ekf_engine_floorplan.png: $(TOP_DIR)/6_scan_swap.def flow/ekf_engine/floorplan_image.tcl
+	@echo "image: ekf_engine floorplan"
+	@mkdir -p $(@D)
+	@ENGINE_BUILD=$(TOP_DIR) FLOORPLAN_IMAGE=$(TOP_DIR)/floorplan_image.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -gui -exit -threads 2 flow/ekf_engine/floorplan_image.tcl > $(TOP_DIR)/floorplan_image.log 2>&1 \
+		|| { tail -20 $(TOP_DIR)/floorplan_image.log; exit 1; }
+	@grep '^image: ' $(TOP_DIR)/floorplan_image.log
+	@test -s $(TOP_DIR)/floorplan_image.png || { echo "image: no picture was written"; exit 1; }
+	@convert $(TOP_DIR)/floorplan_image.png -colors 32 PNG8:$@
+
+image-floorplan-top: doc/images/ekf_engine_floorplan.png
