@@ -12,9 +12,9 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_FUNCTION_THREADS ?= 6
 CI_FLOW_THREADS ?= 4
 
-# Three lanes run side by side: the sign-off function checks of each level, and the tile flow with
-# its checks. Within a lane, STEP:NEED runs STEP only once NEED has passed.
-CI_LANE_TILE := function-tile
+# Three lanes run side by side: the sign-off function checks of each level, those of release 1.1
+# after the tile's, and the tile flow with its checks. Within a lane, STEP:NEED runs STEP only once NEED has passed.
+CI_LANE_TILE := function-tile function-eco1
 CI_LANE_ENGINE := function-engine
 CI_LANE_FLOW := synth-tile floorplan-tile:synth-tile place-tile:floorplan-tile gate:place-tile \
 	equivalence:place-tile floorplan-check:place-tile early-tile:place-tile synth-top:place-tile \
@@ -71,6 +71,10 @@ ci-function-tile:
 
 ci-function-engine:
 	signoff run signoff/ekf_engine.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine
+
+# release 1.1: design description and the patched bench, on the patched tree that make builds
+ci-function-eco1: eco1-tree
+	signoff run signoff/ekf_engine_eco1.toml --only lock,design,bench -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine_eco1
 
 # tile flow through placement
 ci-synth-tile: synth-tile
