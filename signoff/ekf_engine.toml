@@ -12,6 +12,10 @@ synth = "$engine_build/synth.v"
 def = "$engine_build/final.def"
 gds = "$engine_build/final.gds"
 
+[power]
+mode = "func"
+workload = "test=workload"
+
 # hand-off views, committed for integration and rebuilt by make handoff
 [[rebuilt]]
 committed = "views/ekf_engine/*.lef"

@@ -69,10 +69,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
-[power]
-mode = "func"
-workload = "test=workload"
-
 # coverage items that no input reaches
 [[coverage.exclude]]
 module = "ekf_divsqrt"
