@@ -133,6 +133,12 @@ proc report_chains {} {
     }
 }
 
+# Give a register's name as the database holds those that the netlist reader made, where the
+# brackets of an escaped name are escaped again, so that the parasitics name it as the netlist does.
+proc escaped {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 # Scan flops of the kit's own flavour replace the synthesised ones, as in the scan swap.
 proc scan_master {cell} {
     if {![regexp {^DFFHQNx(\d)_ASAP7_75t_([LR])$} $cell -> size flavour]} {
@@ -175,7 +181,7 @@ dict for {name gate} [dict get $patch created] {
 # scan enable, and stitch each into that register's chain right after it.
 set registers {}
 foreach register [dict get $patch registers] {
-    set name [dict get $register register]
+    set name [escaped [dict get $register register]]
     set neighbour [find_inst [dict get $register neighbour]]
     set master [$db findMaster [scan_master [dict get $register cell]]]
     set inst [odb::dbInst_create $block $master $name]
@@ -244,7 +250,7 @@ dict for {name gate} [dict get $patch created] {
     }
 }
 foreach register [dict get $patch registers] {
-    connect_pin [dict get $created [dict get $register register]] D [patch_net [dict get $register d]]
+    connect_pin [dict get $created [escaped [dict get $register register]]] D [patch_net [dict get $register d]]
 }
 
 # rewire the changed data inputs
