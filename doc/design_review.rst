@@ -169,8 +169,9 @@ whether the design already handled it or was changed.
 Closure review
 --------------
 
-A reading of the landed design before closure, at the RTL freeze, gave R-01 to R-05, and
-preparing the release gave R-06. Each is closed as the fix column says or stays listed with its
+A reading of the landed design before closure, at the RTL freeze, gave R-01 to R-05,
+preparing the release gave R-06, and the propagation block's use of the claim after release 1.0
+gave R-07. Each is closed as the fix column says or stays listed with its
 reason.
 
 .. list-table::
@@ -231,3 +232,16 @@ reason.
        workload at the tile's ports, recorded from u_tile0 in the engine's workload run, and
        gives the tile's power.
      - signoff-tile-06 (bench, mutants, power)
+   * - R-07
+     - A measurement packet whose header is taken at the claiming edge, or the edge after it,
+       waits before its first P access until the release. The propagation block can't see that
+       such a batch waits on it, nor whether the engine is idle, without watching the result
+       stream, which it does not own, so it must assume the worst case or hang.
+     - medium
+     - Closed in release 1.1. A read of covariance address 2,046 returns a status word: P
+       claimed, a batch running, a batch held by the claim, and the code and batch number of
+       the latest batch status (interface specification, section Status word). It is made by a
+       functional ECO on release 1.0's routed top, with the source change in
+       ``eco/status-word.patch``.
+     - ``+test=status`` of release 1.1's bench, in every state and at the edges that the
+       interface fixes; signoff-eco1-01 (bench, gate simulation, equivalence)

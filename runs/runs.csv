@@ -79,3 +79,9 @@ make-signoff-02,2026-12-20,cfb825e,both,release 1.0 from a clean checkout,93.0,0
 tile-norel-01,2026-12-20,5abb4cb,ekf_tile,coverage and mutants without the extra bench (mutants failed 22 of 30 and 12 of 20),,,,,,,
 mutants-01,2026-12-20,75bdbbd,both,proofs of mutant survivors (23 and 106 proved; 6 19 104 and tile 11 argued),,,,,,,
 handoff-01,2026-12-20,eccfd9b,both,hand-off views and their checks,,,,,,,
+signoff-tile-09,2026-12-21,1ad8058+,ekf_tile,sign-off on the tile GDS written again by date,39.0,0.0,8.5,0,0,23523,3665.0
+eco1-01,2026-12-21,74542ce,ekf_engine,functional ECO of release 1.1 (196 cells added; 26 removed; 0 moved),82.8,0.0,10.5,,0,73483,10744.8
+signoff-eco1-00,2026-12-21,52ab886+,ekf_engine,sign-off of release 1.1 (failed parasitics; power; ir: new register names),92.3,0.0,8.6,,0,73483,10744.8
+signoff-eco1-01,2026-12-21,70f6932,ekf_engine,sign-off of release 1.1 (recorded),92.3,0.0,9.0,,0,73483,10744.8
+handoff-02,2026-12-21,70f6932,ekf_engine,hand-off views of release 1.1 and their compares with 1.0,,,,,,,
+ci-eco1-01,2026-12-21,70f6932,both,continuous integration with release 1.1 (passed in 769 s),,,,,,,

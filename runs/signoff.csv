@@ -14,6 +14,21 @@ ekf_engine,setup_slack_ns,0.092957
 ekf_engine,synth_cells,52012
 ekf_engine,timed_endpoints,54504
 ekf_engine,wire_length_um,1.11911e+06
+ekf_engine-eco1,bench_batch_cycles,9764
+ekf_engine-eco1,bench_status_cycles,5703
+ekf_engine-eco1,cell_area_um2,10744.8
+ekf_engine-eco1,core_area_um2,40575
+ekf_engine-eco1,die_area_um2,97190.3
+ekf_engine-eco1,excepted_endpoints,28
+ekf_engine-eco1,exceptions,3
+ekf_engine-eco1,hold_slack_ns,0.009047
+ekf_engine-eco1,max_delays_ns,0.8
+ekf_engine-eco1,period_ns,1.111
+ekf_engine-eco1,power_mw,121.208
+ekf_engine-eco1,setup_slack_ns,0.092267
+ekf_engine-eco1,synth_cells,52925
+ekf_engine-eco1,timed_endpoints,54524
+ekf_engine-eco1,wire_length_um,1.12535e+06
 ekf_tile,cell_area_um2,3665
 ekf_tile,core_area_um2,5473.04
 ekf_tile,die_area_um2,5797.3

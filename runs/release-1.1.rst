@@ -1,0 +1,72 @@
+release-1.1: sign-off and release runs of the ECO, and 1.0 from a clean checkout
+==============================================================================
+
+Release 1.1 is commit RELEASECOMMIT. Its engine is release 1.0's routed top with the status word
+added by the functional ECO of eco1-01, and its tile is 1.0's. The 1.1 configuration,
+``signoff/ekf_engine_eco1.toml`` (``ekf_engine-eco1``), judges the ECO layout against the patched
+RTL, its synthesis and its bench.
+
+Tile
+----
+
+The first ``make eco1`` in this checkout wrote the tile's GDS again from its unchanged DEF, since
+the checkout was laid anew and the GDS rule goes by dates, and the GDS holds the time it was
+written. The tile was therefore signed off again on that file before the engine, so that the
+engine's levels check finds a run of the tile on the GDS it merges (signoff-tile-09)::
+
+    SIGNOFF PASS ekf_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+
+Its figures are signoff-tile-06's: setup +39.0 ps at SS, hold +8.5 ps at FF, IR drop 0.29%,
+6.86 mW.
+
+Sign-off of 1.1
+---------------
+
+The first run of the configuration (signoff-eco1-00) failed on the names of the new registers
+and the power workload's name, as eco1-01 records. After both were mended, the recorded run
+(signoff-eco1-01, 70f6932, ``--record``, 41 minutes at 8 jobs) passed every check::
+
+    PASS  equiv        6 of 6 items passed, 327 s
+    PASS  rtl          6 of 6 items passed, 628 s
+    PASS  frozen       7 of 7 items passed, 597 s
+    PASS  gatesim      22 of 22 items passed, 730 s
+    PASS  slack        42 of 42 items passed, 873 s
+    PASS  mutants      2 of 2 items passed, 2321 s
+    PASS  drc          3 of 3 items passed, 2474 s
+    SIGNOFF PASS ekf_engine-eco1: 31 passed; not applicable: antenna, faults, record
+
+=========================  ===================  ===================  ==========
+figure                     signoff-top-07, 1.0  signoff-eco1-01, 1.1  change
+=========================  ===================  ===================  ==========
+setup slack, SS            +93.0 ps             +92.3 ps             -0.7 ps
+hold slack, FF             +9.9 ps              +9.0 ps              -0.9 ps
+clock skew                 52.1 ps              52.1 ps              0
+placed cells               73,313               73,483               +170
+cell area                  10,729.2 um2         10,744.8 um2         +15.6 um2
+power (workload)           121.2 mW             121.2 mW             0
+IR drop                    0.30%                0.30%                0
+synthesized cells          52,012               52,925               +913
+DRC, router violations     0, 0                 0, 0
+=========================  ===================  ===================  ==========
+
+Neither slack lost more than 2% of the period (22 ps). The worst setup and hold paths are
+start paths, whose wires moved only where the router rerouted a neighbour. The frozen figures:
+196 cells added (5 registers, 88 copied gates, 103 buffers on start nets), 26 removed, 0 moved,
+0 resized, 1,539 nets rerouted, with the goal of 0 on ``cells_moved`` met. The clock tree and
+placement items pass with the five new registers and the 26 removed gates listed in the
+configuration. The synthesized cell count is that of the patched RTL's synthesis, which is the
+reference of the equivalence check and not the layout, and stays far under the ceiling of
+104,000. Gate simulation ran the eleven runs of 1.1's bench on the ECO netlist, the ten runs of
+1.0 unchanged among them, since none of them reads address 2,046. Mutants caught 27 of 30 and
+18 of 20, with the survivors of 1.0.
+
+
+Release run
+-----------
+
+RELEASE02
+
+Release 1.0 from a clean checkout
+---------------------------------
+
+CLEAN03

@@ -10,12 +10,30 @@ tile `ekf_tile`, each with two FP32 fused multiply-add lanes.
 
 ![The routed top level, eight tiles around the spine of SRAMs and central logic](doc/images/ekf_engine.png)
 
+![The top's floorplan before placement: the eight tiles, the twelve SRAM banks in magenta (H0 and H1 the H/K banks, P0 to P7 the P banks, D0 and D1 the D banks) in facing pairs around their pin channels, the west fence for the front end's port registers in orange, the port markers on each edge, and the empty channels between the tiles](doc/images/ekf_engine_floorplan.png)
+
+The floorplan picture is drawn from the floorplan stage's DEF, before any logic is placed. The
+grey outline in the spine marks the rows that hold the logic.
+
 Both levels are signed off: the sign-off command ends SIGNOFF PASS on the tile (signoff-tile-06)
 and on the top (signoff-top-07), with the specification's limits as they stand at RTL freeze.
 Release 1.0 is commit cfb825e, tagged `v1.0`. Both levels passed `signoff run --release` on it
 (signoff-tile-08, signoff-top-08), and `make signoff` and `make handoff` from a clean checkout of
-it rebuilt both levels and every view and reproduced these results (release-1.0). The table gives each target with the measured figure, the
-run and the commit that made it, and whether it is closed. What stays open is listed below it.
+it rebuilt both levels and every view and reproduced these results (release-1.0). The table gives
+each target with the measured figure, the run and the commit that made it, and whether it is
+closed. What stays open is listed below it. Release 1.1 adds a status word to the covariance
+port by a functional ECO on 1.0's routed top, and has a section of its own below.
+
+## Releases
+
+| Release | Commit | What changed | Runs that judged it |
+|---|---|---|---|
+| 1.0 | cfb825e, tag `v1.0` | the first release of both levels | signoff-tile-08 and signoff-top-08 (`--release`); release-1.0 (`make signoff` from a clean checkout) |
+| 1.1 | the commit that signoff-eco1-02 judges, named here once it has passed | the engine's status word at covariance address 2,046 (review finding R-07), made by a functional ECO on 1.0's routed top, with 1.0's tile | signoff-eco1-01 and signoff-eco1-02 (`--release`) of `signoff/ekf_engine_eco1.toml`, with the tile's signoff-tile-09; release-1.1 (1.0's `make signoff` from a clean checkout) |
+
+The release tags live only in the repository where they were made, so this table is the record of
+which commit is which release. One checkout builds both: `make signoff` builds and signs off 1.0,
+and `make signoff-eco1` builds the ECO on 1.0's routed top and signs off 1.1.
 
 The RTL is frozen at commit 609a52f. A later change to `rtl/` names its reason, a run report,
 a design review finding or a failing test, in its commit message and in `runs/`. The one change
@@ -72,6 +90,60 @@ Still open:
   rule beside the detailed route rule, the broadcast cone beside the top's own wiring of the
   sequencer, and the tile port recorder's port list.
 
+## Release 1.1
+
+Release 1.1 adds the engine status word for review finding R-07. A read of covariance address
+2,046 returns whether P is claimed, whether a batch is running, whether a batch waits on the claim
+before its first P access, and the code and batch number of the latest batch status. The
+interface specification of 1.1 defines the bits and the edge at which they are sampled
+(section Status word).
+
+The release leaves the RTL, flow scripts, constraints and layouts of 1.0 as they are. The source
+change is `eco/status-word.patch`, to the RTL, the model, the testbench and the specification's
+sources, and `make eco1-tree` applies it to a copy of the tree in `build/ekf_engine_eco1/tree`,
+where the documents of 1.1 can be read. `make eco1` synthesizes the patched RTL for reference,
+finds the register inputs whose logic differs from 1.0's routed netlist, and changes a copy of
+1.0's routed top by a script: it rewires 26 data inputs, adds 5 registers and 191 gates beside the
+logic they drive, removes 26 gates that fed only the rewired inputs, and routes the changed nets,
+with no start cell moved (eco1-01). `signoff/ekf_engine_eco1.toml` judges the ECO layout against
+the patched RTL, with the specification's limits of the engine and a `[frozen]` table against
+1.0's routed top.
+
+| Target | Limit | Measured | Run | Status |
+|---|---|---|---|---|
+| Sign-off of 1.1 | SIGNOFF PASS | SIGNOFF PASS, 31 checks: setup +92.3 ps SS, hold +9.0 ps FF, IR drop 0.30% (limit 2.0%), 0 DRC, levels with the tile's signoff-tile-09 | signoff-eco1-01 | closed |
+| Release 1.1 | `signoff run --release` passes | not yet run | signoff-eco1-02 | open |
+| Setup at SS, against signoff-top-07 | positive, a loss over 22 ps (2% of the period) explained | +92.3 ps against +93.0 ps, 0.7 ps less | signoff-eco1-01 | closed |
+| Hold at FF, against signoff-top-07 | positive, a loss over 22 ps explained | +9.0 ps against +9.9 ps, 0.9 ps less | signoff-eco1-01 | closed |
+| Frozen against 1.0's routed top | ports, pins, pin order, outline, clock tree and placement unchanged but for the listed cells | 7 of 7 items pass; cells moved 0 (goal 0), added 196, removed 26, resized 0, nets rerouted 1,539 | signoff-eco1-01 | closed |
+| ECO netlist against the patched RTL | equal | equiv 6 of 6 against the patched synthesis, rtl 6 of 6 against the patched RTL | signoff-eco1-01 | closed |
+| Status word test | every state, checked against the patched model | `+test=status` passes on the RTL and on the ECO netlist (gate simulation 22 of 22) | signoff-eco1-01 | closed |
+| 1.0's tests on the ECO netlist | pass unchanged | all ten pass, and none reads address 2,046 | signoff-eco1-01 (gate simulation) | closed |
+| Mutants of the patched RTL | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20, the survivors of 1.0 (6, 19, 23, 104, 106) | signoff-eco1-01 | closed |
+| Project checks on the ECO layout | all pass | running | `make signoff-checks-1.1` on signoff-eco1-01 | open |
+| Hand-off views of 1.1 | built as 1.0's, LEF equal to 1.0's, models true to the routed netlist | LEF equal in every pin, outline and obstruction; models within 2.83 ps of the routed netlist; every hand-off SDC passes; 627 arcs listed against 1.0's, the largest move 27.9 ps at SS | handoff-02 | closed |
+
+What 1.1 closes: R-07. None of 1.0's tests reads address 2,046, so all of them run unchanged on
+the ECO netlist, and none is listed. What stays open:
+
+- Every item still open in 1.0, listed above, stays open, since 1.1 keeps 1.0's layout and tile.
+- The status run sets batch number bits 32 to 36 only, since it runs 18 batches, so a fault
+  that held bits 37 to 47 of the word would pass the bench. The equivalence checks prove the
+  ECO netlist equal to the patched RTL, so such a fault would have to be in the RTL itself.
+  Status code bit 7 is never set, since no code exceeds 4.
+- The status run ends a rejected batch with code 1 under a claim, but not one with code 2,
+  which the RTL also ends under a claim, and it can see the edge at which bits 3, 7:4 and 47:32
+  change only for such batches, since for the others the port is closed at that edge.
+- The new cells were placed up to 23 um from where the stage put them, since the rows near the
+  covariance port have no free site, and the new logic reads 103 start nets through buffers of
+  its own. The clock-to-output of `cov_rsp_data` moved by up to 27.9 ps at SS and of `res_data`
+  by up to 20.6 ps, at the models' largest loads.
+- Scan chain 4 gained four of the new registers and holds 3,104 flops, four more than the
+  longest chain of 1.0.
+- `scripts/eco_diff.py` finds the logic that differs by simulation on random and biased words, so
+  a difference that no word reaches would be missed there. The sign-off command's equivalence
+  checks would then fail on it.
+
 ## Using the repository
 
 The project needs the sign-off command `signoff`, Verilator, Python 3 with NumPy, the ASAP7
@@ -84,9 +156,9 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing what is missing. It runs the sign-off command's lock,
-design, bench, mutants and coverage checks on both levels, the tile's flow through placement with its
-gates, the equivalence proof of the placed tile, the floorplan check and the early sign-off
-runs.
+design, bench, mutants and coverage checks on both levels, the lock, design and bench checks of
+release 1.1 on its patched tree, the tile's flow through placement with its gates, the
+equivalence proof of the placed tile, the floorplan check and the early sign-off runs.
 
 | Target | What it does |
 |---|---|
@@ -103,6 +175,12 @@ runs.
 | `make early` | the sign-off command's constraint and tap checks before routing |
 | `make signoff` | both levels to GDS, the sign-off command on each, and the project's own checks |
 | `make signoff-checks` | the project's own checks alone, on the sign-off command's last outputs |
+| `make eco1-tree`, `make synth-eco1` | release 1.1's patched tree in `build/ekf_engine_eco1/tree`, and its synthesis |
+| `make eco1`, `make gds-eco1` | the functional ECO of release 1.1 on a copy of 1.0's routed top, and its merged GDS |
+| `make signoff-eco1` | release 1.1 to GDS with its hand-off views, and the sign-off command on it, after the tile's |
+| `make handoff-1.1`, `make handoff-views-1.1` | release 1.1's hand-off views of the engine, and their copy into `views/1.1/` |
+| `make compare-lef-1.1`, `make compare-liberty-1.1` | the abstract of 1.1 against 1.0's, failing on a changed pin, and the models arc by arc |
+| `make signoff-checks-1.1` | the same checks on release 1.1, the ECO's engine with the tile of 1.0, without starting a layout stage |
 | `make ci` | continuous integration |
 
 `build/` may be a link to a folder outside the checkout. A stage is redone when the content of
