@@ -347,3 +347,20 @@ Its supply pins are horizontal M6 straps, 0.288 um wide, 13 of ``VDD`` and 14 of
 budgets leave 778 ps outside on each port in ``func`` and 5,000 ps in ``shift``, with a
 ``BUFx2_ASAP7_75t_R`` driver, a 3 fF load and a ``BUFx4_ASAP7_75t_R`` on ``clk``, because the
 top's registers sit at the tile's edge.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the engine status word at covariance address 2,046 (interface specification of
+release 1.1, section Status word). The macro keeps the outline, pins, pin order, supply straps and
+routing layers of release 1.0, so your floorplan and pin planning stand as they are:
+``make compare-lef-1.1`` found the abstract of 1.1 equal to 1.0's in every pin, the outline and
+the obstructions. Scan chain 4 gains four registers and chain 5 one, so chain 4 holds 3,104 flops
+and chain 5 3,099, and your scan patterns must be generated from the netlist of 1.1.
+
+``make handoff-1.1`` builds the engine's views of 1.1 into ``build/handoff/1.1/ekf_engine/``, and
+the text views are kept under ``views/1.1/ekf_engine/``. Use the tile's views of 1.0 with them.
+The timing models moved against 1.0's by up to 27.9 ps at SS and 14.1 ps at FF, on the
+``cov_rsp_data`` outputs at the largest load of their tables, and by 2 ps or less on 551 of the
+627 arcs at SS (handoff-02). Sign-off of 1.1 gave setup +92.3 ps at SS and hold +9.0 ps at FF,
+IR drop 0.30% and 121.2 mW at the workload (signoff-eco1-01).

@@ -1,7 +1,7 @@
 release-1.1: sign-off and release runs of the ECO, and 1.0 from a clean checkout
 ==============================================================================
 
-Release 1.1 is commit RELEASECOMMIT. Its engine is release 1.0's routed top with the status word
+Release 1.1 is commit 9898073, tagged ``v1.1``. Its engine is release 1.0's routed top with the status word
 added by the functional ECO of eco1-01, and its tile is 1.0's. The 1.1 configuration,
 ``signoff/ekf_engine_eco1.toml`` (``ekf_engine-eco1``), judges the ECO layout against the patched
 RTL, its synthesis and its bench.
@@ -61,10 +61,37 @@ reference of the equivalence check and not the layout, and stays far under the c
 18 of 20, with the survivors of 1.0.
 
 
+Project checks
+--------------
+
+``make signoff-checks-1.1`` (checks-eco1-01) ran the project's own checks on the ECO layout, the
+sign-off command's run of it and 1.0's tile, and all ten passed::
+
+    SCAN_SHIFT PASS: ekf_engine, 16 chains
+    XPROP PASS: control outputs known in all 3543 checked cycles, 14 result words
+    PASS setup/func/SS: WNS 38.998 ps, TNS 0.000 ps
+    PASS hold/func/FF: WNS 4.166 ps, TNS 0.000 ps
+    PASS skew/func/SS: ... 88.2 ps across both levels, at most 100 ps
+    TIMING_MODEL PASS
+    signoff checks 1.1: PASS
+
+Scan shift read chain 4 as 3,104 flops and chain 5 as 3,099 from the ECO stage's report, and the
+four-state run took the patched RTL. Flat timing across both levels kept setup at +39.0 ps at SS,
+and hold at FF rose from +3.3 to +4.2 ps. The clock spread is that of 1.0, 88.2 ps at SS and
+45.5 ps at FF, and 123.7 and 67.2 ps with derates on the extremes.
+
 Release run
 -----------
 
-RELEASE02
+The release run (signoff-eco1-02) judged commit 9898073, which holds the record of
+signoff-eco1-01, with ``signoff run signoff/ekf_engine_eco1.toml --release``, in 39 minutes. It
+counts no extra bench and compares the main figures with ``runs/signoff.csv``::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ekf_engine-eco1: 32 passed; not applicable: antenna, faults
+
+Every figure equals signoff-eco1-01's: setup +92.3 ps at SS, hold +9.0 ps at FF, IR drop 0.30%,
+121.2 mW, 0 DRC, 196 cells added, 26 removed, 0 moved, 1,539 nets rerouted.
 
 Release 1.0 from a clean checkout
 ---------------------------------

@@ -85,3 +85,5 @@ signoff-eco1-00,2026-12-21,52ab886+,ekf_engine,sign-off of release 1.1 (failed p
 signoff-eco1-01,2026-12-21,70f6932,ekf_engine,sign-off of release 1.1 (recorded),92.3,0.0,9.0,,0,73483,10744.8
 handoff-02,2026-12-21,70f6932,ekf_engine,hand-off views of release 1.1 and their compares with 1.0,,,,,,,
 ci-eco1-01,2026-12-21,70f6932,both,continuous integration with release 1.1 (passed in 769 s),,,,,,,
+checks-eco1-01,2026-12-21,9898073,both,project checks of release 1.1 (all ten passed; flat hold +4.2 ps FF),39.0,0.0,4.2,,,,
+signoff-eco1-02,2026-12-21,9898073,ekf_engine,release run of release 1.1,92.3,0.0,9.0,,0,73483,10744.8

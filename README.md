@@ -29,7 +29,7 @@ port by a functional ECO on 1.0's routed top, and has a section of its own below
 | Release | Commit | What changed | Runs that judged it |
 |---|---|---|---|
 | 1.0 | cfb825e, tag `v1.0` | the first release of both levels | signoff-tile-08 and signoff-top-08 (`--release`); release-1.0 (`make signoff` from a clean checkout) |
-| 1.1 | the commit that signoff-eco1-02 judges, named here once it has passed | the engine's status word at covariance address 2,046 (review finding R-07), made by a functional ECO on 1.0's routed top, with 1.0's tile | signoff-eco1-01 and signoff-eco1-02 (`--release`) of `signoff/ekf_engine_eco1.toml`, with the tile's signoff-tile-09; release-1.1 (1.0's `make signoff` from a clean checkout) |
+| 1.1 | 9898073, tag `v1.1` | the engine's status word at covariance address 2,046 (review finding R-07), made by a functional ECO on 1.0's routed top, with 1.0's tile | signoff-eco1-01 and signoff-eco1-02 (`--release`) of `signoff/ekf_engine_eco1.toml`, with the tile's signoff-tile-09; release-1.1 (1.0's `make signoff` from a clean checkout) |
 
 The release tags live only in the repository where they were made, so this table is the record of
 which commit is which release. One checkout builds both: `make signoff` builds and signs off 1.0,
@@ -111,8 +111,8 @@ the patched RTL, with the specification's limits of the engine and a `[frozen]` 
 
 | Target | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Sign-off of 1.1 | SIGNOFF PASS | SIGNOFF PASS, 31 checks: setup +92.3 ps SS, hold +9.0 ps FF, IR drop 0.30% (limit 2.0%), 0 DRC, levels with the tile's signoff-tile-09 | signoff-eco1-01 | closed |
-| Release 1.1 | `signoff run --release` passes | not yet run | signoff-eco1-02 | open |
+| Sign-off of 1.1 | SIGNOFF PASS | SIGNOFF PASS, 31 checks: setup +92.3 ps SS, hold +9.0 ps FF, IR drop 0.30% (limit 2.0%), 0 DRC, levels with the tile's signoff-tile-09 | signoff-eco1-01, 70f6932 | closed |
+| Release 1.1 | `signoff run --release` passes | SIGNOFF PASS, 32 checks, figures within 2% of the record (17 of 17), levels with signoff-tile-09 | signoff-eco1-02, 9898073 | closed |
 | Setup at SS, against signoff-top-07 | positive, a loss over 22 ps (2% of the period) explained | +92.3 ps against +93.0 ps, 0.7 ps less | signoff-eco1-01 | closed |
 | Hold at FF, against signoff-top-07 | positive, a loss over 22 ps explained | +9.0 ps against +9.9 ps, 0.9 ps less | signoff-eco1-01 | closed |
 | Frozen against 1.0's routed top | ports, pins, pin order, outline, clock tree and placement unchanged but for the listed cells | 7 of 7 items pass; cells moved 0 (goal 0), added 196, removed 26, resized 0, nets rerouted 1,539 | signoff-eco1-01 | closed |
@@ -120,10 +120,11 @@ the patched RTL, with the specification's limits of the engine and a `[frozen]` 
 | Status word test | every state, checked against the patched model | `+test=status` passes on the RTL and on the ECO netlist (gate simulation 22 of 22) | signoff-eco1-01 | closed |
 | 1.0's tests on the ECO netlist | pass unchanged | all ten pass, and none reads address 2,046 | signoff-eco1-01 (gate simulation) | closed |
 | Mutants of the patched RTL | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20, the survivors of 1.0 (6, 19, 23, 104, 106) | signoff-eco1-01 | closed |
-| Project checks on the ECO layout | all pass | running | `make signoff-checks-1.1` on signoff-eco1-01 | open |
+| Project checks on the ECO layout | all pass | all ten pass: SLVT 0%, scan shift through all 16 chains (3,098 to 3,104 flops), bank bound, four-state reset on the patched RTL, flat timing +39.0 ps SS and +4.2 ps FF (1.0: +39.0 and +3.3), clock spread 88.2 ps SS and 45.5 ps FF (123.7 and 67.2 ps with derates, as 1.0), floorplan and pins, hand-off SDC and timing model | `make signoff-checks-1.1` on signoff-eco1-01 (checks-eco1-01) | closed |
 | Hand-off views of 1.1 | built as 1.0's, LEF equal to 1.0's, models true to the routed netlist | LEF equal in every pin, outline and obstruction; models within 2.83 ps of the routed netlist; every hand-off SDC passes; 627 arcs listed against 1.0's, the largest move 27.9 ps at SS | handoff-02 | closed |
 
-What 1.1 closes: R-07. None of 1.0's tests reads address 2,046, so all of them run unchanged on
+As in 1.0, figures that include an SRAM path rest on the kit's typical-only SRAM view and are
+estimates. What 1.1 closes: R-07. None of 1.0's tests reads address 2,046, so all of them run unchanged on
 the ECO netlist, and none is listed. What stays open:
 
 - Every item still open in 1.0, listed above, stays open, since 1.1 keeps 1.0's layout and tile.
