@@ -96,4 +96,25 @@ Every figure equals signoff-eco1-01's: setup +92.3 ps at SS, hold +9.0 ps at FF,
 Release 1.0 from a clean checkout
 ---------------------------------
 
-CLEAN03
+A clone of da0717d with an empty build folder ran the flow targets (``make gds-tile views-tile
+handoff-tile gds-top handoff-engine``, 6 minutes) while the first sign-off run of 1.1 went on, and was then moved
+to 9898073, whose later commits change no input of 1.0's layouts. ``make signoff`` there ended
+with exit 0 after 70 minutes (4,213 s), one whole sign-off run at a time. Every layout stage had
+run from synthesis, and the tile's and the top's final DEF, final netlist and synthesis came out
+byte for byte equal to those of this checkout, and every text view equal to the committed one in
+``views/``::
+
+    SIGNOFF PASS ekf_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS ekf_engine: 30 passed; not applicable: lock, frozen, antenna, faults
+    PASS setup/func/SS: WNS 38.998 ps, TNS 0.000 ps
+    PASS hold/func/FF: WNS 3.293 ps, TNS 0.000 ps
+    signoff checks: PASS
+
+The figures are those of release 1.0: setup +93.0 ps and hold +9.9 ps at the top, +39.0 ps and
++8.5 ps in the tile. The lock check was not applicable, since the clone has no locked files
+beside it.
+
+In the same clone, ``make gds-eco1 handoff-1.1`` then built release 1.1 from the committed files
+in 3.5 minutes. Its patched synthesis, patch, ECO DEF and netlist came out byte for byte equal to
+those that signoff-eco1-01 and signoff-eco1-02 judged, and its seven text views equal to those in
+``views/1.1/``.

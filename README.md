@@ -29,7 +29,7 @@ port by a functional ECO on 1.0's routed top, and has a section of its own below
 | Release | Commit | What changed | Runs that judged it |
 |---|---|---|---|
 | 1.0 | cfb825e, tag `v1.0` | the first release of both levels | signoff-tile-08 and signoff-top-08 (`--release`); release-1.0 (`make signoff` from a clean checkout) |
-| 1.1 | 9898073, tag `v1.1` | the engine's status word at covariance address 2,046 (review finding R-07), made by a functional ECO on 1.0's routed top, with 1.0's tile | signoff-eco1-01 and signoff-eco1-02 (`--release`) of `signoff/ekf_engine_eco1.toml`, with the tile's signoff-tile-09; release-1.1 (1.0's `make signoff` from a clean checkout) |
+| 1.1 | 9898073, tag `v1.1` | the engine's status word at covariance address 2,046 (review finding R-07), made by a functional ECO on 1.0's routed top, with 1.0's tile | signoff-eco1-01 and signoff-eco1-02 (`--release`) of `signoff/ekf_engine_eco1.toml`, with the tile's signoff-tile-09; release-1.1 (1.0's `make signoff` from a clean checkout, exit 0, and 1.1 rebuilt there byte for byte) |
 
 The release tags live only in the repository where they were made, so this table is the record of
 which commit is which release. One checkout builds both: `make signoff` builds and signs off 1.0,
