@@ -141,6 +141,8 @@ the ECO netlist, and none is listed. What stays open:
   by up to 20.6 ps, at the models' largest loads.
 - Scan chain 4 gained four of the new registers and holds 3,104 flops, four more than the
   longest chain of 1.0.
+- The ECO stage's fill, checks and final reports repeat those of the top's finish stage, which
+  stays as 1.0 left it, and the two compare scripts repeat a few lines of their own.
 - `scripts/eco_diff.py` finds the logic that differs by simulation on random and biased words, so
   a difference that no word reaches would be missed there. The sign-off command's equivalence
   checks would then fail on it.
