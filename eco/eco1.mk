@@ -54,16 +54,17 @@ $(ECO1_DIR)/patch.tcl: $(ECO1_DIR)/diff.sha
 	@grep -E '^eco diff: [0-9]+ (compare|gates)' $(ECO1_DIR)/diff.log
 
 # The ECO stage on a copy of 1.0's finished database, with 1.0's tile views. It rewires and adds
-# cells, legalizes only the new ones, routes the changed nets and fills the gaps again.
+# cells, legalizes only the new ones and routes the changed nets, and the top's finish stage then
+# fills the gaps again, checks the routing and writes the layout in the same session.
 $(ECO1_DIR)/layout.sha: $(ECO1_DIR)/patch.tcl $(TOP_DIR)/final.def FORCE
 	$(call stamp,$(ECO1_DIR)/patch.tcl $(TOP_DIR)/13_finish.odb $(TOP_TILE_VIEWS) constraints/ekf_engine.sdc \
-		$(TOP_LAYOUT) flow/ekf_engine/eco_functional.tcl tools/tools.mk,$(ROUTER_RUN) eco_functional $(TOP_REPAIR_CORNERS) $(ROUTER_ROUTE_OPTIONS))
+		$(TOP_LAYOUT) flow/ekf_engine/eco_functional.tcl flow/ekf_engine/finish.tcl tools/tools.mk,$(ROUTER_RUN) eco_functional finish $(TOP_REPAIR_CORNERS) $(ROUTER_ROUTE_OPTIONS))
 
 $(ECO1_DIR)/final.def: $(ECO1_DIR)/layout.sha
 	@echo "eco1: functional ECO on release 1.0's layout"
 	@cp $(TOP_DIR)/13_finish.odb $(ECO1_DIR)/12_start.odb
 	@cp $(TOP_TILE_VIEWS) $(ECO1_DIR)/
-	@ENGINE_BUILD=$(ECO1_DIR) ECO_PATCH=$(ECO1_DIR)/patch.tcl STAGES=eco_functional CORNERS="$(TOP_REPAIR_CORNERS)" \
+	@ENGINE_BUILD=$(ECO1_DIR) ECO_PATCH=$(ECO1_DIR)/patch.tcl STAGES="eco_functional finish" CORNERS="$(TOP_REPAIR_CORNERS)" \
 		ROUTE_OPTIONS="$(ROUTER_ROUTE_OPTIONS)" $(ROUTER_RUN) -log $(ECO1_DIR)/eco.log flow/ekf_engine/run.tcl > /dev/null \
 		|| { tail -20 $(ECO1_DIR)/eco.log; exit 1; }
 	@grep -E '^(eco: [0-9]|eco round|final: (0|[0-9]+ routing)|scan stitch)' $(ECO1_DIR)/eco.log

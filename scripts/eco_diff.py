@@ -74,7 +74,7 @@ def compile_function(text, inputs):
     previous = None
     for token in tokens:
         operand = re.match(r"[A-Za-z_]", token) or token in "01" or token == "("
-        if operand and previous is not None and (previous == ")" or previous == "'" or re.match(r"[A-Za-z_0-9]", previous)):
+        if operand and previous is not None and (previous == ")" or re.match(r"[A-Za-z_0-9]", previous)):
             output.append("&")
         if token in ("*", "&"):
             output.append("&")
@@ -85,7 +85,8 @@ def compile_function(text, inputs):
         elif token == "!":
             output.append("~")
         elif token == "'":
-            output.append("^MASK")
+            # the ASAP7 libraries write complements in front only
+            raise ValueError(f"function {text!r} uses a postfix complement")
         elif token == "1":
             output.append("MASK")
         elif token == "0":
@@ -97,11 +98,7 @@ def compile_function(text, inputs):
                 raise ValueError(f"function {text!r} names {token}")
             output.append(f"v[{token!r}]")
         previous = token
-    expression = " ".join(output)
-    # a postfix complement applies to the operand before it; the ASAP7 libraries use only the prefix form
-    if "^MASK" in expression:
-        raise ValueError(f"function {text!r} uses a postfix complement")
-    return expression
+    return " ".join(output)
 
 
 # Verilog netlists
@@ -285,6 +282,7 @@ class Model:
         self.points = {}       # key -> net: register data pins, block inputs, output ports
         self.sources = {}      # net -> key: register outputs, block outputs, input ports
         self.comb = []
+        self.compiled = {}
         self.alias = {}
         for left, right in netlist.assigns:
             self.alias[left] = right
@@ -339,7 +337,7 @@ class Model:
                         self.sources[net] = f"out:{name}/{label}"
                 elif pin in ("D",):
                     self.points[f"reg:{name}"] = net
-                elif pin in ("SI", "SE", "CLK", "clk", "ENA", "SE"):
+                elif pin in ("SI", "SE", "CLK", "clk", "ENA"):
                     continue
                 else:
                     self.points[f"in:{name}/{label}"] = net
@@ -391,7 +389,6 @@ class Model:
         value = {"1'b0": 0, "1'b1": mask}
         for net, key in self.sources.items():
             value[net] = values_of(key)
-        compiled = {}
         for name in self.ordered:
             cell, pins = self.netlist.instances[name]
             view = self.cells[cell]["pins"]
@@ -401,9 +398,9 @@ class Model:
                 if direction != "output" or not nets:
                     continue
                 key = (cell, pin)
-                if key not in compiled:
-                    compiled[key] = compile(compile_function(function, view), cell, "eval")
-                result = eval(compiled[key], {"MASK": mask}, {"v": inputs}) & mask
+                if key not in self.compiled:
+                    self.compiled[key] = compile(compile_function(function, view), cell, "eval")
+                result = eval(self.compiled[key], {"MASK": mask}, {"v": inputs}) & mask
                 value[self.resolve(nets[0])] = result
         return value
 

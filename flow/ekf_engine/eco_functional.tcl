@@ -13,7 +13,6 @@ source $::env(ECO_PATCH)
 # the layout as it was signed off
 set places [cell_places]
 set pins [net_pins]
-set start_cells [llength [$block getInsts]]
 
 proc find_net {name} {
     set net [[ord::get_db_block] findNet $name]
@@ -69,6 +68,18 @@ proc check_unmoved {places} {
     if {[llength $moved] || [llength $resized]} {
         error "eco: start cells changed: [lrange [concat $moved $resized] 0 9]"
     }
+}
+
+# Legalize the cells that are new or changed since the given record while the others are locked,
+# and stop if a start cell moved or changed its master.
+proc legalize_changes {places_now places} {
+    set locked [lock_unchanged_cells $places_now]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    check_unmoved $places
 }
 
 # Route the nets without wires, with the route stage's options from the tool include, and repair
@@ -394,13 +405,7 @@ puts "eco: $resized_new new gates sized up for their loads"
 # cells take the nearest free sites, and the gaps are filled again after routing.
 remove_fillers
 global_route -start_incremental -allow_congestion
-set locked [lock_unchanged_cells $places]
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-check_unmoved $places
+legalize_changes $places $places
 set rerouted [unroute_changed_nets $pins [dict keys $created]]
 puts "eco: $rerouted nets to route"
 global_route -end_incremental
@@ -431,13 +436,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     repair_timing {*}$repairs -skip_cell_moves -skip_pin_swap -skip_gate_cloning -skip_remap \
         -skip_buffer_removal -skip_last_gasp -skip_placing_again
-    set locked [lock_unchanged_cells $places_now]
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement -verbose
-    check_unmoved $places
+    legalize_changes $places_now $places
     lassign [changed_cells $places_now] added_now resized_now moved_now
     set rerouted [unroute_changed_nets $pins_now [concat $added_now $resized_now $moved_now]]
     puts "eco: round $round, $rerouted nets to route"
@@ -446,61 +445,28 @@ for {set round 1} {$round <= 3} {incr round} {
     route_changes
 }
 unset_dont_touch [get_cells *]
-unset_dont_touch [get_cells [dict keys $created]]
 
-# Fill the gaps again and check the whole routing with the fillers in place.
-set antennas [check_antennas]
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-global_connect
-check_placement -verbose
-check_power_grid -net VDD
-check_power_grid -net VSS
-drt::check_drc -output_file $build/final_drc.rpt
-set violations [count_violations $build/final_drc.rpt]
-puts "final: $violations routing violations, $antennas nets break the antenna rules"
-
-# the changes against the start, fillers aside
-lassign [changed_cells $places] added resized moved gone
-set new_cells {}
-foreach name $added {
-    if {![string match FILLER* [[[$block findInst $name] getMaster] getName]]} {
-        lappend new_cells $name
-    }
-}
+# the changes against the start, while every filler is out until the finish stage
+lassign [changed_cells $places] new_cells resized moved gone
 set gone_cells {}
 foreach name $gone {
     if {![string match FILLER* [lindex [dict get $places $name] 0]]} {
         lappend gone_cells $name
     }
 }
-set resized_cells {}
-foreach name $resized {
-    if {![string match FILLER* [lindex [dict get $places $name] 0]]} {
-        lappend resized_cells $name
-    }
-}
-puts "eco: [llength $new_cells] cells added, [llength $gone_cells] removed, [llength $moved] moved, [llength $resized_cells] resized, fillers aside"
+puts "eco: [llength $new_cells] cells added, [llength $gone_cells] removed, [llength $moved] moved, [llength $resized] resized, fillers aside"
 foreach name $gone_cells {
     puts "eco: removed $name, which only fed a rewired data input"
 }
-if {[llength $moved] || [llength $resized_cells]} {
-    error "eco: start cells moved or resized: [lrange [concat $moved $resized_cells] 0 9]"
-}
+check_unmoved $places
 
 report_chains
-save_stage 13_finish
-write_def $build/final.def
-write_verilog $build/final.v
-puts "saved: $build/final.def and $build/final.v"
 
-# timing on extracted wires at each corner
+# timing of the paths through the new cells on the final wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-report_corners "final"
-report_clock_levels "final"
-report_checks -path_delay max -group_path_count 5 -format end -digits 1
-report_checks -path_delay min -group_path_count 5 -format end -digits 1
 report_checks -path_delay max -through [get_pins -of_objects [get_cells $new_cells] -filter "direction == output"] -digits 1
 report_checks -path_delay min -through [get_pins -of_objects [get_cells $new_cells] -filter "direction == output"] -digits 1
-lassign [count_cells] cells area
-puts [format "final: %d cells of %.1f um2" $cells $area]
 puts "eco: [expr {[clock seconds] - $eco_start}] s"
+
+# The finish stage, which make runs next in this session, fills the gaps again, checks the whole
+# routing with the fillers in place, saves the layout and reports its timing.
