@@ -85,3 +85,9 @@ The stage now escapes them as the reader does. Its power workload had also been 
 (``test=workload``), where 1.1's bench runs carry the patched tree's cases in their plusargs, so
 the 1.1 configuration names it ``test=workload,cases=bench``.
 
+
+At d4b9d27 the stage gave its fill, checks, layout writing and timing reports to the top's
+finish stage, which make runs after it in the same session, in place of its own copy of them.
+``make eco1 gds-eco1 handoff-1.1`` then rebuilt the patch, the final DEF and netlist, the chain
+report and all seven text views byte for byte as signoff-eco1-02 judged them, and
+``check-floorplan-1.1`` and ``check-scan-top-1.1`` passed again (eco1-03).

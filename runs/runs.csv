@@ -89,3 +89,4 @@ checks-eco1-01,2026-12-21,9898073,both,project checks of release 1.1 (all ten pa
 signoff-eco1-02,2026-12-21,9898073,ekf_engine,release run of release 1.1,92.3,0.0,9.0,,0,73483,10744.8
 make-signoff-03,2026-12-21,9898073,both,release 1.0 from a clean checkout after release 1.1 (make signoff; exit 0 in 4213 s),93.0,0.0,9.9,,0,73313,10729.2
 eco1-02,2026-12-21,9898073,ekf_engine,release 1.1 rebuilt in a clean checkout (byte for byte equal),82.8,0.0,10.5,,0,73483,10744.8
+eco1-03,2026-12-21,d4b9d27,ekf_engine,ECO stage with the finish stage shared (rebuilt byte for byte),82.8,0.0,10.5,,0,73483,10744.8

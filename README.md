@@ -105,23 +105,23 @@ where the documents of 1.1 can be read. `make eco1` synthesizes the patched RTL 
 finds the register inputs whose logic differs from 1.0's routed netlist, and changes a copy of
 1.0's routed top by a script: it rewires 26 data inputs, adds 5 registers and 191 gates beside the
 logic they drive, removes 26 gates that fed only the rewired inputs, and routes the changed nets,
-with no start cell moved (eco1-01). `signoff/ekf_engine_eco1.toml` judges the ECO layout against
+with no start cell moved (eco1-01, 74542ce, rebuilt byte for byte at d4b9d27). `signoff/ekf_engine_eco1.toml` judges the ECO layout against
 the patched RTL, with the specification's limits of the engine and a `[frozen]` table against
 1.0's routed top.
 
-| Target | Limit | Measured | Run | Status |
+| Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Sign-off of 1.1 | SIGNOFF PASS | SIGNOFF PASS, 31 checks: setup +92.3 ps SS, hold +9.0 ps FF, IR drop 0.30% (limit 2.0%), 0 DRC, levels with the tile's signoff-tile-09 | signoff-eco1-01, 70f6932 | closed |
 | Release 1.1 | `signoff run --release` passes | SIGNOFF PASS, 32 checks, figures within 2% of the record (17 of 17), levels with signoff-tile-09 | signoff-eco1-02, 9898073 | closed |
-| Setup at SS, against signoff-top-07 | positive, a loss over 22 ps (2% of the period) explained | +92.3 ps against +93.0 ps, 0.7 ps less | signoff-eco1-01 | closed |
-| Hold at FF, against signoff-top-07 | positive, a loss over 22 ps explained | +9.0 ps against +9.9 ps, 0.9 ps less | signoff-eco1-01 | closed |
-| Frozen against 1.0's routed top | ports, pins, pin order, outline, clock tree and placement unchanged but for the listed cells | 7 of 7 items pass; cells moved 0 (goal 0), added 196, removed 26, resized 0, nets rerouted 1,539 | signoff-eco1-01 | closed |
-| ECO netlist against the patched RTL | equal | equiv 6 of 6 against the patched synthesis, rtl 6 of 6 against the patched RTL | signoff-eco1-01 | closed |
-| Status word test | every state, checked against the patched model | `+test=status` passes on the RTL and on the ECO netlist (gate simulation 22 of 22) | signoff-eco1-01 | closed |
-| 1.0's tests on the ECO netlist | pass unchanged | all ten pass, and none reads address 2,046 | signoff-eco1-01 (gate simulation) | closed |
-| Mutants of the patched RTL | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20, the survivors of 1.0 (6, 19, 23, 104, 106) | signoff-eco1-01 | closed |
-| Project checks on the ECO layout | all pass | all ten pass: SLVT 0%, scan shift through all 16 chains (3,098 to 3,104 flops), bank bound, four-state reset on the patched RTL, flat timing +39.0 ps SS and +4.2 ps FF (1.0: +39.0 and +3.3), clock spread 88.2 ps SS and 45.5 ps FF (123.7 and 67.2 ps with derates, as 1.0), floorplan and pins, hand-off SDC and timing model | `make signoff-checks-1.1` on signoff-eco1-01 (checks-eco1-01) | closed |
-| Hand-off views of 1.1 | built as 1.0's, LEF equal to 1.0's, models true to the routed netlist | LEF equal in every pin, outline and obstruction; models within 2.83 ps of the routed netlist; every hand-off SDC passes; 627 arcs listed against 1.0's, the largest move 27.9 ps at SS | handoff-02 | closed |
+| Setup at SS, against signoff-top-07 | positive, a loss over 22 ps (2% of the period) explained | +92.3 ps against +93.0 ps, 0.7 ps less | signoff-eco1-01, 70f6932 | closed |
+| Hold at FF, against signoff-top-07 | positive, a loss over 22 ps explained | +9.0 ps against +9.9 ps, 0.9 ps less | signoff-eco1-01, 70f6932 | closed |
+| Frozen against 1.0's routed top | ports, pins, pin order, outline, clock tree and placement unchanged but for the listed cells | 7 of 7 items pass; cells moved 0 (goal 0), added 196, removed 26, resized 0, nets rerouted 1,539 | signoff-eco1-01, 70f6932 | closed |
+| ECO netlist against the patched RTL | equal | equiv 6 of 6 against the patched synthesis, rtl 6 of 6 against the patched RTL | signoff-eco1-01, 70f6932 | closed |
+| Status word test | every state, checked against the patched model | `+test=status` passes on the RTL and on the ECO netlist (gate simulation 22 of 22) | signoff-eco1-01, 70f6932 | closed |
+| 1.0's tests on the ECO netlist | pass unchanged | all ten pass, and none reads address 2,046 | signoff-eco1-01 (gate simulation), 70f6932 | closed |
+| Mutants of the patched RTL | 26 of 30, 14 of 20 in control | 27 of 30 and 18 of 20, the survivors of 1.0 (6, 19, 23, 104, 106) | signoff-eco1-01, 70f6932 | closed |
+| Project checks on the ECO layout | all pass | all ten pass: SLVT 0%, scan shift through all 16 chains (3,098 to 3,104 flops), bank bound, four-state reset on the patched RTL, flat timing +39.0 ps SS and +4.2 ps FF (1.0: +39.0 and +3.3), clock spread 88.2 ps SS and 45.5 ps FF (123.7 and 67.2 ps with derates, as 1.0), floorplan and pins, hand-off SDC and timing model | `make signoff-checks-1.1` on signoff-eco1-01 (checks-eco1-01), 9898073 | closed |
+| Hand-off views of 1.1 | built as 1.0's, LEF equal to 1.0's, models true to the routed netlist | LEF equal in every pin, outline and obstruction; models within 2.83 ps of the routed netlist; every hand-off SDC passes; 627 arcs listed against 1.0's, the largest move 27.9 ps at SS | handoff-02, 70f6932 | closed |
 
 As in 1.0, figures that include an SRAM path rest on the kit's typical-only SRAM view and are
 estimates. What 1.1 closes: R-07. None of 1.0's tests reads address 2,046, so all of them run unchanged on
