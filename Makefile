@@ -114,6 +114,9 @@ include flow/ekf_engine/rules.mk
 # release 1.1, the ECO on the routed top
 include eco/eco1.mk
 
+# release 2.0, the 1.0 GHz grade
+include grade/grade.mk
+
 # hand-off views of both levels
 include handoff.mk
 

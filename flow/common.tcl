@@ -14,6 +14,14 @@ proc read_cell_libraries {process args} {
     }
 }
 
+# Read the kit's cell LEFs of each Vt flavour in vt_flavours.
+proc read_cell_lefs {} {
+    global platform vt_flavours
+    foreach vt $vt_flavours {
+        read_lef $platform/lef/asap7sc7p5t_28_[string range $vt 0 end-2]_1x_220121a.lef
+    }
+}
+
 # Print the worst setup and hold slack, and the total negative slack, at each corner.
 proc report_corners {label} {
     foreach corner $::corners {

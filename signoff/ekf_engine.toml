@@ -12,6 +12,22 @@ synth = "$engine_build/synth.v"
 def = "$engine_build/final.def"
 gds = "$engine_build/final.gds"
 
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ekf_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ekf_engine.sdc"]
+
+# the tile, hardened
+[[macro]]
+name = "ekf_tile"
+lef = "build/ekf_tile/views/ekf_tile.lef"
+gds = "build/ekf_tile/final.gds"
+lib = { slow = "build/ekf_tile/views/ekf_tile_ss.lib", typical = "build/ekf_tile/views/ekf_tile_tt.lib", fast = "build/ekf_tile/views/ekf_tile_ff.lib" }
+
 [power]
 mode = "func"
 workload = "test=workload"

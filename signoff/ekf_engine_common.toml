@@ -1,14 +1,5 @@
 # Engine sign-off settings of every release
 
-# modes
-[[mode]]
-name = "func"
-sdc = ["constraints/ekf_engine.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ekf_engine.sdc"]
-
 # port budgets beside the specification's
 [[timing.port]]
 name = "clk"
@@ -48,16 +39,10 @@ from = ["rst_n"]
 modes = ["shift"]
 reason = "rst_n is held inactive by the tester while the chains shift"
 
-# memories, hardened blocks and cells with models of their own
+# memories and cells with models of their own
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "ekf_tile"
-lef = "build/ekf_tile/views/ekf_tile.lef"
-gds = "build/ekf_tile/final.gds"
-lib = { slow = "build/ekf_tile/views/ekf_tile_ss.lib", typical = "build/ekf_tile/views/ekf_tile_tt.lib", fast = "build/ekf_tile/views/ekf_tile_ff.lib" }
 
 [sim]
 models = ["rtl/models/ICGx3_ASAP7_75t_R.sv"]

@@ -12,6 +12,22 @@ synth = "build/ekf_engine_eco1/synth.v"
 def = "build/ekf_engine_eco1/final.def"
 gds = "build/ekf_engine_eco1/final.gds"
 
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/ekf_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ekf_engine.sdc"]
+
+# the tile, hardened
+[[macro]]
+name = "ekf_tile"
+lef = "build/ekf_tile/views/ekf_tile.lef"
+gds = "build/ekf_tile/final.gds"
+lib = { slow = "build/ekf_tile/views/ekf_tile_ss.lib", typical = "build/ekf_tile/views/ekf_tile_tt.lib", fast = "build/ekf_tile/views/ekf_tile_ff.lib" }
+
 # The bench's runs read their cases from the patched tree, which a plusarg names, and the run
 # takes its name from its plusargs.
 [power]

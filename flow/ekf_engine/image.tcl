@@ -4,7 +4,8 @@ source flow/ekf_engine/settings.tcl
 
 # the routed engine, with the tiles and SRAMs as blocks
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R} {
+# SLVT too, which only the 1.0 GHz grade uses
+foreach flavour {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_lef $sram_lef

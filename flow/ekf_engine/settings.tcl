@@ -178,3 +178,8 @@ set scan_chains 16
 # routing
 # The clock's trunk nets keep to M5 and above, whose wire values the tree is built with.
 set clock_min_layer M5
+
+# A faster grade of the design reads its own settings over these, from the file that make names.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}

@@ -4,9 +4,7 @@ source flow/common.tcl
 
 # technology, cells and blocks
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
+read_cell_lefs
 read_lef $sram_lef
 read_lef $tile_lef
 

@@ -4,7 +4,8 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 
 # the routed tile
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R} {
+# SLVT too, which only the 1.0 GHz grade uses
+foreach flavour {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 read_def $::env(TILE_DEF)

@@ -5,9 +5,7 @@ source flow/common.tcl
 
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
+read_cell_lefs
 
 # Read the libraries of each corner that make names (ss, tt, ff), the first one for setup. A view
 # of the tile is written in a session with its own corner alone, so that no arc takes another

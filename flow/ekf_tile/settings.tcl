@@ -41,3 +41,8 @@ set place_density 0.72
 set min_routing_layer M2
 set max_routing_layer M6
 set scan_band_height 2.7
+
+# A faster grade of the design reads its own settings over these, from the file that make names.
+if {[info exists ::env(GRADE_SETTINGS)]} {
+    source $::env(GRADE_SETTINGS)
+}
