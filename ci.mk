@@ -12,9 +12,9 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_FUNCTION_THREADS ?= 6
 CI_FLOW_THREADS ?= 4
 
-# Three lanes run side by side: the sign-off function checks of each level, those of release 1.1
-# after the tile's, and the tile flow with its checks. Within a lane, STEP:NEED runs STEP only once NEED has passed.
-CI_LANE_TILE := function-tile function-eco1
+# Three lanes run side by side: the sign-off function checks of each level, those of releases 1.1
+# and 2.0 after the tile's, and the tile flow with its checks. Within a lane, STEP:NEED runs STEP only once NEED has passed.
+CI_LANE_TILE := function-tile function-eco1 function-tile-2.0 function-engine-2.0
 CI_LANE_ENGINE := function-engine
 CI_LANE_FLOW := synth-tile floorplan-tile:synth-tile place-tile:floorplan-tile gate:place-tile \
 	equivalence:place-tile floorplan-check:place-tile early-tile:place-tile synth-top:place-tile \
@@ -59,7 +59,7 @@ ci:
 	wait $$tile_lane $$engine_lane; \
 	cat $(CI_DIR)/steps_tile.txt $(CI_DIR)/steps_engine.txt $(CI_DIR)/steps_flow.txt > $(CI_DIR)/steps.txt; \
 	echo "ci: summary"; \
-	awk '{ printf "  %-16s %-8s %5d s\n", $$1, $$2, $$3 }' $(CI_DIR)/steps.txt; \
+	awk '{ printf "  %-20s %-8s %5d s\n", $$1, $$2, $$3 }' $(CI_DIR)/steps.txt; \
 	echo "ci: all steps took $$(( $$(date +%s) - run_start )) s"; \
 	[ $$(wc -l < $(CI_DIR)/steps.txt) -eq $(words $(CI_STEPS)) ] || { echo "ci: FAIL, a step left no verdict"; exit 1; }; \
 	if grep -qv ' PASS ' $(CI_DIR)/steps.txt; then echo "ci: FAIL"; exit 1; fi; \
@@ -75,6 +75,13 @@ ci-function-engine:
 # release 1.1: design description and the patched bench, on the patched tree that make builds
 ci-function-eco1: eco1-tree
 	signoff run signoff/ekf_engine_eco1.toml --only lock,design,bench -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine_eco1
+
+# release 2.0: both levels' design descriptions and the bench of 1.1, on the grade's tree
+ci-function-tile-2.0: grade-tree
+	signoff run signoff/ekf_tile_1ghz.toml --only lock,design,bench -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_tile_1ghz
+
+ci-function-engine-2.0: grade-tree
+	signoff run signoff/ekf_engine_1ghz.toml --only lock,design,bench -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine_1ghz
 
 # tile flow through placement
 ci-synth-tile: synth-tile

@@ -78,7 +78,7 @@ HANDOFF_TEXT_VIEWS = $(ekf_engine_TEXT_VIEWS) $(ekf_tile_TEXT_VIEWS)
 handoff-views: COPIED_VIEWS = $(HANDOFF_TEXT_VIEWS)
 handoff-views: $(HANDOFF_TEXT_VIEWS:%=$(HANDOFF_DIR)/%)
 
-handoff-views handoff-views-1.1:
+handoff-views handoff-views-1.1 handoff-views-tile-2.0 handoff-views-engine-2.0:
 	@for view in $(COPIED_VIEWS); do \
 		mkdir -p views/$$(dirname $$view) && cp $(HANDOFF_DIR)/$$view views/$$view || exit 1; \
 	done
@@ -89,11 +89,12 @@ handoff-views handoff-views-1.1:
 # engine's netlist takes the tile's models that its layout was built with.
 TIMER ?= sta
 
-# $(call handoff_check,level,constraints[,release])
+# $(call handoff_check,level,constraints[,release[,session variables]])
+# The session variables come last, so that they may name another folder for the tile's models.
 define handoff_check
 $$($(3)$(1)_HANDOFF)/work/check_%.passed: $$($(3)$(1)_HANDOFF)/$(1)_%.sdc $$($(3)$(1)_HANDOFF)/$(1).v flow/handoff_check.tcl
 	@echo "handoff: $(1) constraints $$* in the timer"
-	@stem=$$*; export HANDOFF_LEVEL=$(1) HANDOFF_OUT=$$($(3)$(1)_HANDOFF) CHECK_TILE_MODELS=$(TOP_DIR) CORNER=$$$${stem##*_}; \
+	@stem=$$*; export HANDOFF_LEVEL=$(1) HANDOFF_OUT=$$($(3)$(1)_HANDOFF) CHECK_TILE_MODELS=$(TOP_DIR) CORNER=$$$${stem##*_}$(if $(4), $(4)); \
 	SIGNOFF_MODE=$$$${stem%_*} CHECK_SDC=$(2) CHECK_SLACKS=$$(@D)/check_$$*.project \
 		$(TIMER) -no_splash -exit flow/handoff_check.tcl > $$(@D)/check_$$*_project.log 2>&1 \
 		|| { grep '^check:' $$(@D)/check_$$*_project.log; exit 1; }; \
@@ -132,7 +133,7 @@ endef
 
 $(eval $(call timing_model_check,check-timing-model,$(ekf_engine_HANDOFF),$(TIMING_MODEL_DIR),$(TIMING_MODEL_SS),$(TIMING_MODEL_FF)))
 
-check-timing-model check-timing-model-1.1:
+check-timing-model check-timing-model-1.1 check-timing-model-2.0:
 	@mkdir -p $(TIMING_CHECK_DIR)
 	@$(TIMING_CHECK_SESSION:%=% )CHECK_HANDOFF=$(TIMING_CHECK_HANDOFF) CHECK_DIR=$(TIMING_CHECK_DIR) CHECK_MODEL_SS=$(TIMING_CHECK_SS) \
 		CHECK_MODEL_FF=$(TIMING_CHECK_FF) $(ROUTER_RUN) scripts/check_timing_model.tcl 2>&1 \
@@ -193,4 +194,79 @@ compare-liberty-1.1: $(1.1/ekf_engine_HANDOFF)/ekf_engine_ss.lib $(1.1/ekf_engin
 	@for corner in ss ff; do \
 		python3 scripts/compare_liberty.py views/ekf_engine/ekf_engine_$$corner.lib \
 			$(1.1/ekf_engine_HANDOFF)/ekf_engine_$$corner.lib --out $(ECO1_COMPARE)/liberty_$$corner.txt || exit 1; \
+	done
+
+# Release 2.0
+# The 1.0 GHz grade builds both levels again, in its own folders (grade/grade.mk). Their views are
+# written by the same rules as 1.0's into 2.0/ under the hand-off folder, the tile's beside the
+# top's, and each session reads the grade's settings over 1.0's. The grade may place SLVT cells,
+# so the timer's own sessions read that flavour too.
+GRADE_VT_FLAVOURS = "LVT RVT SLVT"
+GRADE_TOP_TILE_CHECK = $(HANDOFF_DIR)/2.0/ekf_engine/work/tile_views.same
+GRADE_TILE_VIEW_NAMES = ekf_tile.lef ekf_tile_ss.lib ekf_tile_ff.lib
+
+.PHONY: handoff-2.0 handoff-tile-2.0 handoff-engine-2.0 handoff-views-2.0 handoff-views-tile-2.0 \
+	handoff-views-engine-2.0 handoff-sdc-check-2.0 handoff-sdc-check-tile-2.0 handoff-sdc-check-engine-2.0 \
+	check-timing-model-2.0 compare-lef-2.0 compare-liberty-2.0
+
+# Check that the top's folder holds the grade tile's own views, which its layout and its hand-off
+# sessions read, so that the top's views of 2.0 are written with them.
+$(GRADE_TOP_TILE_CHECK): $(GRADE_TILE_VIEW_NAMES:%=$(GRADE_TOP_DIR)/%)
+	@mkdir -p $(@D)
+	@for view in $(GRADE_TILE_VIEW_NAMES); do \
+		cmp -s $(GRADE_TILE_VIEWS)/$$view $(GRADE_TOP_DIR)/$$view \
+			|| { echo "handoff: $(GRADE_TOP_DIR)/$$view is not the grade's tile view $(GRADE_TILE_VIEWS)/$$view"; exit 1; }; \
+	done
+	@echo "handoff: $(GRADE_TOP_DIR) holds the tile views of 2.0"
+	@touch $@
+
+$(eval $(call handoff_level,ekf_tile,$(GRADE_TILE_DIR)/final.def,$(GRADE_TILE_DIR),$(GRADE_TILE_SDC),ss tt ff,2.0/,\
+	GRADE_SETTINGS=$(GRADE_TILE_SETTINGS)))
+$(eval $(call handoff_level,ekf_engine,$(GRADE_TOP_DIR)/final.def $(GRADE_TOP_TILE_CHECK),$(GRADE_TOP_DIR),$(GRADE_TOP_SDC),ss ff,2.0/,\
+	GRADE_SETTINGS=$(GRADE_TOP_SETTINGS) ENGINE_BUILD=$(GRADE_TOP_DIR)))
+
+handoff-tile-2.0: $(2.0/ekf_tile_HANDOFF_FILES)
+handoff-engine-2.0: $(2.0/ekf_engine_HANDOFF_FILES)
+handoff-2.0: handoff-tile-2.0 handoff-engine-2.0
+
+handoff-views-tile-2.0: COPIED_VIEWS = $(2.0/ekf_tile_TEXT_VIEWS)
+handoff-views-tile-2.0: $(2.0/ekf_tile_TEXT_VIEWS:%=$(HANDOFF_DIR)/%)
+handoff-views-engine-2.0: COPIED_VIEWS = $(2.0/ekf_engine_TEXT_VIEWS)
+handoff-views-engine-2.0: $(2.0/ekf_engine_TEXT_VIEWS:%=$(HANDOFF_DIR)/%)
+handoff-views-2.0: handoff-views-tile-2.0 handoff-views-engine-2.0
+
+# each hand-off constraint file of both levels in the timer, the top's tiles timed by the grade's models
+$(eval $(call handoff_check,ekf_tile,$(GRADE_TILE_SDC),2.0/,CHECK_VT_FLAVOURS=$(GRADE_VT_FLAVOURS)))
+$(eval $(call handoff_check,ekf_engine,$(GRADE_TOP_SDC),2.0/,CHECK_TILE_MODELS=$(GRADE_TOP_DIR) CHECK_VT_FLAVOURS=$(GRADE_VT_FLAVOURS)))
+
+handoff-sdc-check-tile-2.0: $(foreach mode,$(HANDOFF_MODES),\
+	$(HANDOFF_SDC_CORNERS:%=$(2.0/ekf_tile_HANDOFF)/work/check_$(mode)_%.passed))
+handoff-sdc-check-engine-2.0: $(foreach mode,$(HANDOFF_MODES),\
+	$(HANDOFF_SDC_CORNERS:%=$(2.0/ekf_engine_HANDOFF)/work/check_$(mode)_%.passed))
+handoff-sdc-check-2.0: handoff-sdc-check-tile-2.0 handoff-sdc-check-engine-2.0
+
+# the 2.0 models against the grade top's routed netlist
+GRADE_TIMING_MODEL_DIR ?= $(HANDOFF_DIR)/2.0/check_timing_model
+GRADE_TIMING_MODEL_SS ?= $(2.0/ekf_engine_HANDOFF)/ekf_engine_ss.lib
+GRADE_TIMING_MODEL_FF ?= $(2.0/ekf_engine_HANDOFF)/ekf_engine_ff.lib
+
+$(eval $(call timing_model_check,check-timing-model-2.0,$(2.0/ekf_engine_HANDOFF),$(GRADE_TIMING_MODEL_DIR),\
+	$(GRADE_TIMING_MODEL_SS),$(GRADE_TIMING_MODEL_FF),\
+	GRADE_SETTINGS=$(GRADE_TOP_SETTINGS) ENGINE_BUILD=$(GRADE_TOP_DIR) CHECK_VT_FLAVOURS=$(GRADE_VT_FLAVOURS)))
+
+# Compare the 2.0 abstract and models with the committed views of 1.1, whose slot the grade takes.
+# The abstract must keep the outline, every pin with its layers and shapes, and the pins' order
+# along each edge; the obstructions may gain the SLVT implant layers and are only listed. The
+# models' differences are listed and not failed, since every level was built again.
+GRADE_COMPARE = $(HANDOFF_DIR)/2.0/compare
+
+compare-lef-2.0: views/1.1/ekf_engine/ekf_engine.lef $(2.0/ekf_engine_HANDOFF)/ekf_engine.lef
+	@mkdir -p $(GRADE_COMPARE)
+	@python3 scripts/compare_lef.py --pins-and-outline $^ | tee $(GRADE_COMPARE)/lef.txt; exit $${PIPESTATUS[0]}
+
+compare-liberty-2.0: $(2.0/ekf_engine_HANDOFF)/ekf_engine_ss.lib $(2.0/ekf_engine_HANDOFF)/ekf_engine_ff.lib
+	@mkdir -p $(GRADE_COMPARE)
+	@for corner in ss ff; do \
+		python3 scripts/compare_liberty.py views/1.1/ekf_engine/ekf_engine_$$corner.lib \
+			$(2.0/ekf_engine_HANDOFF)/ekf_engine_$$corner.lib --out $(GRADE_COMPARE)/liberty_$$corner.txt || exit 1; \
 	done

@@ -7,9 +7,14 @@ set sdc $::env(CHECK_SDC)
 set slacks $::env(CHECK_SLACKS)
 
 # cell libraries of the corner, and for the engine the SRAM and the tile's model
+# A grade that places SLVT cells names its flavours in CHECK_VT_FLAVOURS.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set process [string toupper $corner]
-foreach vt {LVT RVT} {
+set flavours {LVT RVT}
+if {[info exists ::env(CHECK_VT_FLAVOURS)]} {
+    set flavours $::env(CHECK_VT_FLAVOURS)
+}
+foreach vt $flavours {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz
@@ -21,9 +26,20 @@ if {$level eq "ekf_engine"} {
     read_liberty $::env(CHECK_TILE_MODELS)/ekf_tile_$corner.lib
 }
 
-# netlist and parasitics
+# Read the netlist and parasitics. A cell whose library was not read would be linked as an empty
+# box and its paths lost, so the check stops on one.
 read_verilog $out/$level.v
+log_begin $slacks.link
 link_design $level
+log_end
+set channel [open $slacks.link]
+set text [read $channel]
+close $channel
+if {[regexp -line {^.*module \S+ not found.*$} $text line]} {
+    puts "check: $line"
+    puts "check: FAIL, $out/$level.v holds a cell without a timing view"
+    exit 1
+}
 read_spef $out/${level}_$corner.spef
 
 # Read the constraints. The project's own count the port budgets from the routed clock tree.

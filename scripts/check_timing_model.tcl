@@ -41,12 +41,17 @@ proc constraints_copy {corner} {
     return $copy
 }
 
-# Read the cell libraries and the SRAM view at a corner.
+# Read the cell libraries and the SRAM view at a corner. A grade that places SLVT cells names its
+# flavours in CHECK_VT_FLAVOURS.
 proc read_cell_libraries {corner} {
     global platform
     set process [string toupper $corner]
     set lib_dir $platform/lib/NLDM
-    foreach vt {LVT RVT} {
+    set flavours {LVT RVT}
+    if {[info exists ::env(CHECK_VT_FLAVOURS)]} {
+        set flavours $::env(CHECK_VT_FLAVOURS)
+    }
+    foreach vt $flavours {
         read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz
         read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz
         read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz

@@ -222,12 +222,13 @@ def obs_by_layer(obs):
     return layers
 
 
-def compare_macro(name, old, new, report, report_obs):
+def compare_macro(name, old, new, report, report_obs, report_other=None):
     for key in ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE"):
         old_value = old["attributes"].get(key)
         new_value = new["attributes"].get(key)
         if old_value != new_value:
-            report(f"{name} {key}: {text(old_value)} against {text(new_value)}")
+            outline = report_other is None or key in ("ORIGIN", "SIZE")
+            (report if outline else report_other)(f"{name} {key}: {text(old_value)} against {text(new_value)}")
 
     for pin in sorted(set(old["pins"]) - set(new["pins"])):
         report(f"{name} PIN {pin}: only in the first file")
@@ -255,10 +256,72 @@ def compare_macro(name, old, new, report, report_obs):
         compare_geometry(f"{name} OBS", [(layer, old_obs[layer])], [(layer, new_obs[layer])], report_obs)
 
 
+EDGES = ("north", "south", "west", "east")
+
+
+def pin_edge(pin, width, height):
+    """The edge of the outline that a pin's shapes reach, and the pin's place along it."""
+    xs = []
+    ys = []
+    for port in pin["ports"]:
+        for layer, shapes in port:
+            for shape in shapes:
+                if shape[0].startswith(("RECT", "POLYGON")):
+                    xs.extend(shape[1::2])
+                    ys.extend(shape[2::2])
+    if not xs:
+        return None, None
+    low_x, high_x, low_y, high_y = min(xs), max(xs), min(ys), max(ys)
+    if high_y == height:
+        return "north", (low_x, high_x)
+    if low_y == 0:
+        return "south", (low_x, high_x)
+    if low_x == 0:
+        return "west", (low_y, high_y)
+    if high_x == width:
+        return "east", (low_y, high_y)
+    return None, None
+
+
+def pins_by_edge(macro):
+    """Pin names along each edge of the outline, from west to east and from south to north."""
+    size = macro["attributes"].get("SIZE")
+    if not size or len(size) != 2:
+        return None
+    edges = {edge: [] for edge in EDGES}
+    for name, pin in macro["pins"].items():
+        edge, place = pin_edge(pin, *size)
+        if edge:
+            edges[edge].append((place, name))
+    return {edge: [name for place, name in sorted(pins)] for edge, pins in edges.items()}
+
+
+def compare_pin_order(name, old, new, report):
+    """Compare the order of the pins along each edge, and give the first file's count on each."""
+    old_edges = pins_by_edge(old)
+    new_edges = pins_by_edge(new)
+    if old_edges is None or new_edges is None:
+        report(f"{name}: no SIZE to find the edges by")
+        return None
+    for edge in EDGES:
+        old_names, new_names = old_edges[edge], new_edges[edge]
+        if old_names == new_names:
+            continue
+        for position, (old_name, new_name) in enumerate(zip(old_names, new_names), 1):
+            if old_name != new_name:
+                report(f"{name} {edge} edge pin {position}: {old_name} against {new_name}")
+                break
+        else:
+            report(f"{name} {edge} edge: {len(old_names)} pins against {len(new_names)}")
+    return ", ".join(f"{edge} {len(old_edges[edge])}" for edge in EDGES)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Compare the pins, outline and obstructions of two LEF abstracts.")
     parser.add_argument("first")
     parser.add_argument("second")
+    parser.add_argument("--pins-and-outline", action="store_true",
+                        help="judge the outline, the pins and their order along each edge, and list other differences")
     arguments = parser.parse_args()
 
     try:
@@ -271,21 +334,35 @@ def main():
 
     differences = []
     obs_differences = []
+    other_differences = [] if arguments.pins_and_outline else None
+    edge_counts = {}
     for name in sorted(set(old) - set(new)):
         differences.append(f"MACRO {name}: only in the first file")
     for name in sorted(set(new) - set(old)):
         differences.append(f"MACRO {name}: only in the second file")
     for name in sorted(set(old) & set(new)):
-        compare_macro(name, old[name], new[name], differences.append, obs_differences.append)
+        compare_macro(name, old[name], new[name], differences.append, obs_differences.append,
+                      None if other_differences is None else other_differences.append)
+        if arguments.pins_and_outline:
+            edge_counts[name] = compare_pin_order(name, old[name], new[name], differences.append)
 
     for line in differences:
         print(f"lef: {line}")
+    for line in other_differences or []:
+        print(f"lef: {line}")
     for line in obs_differences:
         print(f"lef: {line}")
+    for name, counts in edge_counts.items():
+        if counts:
+            print(f"lef: {name} pins along the edges of the first file: {counts}")
     pins = sum(len(macro["pins"]) for macro in old.values())
     print(f"lef: {len(old)} macros, {pins} pins in {arguments.first}, {count(len(differences), 'pin or outline difference')}")
 
     # Obstructions only report: the checks fail on the pins and the outline.
+    if other_differences:
+        print(f"lef: other statements differ, {count(len(other_differences), 'difference')}")
+    elif other_differences is not None:
+        print("lef: other statements equal")
     if obs_differences:
         print(f"lef: OBS differs, {count(len(obs_differences), 'difference')}")
     else:
