@@ -73,13 +73,12 @@ if {$mode eq "func"} {
     set_output_delay {*}$outside -max 555 [get_ports scan_out*]
 
     # Sign-off holds scan_en constant, so none of its transitions is timed there. The flow leaves it
-    # free and lets it arrive 300 ps ahead of the edge, so that repair builds its tree through to
-    # the tiles' own scan_en trees without chasing a budget that sign-off never checks. At 0 ps,
-    # the tiles' scan_en pins stood 96 ps short after placement and took the SLVT swap's effort.
+    # free and gives it the whole cycle, so that repair builds its tree through to the tiles' own
+    # scan_en trees without chasing a budget that sign-off never checks.
     if {[info exists ::env(SIGNOFF_MODE)]} {
         set_input_delay {*}$outside -max 555 [get_ports scan_en]
     } else {
-        set_input_delay {*}$outside -max -300 [get_ports scan_en]
+        set_input_delay {*}$outside -max 0 [get_ports scan_en]
     }
 } else {
     # Leave half of the 10 ns shift period outside on every port, since shift paths are short.

@@ -24,13 +24,17 @@ proc slvt_share {} {
 
 # Swap cells on the paths that miss setup at the slow corner to SLVT, and to no other cell: repair
 # may change only the threshold voltage here. Setup is aimed at margin (ps) past zero, and the
-# share of SLVT cells is printed before and after.
+# share of SLVT cells is printed before and after. scan_en is held at 0 meanwhile, as sign-off
+# holds it in func, so that no cell is swapped for the scan enables' paths, which the flow times
+# only for hold repair.
 proc swap_slvt {label margin} {
     global slvt_cells dont_use
     set before [slvt_share]
     unset_dont_use $slvt_cells
     set_dont_use [lsearch -all -inline -not -exact $dont_use $slvt_cells]
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -sequence vt_swap -setup_margin $margin
+    unset_case_analysis [get_ports scan_en]
     set_dont_use $slvt_cells
     puts [format "slvt swap: %s, SLVT share %.1f%% before and %.1f%% after" $label $before [slvt_share]]
     report_worst_slack -max -digits 1

@@ -183,7 +183,8 @@ synth-top-2.0: $(GRADE_TOP_DIR)/synth.v
 # engine layout: release 1.0's stages with the grade's settings, spare cells after the scan chains,
 # and SLVT swaps after placement and behind the tree
 GRADE_TOP_SETTINGS := flow/ekf_engine/settings_1ghz.tcl
-GRADE_TOP_LAYOUT := $(TOP_LAYOUT) $(GRADE_TOP_SETTINGS) flow/grade.tcl flow/ekf_engine/tile_clocks.tcl
+GRADE_TOP_LAYOUT := $(TOP_LAYOUT) $(GRADE_TOP_SETTINGS) flow/grade.tcl
+GRADE_TOP_CLOCKS := flow/ekf_engine/tile_clocks.tcl
 GRADE_TOP_PLACE_STAGES = global_place scan_stitch spares detail_place slvt_place
 GRADE_TOP_ROUTE_STAGES = cts slvt_tree global_route
 
@@ -217,7 +218,7 @@ place-top-2.0: $(GRADE_TOP_DIR)/9_detail_place.odb
 
 # clock tree with the tile clock pins brought to one arrival, SLVT swap, global route
 $(GRADE_TOP_DIR)/route.sha: $(GRADE_TOP_DIR)/9_detail_place.odb FORCE
-	$(call stamp,$< $(GRADE_TOP_TILE_VIEWS) $(GRADE_TOP_SDC) $(GRADE_TOP_LAYOUT) $(GRADE_TOP_ROUTE_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(GRADE_TOP_ROUTE_STAGES) $(TOP_REPAIR_CORNERS) $(ROUTER_TREE_OPTIONS))
+	$(call stamp,$< $(GRADE_TOP_TILE_VIEWS) $(GRADE_TOP_SDC) $(GRADE_TOP_LAYOUT) $(GRADE_TOP_CLOCKS) $(GRADE_TOP_ROUTE_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(GRADE_TOP_ROUTE_STAGES) $(TOP_REPAIR_CORNERS) $(ROUTER_TREE_OPTIONS))
 
 $(GRADE_TOP_DIR)/11_global_route.odb: $(GRADE_TOP_DIR)/route.sha
 	@echo "clock tree and global route: ekf_engine, release 2.0"
@@ -226,13 +227,16 @@ $(GRADE_TOP_DIR)/11_global_route.odb: $(GRADE_TOP_DIR)/route.sha
 
 global-route-top-2.0: $(GRADE_TOP_DIR)/11_global_route.odb
 
+# detailed route, then the tile clock pins trimmed on the extracted wires
+GRADE_TOP_DETAIL_STAGES = detail_route tile_clocks_eco
+
 $(GRADE_TOP_DIR)/detail_route.sha: $(GRADE_TOP_DIR)/11_global_route.odb FORCE
-	$(call stamp,$< $(GRADE_TOP_LAYOUT) flow/ekf_engine/detail_route.tcl tools/tools.mk,$(ROUTER_RUN) detail_route $(TOP_REPAIR_CORNERS) $(ROUTER_ROUTE_OPTIONS))
+	$(call stamp,$< $(GRADE_TOP_LAYOUT) $(GRADE_TOP_CLOCKS) $(GRADE_TOP_DETAIL_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(GRADE_TOP_DETAIL_STAGES) $(TOP_REPAIR_CORNERS) $(ROUTER_ROUTE_OPTIONS))
 
 $(GRADE_TOP_DIR)/12_detail_route.odb: $(GRADE_TOP_DIR)/detail_route.sha
 	@echo "detailed route: ekf_engine, release 2.0"
-	$(call grade_top_stage,detail_route,detail_route,$(TOP_REPAIR_CORNERS))
-	@grep -E '^detailed route' $(GRADE_TOP_DIR)/detail_route.log
+	$(call grade_top_stage,detail_route,$(GRADE_TOP_DETAIL_STAGES),$(TOP_REPAIR_CORNERS))
+	@grep -E '^(detailed route|tile clocks)' $(GRADE_TOP_DIR)/detail_route.log
 
 route-top-2.0: $(GRADE_TOP_DIR)/12_detail_route.odb
 
@@ -296,7 +300,28 @@ doc/images/2.0/ekf_engine.png: $(GRADE_TOP_DIR)/final.def flow/ekf_engine/image.
 	@test -s $(GRADE_TOP_DIR)/layout.png || { echo "image: no picture was written"; exit 1; }
 	@convert $(GRADE_TOP_DIR)/layout.png -colors 32 PNG8:$@
 
-image-2.0: doc/images/2.0/ekf_tile.png doc/images/2.0/ekf_engine.png
+# The floorplan pictures draw the placed DEFs, with only the spare groups of the cells.
+doc/images/2.0/ekf_tile_floorplan.png: $(GRADE_TILE_DIR)/8_detail_place.def flow/ekf_tile/floorplan_image.tcl flow/spares_image.tcl
+	@echo "image: ekf_tile floorplan, release 2.0"
+	@mkdir -p $(@D)
+	@TILE_DEF=$< TILE_IMAGE=$(GRADE_TILE_DIR)/floorplan_image.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -gui -exit -threads 2 flow/ekf_tile/floorplan_image.tcl > $(GRADE_TILE_DIR)/floorplan_image.log 2>&1 \
+		|| { tail -20 $(GRADE_TILE_DIR)/floorplan_image.log; exit 1; }
+	@grep '^image: ' $(GRADE_TILE_DIR)/floorplan_image.log
+	@convert $(GRADE_TILE_DIR)/floorplan_image.png -colors 32 PNG8:$@
+
+doc/images/2.0/ekf_engine_floorplan.png: $(GRADE_TOP_DIR)/9_detail_place.def flow/ekf_engine/floorplan_image.tcl flow/spares_image.tcl
+	@echo "image: ekf_engine floorplan, release 2.0"
+	@mkdir -p $(@D)
+	@ENGINE_BUILD=$(GRADE_TOP_DIR) GRADE_SETTINGS=$(GRADE_TOP_SETTINGS) SPARES_DEF=$< \
+		FLOORPLAN_IMAGE=$(GRADE_TOP_DIR)/floorplan_image.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -gui -exit -threads 2 flow/ekf_engine/floorplan_image.tcl > $(GRADE_TOP_DIR)/floorplan_image.log 2>&1 \
+		|| { tail -20 $(GRADE_TOP_DIR)/floorplan_image.log; exit 1; }
+	@grep '^image: ' $(GRADE_TOP_DIR)/floorplan_image.log
+	@convert $(GRADE_TOP_DIR)/floorplan_image.png -colors 32 PNG8:$@
+
+image-2.0: doc/images/2.0/ekf_tile.png doc/images/2.0/ekf_engine.png doc/images/2.0/ekf_tile_floorplan.png \
+	doc/images/2.0/ekf_engine_floorplan.png
 
 # Sign-off of release 2.0: the grade's tile first, since the top's levels check reads its run.
 .PHONY: signoff-2.0 signoff-tile-2.0 signoff-top-2.0 gds-top-2.0 image-2.0 floorplan-top-2.0 place-top-2.0 \

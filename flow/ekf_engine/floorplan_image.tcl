@@ -10,9 +10,15 @@ foreach flavour {L R SL} {
 }
 read_lef $sram_lef
 read_lef $tile_lef
-read_def $build/6_scan_swap.def
+# A grade with spare cells draws its placed DEF instead, with only the spare groups of the cells.
+if {[info exists ::env(SPARES_DEF)]} {
+    read_def $::env(SPARES_DEF)
+} else {
+    read_def $build/6_scan_swap.def
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
 
 # Hide the supply grid, the taps and the blocks' pins. Signal nets stay visible, because the GUI
 # draws a port's marker only while its net is shown. The DEF holds no signal wires.
@@ -20,6 +26,10 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
+if {[info exists ::env(SPARES_DEF)]} {
+    source flow/spares_image.tcl
+    highlight_spares 5
+}
 
 # Fill the fence in orange and name it.
 gui::set_display_controls "Misc/Regions" color "#ff8c00"
