@@ -227,26 +227,27 @@ $(GRADE_TOP_DIR)/11_global_route.odb: $(GRADE_TOP_DIR)/route.sha
 
 global-route-top-2.0: $(GRADE_TOP_DIR)/11_global_route.odb
 
-# detailed route, then the tile clock pins trimmed on the extracted wires
-GRADE_TOP_DETAIL_STAGES = detail_route tile_clocks_eco
-
 $(GRADE_TOP_DIR)/detail_route.sha: $(GRADE_TOP_DIR)/11_global_route.odb FORCE
-	$(call stamp,$< $(GRADE_TOP_LAYOUT) $(GRADE_TOP_CLOCKS) $(GRADE_TOP_DETAIL_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(GRADE_TOP_DETAIL_STAGES) $(TOP_REPAIR_CORNERS) $(ROUTER_ROUTE_OPTIONS))
+	$(call stamp,$< $(GRADE_TOP_LAYOUT) flow/ekf_engine/detail_route.tcl tools/tools.mk,$(ROUTER_RUN) detail_route $(TOP_REPAIR_CORNERS) $(ROUTER_ROUTE_OPTIONS))
 
 $(GRADE_TOP_DIR)/12_detail_route.odb: $(GRADE_TOP_DIR)/detail_route.sha
 	@echo "detailed route: ekf_engine, release 2.0"
-	$(call grade_top_stage,detail_route,$(GRADE_TOP_DETAIL_STAGES),$(TOP_REPAIR_CORNERS))
-	@grep -E '^(detailed route|tile clocks)' $(GRADE_TOP_DIR)/detail_route.log
+	$(call grade_top_stage,detail_route,detail_route,$(TOP_REPAIR_CORNERS))
+	@grep -E '^detailed route' $(GRADE_TOP_DIR)/detail_route.log
 
 route-top-2.0: $(GRADE_TOP_DIR)/12_detail_route.odb
 
+# the scripted ECO on the routed top: the tile clock pins trimmed on the extracted wires, then
+# release 1.0's repair of what the extraction misses
+GRADE_TOP_ECO_STAGES = tile_clocks_eco eco
+
 $(GRADE_TOP_DIR)/eco.sha: $(GRADE_TOP_DIR)/12_detail_route.odb FORCE
-	$(call stamp,$< $(GRADE_TOP_TILE_VIEWS) $(GRADE_TOP_SDC) $(GRADE_TOP_LAYOUT) flow/ekf_engine/eco.tcl tools/tools.mk,$(ROUTER_RUN) eco $(TOP_REPAIR_CORNERS) $(ROUTER_ROUTE_OPTIONS))
+	$(call stamp,$< $(GRADE_TOP_TILE_VIEWS) $(GRADE_TOP_SDC) $(GRADE_TOP_LAYOUT) $(GRADE_TOP_CLOCKS) $(GRADE_TOP_ECO_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(GRADE_TOP_ECO_STAGES) $(TOP_REPAIR_CORNERS) $(ROUTER_ROUTE_OPTIONS))
 
 $(GRADE_TOP_DIR)/12_eco.odb: $(GRADE_TOP_DIR)/eco.sha
 	@echo "eco: ekf_engine, release 2.0"
-	$(call grade_top_stage,eco,eco,$(TOP_REPAIR_CORNERS))
-	@grep -E '^eco:' $(GRADE_TOP_DIR)/eco.log
+	$(call grade_top_stage,eco,$(GRADE_TOP_ECO_STAGES),$(TOP_REPAIR_CORNERS))
+	@grep -E '^(eco:|tile clocks)' $(GRADE_TOP_DIR)/eco.log
 
 eco-top-2.0: $(GRADE_TOP_DIR)/12_eco.odb
 

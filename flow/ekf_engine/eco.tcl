@@ -8,9 +8,14 @@ load_stage 12_detail_route
 lassign [eco_slack before] setup hold
 
 # Pass a layout that meets both on as it was read, byte for byte. The copy keeps the routed
-# database's time, so it is given the present time, or make would take it as out of date.
+# database's time, so it is given the present time, or make would take it as out of date. A stage
+# before this one in the session may have changed the layout, which is then saved as it stands.
 if {$setup >= 0 && $hold >= 0} {
     puts "eco: no violation found, nothing changed"
+    if {[info exists ::layout_changed]} {
+        save_stage 12_eco
+        return
+    }
     file copy -force $build/12_detail_route.odb $build/12_eco.odb
     file mtime $build/12_eco.odb [clock seconds]
     puts "saved: $build/12_eco.odb"

@@ -39,6 +39,7 @@ foreach tile [concat $north_tiles $south_tiles] {
     if {$driver ne "" && [string match ${tile}_clock_delay_* [$driver getName]]} {
         set best [$driver getMaster]
         set best_arrival $arrival
+        unset_dont_touch [get_cells [$driver getName]]
         foreach cell $tile_delay_cells {
             set master [[ord::get_db] findMaster $cell]
             $driver swapMaster $master
@@ -49,6 +50,7 @@ foreach tile [concat $north_tiles $south_tiles] {
             }
         }
         $driver swapMaster $best
+        set_dont_touch [get_cells [$driver getName]]
         set action "[$driver getName] is [$best getName]"
     } else {
         lassign [$clock_pin getAvgXY] found x y
@@ -57,13 +59,18 @@ foreach tile [concat $north_tiles $south_tiles] {
         set best_arrival $arrival
         foreach cell $tile_delay_cells {
             set before [$clock_pin getNet]
-            set buffer [insert_buffer -buffer_cell $cell -load_pins $tile/clk -location $location \
-                -buffer_name ${tile}_clock_delay_0 -net_name ${tile}_clock_delayed_0]
+            insert_buffer -buffer_cell $cell -load_pins $tile/clk -location $location \
+                -buffer_name ${tile}_clock_delay_0 -net_name ${tile}_clock_delayed_0
             set trial [clock_arrival [get_pins $tile/clk] $corner]
             set after [$clock_pin getNet]
+            foreach iterm [$after getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set buffer [$iterm getInst]
+                }
+            }
             $clock_pin disconnect
             $clock_pin connect $before
-            odb::dbInst_destroy [$block findInst ${tile}_clock_delay_0]
+            odb::dbInst_destroy $buffer
             odb::dbNet_destroy $after
             if {abs($trial - $target) < abs($best_arrival - $target)} {
                 set best $cell
@@ -101,7 +108,8 @@ if {$rerouted > 0} {
         -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
     puts "tile clocks: [count_violations $build/tile_clocks_drc.rpt] routing violations"
 }
-save_stage 12_detail_route
+set ::layout_changed 1
+save_stage 12_tile_clocks
 
 # the pins on the new extraction
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
