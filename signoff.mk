@@ -5,6 +5,7 @@
 TILE_SIGNOFF := build/signoff/ekf_tile
 TOP_SIGNOFF := build/signoff/ekf_engine
 TOP_SCAN_LOG := $(TOP_DIR)/place.log
+TILE_SCAN_LOG := $(TILE_DIR)/place.log
 SIGNOFF_CHECKS := slvt-tile slvt-top scan-tile scan-top bank-bound xprop flat-timing floorplan \
 	handoff-sdc timing-model
 
@@ -27,7 +28,7 @@ signoff-top: signoff-tile gds-top handoff-engine
 	signoff run signoff/ekf_engine.toml -j $(THREADS)
 
 # A later release runs each check by its target of the same name with the release appended.
-signoff-checks signoff-checks-1.1:
+signoff-checks signoff-checks-1.1 signoff-checks-2.0:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff$(SIGNOFF_RELEASE:%= %): $$check"; \
@@ -37,30 +38,30 @@ signoff-checks signoff-checks-1.1:
 	echo "signoff checks$(SIGNOFF_RELEASE:%= %): PASS"
 
 # SLVT share of each level's final netlist
-check-slvt-tile:
+check-slvt-tile check-slvt-tile-2.0:
 	tclsh scripts/slvt_share.tcl ekf_tile $(TILE_SIGNOFF)/layout/final.v
 
-check-slvt-top check-slvt-top-1.1:
+check-slvt-top check-slvt-top-1.1 check-slvt-top-2.0:
 	tclsh scripts/slvt_share.tcl ekf_engine $(TOP_SIGNOFF)/layout/final.v
 
 # a shift through every chain of each level
-check-scan-tile:
-	THREADS=$(THREADS) scripts/scan_shift.sh ekf_tile $(TILE_DIR)/place.log $(TILE_SIGNOFF)/layout/final.v
+check-scan-tile check-scan-tile-2.0:
+	$(CHECK_SESSION:%=% )THREADS=$(THREADS) scripts/scan_shift.sh ekf_tile $(TILE_SCAN_LOG) $(TILE_SIGNOFF)/layout/final.v
 
-check-scan-top check-scan-top-1.1:
-	$(CHECK_SESSION:%=% )THREADS=$(THREADS) scripts/scan_shift.sh ekf_engine $(TOP_SCAN_LOG),$(TILE_DIR)/place.log \
+check-scan-top check-scan-top-1.1 check-scan-top-2.0:
+	$(CHECK_SESSION:%=% )THREADS=$(THREADS) scripts/scan_shift.sh ekf_engine $(TOP_SCAN_LOG),$(TILE_SCAN_LOG) \
 		$(TOP_SIGNOFF)/layout/final.v $(TILE_SIGNOFF)/layout/final.v rtl/models/fakeram_256x64.sv
 
 # the four-cycle bank-to-operand bound on the routed netlists
-check-bank-bound check-bank-bound-1.1:
+check-bank-bound check-bank-bound-1.1 check-bank-bound-2.0:
 	BOUND_NETLISTS="$(TOP_SIGNOFF)/layout/final.v $(TILE_SIGNOFF)/layout/final.v" $(ROUTER_RUN) scripts/bank_bound.tcl
 
 # no control output unknown after reset, in four states
-check-xprop check-xprop-1.1:
+check-xprop check-xprop-1.1 check-xprop-2.0:
 	$(CHECK_SESSION:%=% )SIMULATOR_RUN="$(SIMULATOR_RUN)" scripts/xprop_sim.sh$(XPROP_DESIGN:%= %)
 
 # flat timing across both levels at SS and FF in both modes, and the clock skew across them
-check-flat-timing check-flat-timing-1.1:
+check-flat-timing check-flat-timing-1.1 check-flat-timing-2.0:
 	$(CHECK_SESSION:%=% )ROUTER_RUN="$(ROUTER_RUN)" scripts/flat_timing.sh $(TOP_SIGNOFF) $(TILE_SIGNOFF)
 
 # each hand-off constraint file in the timer alone, against the project's constraints
@@ -111,3 +112,103 @@ check-handoff-sdc-1.1:
 	  [ ! -e $$view -o $$view -nt $(ECO1_DIR)/final.def ] || { echo "FAIL $$view is older than $(ECO1_DIR)/final.def"; exit 1; }; \
 	done
 	@$(MAKE) --no-print-directory --assume-old=$(ECO1_DIR)/final.def handoff-sdc-check-1.1
+
+# Release 2.0
+# The 1.0 GHz grade builds both levels again from the grade's tree. Its checks read the grade's
+# layouts, the sign-off command's runs of them and the tree, each writing into a folder of its own.
+# No target here builds a layout stage, and a missing file fails its check.
+GRADE_TILE_SIGNOFF := build/signoff/ekf_tile_1ghz
+GRADE_TOP_SIGNOFF := build/signoff/ekf_engine_1ghz
+GRADE_CHECKS := build/checks/2.0
+
+.PHONY: signoff-checks-2.0 check-slvt-tile-2.0 check-slvt-top-2.0 check-scan-tile-2.0 check-scan-top-2.0 \
+	check-bank-bound-2.0 check-xprop-2.0 check-flat-timing-2.0 check-floorplan-2.0 check-handoff-sdc-2.0 \
+	check-spares-2.0 spares-test-2.0
+
+# The finished layouts have layout rules, which a check must never start. Each check is told to
+# take both final DEFs as they stand.
+signoff-checks-2.0: SIGNOFF_RELEASE = 2.0
+signoff-checks-2.0: SIGNOFF_CHECKS += spares
+signoff-checks-2.0: SIGNOFF_MAKE_OPTIONS = --assume-old=$(GRADE_TILE_DIR)/final.def --assume-old=$(GRADE_TOP_DIR)/final.def
+
+check-slvt-tile-2.0 check-scan-tile-2.0 check-scan-top-2.0 check-bank-bound-2.0 check-flat-timing-2.0: \
+	TILE_SIGNOFF = $(GRADE_TILE_SIGNOFF)
+check-slvt-top-2.0 check-scan-top-2.0 check-bank-bound-2.0 check-flat-timing-2.0: TOP_SIGNOFF = $(GRADE_TOP_SIGNOFF)
+
+# Each level's placement log gives its chains, spare flops aside.
+check-scan-tile-2.0 check-scan-top-2.0: TILE_SCAN_LOG = $(GRADE_TILE_DIR)/place.log
+check-scan-top-2.0: TOP_SCAN_LOG = $(GRADE_TOP_DIR)/place.log
+check-scan-tile-2.0: CHECK_SESSION = SCAN_BUILD=$(GRADE_CHECKS)/scan_ekf_tile
+check-scan-top-2.0: CHECK_SESSION = SCAN_BUILD=$(GRADE_CHECKS)/scan_ekf_engine
+
+check-xprop-2.0: XPROP_DESIGN = $(GRADE_TOP_DIR)/design.json
+check-xprop-2.0: CHECK_SESSION = XPROP_BUILD=$(GRADE_CHECKS)/xprop
+
+# The grade's tree drives each tile clock pin earlier by the tile's own insertion delay (review
+# finding R-09), so the pins must land within 15 ps of each other at SS, and the spread across both
+# levels is judged with the derates on its extremes as well as without.
+check-flat-timing-2.0: CHECK_SESSION = FLAT_BUILD=$(GRADE_CHECKS)/flat_timing FLAT_SDC=$(GRADE_TOP_SDC) FLAT_TILE_PIN_SPREAD=15
+
+# floorplan and scan targets of both placed levels by the grade's settings. The grade keeps 1.0's
+# tile outline and 1.1's top outline and pins.
+GRADE_TILE_PLACED = $(GRADE_TILE_DIR)/8_detail_place.odb
+GRADE_TOP_PLACED = $(GRADE_TOP_DIR)/9_detail_place.odb
+
+check-floorplan-2.0:
+	GRADE_SETTINGS=$(GRADE_TILE_SETTINGS) FLOORPLAN_DB=$(GRADE_TILE_PLACED) FLOORPLAN_LEF=views/ekf_tile/ekf_tile.lef \
+		FLOORPLAN_LEVEL=ekf_tile $(ROUTER_RUN) scripts/check_floorplan.tcl
+	GRADE_SETTINGS=$(GRADE_TOP_SETTINGS) FLOORPLAN_DB=$(GRADE_TOP_PLACED) FLOORPLAN_LEF=views/1.1/ekf_engine/ekf_engine.lef \
+		FLOORPLAN_LEVEL=ekf_engine $(ROUTER_RUN) scripts/check_floorplan.tcl
+
+# The hand-off views of 2.0 are made from both finished layouts as they stand.
+check-handoff-sdc-2.0:
+	@for file in $(GRADE_TILE_DIR)/final.def $(GRADE_TOP_DIR)/final.def; do \
+	  [ -s $$file ] || { echo "FAIL missing $$file"; exit 1; }; \
+	done
+	@$(MAKE) --no-print-directory --assume-old=$(GRADE_TILE_DIR)/final.def --assume-old=$(GRADE_TOP_DIR)/final.def \
+		handoff-sdc-check-2.0
+
+# spare cells of both levels against the grade's settings, on each final DEF (review finding R-08)
+GRADE_TILE_FINAL_DEF = $(GRADE_TILE_DIR)/final.def
+GRADE_TOP_FINAL_DEF = $(GRADE_TOP_DIR)/final.def
+
+check-spares-2.0:
+	GRADE_SETTINGS=$(GRADE_TILE_SETTINGS) SPARES_LEVEL=ekf_tile SPARES_DEF=$(GRADE_TILE_FINAL_DEF) \
+		$(ROUTER_RUN) scripts/check_spares.tcl
+	GRADE_SETTINGS=$(GRADE_TOP_SETTINGS) SPARES_LEVEL=ekf_engine SPARES_DEF=$(GRADE_TOP_FINAL_DEF) \
+		$(ROUTER_RUN) scripts/check_spares.tcl
+
+# The spare cell check on test layouts: the grade's groups added to a copy of 1.0's placed top, and
+# the grade's routed tile, each passing, and broken copies of both, each failing. Each copy lacks
+# an input's tie, a group, or a corner's groups.
+SPARES_TEST := build/checks/2.0-test
+SPARES_TEST_CHECK = $(ROUTER_RUN) -log $(SPARES_TEST)/check_$(1).log scripts/check_spares.tcl > /dev/null
+
+spares-test-2.0:
+	@mkdir -p $(SPARES_TEST)
+	@cp $(TOP_DIR)/9_detail_place.odb $(TOP_TILE_VIEWS) $(SPARES_TEST)/
+	@[ -s $(GRADE_TILE_FINAL_DEF) ] || { echo "spares test: missing $(GRADE_TILE_FINAL_DEF)"; exit 1; }
+	@ENGINE_BUILD=$(SPARES_TEST) $(ROUTER_RUN) -log $(SPARES_TEST)/layout.log scripts/spares_test_layout.tcl > /dev/null \
+		|| { tail -20 $(SPARES_TEST)/layout.log; exit 1; }
+	@SPARES_TEST_DEF=$(GRADE_TILE_FINAL_DEF) SPARES_TEST_OUT=$(SPARES_TEST) $(ROUTER_RUN) -log $(SPARES_TEST)/copies.log \
+		scripts/spares_test_layout.tcl > /dev/null || { tail -20 $(SPARES_TEST)/copies.log; exit 1; }
+	@grep -h '^spares test:' $(SPARES_TEST)/layout.log $(SPARES_TEST)/copies.log
+	@for copy in spares ekf_engine_untied ekf_engine_missing ekf_engine_bare; do \
+	  GRADE_SETTINGS=$(GRADE_TOP_SETTINGS) SPARES_LEVEL=ekf_engine SPARES_DEF=$(SPARES_TEST)/$$copy.def \
+	    SPARES_TILE_LEF=$(SPARES_TEST)/ekf_tile.lef $(call SPARES_TEST_CHECK,$$copy); \
+	  echo "$$? $$copy"; \
+	done > $(SPARES_TEST)/results.txt
+	@for copy in ekf_tile ekf_tile_untied ekf_tile_missing ekf_tile_bare; do \
+	  definition=$(SPARES_TEST)/$$copy.def; \
+	  [ $$copy = ekf_tile ] && definition=$(GRADE_TILE_FINAL_DEF); \
+	  GRADE_SETTINGS=$(GRADE_TILE_SETTINGS) SPARES_LEVEL=ekf_tile SPARES_DEF=$$definition \
+	    $(call SPARES_TEST_CHECK,$$copy); \
+	  echo "$$? $$copy"; \
+	done >> $(SPARES_TEST)/results.txt
+	@failed=0; \
+	while read -r status copy; do \
+	  grep -hE '^(FAIL|SPARES)' $(SPARES_TEST)/check_$$copy.log | sed "s/^/$$copy: /"; \
+	  case $$copy in spares|ekf_tile) want=0 ;; *) want=1 ;; esac; \
+	  [ $$status -eq $$want ] || { echo "spares test: $$copy ended with $$status, $$want expected"; failed=1; }; \
+	done < $(SPARES_TEST)/results.txt; \
+	[ $$failed -eq 0 ] && echo "spares test: PASS, the good layouts pass and every broken copy fails"

@@ -67,6 +67,7 @@ set cell_area 0.0
 set unplaced 0
 set macros {}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -80,8 +81,13 @@ foreach inst [$block getInsts] {
         continue
     }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    # Spare flops (spare_*) stay off the chains until an ECO uses them.
     if {[string match SDFH* [$master getName]]} {
-        lappend scan_flops $inst
+        if {[string match spare_* [$inst getName]]} {
+            incr spare_flops
+        } else {
+            lappend scan_flops $inst
+        }
     }
 }
 item placement [expr {$unplaced == 0}] "$unplaced unplaced cells"
@@ -127,6 +133,88 @@ item outline [expr {abs([um [$die dx]] - $width) < 0.001 && abs([um [$die dy]] -
 if {$level eq "ekf_engine"} {
     set ratio [expr {[um [$die dx]] / [um [$die dy]]}]
     item aspect [expr {abs($ratio / (4.0 / 3.0) - 1) <= 0.05}] [format "%.3f to 1, 4:3 within 5%%" $ratio]
+}
+
+# FLOORPLAN_LEF names an earlier release's abstract of the level, whose outline the level must keep,
+# and at the top its pins too: each port's direction, layer and box. The tile's pins may move along
+# its spine edge.
+if {[info exists ::env(FLOORPLAN_LEF)]} {
+    set reference $::env(FLOORPLAN_LEF)
+    set lef_uses [dict create]
+    set lef_directions [dict create]
+    set lef_boxes [dict create]
+    if {[catch {open $reference} lef_file]} {
+        item reference_outline 0 "can't read $reference"
+    } else {
+        set pin ""
+        foreach line [split [read $lef_file] \n] {
+            set line [string trim $line]
+            regexp {^SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> lef_width lef_height
+            if {[regexp {^PIN\s+(\S+)$} $line -> pin]} {
+                dict set lef_boxes $pin {}
+            }
+            if {$pin eq ""} {
+                continue
+            }
+            if {[regexp {^USE\s+(\S+)\s*;} $line -> use]} {
+                dict set lef_uses $pin $use
+            }
+            if {[regexp {^DIRECTION\s+(\S+)\s*;} $line -> direction]} {
+                dict set lef_directions $pin $direction
+            }
+            regexp {^LAYER\s+(\S+)\s*;} $line -> layer
+            if {[regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+                dict lappend lef_boxes $pin [format "%s %.3f %.3f %.3f %.3f" $layer $x1 $y1 $x2 $y2]
+            }
+            if {$line eq "END $pin"} {
+                set pin ""
+            }
+        }
+        close $lef_file
+        if {![info exists lef_width]} {
+            item reference_outline 0 "no SIZE in $reference"
+        } else {
+            item reference_outline [expr {abs([um [$die dx]] - $lef_width) < 0.001 && abs([um [$die dy]] - $lef_height) < 0.001}] \
+                [format "die %.3f x %.3f um, %s %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $reference $lef_width $lef_height]
+        }
+    }
+
+    if {$level eq "ekf_engine"} {
+        set ports 0
+        set differ {}
+        set seen [dict create]
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set name [$bterm getName]
+            dict set seen $name 1
+            incr ports
+            if {![dict exists $lef_boxes $name]} {
+                lappend differ "$name not in the abstract"
+                continue
+            }
+            set boxes {}
+            foreach bpin [$bterm getBPins] {
+                foreach box [$bpin getBoxes] {
+                    lappend boxes [format "%s %.3f %.3f %.3f %.3f" [[$box getTechLayer] getName] \
+                        [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+                }
+            }
+            if {[lsort $boxes] ne [lsort [dict get $lef_boxes $name]]} {
+                lappend differ "$name at [lsort $boxes]"
+            } elseif {![dict exists $lef_directions $name] || [$bterm getIoType] ne [dict get $lef_directions $name]} {
+                lappend differ "$name [$bterm getIoType]"
+            }
+        }
+        dict for {name use} $lef_uses {
+            if {$use ni {POWER GROUND} && ![dict exists $seen $name]} {
+                lappend differ "$name missing"
+            }
+        }
+        item reference_pins [expr {$ports > 0 && ![llength $differ]}] \
+            "$ports ports against $reference, [llength $differ] differ [lrange $differ 0 4]"
+    }
 }
 
 # Find where a shape lies: on the die edge that it touches, or inside.
@@ -460,7 +548,7 @@ item scan_chains [expr {$chains == $expected && $chains == [llength $scan_ins] &
     "$chains of $expected chains reach a scan_out, [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}] to [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}] flops of this level each; broken: [lrange $broken 0 3]"
 set loose [expr {[llength $scan_flops] - [dict size $chained]}]
 item scan_flops [expr {[llength $scan_flops] > 0 && $loose == 0}] \
-    "[dict size $chained] of [llength $scan_flops] scan flops on a chain"
+    "[dict size $chained] of [llength $scan_flops] scan flops on a chain[expr {$spare_flops ? ", $spare_flops spare flops aside" : ""}]"
 
 # routing layers: the settings, the database and any wires against the level's top signal layer
 set top_layer [expr {$level eq "ekf_tile" ? "M6" : "M7"}]

@@ -23,7 +23,7 @@ for mode in func shift; do
     echo "flat timing: $mode at $corner, log $log"
     FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_TOP=$1 FLAT_TILE=$2 $ROUTER_RUN scripts/flat_timing.tcl > "$log" 2>&1
     status=$?
-    grep -E '^(PASS|FAIL) |^flat timing: with the derates' "$log"
+    grep -E '^(PASS|FAIL) |^flat timing: (with the derates|clk period|clock at)' "$log"
     if [[ $status -ne 0 ]] || ! grep -q "^FLAT_TIMING $mode $corner PASS" "$log"; then
       echo "FAIL $mode/$corner: the session ended with $status"
       grep -m1 -E '^(Error|\[ERROR)' "$log"

@@ -89,10 +89,15 @@ item [expr {[regexp {Found \d+ unannotated drivers} $annotation] && ![llength $u
     [string trim "[llength $unannotated] drivers with loads but without parasitics, or with them only in part [lrange $unannotated 0 4]"]
 
 # Constrain the top in this mode, with the port budgets counted from the built tree and the clocks
-# propagated through both levels.
+# propagated through both levels. FLAT_SDC names another release's constraints.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-source constraints/ekf_engine.sdc
+if {[info exists ::env(FLAT_SDC)]} {
+    source $::env(FLAT_SDC)
+    puts [format "flat timing: clk period %.0f ps from %s" [get_property [get_clocks clk] period] $::env(FLAT_SDC)]
+} else {
+    source constraints/ekf_engine.sdc
+}
 set_propagated_clock [all_clocks]
 
 # Read the number beside a label in a report.
@@ -165,6 +170,85 @@ if {[catch {
         $early $first_pin $late $last_pin $spread $skew_limit]
     puts [format "flat timing: with the derates, %.1f to %.1f ps, %.1f ps across both levels" \
         [lindex $derated 0] [lindex $derated 2] [lindex $derated 4]]
+}
+
+# FLAT_TILE_PIN_SPREAD (ps) asks for the balance of a release that drives each tile's clock pin
+# earlier by the tile's own insertion delay: the tile clock pins within that spread at SS, and the
+# spread across both levels within the limit with the derates on its two extremes too (the late
+# one on the latest arrival, the early one on the earliest). The arrivals are those without
+# derates, which the session now holds.
+if {[info exists ::env(FLAT_TILE_PIN_SPREAD)] && [info exists nominal]} {
+    set pin_limit $::env(FLAT_TILE_PIN_SPREAD)
+    lassign $nominal early first_pin late last_pin
+    set derated_spread [expr {1.05 * $late - 0.95 * $early}]
+    item [expr {$derated_spread <= $skew_limit}] skew_derated/$mode/$corner [format \
+        "latest %.1f ps x 1.05 = %.1f ps, earliest %.1f ps x 0.95 = %.1f ps, %.1f ps across both levels, at most %.0f ps" \
+        $late [expr {1.05 * $late}] $early [expr {0.95 * $early}] $derated_spread $skew_limit]
+
+    # Give each group of clock sinks the earliest and latest arrival, with their pins.
+    set groups [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match {u_tile[0-7]/*} $name]} {
+            set group "tile registers"
+        } elseif {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} {
+            set group "SRAM clock pins"
+        } else {
+            set group "top registers"
+        }
+        set pin_early [get_property $pin arrival_min_rise]
+        set pin_late [get_property $pin arrival_max_rise]
+        if {![dict exists $groups $group]} {
+            dict set groups $group [list $pin_early $name $pin_late $name 0]
+        }
+        lassign [dict get $groups $group] group_early early_name group_late late_name count
+        if {$pin_early < $group_early} {
+            set group_early $pin_early
+            set early_name $name
+        }
+        if {$pin_late > $group_late} {
+            set group_late $pin_late
+            set late_name $name
+        }
+        dict set groups $group [list $group_early $early_name $group_late $late_name [incr count]]
+    }
+    foreach group {"top registers" "SRAM clock pins" "tile registers"} {
+        if {![dict exists $groups $group]} {
+            item 0 sinks/$mode/$corner "no $group among the clock sinks"
+            continue
+        }
+        lassign [dict get $groups $group] group_early early_name group_late late_name count
+        puts [format "flat timing: clock at %d %s from %.1f ps (%s) to %.1f ps (%s)" \
+            $count $group $group_early $early_name $group_late $late_name]
+    }
+
+    # The timer gives a tile's clock pin, a hierarchical pin here, its driver's arrival without the
+    # wire. Time each pin at the cells that it feeds inside the tile instead, whose wire is the same in
+    # every copy. The pins are compared early with early and late with late, since one pin's early
+    # and late arrival differ by the slews of the analysis, which is no spread between pins.
+    set arrivals {}
+    foreach tile $tiles {
+        set loads [get_pins -quiet -of_objects [get_nets $tile/clk] -filter "direction == input && is_hierarchical == 0"]
+        if {![llength $loads]} {
+            item 0 tile_pins/$mode/$corner "no cell on the clock net inside $tile"
+            continue
+        }
+        lappend arrivals [list $tile [tcl::mathfunc::min {*}[lmap load $loads { get_property $load arrival_min_rise }]] \
+            [tcl::mathfunc::max {*}[lmap load $loads { get_property $load arrival_max_rise }]]]
+    }
+    set by_late [lsort -real -index 2 $arrivals]
+    set by_early [lsort -real -index 1 $arrivals]
+    set late_spread [expr {[lindex $by_late end 2] - [lindex $by_late 0 2]}]
+    set early_spread [expr {[lindex $by_early end 1] - [lindex $by_early 0 1]}]
+    set text [format "%d tile clock pins from %.1f ps (%s) to %.1f ps (%s) late, %.1f ps apart late and %.1f ps early" \
+        [llength $arrivals] [lindex $by_late 0 2] [lindex $by_late 0 0] [lindex $by_late end 2] [lindex $by_late end 0] \
+        $late_spread $early_spread]
+    if {$corner eq "SS"} {
+        item [expr {[llength $arrivals] == 8 && max($late_spread, $early_spread) <= $pin_limit}] tile_pins/$mode/$corner \
+            [format "%s, at most %.0f ps" $text $pin_limit]
+    } else {
+        puts "flat timing: clock at $text"
+    }
 }
 
 finish
