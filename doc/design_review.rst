@@ -170,9 +170,9 @@ Closure review
 --------------
 
 A reading of the landed design before closure, at the RTL freeze, gave R-01 to R-05,
-preparing the release gave R-06, and the propagation block's use of the claim after release 1.0
-gave R-07. Each is closed as the fix column says or stays listed with its
-reason.
+preparing the release gave R-06, the propagation block's use of the claim after release 1.0
+gave R-07, and a reading of release 1.1 before the 1.0 GHz grade gave R-08 and R-09. Each is
+closed as the fix column says or stays listed with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -245,3 +245,63 @@ reason.
        ``eco/status-word.patch``.
      - ``+test=status`` of release 1.1's bench, in every state and at the edges that the
        interface fixes; signoff-eco1-01 (bench, gate simulation, equivalence)
+   * - R-08
+     - Release 1.0 has no spare cells, so any later logic change needs new base layers.
+     - medium
+     - Closed in release 2.0. Both levels carry groups of two NAND2, two NOR2, two inverters,
+       two buffers, an AO22 (the kit has no multiplexer cell; with one of the group's inverters
+       on its select it makes the 2:1 multiplexer) and two scan flops, inputs tied low through a
+       tie cell and outputs open: 20 groups in the tile (1.05% of its cells), four whole groups
+       in each quadrant, and 60 at the top (0.95%), 30 along each logic band of the spine. The
+       integration notes give each group's place.
+     - ``make check-spares-2.0`` on both final DEFs, and ``make spares-test-2.0``, which fails
+       the check on copies with an input untied, a group removed and a corner bared
+   * - R-09
+     - The top's tree drove the eight tile clock pins 40.6 ps apart at SS, although the tiles
+       are copies with the same insertion delay, so the tiles' registers spread over both levels'
+       clock balance.
+     - medium
+     - Closed in release 2.0. After the tree each tile clock pin that runs ahead gets a delay
+       buffer chosen from ten sizes of two flavours, and the ECO stage resizes or adds them on
+       the extracted routed wires towards the middle of the eight pins. Release 1.0's layout is
+       unchanged.
+     - ``make signoff-checks-2.0`` (flat timing: tile pins within 15 ps at SS, and the spread
+       over both levels within 100 ps with and without derates)
+
+Release 2.0 review
+------------------
+
+The plan of the 1.0 GHz grade and its locked limits were reviewed in one round against the
+requirements and the landed design of releases 1.0 and 1.1. The review showed two faults, and the
+plan and limits were changed as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - The grade's tile limits bounded only the area (5,800 um2), so a tile of 70 x 82.8 um
+       (5,796 um2) would pass and break the outline fixed at RTL freeze. The limits also claimed
+       the same RTL as 1.0, while the plan allows a timing patch to the multiplier.
+     - medium
+     - The locked limits of both levels pin width and height to 1.0's outline (tile 76.14 um
+       square, top 359.964 x 270 um), and their comments no longer claim unchanged RTL.
+     - goals ``die_width_um`` and ``die_height_um`` in the sign-off runs of ``ekf_tile_1ghz``
+       and ``ekf_engine_1ghz``
+   * - DR-22
+     - ``ekf_fma`` and its multiplier serve both the tile's lanes and the top's factor unit. A
+       tile signed off on a patched tree beside a top built from the unpatched tree fails the
+       levels check, and the top's mutants, coverage and equivalence would rest on RTL that it
+       doesn't use.
+     - medium
+     - Both levels of the grade build from one tree, ``build/ekf_engine_1ghz/tree``. The grade
+       needed no timing patch, so the tree is 1.1's, and mutant survivor 11 of the multiplier
+       stands as argued in 1.0.
+     - ``levels`` in the sign-off run of ``ekf_engine_1ghz``; mutants and coverage of both
+       levels on the grade's tree
+

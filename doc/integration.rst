@@ -364,3 +364,190 @@ The timing models moved against 1.0's by up to 27.9 ps at SS and 14.1 ps at FF, 
 ``cov_rsp_data`` outputs at the largest load of their tables, and by 2 ps or less on 551 of the
 627 arcs at SS (handoff-02). Sign-off of 1.1 gave setup +92.3 ps at SS and hold +9.0 ps at FF,
 IR drop 0.30% and 121.2 mW at the workload (signoff-eco1-01).
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.0 GHz grade of the engine. It has the function of release 1.1, status word
+included, and both levels are built again from 1.1's sources at 1,000 ps. The grade adds spare
+cells for metal-only changes at both levels, brings the eight tile clock pins to one arrival, and
+puts SLVT cells on the paths of the top that missed setup. The tile is signed off at
+signoff-tile-2.0-02 and the top at signoff-top-2.0-01, both at commit 477837e, on the layouts
+that the views of 2.0 come from.
+
+Slot and constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The macro drops into 1.1's slot. ``make compare-lef-2.0`` found the abstract of 2.0 equal to 1.1's
+in the outline and in all 315 pins, each with its layer, its shapes and its place along its edge
+(handoff-03, output in ``build/handoff/2.0/compare/lef.txt``). Your floorplan, pin planning,
+supply straps and routing blockage therefore stand as they are. The obstructions add the SLVT
+implant layers ``SLVTN`` and ``SLVTP``, which carry no wires.
+
+``clk`` runs at 1,000 ps in ``func`` and at 10 ns in ``shift``. Every other entry of the table in
+section Port budgets stands. The budgets outside the ports keep their picoseconds, and so do the
+drivers, the loads, the uncertainties, the on-chip variation and the bound on ``rst_n``. Inside
+the macro this leaves 412 ps on ``meas_`` and 522 ps on ``res_`` and ``cov_`` after the setup
+uncertainty, and each port is registered at its edge.
+
+========================================  ===================  ================================
+Slack                                     Value                Run
+========================================  ===================  ================================
+setup, ``func``, SS                       +24.2 ps             signoff-top-2.0-01
+hold, ``func`` and ``shift``, FF          +8.6 ps              signoff-top-2.0-01
+setup at SS across both levels            +24.3 ps             flat timing, signoff-top-2.0-01
+hold at FF across both levels             +8.6 ps              flat timing, signoff-top-2.0-01
+tile setup at SS, hold at FF              +48.1 ps, +6.1 ps    signoff-tile-2.0-02
+========================================  ===================  ================================
+
+The scan chains are stitched again as in 1.0. Each chain holds 730 or 731 top flops after its
+tile chain, 11,694 top flops in all, so every chain holds 3,099 or 3,100 flops (placement logs of
+grade-tile-01 and grade-top-01). Generate your scan patterns from the netlist of 2.0. The spare
+flops below are in no chain.
+
+Timing views
+~~~~~~~~~~~~
+
+``make handoff-2.0`` builds the views of both levels into ``build/handoff/2.0/ekf_engine/`` and
+``build/handoff/2.0/ekf_tile/``, and their text views are kept under ``views/2.0/``. Use the
+tile's views of 2.0 with them, not those of 1.0. The engine contains SLVT cells, so your timer
+must read the kit's SLVT libraries of each corner beside the LVT and RVT ones. As in 1.0, each
+model leaves out the driver of its clock pin, and the pin carries the level's insertion delay.
+The tile's constraints leave 700 ps outside each of its ports in ``func``, 70% of the period as
+in 1.0.
+
+======================================================  =========================================  =====================
+Files under ``views/2.0/``                              Contents                                   Clock insertion
+======================================================  =========================================  =====================
+``ekf_engine/ekf_engine_ss.lib``, ``_ff.lib``           the engine's timing models at SS and FF    320.6 ps, 203.0 ps
+``ekf_engine/ekf_engine_MODE_CORNER.sdc``               ``func`` and ``shift``, each at SS and FF
+``ekf_engine/ekf_engine.lef``                           the engine's abstract
+``ekf_tile/ekf_tile_ss.lib``, ``_tt.lib``, ``_ff.lib``  the tile's timing models at SS, TT and FF  143.3, 106.7, 86.7 ps
+``ekf_tile/ekf_tile_MODE_CORNER.sdc``                   ``func`` and ``shift``, each at SS and FF
+``ekf_tile/ekf_tile.lef``                               the tile's abstract
+======================================================  =========================================  =====================
+
+The insertion delays are those that the hand-off sessions wrote into the models (handoff-03).
+``make compare-liberty-2.0`` compared the engine's models arc by arc with 1.1's, into
+``build/handoff/2.0/compare/liberty_ss.txt`` and ``liberty_ff.txt`` (handoff-03). All 627 arcs
+moved at both corners, no arc is in one model only, and the capacitance of each of the 313
+signal pins changed, because both levels were placed and routed again. The largest move is
+845.3 ps at SS and 825.6 ps at FF, both in the output transition of ``cov_rsp_data[52]`` at the
+largest load of its table (368.64 fF). The comparison sets only entries of equal loads and slews
+side by side. You must time the engine of 2.0 with its own models, not with 1.1's.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare cells for metal-only changes. Every group holds the twelve cells
+below, named ``spare_NN_NAME`` for group NN (for example ``spare_07_nor2_1``).
+
+========================  ==========================  =============================================
+Cells                     Names                       Cell
+========================  ==========================  =============================================
+two two-input NAND gates  ``nand2_0``, ``nand2_1``    ``NAND2x1_ASAP7_75t_R``
+two two-input NOR gates   ``nor2_0``, ``nor2_1``      ``NOR2x1_ASAP7_75t_R``
+two inverters             ``inv_0``, ``inv_1``        ``INVx1_ASAP7_75t_R``
+two buffers               ``buf_0``, ``buf_1``        ``BUFx2_ASAP7_75t_R``
+one AND-OR gate           ``mux_0``                   ``AO22x1_ASAP7_75t_R``, a 2:1 multiplexer with
+                                                      one of the group's inverters on its select
+two scan flops            ``flop_0``, ``flop_1``      ``SDFHx1_ASAP7_75t_R``
+one tie cell              ``tie``                     ``TIELOx1_ASAP7_75t_R``
+========================  ==========================  =============================================
+
+The 22 inputs of a group, the flops' data, scan and enable inputs among them, are tied low to its
+tie cell's net ``spare_NN_tie_lo``, and its 11 outputs are left open. The flops' clock pins sit on
+leaf nets of the clock tree, so a flop that a change takes into use is already clocked. ``make
+check-spares-2.0``, which reads both final DEFs, found every group complete, tied and open in this
+way:
+
+===============  ======  =====  ==========================
+Level            Groups  Cells  Share of the level's cells
+===============  ======  =====  ==========================
+``ekf_tile``     20      240    1.05% of 22,827
+``ekf_engine``   60      720    0.95% of 75,892
+===============  ======  =====  ==========================
+
+In the tile the groups stand on a grid of four columns and five rows, at the places below. Each
+group starts within 0.9 um of its place, and its cells lie within 9.5 um to the east and 1.4 um
+in height. Each quadrant of the core holds at least four whole groups, and the south row stands
+about 8 um from the port edge.
+
+========  ============  ============  ============  ============
+y         x = 10.33 um  x = 28.82 um  x = 47.32 um  x = 65.81 um
+========  ============  ============  ============  ============
+67.66 um  ``spare_16``  ``spare_17``  ``spare_18``  ``spare_19``
+52.87 um  ``spare_12``  ``spare_13``  ``spare_14``  ``spare_15``
+38.07 um  ``spare_08``  ``spare_09``  ``spare_10``  ``spare_11``
+23.27 um  ``spare_04``  ``spare_05``  ``spare_06``  ``spare_07``
+8.48 um   ``spare_00``  ``spare_01``  ``spare_02``  ``spare_03``
+========  ============  ============  ============  ============
+
+At the top the groups stand in the two logic bands of the spine, 30 in each, every 11.5 um from
+the west end to the east end, and they alternate between two heights in the band. Each group
+starts within 0.8 um of its place, and its cells lie within 7.5 um to the east and 1.1 um in
+height. The widest gap between groups along a band is 5.4 um.
+
+============================  ============================  =========================  ======================
+Band                          Groups                        x of group n               y, even and odd n
+============================  ============================  =========================  ======================
+south, y = 79.4 to 113.4 um   ``spare_00`` to ``spare_29``  14.0 + 11.5 n um           90.61 and 102.17 um
+north, y = 157.6 to 190.6 um  ``spare_30`` to ``spare_59``  14.0 + 11.5 (n - 30) um    168.47 and 179.71 um
+============================  ============================  =========================  ======================
+
+The nearest group to each port group is ``spare_00``, 13.9 um from ``meas_data[6]`` on the west
+edge, and ``spare_59``, 5.7 um from ``res_data[60]`` on the east edge. For the ``cov_`` and scan
+pins of the north edge it is ``spare_37``, 11.6 um from the foot of the west channel, where
+their wires enter the spine.
+
+Clock
+~~~~~
+
+The top's tree drives each tile's clock pin earlier than the top's registers by the tile's
+insertion delay, and the eight pins arrive together. The last cell before each pin is a delay
+buffer (``u_tileN_clock_delay_*``), sized on the routed wires. The ranges below come from the
+flat timing of both levels (``make check-flat-timing-2.0``) on the parasitics of the two sign-off
+runs.
+
+==============================================  ==================  ==================  ================================
+Clock arrival after the ``clk`` pin             SS                  FF                  Run
+==============================================  ==================  ==================  ================================
+mean at the top's registers                     355.4 ps            217.0 ps            signoff-top-2.0-01
+largest offset of a port register from it       26.1 ps                                 signoff-top-2.0-01
+all registers and SRAMs of both levels          321.2 to 384.6 ps   196.3 to 236.4 ps   flat timing, signoff-top-2.0-01
+tile clock pins                                 211.4 to 219.0 ps   124.9 to 134.5 ps   flat timing, signoff-top-2.0-01
+mean at a tile's registers after its clk pin    159.7 ps            93.5 ps             signoff-tile-2.0-02
+==============================================  ==================  ==================  ================================
+
+The mean at TT is 266.1 ps (signoff-top-2.0-01). The tile clock pins lie within 7.6 ps of each
+other at SS (6.5 ps on their early arrivals), against the 15 ps that the grade allows, and within
+9.6 ps at FF. The range over both levels is 63.4 ps at SS and 40.1 ps at FF without derates. With
+5% derates on its two ends it widens to 98.7 ps at SS and 61.8 ps at FF, against 100 ps, so the
+derated range at SS has only 1.3 ps to spare. Its earliest sinks are spare flops
+(``spare_01_flop_0`` of the top at 321.2 ps and ``spare_13_flop_0`` of ``u_tile2`` at 327.5 ps),
+and its latest is a register of the factor unit at 384.6 ps.
+
+Power and SLVT cells
+~~~~~~~~~~~~~~~~~~~~
+
+The power is that of the sustained workload at TT, as in 1.0, with the clock at 1,000 ps. Each
+tile counts with the power of its own sign-off run. The SLVT share is measured on each level's final netlist
+(``make check-slvt-tile-2.0`` and ``make check-slvt-top-2.0``).
+
+=====================================  ==========  ==============================  ===================
+Figure                                 1.1         2.0                             Run of 2.0
+=====================================  ==========  ==============================  ===================
+engine in all                          121.2 mW    133.8 mW                        signoff-top-2.0-01
+leakage, included above                1.6 mW      1.59 mW                         signoff-top-2.0-01
+one tile                               6.86 mW     7.79 mW                         signoff-tile-2.0-02
+leakage of one tile, included above    --          0.006 mW                        signoff-tile-2.0-02
+SLVT share, ``ekf_engine``             0%          2.2% (1,651 of 75,892 cells)    signoff-top-2.0-01
+SLVT share, ``ekf_tile``               0%          0.0% (0 of 22,827 cells)        signoff-tile-2.0-02
+=====================================  ==========  ==============================  ===================
+
+The figures of 1.1 are those of signoff-eco1-01, with the tile of 1.0 (signoff-tile-06). The power
+grows with the clock rate, while the workload's energy stays within 1% of 1.1's, 8,131 nJ against
+8,181 nJ (signoff-top-2.0-01 and signoff-eco1-02). The tile met 1,000 ps without any SLVT cell,
+and the top's SLVT cells are few, so the leakage stays at 1.6 mW. The static IR drop is 0.34% at the top (2.38 mV on ``VDD`` at
+``u_tile7``) and 0.31% in the tile (2.15 mV on ``VSS``), 0.65% together against 3%
+(signoff-top-2.0-01 and signoff-tile-2.0-02).

@@ -53,3 +53,13 @@ size, a value that is not a number, a missing semicolon, a missing time unit and
 
 On a stand-in ECO folder that held 1.0's own layout, every view of 1.1 came out equal to 1.0's
 but for its first line, and both compares found no difference.
+
+Correction at release 2.0
+-------------------------
+
+``scripts/compare_liberty.py`` compared two tables entry by entry even where their index values
+differed, so for the 113 arcs at SS whose indices differ (constraint arcs whose clock slews moved) it set entries of different clock slews side by side.
+It now compares only the entries whose index values are equal in both files. On these views the
+largest move stays 27.9 ps at SS, and at FF it is 12.7 ps (``cov_rsp_data[39]``, fall at the
+184.32 fF load), not 14.1 ps.
+

@@ -90,3 +90,19 @@ signoff-eco1-02,2026-12-21,9898073,ekf_engine,release run of release 1.1,92.3,0.
 make-signoff-03,2026-12-21,9898073,both,release 1.0 from a clean checkout after release 1.1 (make signoff; exit 0 in 4213 s),93.0,0.0,9.9,,0,73313,10729.2
 eco1-02,2026-12-21,9898073,ekf_engine,release 1.1 rebuilt in a clean checkout (byte for byte equal),82.8,0.0,10.5,,0,73483,10744.8
 eco1-03,2026-12-21,d4b9d27,ekf_engine,ECO stage with the finish stage shared (rebuilt byte for byte),82.8,0.0,10.5,,0,73483,10744.8
+grade-tile-syn-01,2026-12-21,ab24414,ekf_tile,synthesis at 1000 ps (high effort; medium gave 20528 cells of 3019.7 um2),-92.6,,,,,20028,2969.5
+grade-tile-place-01,2026-12-21,489b3e8+,ekf_tile,detailed placement at 1000 ps (scan_en with 700 ps outside),-44.4,-11967.1,,,,21242,3457.1
+grade-tile-route-01,2026-12-21,489b3e8,ekf_tile,fill at 1000 ps (no SLVT cell),37.5,0.0,8.6,0,0,22827,3631.7
+signoff-tile-2.0-01,2026-12-21,489b3e8,ekf_tile,sign-off at 1000 ps (rebuilt and record failed: views not yet built),37.5,0.0,8.6,0,0,22827,3631.7
+grade-top-syn-01,2026-12-21,489b3e8+,ekf_engine,synthesis at 1000 ps,-244.4,,,,,52207,44987.8
+grade-top-place-01,2026-12-21,489b3e8+,ekf_engine,detailed placement and SLVT swap (swap chased the tiles' scan_en; 6.0% SLVT),-49.5,,,,,77769,10868.0
+grade-top-place-02,2026-12-21,489b3e8+,ekf_engine,detailed placement and SLVT swap (scan_en at -300 ps; 6.9% SLVT),-20.5,,,,,77380,10844.4
+grade-top-route-01,2026-12-21,489b3e8+,ekf_engine,global route (scan_en at -300 ps broke hold by 265 ps at FF),-20.6,-67.1,-264.8,,,,
+grade-top-place-03,2026-12-21,2fbe3c2,ekf_engine,detailed placement and SLVT swap with scan_en held at 0 (5.7% SLVT),-14.1,-15.8,,,,77769,10868.0
+grade-top-route-02,2026-12-21,2fbe3c2,ekf_engine,global route (tile clock pins 203.7 to 219.8 ps at SS),-48.7,-291.5,11.1,23,,,
+grade-top-route-03,2026-12-21,42c8e48,ekf_engine,fill after the tile clock trim (func worst +10.9 ps; tile pins 205.4 to 212.6 ps),0.2,0.0,9.7,,0,75892,10723.6
+signoff-tile-2.0-02,2026-12-21,477837e,ekf_tile,sign-off at 1000 ps (--record; 28 passed),48.1,0.0,6.1,0,0,22827,3631.7
+signoff-top-2.0-01,2026-12-21,477837e,ekf_engine,sign-off at 1000 ps (--record; 30 passed; 133.8 mW),24.2,0.0,8.6,,0,75892,10723.6
+checks-2.0-01,2026-12-21,477837e,both,project checks of release 2.0 (flat +24.3 ps SS and +8.6 ps FF; spread 63.4 ps raw and 98.7 ps derated at SS; tile pins 7.6 ps),24.3,0.0,8.6,,,,
+handoff-03,2026-12-21,477837e,both,hand-off views of release 2.0 (top LEF equal to 1.1's in outline and pins),,,,,,,
+grade-rebuild-01,2026-12-21,1b4c0d8,both,layout stages restarted at 4 threads by a check target; rebuilt at 8 threads with the same databases,24.2,0.0,8.6,,0,75892,10723.6

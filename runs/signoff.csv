@@ -29,6 +29,21 @@ ekf_engine-eco1,setup_slack_ns,0.092267
 ekf_engine-eco1,synth_cells,52925
 ekf_engine-eco1,timed_endpoints,54524
 ekf_engine-eco1,wire_length_um,1.12535e+06
+ekf_engine_1ghz,bench_batch_cycles,9764
+ekf_engine_1ghz,bench_status_cycles,5703
+ekf_engine_1ghz,cell_area_um2,10723.6
+ekf_engine_1ghz,core_area_um2,40575
+ekf_engine_1ghz,die_area_um2,97190.3
+ekf_engine_1ghz,excepted_endpoints,28
+ekf_engine_1ghz,exceptions,3
+ekf_engine_1ghz,hold_slack_ns,0.008564
+ekf_engine_1ghz,max_delays_ns,0.8
+ekf_engine_1ghz,period_ns,1
+ekf_engine_1ghz,power_mw,133.83
+ekf_engine_1ghz,setup_slack_ns,0.024153
+ekf_engine_1ghz,synth_cells,52187
+ekf_engine_1ghz,timed_endpoints,54524
+ekf_engine_1ghz,wire_length_um,1.10911e+06
 ekf_tile,cell_area_um2,3665
 ekf_tile,core_area_um2,5473.04
 ekf_tile,die_area_um2,5797.3
@@ -41,3 +56,15 @@ ekf_tile,setup_slack_ns,0.039043
 ekf_tile,synth_cells,20337
 ekf_tile,timed_endpoints,19154
 ekf_tile,wire_length_um,120894
+ekf_tile_1ghz,cell_area_um2,3631.72
+ekf_tile_1ghz,core_area_um2,5473.04
+ekf_tile_1ghz,die_area_um2,5797.3
+ekf_tile_1ghz,excepted_endpoints,0
+ekf_tile_1ghz,exceptions,1
+ekf_tile_1ghz,hold_slack_ns,0.006127
+ekf_tile_1ghz,period_ns,1
+ekf_tile_1ghz,power_mw,7.78893
+ekf_tile_1ghz,setup_slack_ns,0.048131
+ekf_tile_1ghz,synth_cells,19928
+ekf_tile_1ghz,timed_endpoints,19154
+ekf_tile_1ghz,wire_length_um,126647

@@ -270,15 +270,47 @@ def compare_arc(old, new):
         (old_indices, old_values), (new_indices, new_values) = old[table], new[table]
         if old_indices != new_indices:
             notes.append(f"{table} indices differ")
-        if len(old_values) != len(new_values):
+            pairs = common_points(old_indices, old_values, new_indices, new_values)
+            if not pairs:
+                notes.append(f"{table} has no index point in both files")
+                continue
+        elif len(old_values) != len(new_values):
             notes.append(f"{table} has {len(old_values)} values against {len(new_values)}")
             continue
-        for position, (before, after) in enumerate(zip(old_values, new_values)):
+        else:
+            pairs = list(enumerate(zip(old_values, new_values)))
+        for position, (before, after) in pairs:
             difference = abs(after - before)
             if difference > largest[0]:
                 where = f"{table} at {position_text(old_indices, position)}: {before:.3f} against {after:.3f} ps"
                 largest = (difference, where)
     return notes, largest
+
+
+def point_values(indices, values):
+    """Give a table's values by their index values, the first index varying slowest."""
+    names = sorted(indices)
+    sizes = [len(indices[name]) for name in names]
+    points = {}
+    for position, value in enumerate(values):
+        key = []
+        rest = position
+        for number in reversed(range(len(names))):
+            key.append(round(indices[names[number]][rest % sizes[number]], 6))
+            rest //= sizes[number]
+        points[tuple(reversed(key))] = (position, value)
+    return points
+
+
+def common_points(old_indices, old_values, new_indices, new_values):
+    """Pair the entries of two tables whose index values are equal, so that entries of different
+    loads or slews are never compared."""
+    if sorted(old_indices) != sorted(new_indices):
+        return []
+    old_points = point_values(old_indices, old_values)
+    new_points = point_values(new_indices, new_values)
+    return [(old_points[key][0], (old_points[key][1], new_points[key][1]))
+            for key in old_points if key in new_points]
 
 
 def main():

@@ -28,7 +28,7 @@ gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 if {[info exists ::env(SPARES_DEF)]} {
     source flow/spares_image.tcl
-    highlight_spares 5
+    highlight_spares 0
 }
 
 # Fill the fence in orange and name it.

@@ -22,7 +22,8 @@ Release 1.0 is commit cfb825e, tagged `v1.0`. Both levels passed `signoff run --
 it rebuilt both levels and every view and reproduced these results (release-1.0). The table gives
 each target with the measured figure, the run and the commit that made it, and whether it is
 closed. What stays open is listed below it. Release 1.1 adds a status word to the covariance
-port by a functional ECO on 1.0's routed top, and has a section of its own below.
+port by a functional ECO on 1.0's routed top, and release 2.0 is a 1.0 GHz grade of 1.1 with both
+levels built again; each has a section of its own below.
 
 ## Releases
 
@@ -32,8 +33,9 @@ port by a functional ECO on 1.0's routed top, and has a section of its own below
 | 1.1 | 9898073, tag `v1.1` | the engine's status word at covariance address 2,046 (review finding R-07), made by a functional ECO on 1.0's routed top, with 1.0's tile | signoff-eco1-01 and signoff-eco1-02 (`--release`) of `signoff/ekf_engine_eco1.toml`, with the tile's signoff-tile-09; release-1.1 (1.0's `make signoff` from a clean checkout, exit 0, and 1.1 rebuilt there byte for byte) |
 
 The release tags live only in the repository where they were made, so this table is the record of
-which commit is which release. One checkout builds both: `make signoff` builds and signs off 1.0,
-and `make signoff-eco1` builds the ECO on 1.0's routed top and signs off 1.1.
+which commit is which release. One checkout builds all three: `make signoff` builds and signs off
+1.0, `make signoff-eco1` builds the ECO on 1.0's routed top and signs off 1.1, and
+`make signoff-2.0` builds and signs off both levels of the 1.0 GHz grade.
 
 The RTL is frozen at commit 609a52f. A later change to `rtl/` names its reason, a run report,
 a design review finding or a failing test, in its commit message and in `runs/`. The one change
@@ -147,6 +149,74 @@ the ECO netlist, and none is listed. What stays open:
   a difference that no word reaches would be missed there. The sign-off command's equivalence
   checks would then fail on it.
 
+## Release 2.0, the 1.0 GHz grade
+
+Release 2.0 is a faster grade of release 1.1 for a slot that runs the chip at 1.0 GHz. It has
+1.1's function and bench, and both levels are built again at 1,000 ps in `func` (10 ns in
+`shift`), at SS 0.63 V 100 C with 5% OCV, in 1.1's top outline, pins and pin order, so that it
+drops into 1.1's slot. The port budgets outside the top's ports keep their picoseconds (555 ps
+for `meas_`, 445 ps for `res_` and `cov_`).
+
+Both levels build from one tree, `build/ekf_engine_1ghz/tree`: `rtl/` with the status-word patch
+applied to a copy, as for 1.1, and any timing patch of the grade (`grade/*.patch`) after it. The
+grade needed none, so its RTL is 1.1's. `rtl/` stays at 1.0, and the builds of 1.0 and 1.1 are
+unchanged: a clean checkout rebuilt both byte for byte with the grade's flow files in place
+(release-2.0). The grade's layouts are in `build/ekf_tile_1ghz` and `build/ekf_engine_1ghz`, from
+release 1.0's stage scripts with the grade's settings read over 1.0's
+(`flow/ekf_*/settings_1ghz.tcl`) and stages of its own:
+
+- SLVT cells may go only onto the paths that fail setup, after placement and again behind the
+  tree, and by a swap of the threshold voltage alone (`flow/grade.tcl`). LVT and RVT stay the base.
+  The tile met 1,000 ps without any (grade-tile-01). The top's swaps left 2.2% of its cells SLVT.
+- Spare cells (review finding R-08): groups of two NAND2, two NOR2, two inverters, two buffers, an
+  AO22 (the kit has no multiplexer cell, and the AO22 with one of the group's inverters makes the
+  2:1 multiplexer) and two scan flops, inputs tied low through a tie cell and outputs open. The
+  tile has 20 groups, four whole ones in each quadrant, and the top 60, 30 along each logic band
+  of the spine, so that every port group has one within 14 um.
+- The top's tree drives each tile's clock pin earlier by the tile's own insertion delay (review
+  finding R-09): delay buffers of ten sizes after the tree, resized on the extracted wires of the
+  routed top by the scripted ECO stage, bring the eight pins within 7.6 ps of each other.
+
+![The routed tile of 2.0](doc/images/2.0/ekf_tile.png)
+![The routed top of 2.0](doc/images/2.0/ekf_engine.png)
+
+![The tile's floorplan in 2.0, with its 20 spare groups marked in the placed core](doc/images/2.0/ekf_tile_floorplan.png)
+![The top's floorplan in 2.0, with its 60 spare groups marked along both logic bands of the spine](doc/images/2.0/ekf_engine_floorplan.png)
+
+The floorplan pictures of 2.0 are drawn from the placed DEFs, with only the spare groups of the
+cells, so that the groups' places show.
+
+| Target | Limit | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Tile sign-off at 1,000 ps | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +48.1 ps SS, hold +6.1 ps FF, IR drop 0.31% (limit 1.0%), 0 DRC, outline 76.14 um square (goals) | signoff-tile-2.0-02, 477837e | closed |
+| Top sign-off at 1,000 ps | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +24.2 ps SS, hold +8.6 ps FF, IR drop 0.34% (limit 2.0%), 0 DRC, levels with signoff-tile-2.0-02, outline 359.964 x 270 um and batch 9,764 cycles (goals) | signoff-top-2.0-01, 477837e | closed |
+| Top timing, flat across both levels | 1,000 ps at SS, hold at FF | setup +24.3 ps SS, hold +8.6 ps FF, both modes, with each tile's parasitics | `make signoff-checks-2.0` (checks-2.0-01), 477837e | closed |
+| Tile clock pins (R-09) | within 15 ps of each other at SS | 7.6 ps apart late, 6.5 ps early (1.0: 40.6 ps) | checks-2.0-01, 477837e | closed |
+| Clock balance across both levels | 100 ps at SS and FF, with and without 5% derates on the extremes | 63.4 ps at SS and 40.1 ps at FF raw; 98.7 and 61.8 ps derated | checks-2.0-01, 477837e | closed |
+| SLVT share | 28% of cells per level | tile 0.0%, top 2.2% | checks-2.0-01, 477837e | closed |
+| Power and leakage at 1.0 GHz | reported beside 1.1's | top 133.8 mW in all (1.1: 121.2 mW), leakage 1.59 mW (1.1: 1.57 mW); tile 7.79 mW (1.0: 6.86 mW) | signoff-top-2.0-01, signoff-tile-2.0-02, 477837e | reported |
+| Spare cells (R-08) | about 1% of cells, each tile quadrant, every 40 um along both logic bands, beside each port group | tile 240 cells (1.05%), 4 or 5 whole groups a quadrant; top 720 cells (0.95%), gaps under 6 um along both bands, nearest group 13.9 um from `meas_`, 5.7 um from `res_`, 11.6 um from `cov_` and `scan_` | `make check-spares-2.0`, 477837e | closed |
+| Mutants and coverage on the grade's tree (DR-22) | as 1.0 | tile 29 of 30 and 20 of 20, 100% lines and branches; top 27 of 30 and 18 of 20, 100% lines, 99.9% branches; the survivors of 1.0 (tile 11, engine 6, 19, 104) | signoff-tile-2.0-02, signoff-top-2.0-01 | closed, survivors argued as in 1.0 |
+| Outlines (DR-21) | 1.0's width and height | tile 76.14 x 76.14 um, top 359.964 x 270 um, by the goals of both runs | signoff-tile-2.0-02, signoff-top-2.0-01 | closed |
+| Top abstract against 1.1's | outline, pins and pin layers equal | 0 pin or outline differences in 315 pins; the obstructions gain the SLVT implant layers | `make compare-lef-2.0` (handoff-03), 477837e | closed |
+| Top models against 1.1's | listed arc by arc | all 627 arcs listed and every one moved, the most an output transition at the largest load, 845.3 ps at SS and 825.6 ps at FF (`cov_rsp_data[52]`) | `make compare-liberty-2.0` (handoff-03), 477837e | listed |
+| Scan, bank bound, reset, floorplan | as 1.0 | scan shift through 2 tile chains and 16 top chains, the bank bound exactly 4 cycles, control outputs known after reset (3,543 cycles), floorplan and pins equal to 1.1's LEF | checks-2.0-01, 477837e | closed |
+
+Figures that include an SRAM path rest on the kit's typical-only SRAM view with a 10% derate, so
+they are estimates. What 2.0 closes: R-08, R-09, DR-21 and DR-22, and 1.0's open item on the
+clock balance with derates (123.7 ps in 1.0, 98.7 ps here). What stays open:
+
+- The mutant survivors of 1.0 stay argued (tile 11 in the multiplier, engine 6, 19 and 104),
+  since the grade changed no RTL.
+- The clock balance with derates passes by 1.3 ps at SS (98.7 ps). Its earliest sink is a spare
+  flop of the top (`spare_01_flop_0`, 321.2 ps), which the tree reaches like any register.
+- The tile's hold at FF is +6.1 ps in its own run, and flat hold across both levels +8.6 ps.
+- The SLVT swap after placement swapped 5.7% of the top's cells, most of which the repair behind
+  the tree, where SLVT is barred, sized back; the tree's swap set the final 2.2%.
+- The spare flops are on the clock tree but on no scan chain, so scan cannot test them.
+- The grade's two constraint files repeat release 1.0's lines with the grade's period and
+  budgets, so that 1.0's constraints stay byte for byte as they were.
+
 ## Using the repository
 
 The project needs the sign-off command `signoff`, Verilator, Python 3 with NumPy, the ASAP7
@@ -160,8 +230,9 @@ The test command is
 
 which `.ci/run` calls after installing what is missing. It runs the sign-off command's lock,
 design, bench, mutants and coverage checks on both levels, the lock, design and bench checks of
-release 1.1 on its patched tree, the tile's flow through placement with its gates, the
-equivalence proof of the placed tile, the floorplan check and the early sign-off runs.
+release 1.1 on its patched tree and of both levels of release 2.0 on the grade's tree, the
+tile's flow through placement with its gates, the equivalence proof of the placed tile, the
+floorplan check and the early sign-off runs.
 
 | Target | What it does |
 |---|---|
@@ -184,6 +255,14 @@ equivalence proof of the placed tile, the floorplan check and the early sign-off
 | `make handoff-1.1`, `make handoff-views-1.1` | release 1.1's hand-off views of the engine, and their copy into `views/1.1/` |
 | `make compare-lef-1.1`, `make compare-liberty-1.1` | the abstract of 1.1 against 1.0's, failing on a changed pin, and the models arc by arc |
 | `make signoff-checks-1.1` | the same checks on release 1.1, the ECO's engine with the tile of 1.0, without starting a layout stage |
+| `make grade-tree` | release 2.0's tree in `build/ekf_engine_1ghz/tree` and both levels' design descriptions at 1.0 ns |
+| `make gds-tile-2.0 views-tile-2.0`, `make gds-top-2.0` | release 2.0's tile and top, from synthesis to GDS, in `build/ekf_tile_1ghz` and `build/ekf_engine_1ghz` |
+| `make signoff-2.0` | release 2.0's levels to GDS with their hand-off views, and the sign-off command on the tile, then the top |
+| `make handoff-2.0`, `make handoff-views-2.0` | release 2.0's hand-off views of both levels, and their copy into `views/2.0/` |
+| `make compare-lef-2.0`, `make compare-liberty-2.0` | the 2.0 top's abstract against 1.1's, failing on a changed pin, and its models arc by arc |
+| `make signoff-checks-2.0` | the project's checks on release 2.0, with the spare cells, without starting a layout stage |
+| `make spares-test-2.0` | the spare cell check on a test layout and on copies with an input untied, a group removed and a corner bared |
+| `make image-2.0` | the routed and floorplan pictures of both 2.0 levels |
 | `make ci` | continuous integration |
 
 `build/` may be a link to a folder outside the checkout. A stage is redone when the content of
