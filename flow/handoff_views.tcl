@@ -32,7 +32,8 @@ if {$view eq "liberty"} {
 # The kit has one set of extraction rules, so the slow and fast corners get the same parasitics, as
 # in sign-off.
 if {$view eq "netlist"} {
-    write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_R} $out/$level.v
+    write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R
+        FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_R} $out/$level.v
     puts "handoff: $out/$level.v"
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     foreach corner {ss ff} {

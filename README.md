@@ -215,7 +215,11 @@ clock balance with derates (123.7 ps in 1.0, 98.7 ps here). What stays open:
   the tree, where SLVT is barred, sized back; the tree's swap set the final 2.2%.
 - The spare flops are on the clock tree but on no scan chain, so scan cannot test them.
 - The grade's two constraint files repeat release 1.0's lines with the grade's period and
-  budgets, so that 1.0's constraints stay byte for byte as they were.
+  budgets, so that 1.0's constraints stay byte for byte as they were. `grade/grade.mk` repeats
+  the shape of 1.0's GDS, view and stage rules for its own folders, `grade/design.py` a few lines
+  of `eco/design.py`, and the two levels' `slvt_tree.tcl` the same seven lines. The tile clock
+  trim repeats the trial insertion of the balance after the tree and the locked legalization of
+  the ECO stages, and `scripts/check_spares.tcl` the library reading of the other checks.
 
 ## Using the repository
 
