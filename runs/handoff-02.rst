@@ -1,5 +1,5 @@
 handoff-02: release 1.1's hand-off views and their compares with 1.0
-===================================================================
+====================================================================
 
 ``make handoff-1.1`` wrote the engine's views of release 1.1 from the ECO's finished database
 (eco1-01) with the scripts that write 1.0's, each timing model in a session of its own corner,

@@ -106,3 +106,6 @@ signoff-top-2.0-01,2026-12-21,477837e,ekf_engine,sign-off at 1000 ps (--record; 
 checks-2.0-01,2026-12-21,477837e,both,project checks of release 2.0 (flat +24.3 ps SS and +8.6 ps FF; spread 63.4 ps raw and 98.7 ps derated at SS; tile pins 7.6 ps),24.3,0.0,8.6,,,,
 handoff-03,2026-12-21,477837e,both,hand-off views of release 2.0 (top LEF equal to 1.1's in outline and pins),,,,,,,
 grade-rebuild-01,2026-12-21,1b4c0d8,both,layout stages restarted at 4 threads by a check target; rebuilt at 8 threads with the same databases,24.2,0.0,8.6,,0,75892,10723.6
+checks-2.0-02,2026-12-21,3bb62e3,both,hand-off checks of release 2.0 after the filler fix (eight constraint files pass; models within 2.70 ps),,,,,,,
+signoff-tile-2.0-03,2026-12-21,f926fed,ekf_tile,release run of release 2.0 (29 passed; record 14 of 14),48.1,0.0,6.1,0,0,22827,3631.7
+signoff-top-2.0-02,2026-12-21,f926fed,ekf_engine,release run of release 2.0 (31 passed; record 17 of 17),24.2,0.0,8.6,,0,75892,10723.6

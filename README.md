@@ -31,6 +31,7 @@ levels built again; each has a section of its own below.
 |---|---|---|---|
 | 1.0 | cfb825e, tag `v1.0` | the first release of both levels | signoff-tile-08 and signoff-top-08 (`--release`); release-1.0 (`make signoff` from a clean checkout) |
 | 1.1 | 9898073, tag `v1.1` | the engine's status word at covariance address 2,046 (review finding R-07), made by a functional ECO on 1.0's routed top, with 1.0's tile | signoff-eco1-01 and signoff-eco1-02 (`--release`) of `signoff/ekf_engine_eco1.toml`, with the tile's signoff-tile-09; release-1.1 (1.0's `make signoff` from a clean checkout, exit 0, and 1.1 rebuilt there byte for byte) |
+| 2.0 | 3bb62e3, tag `v2.0` | the 1.0 GHz grade of 1.1: both levels built again at 1,000 ps in 1.1's outline and pins, with spare cells (R-08) and the tile clock pins at one arrival (R-09) | signoff-tile-2.0-02 and signoff-top-2.0-01 (recorded), signoff-tile-2.0-03 and signoff-top-2.0-02 (`--release`, f926fed) of `signoff/ekf_tile_1ghz.toml` and `signoff/ekf_engine_1ghz.toml`; release-2.0 (1.0's `make signoff` and 1.1's `make signoff-eco1` from a clean checkout) |
 
 The release tags live only in the repository where they were made, so this table is the record of
 which commit is which release. One checkout builds all three: `make signoff` builds and signs off
@@ -151,11 +152,13 @@ the ECO netlist, and none is listed. What stays open:
 
 ## Release 2.0, the 1.0 GHz grade
 
-Release 2.0 is a faster grade of release 1.1 for a slot that runs the chip at 1.0 GHz. It has
-1.1's function and bench, and both levels are built again at 1,000 ps in `func` (10 ns in
-`shift`), at SS 0.63 V 100 C with 5% OCV, in 1.1's top outline, pins and pin order, so that it
-drops into 1.1's slot. The port budgets outside the top's ports keep their picoseconds (555 ps
-for `meas_`, 445 ps for `res_` and `cov_`).
+Release 2.0 is commit 3bb62e3, tagged `v2.0`, a faster grade of release 1.1 for a slot that runs
+the chip at 1.0 GHz. Both levels passed `signoff run --release` on f926fed, and 3bb62e3 adds only
+the records and the hand-off netlist's filler list, which now leaves out SLVT fillers as it left
+out LVT's and RVT's. It has 1.1's function and bench, and both levels are built again at
+1,000 ps in `func` (10 ns in `shift`), at SS 0.63 V 100 C with 5% OCV, in 1.1's top outline,
+pins and pin order, so that it drops into 1.1's slot. The port budgets outside the top's ports
+keep their picoseconds (555 ps for `meas_`, 445 ps for `res_` and `cov_`).
 
 Both levels build from one tree, `build/ekf_engine_1ghz/tree`: `rtl/` with the status-word patch
 applied to a copy, as for 1.1, and any timing patch of the grade (`grade/*.patch`) after it. The
@@ -190,6 +193,9 @@ cells, so that the groups' places show.
 |---|---|---|---|---|
 | Tile sign-off at 1,000 ps | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +48.1 ps SS, hold +6.1 ps FF, IR drop 0.31% (limit 1.0%), 0 DRC, outline 76.14 um square (goals) | signoff-tile-2.0-02, 477837e | closed |
 | Top sign-off at 1,000 ps | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +24.2 ps SS, hold +8.6 ps FF, IR drop 0.34% (limit 2.0%), 0 DRC, levels with signoff-tile-2.0-02, outline 359.964 x 270 um and batch 9,764 cycles (goals) | signoff-top-2.0-01, 477837e | closed |
+| Tile release of 2.0 | `signoff run --release` passes | SIGNOFF PASS, 29 checks, record 14 of 14 | signoff-tile-2.0-03, f926fed | closed |
+| Top release of 2.0 | `signoff run --release` passes | SIGNOFF PASS, 31 checks, levels with signoff-tile-2.0-03, record 17 of 17 | signoff-top-2.0-02, f926fed | closed |
+| Hand-off views of 2.0 | built as 1.0's, models true to the routed netlist | both levels' LEF, Liberty and SDC in `views/2.0/`, equal to the built ones; the top's models within 2.70 ps of its routed netlist; all eight constraint files pass in the timer | handoff-03, 3bb62e3 | closed |
 | Top timing, flat across both levels | 1,000 ps at SS, hold at FF | setup +24.3 ps SS, hold +8.6 ps FF, both modes, with each tile's parasitics | `make signoff-checks-2.0` (checks-2.0-01), 477837e | closed |
 | Tile clock pins (R-09) | within 15 ps of each other at SS | 7.6 ps apart late, 6.5 ps early (1.0: 40.6 ps) | checks-2.0-01, 477837e | closed |
 | Clock balance across both levels | 100 ps at SS and FF, with and without 5% derates on the extremes | 63.4 ps at SS and 40.1 ps at FF raw; 98.7 and 61.8 ps derated | checks-2.0-01, 477837e | closed |
