@@ -401,7 +401,7 @@ tile setup at SS, hold at FF              +48.1 ps, +6.1 ps    signoff-tile-2.0-
 ========================================  ===================  ================================
 
 The scan chains are stitched again as in 1.0. Each chain holds 730 or 731 top flops after its
-tile chain, 11,694 top flops in all, so every chain holds 3,099 or 3,100 flops (placement logs of
+tile chain, 11,694 top flops in all, so every chain holds 3,098 to 3,100 flops (placement logs of
 grade-tile-01 and grade-top-01). Generate your scan patterns from the netlist of 2.0. The spare
 flops below are in no chain.
 
@@ -531,8 +531,8 @@ Power and SLVT cells
 ~~~~~~~~~~~~~~~~~~~~
 
 The power is that of the sustained workload at TT, as in 1.0, with the clock at 1,000 ps. Each
-tile counts with the power of its own sign-off run. The SLVT share is measured on each level's final netlist
-(``make check-slvt-tile-2.0`` and ``make check-slvt-top-2.0``).
+tile counts with the power of its own sign-off run. The SLVT share is measured on each level's
+final netlist (``make check-slvt-tile-2.0`` and ``make check-slvt-top-2.0``).
 
 =====================================  ==========  ==============================  ===================
 Figure                                 1.1         2.0                             Run of 2.0
@@ -548,6 +548,6 @@ SLVT share, ``ekf_tile``               0%          0.0% (0 of 22,827 cells)     
 The figures of 1.1 are those of signoff-eco1-01, with the tile of 1.0 (signoff-tile-06). The power
 grows with the clock rate, while the workload's energy stays within 1% of 1.1's, 8,131 nJ against
 8,181 nJ (signoff-top-2.0-01 and signoff-eco1-02). The tile met 1,000 ps without any SLVT cell,
-and the top's SLVT cells are few, so the leakage stays at 1.6 mW. The static IR drop is 0.34% at the top (2.38 mV on ``VDD`` at
-``u_tile7``) and 0.31% in the tile (2.15 mV on ``VSS``), 0.65% together against 3%
-(signoff-top-2.0-01 and signoff-tile-2.0-02).
+and the top's SLVT cells are few, so the leakage stays at 1.6 mW. The static IR drop is 0.34% at
+the top (2.38 mV on ``VDD`` at ``u_tile7``) and 0.31% in the tile (2.15 mV on ``VSS``), 0.65%
+together against 3% (signoff-top-2.0-01 and signoff-tile-2.0-02).

@@ -46,3 +46,6 @@ antenna faults. Its insertion delay is 161.4 ps at SS and 94.2 ps at FF, and the
 The 20 spare groups stand on a grid of four columns and five rows; each quadrant of the core
 holds four whole groups. The tile's first whole sign-off run on this layout (signoff-tile-2.0-01)
 passed every check but ``rebuilt``, since the 2.0 views were not yet built, and ``record``.
+
+The tile draws 7.79 mW at its replay of the workload at 1.0 GHz, 0.006 mW of it leakage, against
+6.86 mW at 900 MHz in release 1.0 (signoff-tile-2.0-02, signoff-tile-06).

@@ -64,3 +64,8 @@ scan_en, which sign-off does not time, +10.9 ps at ``u_hbank0.u_ram/wd_in[24]`` 
 hold at FF. Sign-off's own timing of the same layout gave +24.2 ps at SS and +8.6 ps at FF.
 
 The finished top holds 75,892 cells of 10,723.6 um2, 720 of them in 60 spare groups.
+
+At the sustained workload and 1.0 GHz the top draws 133.8 mW in all, its tiles included, and
+1.59 mW of leakage, against 121.2 mW and 1.57 mW for release 1.1 at 900 MHz (signoff-top-2.0-01,
+signoff-eco1-02). The top's 60 spare groups (720 cells, 0.95%) stand along both logic bands, no
+group more than 5.4 um from the next, and the SLVT share is 2.2% (1,651 of 75,892 cells).
