@@ -175,7 +175,8 @@ release 1.0's stage scripts with the grade's settings read over 1.0's
   AO22 (the kit has no multiplexer cell, and the AO22 with one of the group's inverters makes the
   2:1 multiplexer) and two scan flops, inputs tied low through a tie cell and outputs open. The
   tile has 20 groups, four whole ones in each quadrant, and the top 60, 30 along each logic band
-  of the spine, so that every port group has one within 14 um.
+  of the spine, so that every port group has one within 14 um. The sign-off command's structure
+  check needed no entry for them, since their open outputs drive no net.
 - The top's tree drives each tile's clock pin earlier by the tile's own insertion delay (review
   finding R-09): delay buffers of ten sizes after the tree, resized on the extracted wires of the
   routed top by the scripted ECO stage, bring the eight pins within 7.6 ps of each other.
