@@ -87,3 +87,26 @@ session changed). A clean clone of 477837e with an empty ``build/`` rebuilt both
 the ECO of 1.1 and the hand-off views of both at the default of 8 threads. All 52 DEFs,
 netlists, patches, views and parasitics compared came out byte for byte equal to the ones that
 1.0's and 1.1's sign-off runs judged.
+
+The same clone, brought to 3bb62e3, then ran ``make signoff``, which found every layout and view
+in place and ran the sign-off command on both levels of 1.0 and the project's checks. It ended
+with exit 0 after 4,091 s, with release 1.0's figures::
+
+    SIGNOFF PASS ekf_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS ekf_engine: 30 passed; not applicable: lock, frozen, antenna, faults
+    signoff checks: PASS
+
+The tile gave setup +39.0 ps at SS and hold +8.5 ps at FF, the top +93.0 ps and +9.9 ps and
+121.2 mW, and flat timing +39.0 ps and +3.3 ps with a spread of 88.2 ps at SS, as in
+signoff-tile-06 and signoff-top-07. The clone has no lock folder beside it, so the lock check had
+nothing to compare there.
+
+``make signoff-eco1`` then signed off the tile again, since the target runs the tile first, and
+the ECO top of 1.1. It ended with exit 0 after 2,981 s::
+
+    SIGNOFF PASS ekf_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS ekf_engine-eco1: 31 passed; not applicable: lock, antenna, faults
+
+with setup +92.3 ps at SS, hold +9.0 ps at FF, 121.2 mW and the record check 17 of 17, as in
+signoff-eco1-02.
+

@@ -109,3 +109,7 @@ grade-rebuild-01,2026-12-21,1b4c0d8,both,layout stages restarted at 4 threads by
 checks-2.0-02,2026-12-21,3bb62e3,both,hand-off checks of release 2.0 after the filler fix (eight constraint files pass; models within 2.70 ps),,,,,,,
 signoff-tile-2.0-03,2026-12-21,f926fed,ekf_tile,release run of release 2.0 (29 passed; record 14 of 14),48.1,0.0,6.1,0,0,22827,3631.7
 signoff-top-2.0-02,2026-12-21,f926fed,ekf_engine,release run of release 2.0 (31 passed; record 17 of 17),24.2,0.0,8.6,,0,75892,10723.6
+ci-2.0-01,2026-12-21,f926fed,both,continuous integration with release 2.0 (passed in 762 s),,,,,,,
+ci-2.0-02,2026-12-21,7c9ddaf,both,continuous integration with release 2.0 (passed in 718 s),,,,,,,
+make-signoff-04,2026-12-21,3bb62e3,both,release 1.0 from a clean checkout after release 2.0 (make signoff; exit 0 in 4091 s),93.0,0.0,9.9,,0,73313,10729.2
+eco1-04,2026-12-21,3bb62e3,ekf_engine,release 1.1 from a clean checkout after release 2.0 (make signoff-eco1; exit 0 in 2981 s),92.3,0.0,9.0,,0,73483,10744.8

@@ -197,6 +197,7 @@ cells, so that the groups' places show.
 | Tile release of 2.0 | `signoff run --release` passes | SIGNOFF PASS, 29 checks, record 14 of 14 | signoff-tile-2.0-03, f926fed | closed |
 | Top release of 2.0 | `signoff run --release` passes | SIGNOFF PASS, 31 checks, levels with signoff-tile-2.0-03, record 17 of 17 | signoff-top-2.0-02, f926fed | closed |
 | Hand-off views of 2.0 | built as 1.0's, models true to the routed netlist | both levels' LEF, Liberty and SDC in `views/2.0/`, equal to the built ones; the top's models within 2.70 ps of its routed netlist; all eight constraint files pass in the timer | handoff-03, 3bb62e3 | closed |
+| 1.0 and 1.1 from a clean checkout | `make signoff` and `make signoff-eco1` pass, their outputs unchanged by the grade's flow files | 52 DEFs, netlists and views of 1.0 and 1.1 rebuilt byte for byte; `make signoff` exit 0 in 4,091 s with 1.0's figures; `make signoff-eco1` exit 0 in 2,981 s, SIGNOFF PASS with 1.1's figures and record 17 of 17 | release-2.0 (make-signoff-04), 3bb62e3 | closed |
 | Top timing, flat across both levels | 1,000 ps at SS, hold at FF | setup +24.3 ps SS, hold +8.6 ps FF, both modes, with each tile's parasitics | `make signoff-checks-2.0` (checks-2.0-01), 477837e | closed |
 | Tile clock pins (R-09) | within 15 ps of each other at SS | 7.6 ps apart late, 6.5 ps early (1.0: 40.6 ps) | checks-2.0-01, 477837e | closed |
 | Clock balance across both levels | 100 ps at SS and FF, with and without 5% derates on the extremes | 63.4 ps at SS and 40.1 ps at FF raw; 98.7 and 61.8 ps derated | checks-2.0-01, 477837e | closed |
