@@ -113,3 +113,4 @@ ci-2.0-01,2026-12-21,f926fed,both,continuous integration with release 2.0 (passe
 ci-2.0-02,2026-12-21,7c9ddaf,both,continuous integration with release 2.0 (passed in 718 s),,,,,,,
 make-signoff-04,2026-12-21,3bb62e3,both,release 1.0 from a clean checkout after release 2.0 (make signoff; exit 0 in 4091 s),93.0,0.0,9.9,,0,73313,10729.2
 eco1-04,2026-12-21,3bb62e3,ekf_engine,release 1.1 from a clean checkout after release 2.0 (make signoff-eco1; exit 0 in 2981 s),92.3,0.0,9.0,,0,73483,10744.8
+ci-2.0-03,2026-12-21,167ad35,both,continuous integration on the landing of release 2.0 (passed in 648 s),,,,,,,
