@@ -245,15 +245,21 @@ def arc_text(key):
     return " ".join(words)
 
 
-def position_text(indices, position):
-    """Name a table entry by its index values, the first index varying slowest."""
+def index_values(indices, position):
+    """Give a table entry's index names and values, the first index varying slowest."""
     names = sorted(indices)
-    sizes = [len(indices[name]) for name in names]
-    parts = []
-    for number in reversed(range(len(names))):
-        parts.append(f"{names[number]} {indices[names[number]][position % sizes[number]]:g}")
-        position //= sizes[number]
-    return ", ".join(reversed(parts)) if parts else "scalar"
+    values = []
+    for name in reversed(names):
+        size = len(indices[name])
+        values.append((name, indices[name][position % size]))
+        position //= size
+    return list(reversed(values))
+
+
+def position_text(indices, position):
+    """Name a table entry by its index values."""
+    parts = [f"{name} {value:g}" for name, value in index_values(indices, position)]
+    return ", ".join(parts) if parts else "scalar"
 
 
 def compare_arc(old, new):
@@ -288,18 +294,9 @@ def compare_arc(old, new):
 
 
 def point_values(indices, values):
-    """Give a table's values by their index values, the first index varying slowest."""
-    names = sorted(indices)
-    sizes = [len(indices[name]) for name in names]
-    points = {}
-    for position, value in enumerate(values):
-        key = []
-        rest = position
-        for number in reversed(range(len(names))):
-            key.append(round(indices[names[number]][rest % sizes[number]], 6))
-            rest //= sizes[number]
-        points[tuple(reversed(key))] = (position, value)
-    return points
+    """Give a table's positions and values by their index values."""
+    return {tuple(round(value, 6) for name, value in index_values(indices, position)): (position, entry)
+            for position, entry in enumerate(values)}
 
 
 def common_points(old_indices, old_values, new_indices, new_values):
