@@ -28,12 +28,20 @@ if {$view eq "liberty"} {
 }
 
 # netlist and parasitics
-# Fillers and taps carry no function and have no timing view, so they stay out of the netlist.
+# Fillers of every flavour that the level reads and its taps carry no function and have no timing
+# view, so they stay out of the netlist.
 # The kit has one set of extraction rules, so the slow and fast corners get the same parasitics, as
 # in sign-off.
 if {$view eq "netlist"} {
-    write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R
-        FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL TAPCELL_ASAP7_75t_R} $out/$level.v
+    set removed [list $tap_cell]
+    foreach library [[ord::get_db] getLibs] {
+        foreach master [$library getMasters] {
+            if {[string match FILLER* [$master getName]]} {
+                lappend removed [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $removed $out/$level.v
     puts "handoff: $out/$level.v"
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
     foreach corner {ss ff} {
