@@ -117,6 +117,9 @@ include eco/eco1.mk
 # release 2.0, the 1.0 GHz grade
 include grade/grade.mk
 
+# release 2.1, the metal-only ECO of the grade's routed top
+include eco/eco2.mk
+
 # hand-off views of both levels
 include handoff.mk
 

@@ -1,0 +1,133 @@
+# Engine metal-only ECO: routing of the changed nets alone
+
+# The session holds the edited start and nothing else of the flow. Every net that the change
+# leaves alone becomes a special net whose shapes are special wires, so the router treats them as
+# fixed metal and moves none of them. A net that the change reads keeps its wiring the same way
+# and is routed only from one of its own pins to its new pins. A net that the change cuts is
+# routed again, and must have nothing above M5.
+source flow/ekf_engine/settings.tcl
+source flow/common.tcl
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_cell_lefs
+read_lef $sram_lef
+read_lef $tile_lef
+read_def $build/eco_edit.def
+source $build/plan.tcl
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set held_layers {V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad}
+
+proc find_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "eco route: no net $name"
+    }
+    return $net
+}
+
+# Give a wire's shapes to its net as special wires, and report whether any lies on a held layer.
+proc hold_shapes {net} {
+    global held_layers
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return 0
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    set on_held 0
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                error "eco route: [$net getName] has a via that the technology lacks"
+            }
+            set layer [$via getTopLayer]
+            if {[[$via getBottomLayer] getName] eq "M5" || [[$via getBottomLayer] getName] in $held_layers} {
+                set on_held 1
+            }
+            odb::dbSBox_create $swire $via [expr {([$shape xMin] + [$shape xMax]) / 2}] \
+                [expr {([$shape yMin] + [$shape yMax]) / 2}] NONE
+        } else {
+            set layer [$shape getTechLayer]
+            if {[$layer getName] in $held_layers} {
+                set on_held 1
+            }
+            odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    odb::dbWire_destroy $wire
+    return $on_held
+}
+
+# nets of the change, by kind
+set new_nets [dict get $plan nets new]
+set read_nets [dict get $plan nets read]
+set cut_nets [dict get $plan nets cut]
+set changed [concat $new_nets $read_nets $cut_nets]
+
+# Hold every other signal net as fixed metal.
+set start [clock seconds]
+set held 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getName] in $changed} {
+        continue
+    }
+    hold_shapes $net
+    $net setSpecial
+    incr held
+}
+puts "eco route: $held nets held as fixed metal in [expr {[clock seconds] - $start}] s"
+
+# A read net keeps its wiring and is routed from its attach pin to its new pins only.
+foreach name $read_nets {
+    set net [find_net $name]
+    hold_shapes $net
+    set keep {}
+    foreach pin [concat [list [join [dict get $plan attach $name] /]] [dict get $plan new_pins $name]] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco route: no cell for $pin"
+        }
+        lappend keep [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getId]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getId] ni $keep} {
+            $iterm disconnect
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        $bterm disconnect
+    }
+    puts "eco route: read net $name branches from [join [dict get $plan attach $name] /] to [llength [$net getITerms]] pins"
+}
+
+# A cut net is routed again on M1 to M5, so it may hold nothing above.
+foreach name $cut_nets {
+    set net [find_net $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set swire_count [llength [$net getSWires]]
+        if {[hold_shapes $net]} {
+            error "eco route: cut net $name has wiring on a held layer"
+        }
+        foreach swire [lrange [$net getSWires] $swire_count end] {
+            odb::dbSWire_destroy $swire
+        }
+    }
+    puts "eco route: cut net $name routed again"
+}
+
+# Route the changed nets below the held layers.
+set_routing_layers -signal M2-M5
+global_route -verbose
+detailed_route -output_drc $build/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
+# The read nets' pins that this session detached touch their own held wiring, which the router
+# counts as shorts and small metal. The spliced layout is checked whole in the finish session.
+set violations [count_violations $build/eco_route_drc.rpt]
+puts "eco route: $violations violations, counting the detached pins of read nets"
+write_def $build/eco_routed.def
+puts "eco route: wrote $build/eco_routed.def"
