@@ -13,9 +13,9 @@ CI_FUNCTION_THREADS ?= 6
 CI_FLOW_THREADS ?= 4
 
 # Three lanes run side by side: the sign-off function checks of each level, those of releases 1.1
-# and 2.0 after the tile's, and the tile flow with its checks. Within a lane, STEP:NEED runs STEP only once NEED has passed.
+# and 2.0 after the tile's and of 2.1 after the engine's, and the tile flow with its checks. Within a lane, STEP:NEED runs STEP only once NEED has passed.
 CI_LANE_TILE := function-tile function-eco1 function-tile-2.0 function-engine-2.0
-CI_LANE_ENGINE := function-engine
+CI_LANE_ENGINE := function-engine function-engine-2.1
 CI_LANE_FLOW := synth-tile floorplan-tile:synth-tile place-tile:floorplan-tile gate:place-tile \
 	equivalence:place-tile floorplan-check:place-tile early-tile:place-tile synth-top:place-tile \
 	early-engine:synth-top
@@ -82,6 +82,10 @@ ci-function-tile-2.0: grade-tree
 
 ci-function-engine-2.0: grade-tree
 	signoff run signoff/ekf_engine_1ghz.toml --only lock,design,bench -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine_1ghz
+
+# release 2.1: the design description and the bench of bit 8, on the ECO's tree
+ci-function-engine-2.1: eco2-tree
+	signoff run signoff/ekf_engine_eco2.toml --only lock,design,bench -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine_eco2
 
 # tile flow through placement
 ci-synth-tile: synth-tile

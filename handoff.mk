@@ -78,7 +78,7 @@ HANDOFF_TEXT_VIEWS = $(ekf_engine_TEXT_VIEWS) $(ekf_tile_TEXT_VIEWS)
 handoff-views: COPIED_VIEWS = $(HANDOFF_TEXT_VIEWS)
 handoff-views: $(HANDOFF_TEXT_VIEWS:%=$(HANDOFF_DIR)/%)
 
-handoff-views handoff-views-1.1 handoff-views-tile-2.0 handoff-views-engine-2.0:
+handoff-views handoff-views-1.1 handoff-views-tile-2.0 handoff-views-engine-2.0 handoff-views-2.1:
 	@for view in $(COPIED_VIEWS); do \
 		mkdir -p views/$$(dirname $$view) && cp $(HANDOFF_DIR)/$$view views/$$view || exit 1; \
 	done
@@ -133,7 +133,7 @@ endef
 
 $(eval $(call timing_model_check,check-timing-model,$(ekf_engine_HANDOFF),$(TIMING_MODEL_DIR),$(TIMING_MODEL_SS),$(TIMING_MODEL_FF)))
 
-check-timing-model check-timing-model-1.1 check-timing-model-2.0:
+check-timing-model check-timing-model-1.1 check-timing-model-2.0 check-timing-model-2.1:
 	@mkdir -p $(TIMING_CHECK_DIR)
 	@$(TIMING_CHECK_SESSION:%=% )CHECK_HANDOFF=$(TIMING_CHECK_HANDOFF) CHECK_DIR=$(TIMING_CHECK_DIR) CHECK_MODEL_SS=$(TIMING_CHECK_SS) \
 		CHECK_MODEL_FF=$(TIMING_CHECK_FF) $(ROUTER_RUN) scripts/check_timing_model.tcl 2>&1 \
@@ -269,4 +269,56 @@ compare-liberty-2.0: $(2.0/ekf_engine_HANDOFF)/ekf_engine_ss.lib $(2.0/ekf_engin
 	@for corner in ss ff; do \
 		python3 scripts/compare_liberty.py views/1.1/ekf_engine/ekf_engine_$$corner.lib \
 			$(2.0/ekf_engine_HANDOFF)/ekf_engine_$$corner.lib --out $(GRADE_COMPARE)/liberty_$$corner.txt || exit 1; \
+	done
+
+# Release 2.1, the metal-only ECO of the grade's top. Its views are written from the ECO folder's
+# finished database by the same rules, into 2.1/ under the hand-off folder; the tile's stay 2.0's.
+ECO2_SETTINGS := flow/ekf_engine/settings_eco2.tcl
+ECO2_TOP_TILE_CHECK = $(HANDOFF_DIR)/2.1/ekf_engine/work/tile_views.same
+
+.PHONY: handoff-2.1 handoff-views-2.1 handoff-sdc-check-2.1 check-timing-model-2.1 compare-lef-2.1 compare-liberty-2.1
+
+# Check that the ECO folder holds the grade tile's own views, which its sessions read.
+$(ECO2_TOP_TILE_CHECK): $(GRADE_TILE_VIEW_NAMES:%=$(ECO2_DIR)/%)
+	@mkdir -p $(@D)
+	@for view in $(GRADE_TILE_VIEW_NAMES); do \
+		cmp -s $(GRADE_TILE_VIEWS)/$$view $(ECO2_DIR)/$$view \
+			|| { echo "handoff: $(ECO2_DIR)/$$view is not the grade's tile view $(GRADE_TILE_VIEWS)/$$view"; exit 1; }; \
+	done
+	@echo "handoff: $(ECO2_DIR) holds the tile views of 2.0"
+	@touch $@
+
+$(eval $(call handoff_level,ekf_engine,$(ECO2_DIR)/final.def $(ECO2_TOP_TILE_CHECK),$(ECO2_DIR),$(GRADE_TOP_SDC),ss ff,2.1/,\
+	GRADE_SETTINGS=$(ECO2_SETTINGS) ENGINE_BUILD=$(ECO2_DIR)))
+$(eval $(call handoff_check,ekf_engine,$(GRADE_TOP_SDC),2.1/,CHECK_TILE_MODELS=$(ECO2_DIR) CHECK_VT_FLAVOURS=$(GRADE_VT_FLAVOURS)))
+
+handoff-2.1 handoff-engine-2.1: $(2.1/ekf_engine_HANDOFF_FILES)
+
+handoff-views-2.1: COPIED_VIEWS = $(2.1/ekf_engine_TEXT_VIEWS)
+handoff-views-2.1: $(2.1/ekf_engine_TEXT_VIEWS:%=$(HANDOFF_DIR)/%)
+
+handoff-sdc-check-2.1: $(foreach mode,$(HANDOFF_MODES),\
+	$(HANDOFF_SDC_CORNERS:%=$(2.1/ekf_engine_HANDOFF)/work/check_$(mode)_%.passed))
+
+# the 2.1 models against the ECO's routed netlist
+ECO2_TIMING_MODEL_DIR ?= $(HANDOFF_DIR)/2.1/check_timing_model
+
+$(eval $(call timing_model_check,check-timing-model-2.1,$(2.1/ekf_engine_HANDOFF),$(ECO2_TIMING_MODEL_DIR),\
+	$(2.1/ekf_engine_HANDOFF)/ekf_engine_ss.lib,$(2.1/ekf_engine_HANDOFF)/ekf_engine_ff.lib,\
+	GRADE_SETTINGS=$(ECO2_SETTINGS) ENGINE_BUILD=$(ECO2_DIR) CHECK_VT_FLAVOURS=$(GRADE_VT_FLAVOURS)))
+
+# Compare the 2.1 abstract and models with the committed views of 2.0. A metal-only change keeps
+# the outline, every pin with its layers and shapes, and their order; the models' differences are
+# listed and not failed.
+ECO2_COMPARE = $(HANDOFF_DIR)/2.1/compare
+
+compare-lef-2.1: views/2.0/ekf_engine/ekf_engine.lef $(2.1/ekf_engine_HANDOFF)/ekf_engine.lef
+	@mkdir -p $(ECO2_COMPARE)
+	@python3 scripts/compare_lef.py --pins-and-outline $^ | tee $(ECO2_COMPARE)/lef.txt; exit $${PIPESTATUS[0]}
+
+compare-liberty-2.1: $(2.1/ekf_engine_HANDOFF)/ekf_engine_ss.lib $(2.1/ekf_engine_HANDOFF)/ekf_engine_ff.lib
+	@mkdir -p $(ECO2_COMPARE)
+	@for corner in ss ff; do \
+		python3 scripts/compare_liberty.py views/2.0/ekf_engine/ekf_engine_$$corner.lib \
+			$(2.1/ekf_engine_HANDOFF)/ekf_engine_$$corner.lib --out $(ECO2_COMPARE)/liberty_$$corner.txt || exit 1; \
 	done

@@ -28,7 +28,7 @@ signoff-top: signoff-tile gds-top handoff-engine
 	signoff run signoff/ekf_engine.toml -j $(THREADS)
 
 # A later release runs each check by its target of the same name with the release appended.
-signoff-checks signoff-checks-1.1 signoff-checks-2.0:
+signoff-checks signoff-checks-1.1 signoff-checks-2.0 signoff-checks-2.1:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff$(SIGNOFF_RELEASE:%= %): $$check"; \
@@ -41,27 +41,27 @@ signoff-checks signoff-checks-1.1 signoff-checks-2.0:
 check-slvt-tile check-slvt-tile-2.0:
 	tclsh scripts/slvt_share.tcl ekf_tile $(TILE_SIGNOFF)/layout/final.v
 
-check-slvt-top check-slvt-top-1.1 check-slvt-top-2.0:
+check-slvt-top check-slvt-top-1.1 check-slvt-top-2.0 check-slvt-top-2.1:
 	tclsh scripts/slvt_share.tcl ekf_engine $(TOP_SIGNOFF)/layout/final.v
 
 # a shift through every chain of each level
 check-scan-tile check-scan-tile-2.0:
 	$(CHECK_SESSION:%=% )THREADS=$(THREADS) scripts/scan_shift.sh ekf_tile $(TILE_SCAN_LOG) $(TILE_SIGNOFF)/layout/final.v
 
-check-scan-top check-scan-top-1.1 check-scan-top-2.0:
+check-scan-top check-scan-top-1.1 check-scan-top-2.0 check-scan-top-2.1:
 	$(CHECK_SESSION:%=% )THREADS=$(THREADS) scripts/scan_shift.sh ekf_engine $(TOP_SCAN_LOG),$(TILE_SCAN_LOG) \
 		$(TOP_SIGNOFF)/layout/final.v $(TILE_SIGNOFF)/layout/final.v rtl/models/fakeram_256x64.sv
 
 # the four-cycle bank-to-operand bound on the routed netlists
-check-bank-bound check-bank-bound-1.1 check-bank-bound-2.0:
+check-bank-bound check-bank-bound-1.1 check-bank-bound-2.0 check-bank-bound-2.1:
 	BOUND_NETLISTS="$(TOP_SIGNOFF)/layout/final.v $(TILE_SIGNOFF)/layout/final.v" $(ROUTER_RUN) scripts/bank_bound.tcl
 
 # no control output unknown after reset, in four states
-check-xprop check-xprop-1.1 check-xprop-2.0:
+check-xprop check-xprop-1.1 check-xprop-2.0 check-xprop-2.1:
 	$(CHECK_SESSION:%=% )SIMULATOR_RUN="$(SIMULATOR_RUN)" scripts/xprop_sim.sh$(XPROP_DESIGN:%= %)
 
 # flat timing across both levels at SS and FF in both modes, and the clock skew across them
-check-flat-timing check-flat-timing-1.1 check-flat-timing-2.0:
+check-flat-timing check-flat-timing-1.1 check-flat-timing-2.0 check-flat-timing-2.1:
 	$(CHECK_SESSION:%=% )ROUTER_RUN="$(ROUTER_RUN)" scripts/flat_timing.sh $(TOP_SIGNOFF) $(TILE_SIGNOFF)
 
 # each hand-off constraint file in the timer alone, against the project's constraints
@@ -212,3 +212,44 @@ spares-test-2.0:
 	  [ $$status -eq $$want ] || { echo "spares test: $$copy ended with $$status, $$want expected"; failed=1; }; \
 	done < $(SPARES_TEST)/results.txt; \
 	[ $$failed -eq 0 ] && echo "spares test: PASS, the good layouts pass and every broken copy fails"
+
+# Release 2.1
+# The metal-only ECO changes the engine alone, so the tile's checks are the grade's. The engine's
+# checks read the ECO folder, the sign-off command's run on it and the patched tree. The ECO's
+# plan lists the spares taken into use and gives the chains, the register's one flop longer.
+ECO2_SIGNOFF := build/signoff/ekf_engine-eco2
+ECO2_CHECKS := build/checks/2.1
+
+.PHONY: signoff-checks-2.1 check-slvt-top-2.1 check-scan-top-2.1 check-bank-bound-2.1 check-xprop-2.1 \
+	check-flat-timing-2.1 check-floorplan-2.1 check-handoff-sdc-2.1 check-timing-model-2.1 check-spares-2.1
+
+signoff-checks-2.1: SIGNOFF_RELEASE = 2.1
+signoff-checks-2.1: SIGNOFF_CHECKS = slvt-top scan-top bank-bound xprop flat-timing floorplan handoff-sdc timing-model spares
+signoff-checks-2.1: SIGNOFF_MAKE_OPTIONS = --assume-old=$(GRADE_TILE_DIR)/final.def --assume-old=$(ECO2_DIR)/final.def
+
+check-scan-top-2.1 check-bank-bound-2.1 check-flat-timing-2.1: TILE_SIGNOFF = $(GRADE_TILE_SIGNOFF)
+check-slvt-top-2.1 check-scan-top-2.1 check-bank-bound-2.1 check-flat-timing-2.1: TOP_SIGNOFF = $(ECO2_SIGNOFF)
+
+check-scan-top-2.1: TILE_SCAN_LOG = $(GRADE_TILE_DIR)/place.log
+check-scan-top-2.1: TOP_SCAN_LOG = $(ECO2_DIR)/plan.log
+check-scan-top-2.1: CHECK_SESSION = SCAN_BUILD=$(ECO2_CHECKS)/scan_ekf_engine
+
+check-xprop-2.1: XPROP_DESIGN = $(ECO2_DIR)/design.json
+check-xprop-2.1: CHECK_SESSION = XPROP_BUILD=$(ECO2_CHECKS)/xprop
+
+check-flat-timing-2.1: CHECK_SESSION = FLAT_BUILD=$(ECO2_CHECKS)/flat_timing FLAT_SDC=$(GRADE_TOP_SDC) FLAT_TILE_PIN_SPREAD=15
+
+# The ECO's finished database against 2.0's abstract: outline, pins and chains, one flop more.
+check-floorplan-2.1:
+	GRADE_SETTINGS=$(ECO2_SETTINGS) ENGINE_BUILD=$(ECO2_DIR) FLOORPLAN_DB=$(ECO2_DIR)/13_finish.odb \
+		FLOORPLAN_LEF=views/2.0/ekf_engine/ekf_engine.lef FLOORPLAN_LEVEL=ekf_engine $(ROUTER_RUN) scripts/check_floorplan.tcl
+
+check-handoff-sdc-2.1:
+	@[ -s $(ECO2_DIR)/final.def ] || { echo "FAIL missing $(ECO2_DIR)/final.def"; exit 1; }
+	@$(MAKE) --no-print-directory --assume-old=$(ECO2_DIR)/final.def handoff-sdc-check-2.1
+
+check-spares-2.1:
+	@[ -s $(ECO2_DIR)/plan.json ] || { echo "FAIL missing $(ECO2_DIR)/plan.json"; exit 1; }
+	GRADE_SETTINGS=$(GRADE_TOP_SETTINGS) SPARES_LEVEL=ekf_engine SPARES_DEF=$(ECO2_DIR)/final.def \
+		SPARES_IN_USE="$$(python3 -c 'import json, sys; print(" ".join(s["spare"] for s in json.load(open(sys.argv[1]))["spares"]))' $(ECO2_DIR)/plan.json)" \
+		$(ROUTER_RUN) scripts/check_spares.tcl

@@ -546,9 +546,12 @@ if {[info exists scan_chains]} {
 }
 item scan_chains [expr {$chains == $expected && $chains == [llength $scan_ins] && ![llength $broken]}] \
     "$chains of $expected chains reach a scan_out, [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}] to [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}] flops of this level each; broken: [lrange $broken 0 3]"
-set loose [expr {[llength $scan_flops] - [dict size $chained]}]
+# A spare flop that an ECO took into use is on a chain and counts as a scan flop.
+set spares_in_use [llength [lsearch -all -glob [dict keys $chained] spare_*]]
+set flop_count [expr {[llength $scan_flops] + $spares_in_use}]
+set loose [expr {$flop_count - [dict size $chained]}]
 item scan_flops [expr {[llength $scan_flops] > 0 && $loose == 0}] \
-    "[dict size $chained] of [llength $scan_flops] scan flops on a chain[expr {$spare_flops ? ", $spare_flops spare flops aside" : ""}]"
+    "[dict size $chained] of $flop_count scan flops on a chain[expr {$spare_flops ? ", [expr {$spare_flops - $spares_in_use}] spare flops aside" : ""}][expr {$spares_in_use ? ", $spares_in_use of them spares in use" : ""}]"
 
 # routing layers: the settings, the database and any wires against the level's top signal layer
 set top_layer [expr {$level eq "ekf_tile" ? "M6" : "M7"}]

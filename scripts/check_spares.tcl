@@ -48,6 +48,13 @@ if {[info exists ::env(SPARES_DEF)]} {
     set def $::env(SPARES_DEF)
 }
 
+# SPARES_IN_USE names the spare cells that an ECO took into use. They are listed with their nets,
+# must have left the tie net on every input, and the rest of their group is checked as before.
+set in_use {}
+if {[info exists ::env(SPARES_IN_USE)]} {
+    set in_use $::env(SPARES_IN_USE)
+}
+
 # Read the technology, the cells of all three flavours and, at the top, the blocks.
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach flavour {L R SL} {
@@ -138,6 +145,7 @@ foreach place $spare_places {
 }
 set groups [dict create]
 set spare_cells 0
+set found_in_use {}
 foreach prefix $expected place $spare_places {
     set problems {}
     set insts {}
@@ -178,8 +186,37 @@ foreach prefix $expected place $spare_places {
     set tied 0
     set open 0
     set clocks {}
+    set used {}
     foreach inst $insts {
         if {$inst eq $tie} {
+            continue
+        }
+        if {[$inst getName] in $in_use} {
+            set nets {}
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                set pin [$inst getName]/[$mterm getName]
+                if {$net eq "NULL"} {
+                    lappend problems "$pin of a spare in use is on no net"
+                } elseif {$net eq $tie_net} {
+                    lappend problems "$pin of a spare in use is still on the tie net"
+                } else {
+                    lappend nets "[$mterm getName] [$net getName]"
+                }
+            }
+            if {[[$inst getMaster] isSequential]} {
+                set clock_net [[$inst findITerm CLK] getNet]
+                if {$clock_net eq "NULL" || [clock_source $clock_net] ne "clk"} {
+                    lappend problems "[$inst getName]/CLK of a spare in use is not on the clock"
+                }
+            }
+            puts "in use: [$inst getName] [[$inst getMaster] getName]: [join $nets {, }]"
+            lappend used [$inst getName]
+            lappend found_in_use [$inst getName]
             continue
         }
         foreach iterm [$inst getITerms] {
@@ -226,10 +263,16 @@ foreach prefix $expected place $spare_places {
     if {$complete} {
         dict set groups $prefix $box
     }
-    item $complete $prefix [format "%d cells at %.2f to %.2f, %.2f to %.2f um (settings place %.2f %.2f um), %d inputs on %s, %d outputs open, clock pins on %s%s" \
-        [llength $insts] $x_min $x_max $y_min $y_max {*}$place $tied [expr {$tie_net eq "NULL" ? "no net" : [$tie_net getName]}] $open \
+    item $complete $prefix [format "%d cells at %.2f to %.2f, %.2f to %.2f um (settings place %.2f %.2f um), %s%d inputs on %s, %d outputs open, clock pins on %s%s" \
+        [llength $insts] $x_min $x_max $y_min $y_max {*}$place \
+        [expr {[llength $used] ? "[llength $used] in use, " : ""}] $tied [expr {$tie_net eq "NULL" ? "no net" : [$tie_net getName]}] $open \
         [expr {[dict size $clocks] ? [join [dict keys $clocks] {, }] : "no net"}] \
         [expr {$complete ? "" : "; [join [lrange $problems 0 3] {; }]"}]]
+}
+
+if {[llength $in_use]} {
+    set missing [lmap name $in_use { expr {$name in $found_in_use ? [continue] : $name} }]
+    item [expr {![llength $missing]}] in_use [string trim "[llength $found_in_use] of [llength $in_use] spare cells listed as in use found in their groups [lrange $missing 0 4]"]
 }
 
 # No spare cells beyond the settings' groups
