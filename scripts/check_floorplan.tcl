@@ -551,7 +551,7 @@ set spares_in_use [llength [lsearch -all -glob [dict keys $chained] spare_*]]
 set flop_count [expr {[llength $scan_flops] + $spares_in_use}]
 set loose [expr {$flop_count - [dict size $chained]}]
 item scan_flops [expr {[llength $scan_flops] > 0 && $loose == 0}] \
-    "[dict size $chained] of $flop_count scan flops on a chain[expr {$spare_flops ? ", [expr {$spare_flops - $spares_in_use}] spare flops aside" : ""}][expr {$spares_in_use ? ", $spares_in_use of them spares in use" : ""}]"
+    "[dict size $chained] of $flop_count scan flops on a chain[expr {$spare_flops ? ", [expr {$spare_flops - $spares_in_use}] spare flops aside" : ""}][expr {$spares_in_use ? " and $spares_in_use in use on a chain" : ""}]"
 
 # routing layers: the settings, the database and any wires against the level's top signal layer
 set top_layer [expr {$level eq "ekf_tile" ? "M6" : "M7"}]

@@ -5,6 +5,9 @@ source flow/ekf_engine/settings.tcl
 source flow/ekf_engine/setup.tcl
 read_def $build/final.def
 read_sdc $sdc_file
+
+# The DEF holds no routing layers, which the database of the finish stage keeps from the flow.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
 set_propagated_clock [all_clocks]
 set_wire_values
 

@@ -121,7 +121,8 @@ foreach name $cut_nets {
     puts "eco route: cut net $name routed again"
 }
 
-# Route the changed nets below the held layers.
+# Route the changed nets below the held layers. Without -allow_congestion the global route stops
+# the session on any overflow, so no detailed route starts from one.
 set_routing_layers -signal M2-M5
 global_route -verbose
 detailed_route -output_drc $build/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5 -verbose 1
