@@ -322,3 +322,24 @@ compare-liberty-2.1: $(2.1/ekf_engine_HANDOFF)/ekf_engine_ss.lib $(2.1/ekf_engin
 		python3 scripts/compare_liberty.py views/2.0/ekf_engine/ekf_engine_$$corner.lib \
 			$(2.1/ekf_engine_HANDOFF)/ekf_engine_$$corner.lib --out $(ECO2_COMPARE)/liberty_$$corner.txt || exit 1; \
 	done
+
+# SHA-256 of every release's final DEFs, netlists and hand-off views other than the GDS, whose
+# header holds the time it was written. runs/layout-sums.txt keeps the sums of a clean build whose
+# views all equalled the committed ones (release-2.1), so that a later build can be held to it
+# byte for byte.
+LAYOUT_SUM_FILES = $(foreach dir,$(TILE_DIR) $(TOP_DIR) $(ECO1_DIR) $(GRADE_TILE_DIR) $(GRADE_TOP_DIR) $(ECO2_DIR),\
+	$(dir)/final.def $(dir)/final.v) \
+	$(foreach view,ekf_tile ekf_engine 1.1/ekf_engine 2.0/ekf_tile 2.0/ekf_engine 2.1/ekf_engine,\
+	$(filter-out %.gds,$(wildcard $(HANDOFF_DIR)/$(view)/ekf_*.*)))
+
+.PHONY: layout-sums check-layout-sums
+
+layout-sums:
+	@for file in $(LAYOUT_SUM_FILES); do [ -s $$file ] || { echo "layout sums: missing $$file"; exit 1; }; done
+	@{ echo "# SHA-256 of the releases' layouts and views, written by make layout-sums (handoff.mk)"; \
+	  sha256sum $(LAYOUT_SUM_FILES); } > runs/layout-sums.txt
+	@echo "layout sums: $(words $(LAYOUT_SUM_FILES)) files in runs/layout-sums.txt"
+
+check-layout-sums:
+	@grep -v '^#' runs/layout-sums.txt | sha256sum --check --strict --quiet - \
+		&& echo "layout sums: PASS, $$(grep -vc '^#' runs/layout-sums.txt) files as recorded"

@@ -29,6 +29,21 @@ ekf_engine-eco1,setup_slack_ns,0.092267
 ekf_engine-eco1,synth_cells,52925
 ekf_engine-eco1,timed_endpoints,54524
 ekf_engine-eco1,wire_length_um,1.12535e+06
+ekf_engine-eco2,bench_batch_cycles,9764
+ekf_engine-eco2,bench_status_cycles,5703
+ekf_engine-eco2,cell_area_um2,10723.6
+ekf_engine-eco2,core_area_um2,40575
+ekf_engine-eco2,die_area_um2,97190.3
+ekf_engine-eco2,excepted_endpoints,28
+ekf_engine-eco2,exceptions,3
+ekf_engine-eco2,hold_slack_ns,0.008564
+ekf_engine-eco2,max_delays_ns,0.8
+ekf_engine-eco2,period_ns,1
+ekf_engine-eco2,power_mw,133.831
+ekf_engine-eco2,setup_slack_ns,0.024152
+ekf_engine-eco2,synth_cells,52347
+ekf_engine-eco2,timed_endpoints,54528
+ekf_engine-eco2,wire_length_um,1.10971e+06
 ekf_engine_1ghz,bench_batch_cycles,9764
 ekf_engine_1ghz,bench_status_cycles,5703
 ekf_engine_1ghz,cell_area_um2,10723.6
