@@ -144,3 +144,19 @@ doc/images/2.1/ekf_engine.png doc/images/2.1/ekf_engine_change.png &: $(ECO2_DIR
 
 .PHONY: image-2.1
 image-2.1: doc/images/2.1/ekf_engine.png doc/images/2.1/ekf_engine_change.png
+
+# Release 2.0's bench, unchanged, on the ECO's netlist: the design description of 2.1 with 2.0's
+# testbench and cases. The status run of 2.0 reads bit 8 as zero after a failing batch, so it is
+# expected to fail there and only there; the sign-off command's verdict is then FAIL, and the
+# target prints the runs as it gives them.
+ECO2_BENCH_2.0 := $(ECO2_DIR)/design_bench_2.0.json
+
+$(ECO2_BENCH_2.0): $(ECO2_DIR)/design.json $(GRADE_TOP_DIR)/design.json
+	@python3 -c 'import json, sys; eco = json.load(open(sys.argv[1])); old = json.load(open(sys.argv[2])); \
+		eco["bench"] = old["bench"]; json.dump(eco, open(sys.argv[3], "w"), indent=2)' $^ $@
+
+.PHONY: bench-2.0-on-2.1
+bench-2.0-on-2.1: $(ECO2_BENCH_2.0)
+	@mkdir -p build/checks/2.1
+	-signoff run signoff/ekf_engine_eco2_bench_2.0.toml --only bench,gatesim -j $(THREADS) -v \
+		--out build/checks/2.1/bench_2.0 | tee build/checks/2.1/bench_2.0.txt
