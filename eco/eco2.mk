@@ -65,7 +65,7 @@ ECO2_LIBS = $(foreach vt,LVT RVT SLVT,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_
 	$(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(ECO2_DIR)/ekf_tile_ss.lib
 ECO2_SCRIPTS = scripts/eco_diff.py scripts/eco_spares.py scripts/eco_verify.py scripts/eco_splice.py
 ECO2_LAYOUT = flow/ekf_engine/settings.tcl $(GRADE_TOP_SETTINGS) flow/ekf_engine/settings_eco2.tcl flow/grade.tcl \
-	$(GRADE_TOP_CLOCKS) flow/common.tcl flow/ekf_engine/setup.tcl flow/ekf_engine/eco_metal_start.tcl \
+	$(GRADE_TOP_CLOCKS) flow/common.tcl flow/ekf_engine/setup.tcl flow/ekf_engine/eco_metal_setup.tcl flow/ekf_engine/eco_metal_start.tcl \
 	flow/ekf_engine/eco_metal.tcl flow/ekf_engine/eco_metal_route.tcl flow/ekf_engine/eco_metal_finish.tcl
 ECO2_SESSION = ENGINE_BUILD=$(ECO2_DIR) GRADE_SETTINGS=flow/ekf_engine/settings_eco2.tcl $(ROUTER_RUN)
 ECO2_VERIFY = python3 scripts/eco_verify.py --synth $(ECO2_DIR)/synth.v --top ekf_engine $(ECO2_LIBS:%=--lib %) \

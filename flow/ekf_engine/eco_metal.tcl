@@ -1,12 +1,7 @@
 # Engine metal-only ECO: the change's connections on the signed-off layout
 
 # Only pins change nets here: no cell is added, removed, resized or moved, and no wire is touched.
-source flow/ekf_engine/settings.tcl
-source flow/common.tcl
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_cell_lefs
-read_lef $sram_lef
-read_lef $tile_lef
+source flow/ekf_engine/eco_metal_setup.tcl
 read_def $build/start.def
 source $build/plan.tcl
 

@@ -5,12 +5,7 @@
 # fixed metal and moves none of them. A net that the change reads keeps its wiring the same way
 # and is routed only from one of its own pins to its new pins. A net that the change cuts is
 # routed again, and must have nothing above M5.
-source flow/ekf_engine/settings.tcl
-source flow/common.tcl
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_cell_lefs
-read_lef $sram_lef
-read_lef $tile_lef
+source flow/ekf_engine/eco_metal_setup.tcl
 read_def $build/eco_edit.def
 source $build/plan.tcl
 
