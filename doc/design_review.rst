@@ -171,8 +171,8 @@ Closure review
 
 A reading of the landed design before closure, at the RTL freeze, gave R-01 to R-05,
 preparing the release gave R-06, the propagation block's use of the claim after release 1.0
-gave R-07, and a reading of release 1.1 before the 1.0 GHz grade gave R-08 and R-09. Each is
-closed as the fix column says or stays listed with its reason.
+gave R-07, a reading of release 1.1 before the 1.0 GHz grade gave R-08 and R-09, and a reading
+of release 2.0 gave R-10. Each is closed as the fix column says or stays listed with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -267,6 +267,17 @@ closed as the fix column says or stays listed with its reason.
        unchanged.
      - ``make signoff-checks-2.0`` (flat timing: tile pins within 15 ps at SS, and the spread
        over both levels within 100 ps with and without derates)
+   * - R-10
+     - The status word gives the code and number of the latest batch only. A propagation block
+       that reads it once between its propagations cannot tell that a batch it missed failed:
+       batch k ends BAD_INPUT, batch k+1 ends OK, and the next read shows code 0 and number k+1.
+     - medium
+     - Closed in release 2.1. Bit 8 of the status word, failed since read, is set with a failing
+       batch's status and cleared by the status read that reports it (interface specification,
+       section Status word). It is made in metal only on release 2.0's routed top, from spare
+       cells, with the source change in ``eco/status-failed.patch``.
+     - ``+test=status`` of release 2.1's bench, with failing batches of each code; the bench and
+       gate simulation of the ECO's netlist in signoff-eco2-01
 
 Release 2.0 review
 ------------------
@@ -305,3 +316,66 @@ plan and limits were changed as the fix column says.
      - ``levels`` in the sign-off run of ``ekf_engine_1ghz``; mutants and coverage of both
        levels on the grade's tree
 
+Release 2.1 review
+------------------
+
+The plan of release 2.1 and its locked limits were reviewed in one round against the
+requirements, the status word of 1.1, the spare cells and records of 2.0, and the sign-off
+command's frozen check. The review showed five faults, and the plan and limits were changed as the
+fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - A batch ends BAD_INPUT, so bit 8 is set, and ``rst_n`` pulses before any status read. The
+       spare scan flop has no reset pin, and a next state without a reset term would show bit 8
+       after the reset and fail equivalence against an RTL register with a reset. The four-state
+       run watches only the port handshakes and would not catch it.
+     - high
+     - The next state is not reset and (set or (q and not clear)), on the covariance port unit's
+       synchronized reset, mapped onto a spare NAND2 behind the AO22 of the hold term.
+     - status case "failing batch, reset, read at the first accepting edge"; ``equiv`` in
+       signoff-eco2-01
+   * - DR-24
+     - A read taken at edge R while a failing batch's status is first held at R or at R+1. The
+       plan's wording let a bench writer expect the opposite of the RTL at offset 0.
+     - medium
+     - Bit 8 is set at the edge at which the failing status is first held in the word, with
+       bits 3, 7:4 and 47:32. A read returns it as it stands just after the edge that takes the
+       read and clears it at the next edge, and a status first held at that next edge leaves it
+       set for the following read.
+     - status cases reading one edge before and at the edge of a failing status word, each with
+       a second read, against the model
+   * - DR-25
+     - A 2.1 layout whose finish stage placed its fillers again, and in which a changed net took
+       M6, passed all four locked goals, since the cell figures count only logic cells by name
+       and the held layers stood only in the project's own configuration.
+     - medium
+     - The locked limits carry the frozen items (ports, placement, base layers, clock tree, pins,
+       pin order, outline) and the held layers V5 to Pad. The configuration gives only the
+       start.
+     - ``frozen`` in signoff-eco2-01, with ``base_layers`` and the layer items
+   * - DR-26
+     - An existing net that the change reads, such as a reset or status net with wiring on M6
+       or M7. An ECO round destroys and reroutes every net whose pins change, so its M6 and M7
+       shapes vanish, the held layers fail, and its timing moves.
+     - medium
+     - A read net keeps all of its 2.0 wiring and gains a branch from its driver's pin on M1 to
+       M5. A cut net keeps its shapes on V5 and above. The ECO stage compares every held shape
+       with the start before it routes, and the spliced layout again after.
+     - the layer items of ``frozen`` in signoff-eco2-01; the changed nets in run eco2-01
+   * - DR-27
+     - make rebuilds 2.0's layout when a shared flow file or the thread count changes, and the
+       frozen check would then compare 2.1 with that rebuild, so 2.1's metal could fit a base
+       that 2.0's wafers do not carry.
+     - medium
+     - The SHA-256 of the DEF that 2.0 was signed off on is committed in
+       ``eco/status-failed.sha256``, and the ECO stage stops on a start with any other sum.
+     - the ECO stage's start check, which stopped on a changed start (run eco2-01)

@@ -551,3 +551,83 @@ grows with the clock rate, while the workload's energy stays within 1% of 1.1's,
 and the top's SLVT cells are few, so the leakage stays at 1.6 mW. The static IR drop is 0.34% at
 the top (2.38 mV on ``VDD`` at ``u_tile7``) and 0.31% in the tile (2.15 mV on ``VSS``), 0.65%
 together against 3% (signoff-top-2.0-01 and signoff-tile-2.0-02).
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with bit 8 of the status word, failed since read (interface
+specification, section Status word), made in metal only on 2.0's routed top. The macro keeps 2.0's
+cells and their places, the fillers included, and its outline, pins, clock tree and layers from
+V5 up, so it drops into 2.0's slot, and wafers of 2.0 finish with new masks of M1 to M5 and V1 to
+V4. The tile is 2.0's, with its views. The engine is signed off at signoff-eco2-01 and passed its
+release run at signoff-eco2-02, both on commit 9879f6c.
+
+Bit 8
+~~~~~
+
+A read of covariance address 2,046 returns bit 8 set when a batch has given a status other than
+OK since the last read of 2,046 or since reset. The read clears it, so read the word once between
+your propagations and treat bit 8 as a failure you did not see on the result stream, whatever
+code bits 7:4 show. Writes to 2,046, claims and releases leave the bit alone, and every other bit
+and address behaves as in 2.0.
+
+Slot and timing
+~~~~~~~~~~~~~~~
+
+``make compare-lef-2.1`` found the abstract of 2.1 equal to 2.0's in the outline, in all 315
+pins with their layers, shapes and order, and in the obstructions (handoff-2.1-01). The
+constraints and budgets are 2.0's.
+
+========================================  ===================  ================================
+Slack                                     Value                Run
+========================================  ===================  ================================
+setup, ``func``, SS                       +24.152 ps           signoff-eco2-01 (2.0: +24.153 ps)
+hold, ``func`` and ``shift``, FF          +8.564 ps            signoff-eco2-01 (2.0: +8.564 ps)
+setup at SS across both levels            +24.3 ps             flat timing, checks-2.1-01
+hold at FF across both levels             +8.6 ps              flat timing, checks-2.1-01
+========================================  ===================  ================================
+
+The power at the workload stays at 133.8 mW with 1.59 mW of leakage, and the static drop at
+0.34% (signoff-eco2-01). The clock reaches the same sinks at the same arrivals as in 2.0, with the
+same spreads over both levels.
+
+Timing views
+~~~~~~~~~~~~
+
+``make handoff-2.1`` builds the engine's views into ``build/handoff/2.1/ekf_engine/``, and their
+text views are kept under ``views/2.1/ekf_engine/``. Use them with the tile's views of 2.0.
+``make compare-liberty-2.1`` compared the models arc by arc with 2.0's (handoff-2.1-01): all 627
+arcs are in both models, and no pin's direction or capacitance changed. At SS 508 arcs moved, the
+most by 5.29 ps in ``cov_rsp_data[63]``'s clock-to-output delay; at FF 464 moved, the most by
+2.25 ps in the same arc. The models are within 2.70 ps of the routed netlist at every port group
+(checks-2.1-01). Time the engine of 2.1 with its own models.
+
+Scan
+~~~~
+
+The new register, the spare flop ``spare_46_flop_0``, is on scan chain 4 between
+``u_writeback.stage1_tag[93]`` and ``u_writeback.switch_wait[5]``. Chain 4 now holds 3,101
+flops, 732 of them top flops after its tile chain, so the pattern it shifts out is inverted once
+more than in 2.0. Every other chain is 2.0's. Generate your scan patterns from the netlist of 2.1.
+
+Spare cells
+~~~~~~~~~~~
+
+The change took 12 spare cells: in group 46 both NAND2s, both NOR2s, both inverters, the AO22
+and ``flop_0``, and in group 44 both NAND2s, ``nor2_0`` and the AO22. ``make check-spares-2.1``
+found every other cell of all 60 groups tied and open as in 2.0.
+
+===============  ======================================  ==========================================
+Group            In use in 2.1                           Left for a later change
+===============  ======================================  ==========================================
+``spare_46``     ``nand2_0``, ``nand2_1``, ``nor2_0``,   ``buf_0``, ``buf_1``, ``flop_1``
+                 ``nor2_1``, ``inv_0``, ``inv_1``,
+                 ``mux_0``, ``flop_0``
+``spare_44``     ``nand2_0``, ``nand2_1``, ``nor2_0``,   ``nor2_1``, ``inv_0``, ``inv_1``,
+                 ``mux_0``                               ``buf_0``, ``buf_1``, ``flop_0``, ``flop_1``
+58 others        none                                    all twelve cells
+===============  ======================================  ==========================================
+
+The groups nearest the covariance port and result logic are 44 and 46 in the north band, 28 and
+18 um from the change's centre. That logic sits between the SRAM pairs, at least 32 um from any
+group, so a later change on its latest paths should reach them through early inputs, as 2.1 does.

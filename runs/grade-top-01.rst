@@ -63,6 +63,12 @@ short. Detailed routing left 0 violations. The flow's last timing gives +0.2 ps 
 scan_en, which sign-off does not time, +10.9 ps at ``u_hbank0.u_ram/wd_in[24]`` and +9.7 ps of
 hold at FF. Sign-off's own timing of the same layout gave +24.2 ps at SS and +8.6 ps at FF.
 
+The detailed route started from a global route with 23 tracks of overflow, where the project's
+rule is none: the overflow should have been cleared at global route first. The detailed route
+ended with 0 violations and sign-off passed, so the layout stands, but the run broke the rule.
+Release 2.1's routing session runs its global route without leave for congestion, so that any
+overflow stops it before a detailed route (eco2-01: 0 overflow).
+
 The finished top holds 75,892 cells of 10,723.6 um2, 720 of them in 60 spare groups.
 
 At the sustained workload and 1.0 GHz the top draws 133.8 mW in all, its tiles included, and

@@ -114,3 +114,15 @@ ci-2.0-02,2026-12-21,7c9ddaf,both,continuous integration with release 2.0 (passe
 make-signoff-04,2026-12-21,3bb62e3,both,release 1.0 from a clean checkout after release 2.0 (make signoff; exit 0 in 4091 s),93.0,0.0,9.9,,0,73313,10729.2
 eco1-04,2026-12-21,3bb62e3,ekf_engine,release 1.1 from a clean checkout after release 2.0 (make signoff-eco1; exit 0 in 2981 s),92.3,0.0,9.0,,0,73483,10744.8
 ci-2.0-03,2026-12-21,167ad35,both,continuous integration on the landing of release 2.0 (passed in 648 s),,,,,,,
+make-signoff-2.0-01,2026-12-21,0b57d50,both,release 2.0 from a clean checkout (make signoff-2.0; exit 0 in 3640 s; top DEF 7b59806f),24.2,0.0,8.6,,0,75892,10723.6
+eco2-map-01,2026-12-21,0b57d50+,ekf_engine,metal-only ECO: OR of NOR2 and inverter on the response register's data pin (flow extraction),-175.3,-175.3,9.7,0,0,75892,10723.6
+eco2-map-02,2026-12-21,0b57d50+,ekf_engine,metal-only ECO: OR as one AO22 in the group nearest the register (flow extraction),-57.8,-57.8,9.7,0,0,75892,10723.6
+eco2-map-03,2026-12-21,0b57d50+,ekf_engine,metal-only ECO: the same with a spare BUFx2 on the return wire (flow extraction),-45.4,-45.4,9.7,0,0,75892,10723.6
+eco2-01,2026-12-21,e0cf2dc,ekf_engine,metal-only ECO through the response register's select inputs (12 spares; 26 nets; flow extraction),0.2,0.0,9.7,0,0,75892,10723.6
+signoff-eco2-01,2026-12-21,1ba0c94,ekf_engine,sign-off of release 2.1 (--record; 31 passed; frozen 17 of 17; 26 nets rerouted),24.2,0.0,8.6,,0,75892,10723.6
+checks-2.1-01,2026-12-21,1ba0c94,ekf_engine,project checks of release 2.1 (flat +24.3/+8.6 ps; chain 4 3101 flops; floorplan failed on the database's routing layers),24.3,0.0,8.6,,,,
+checks-2.1-02,2026-12-21,22bd122,ekf_engine,floorplan check of release 2.1 after the finish session keeps the routing layers (all items pass),,,,,,,
+handoff-2.1-01,2026-12-21,1ba0c94,ekf_engine,hand-off views of release 2.1 (LEF equal to 2.0's; 627 arcs listed; models within 2.70 ps),,,,,,,
+rebuild-2.1-01,2026-12-21,1ba0c94,both,1.0 and 1.1 rebuilt from an empty build folder (make handoff handoff-1.1; exit 0 in 511 s; 44 committed views equal),,,,,,,
+bench-2.1-01,2026-12-21,9879f6c,ekf_engine,release 2.0's bench on the 2.1 netlist (10 of 11 runs pass; status fails at 10 reads of bit 8),,,,,,,
+signoff-eco2-02,2026-12-21,9879f6c,ekf_engine,release run of release 2.1 (32 passed; record 17 of 17),24.2,0.0,8.6,,0,75892,10723.6

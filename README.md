@@ -22,8 +22,9 @@ Release 1.0 is commit cfb825e, tagged `v1.0`. Both levels passed `signoff run --
 it rebuilt both levels and every view and reproduced these results (release-1.0). The table gives
 each target with the measured figure, the run and the commit that made it, and whether it is
 closed. What stays open is listed below it. Release 1.1 adds a status word to the covariance
-port by a functional ECO on 1.0's routed top, and release 2.0 is a 1.0 GHz grade of 1.1 with both
-levels built again; each has a section of its own below.
+port by a functional ECO on 1.0's routed top, release 2.0 is a 1.0 GHz grade of 1.1 with both
+levels built again, and release 2.1 adds bit 8 of the status word to 2.0 in metal only; each has
+a section of its own below.
 
 ## Releases
 
@@ -32,11 +33,13 @@ levels built again; each has a section of its own below.
 | 1.0 | cfb825e, tag `v1.0` | the first release of both levels | signoff-tile-08 and signoff-top-08 (`--release`); release-1.0 (`make signoff` from a clean checkout) |
 | 1.1 | 9898073, tag `v1.1` | the engine's status word at covariance address 2,046 (review finding R-07), made by a functional ECO on 1.0's routed top, with 1.0's tile | signoff-eco1-01 and signoff-eco1-02 (`--release`) of `signoff/ekf_engine_eco1.toml`, with the tile's signoff-tile-09; release-1.1 (1.0's `make signoff` from a clean checkout, exit 0, and 1.1 rebuilt there byte for byte) |
 | 2.0 | 3bb62e3, tag `v2.0` | the 1.0 GHz grade of 1.1: both levels built again at 1,000 ps in 1.1's outline and pins, with spare cells (R-08) and the tile clock pins at one arrival (R-09) | signoff-tile-2.0-02 and signoff-top-2.0-01 (recorded), signoff-tile-2.0-03 and signoff-top-2.0-02 (`--release`, f926fed) of `signoff/ekf_tile_1ghz.toml` and `signoff/ekf_engine_1ghz.toml`; release-2.0 (1.0's `make signoff` and 1.1's `make signoff-eco1` from a clean checkout) |
+| 2.1 | RELEASE_COMMIT | bit 8 of the status word, failed since read (review finding R-10), made of 2.0's spare cells and new wiring on M1 to M5 of 2.0's routed top, with 2.0's tile | signoff-eco2-01 (recorded) and signoff-eco2-02 (`--release`, 9879f6c) of `signoff/ekf_engine_eco2.toml`, with the tile's run of 2.0; release-2.1 (`make signoff-2.0` from a clean checkout, and 1.0, 1.1 and 2.0 rebuilt there byte for byte) |
 
 The release tags live only in the repository where they were made, so this table is the record of
-which commit is which release. One checkout builds all three: `make signoff` builds and signs off
-1.0, `make signoff-eco1` builds the ECO on 1.0's routed top and signs off 1.1, and
-`make signoff-2.0` builds and signs off both levels of the 1.0 GHz grade.
+which commit is which release. One checkout builds all four: `make signoff` builds and signs off
+1.0, `make signoff-eco1` builds the ECO on 1.0's routed top and signs off 1.1,
+`make signoff-2.0` builds and signs off both levels of the 1.0 GHz grade, and `make signoff-eco2`
+builds the metal-only ECO on 2.0's routed top and signs off 2.1.
 
 The RTL is frozen at commit 609a52f. A later change to `rtl/` names its reason, a run report,
 a design review finding or a failing test, in its commit message and in `runs/`. The one change
@@ -229,6 +232,58 @@ clock balance with derates (123.7 ps in 1.0, 98.7 ps here). What stays open:
   trim repeats the trial insertion of the balance after the tree and the locked legalization of
   the ECO stages, and `scripts/check_spares.tcl` the library reading of the other checks.
 
+## Release 2.1, a metal-only ECO of the 1.0 GHz grade
+
+Release 2.1 is release 2.0 with bit 8 of the status word, failed since read (review finding
+R-10): a block that reads the word once between its propagations now sees that a batch it missed
+failed, also when a later batch ended OK. The bit is set with a failing batch's status and
+cleared by the status read that reports it (interface specification, section Status word). It
+is made in metal only on 2.0's routed and filled top, so that wafers of 2.0 parked after their
+base layers can be finished with new masks. No cell is added, removed, resized or moved, fillers
+and taps included. The tile is 2.0's, with its views and its sign-off run.
+
+The source change is `eco/status-failed.patch`, applied after the status-word patch on a copy of
+the grade's sources in `build/ekf_engine_eco2/tree`. `rtl/` stays at 1.0. `make eco2` runs the
+ECO stage on a copy of 2.0's final DEF, whose SHA-256 is committed in `eco/status-failed.sha256`.
+The stage stops on a start with any other sum. It maps the change by the rules in
+`eco/status-failed.rules.json` onto 12 spare cells of groups 44 and 46 and connects them. The new
+register is the spare scan flop `spare_46_flop_0`, already on a clock tree leaf, which joins scan
+chain 4. The stage then routes the 26 changed nets on M2 to M5 with every other net held as fixed
+metal, splices the wiring into the start, and checks and times the whole layout (run eco2-01).
+
+![The routed top of 2.1, with the spares in use and the changed nets marked in the spine](doc/images/2.1/ekf_engine.png)
+
+![The change alone: groups 44 (left) and 46 (right) in the north logic band, and the changed nets down to the covariance port and result logic between the SRAM pairs](doc/images/2.1/ekf_engine_change.png)
+
+| Target | Limit | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Top sign-off of 2.1 | SIGNOFF PASS | SIGNOFF PASS, 31 checks: setup +24.152 ps SS, hold +8.564 ps FF (2.0: +24.153 and +8.564 ps), IR drop 0.34%, 0 DRC, equivalence with the patched RTL's synthesis, levels with the tile of 2.0 | signoff-eco2-01, 1ba0c94 | closed |
+| Release of 2.1 | `signoff run --release` passes | SIGNOFF PASS, 32 checks, levels with the tile of 2.0, record 17 of 17 | signoff-eco2-02, 9879f6c | closed |
+| Metal only (DR-25) | goals of 0 cells added, removed, resized and moved; `[frozen]` ports, placement, base layers, clock tree, pins, pin order, outline; V5 to Pad held | 0, 0, 0 and 0; frozen 17 of 17; 26 nets rerouted | signoff-eco2-01 | closed |
+| Start (DR-27) | the DEF that 2.0 was signed off on | sum `7b59806f...` of 2.0's clean rebuild, whose sign-off gave signoff-top-2.0-01's figures and views; the stage stopped on a changed start | eco2-01, make-signoff-2.0-01 | closed |
+| Masks | M1 to M5 and V1 to V4 only | wiring added and removed on M2 to M5 and V1 to V4, and M1 only by new V1 landings; V5 and above equal to 2.0's | eco2-01 | closed |
+| 2.0's tests on the ECO's netlist | pass unchanged, but for reads of bit 8 | 10 of 11 runs pass at RTL and on both netlists; the status run fails at exactly 10 reads, each expecting bit 8 clear after a failing batch | bench-2.1-01 | listed |
+| Project checks of 2.1 | as 2.0 | flat +24.3 ps SS and +8.6 ps FF; tile pins 7.6 ps apart; spread 63.4 and 98.7 ps (derated) at SS; scan through 16 chains, chain 4 now 3,101 flops; bank bound, reset, SLVT 2.2%; floorplan and pins equal to 2.0's LEF; spares: 12 in use and every other cell tied | checks-2.1-01, 1ba0c94, with the floorplan after the fix in 22bd122 (checks-2.1-02) | closed |
+| Top abstract against 2.0's | outline, pins and pin layers equal | 0 pin or outline differences in 315 pins, obstructions equal | `make compare-lef-2.1` (handoff-2.1-01) | closed |
+| Top models against 2.0's | listed arc by arc | 627 arcs, 508 moved at SS and 464 at FF, the most 5.29 ps at SS (`cov_rsp_data[63]` clock to output); the models within 2.70 ps of the routed netlist | handoff-2.1-01 | listed |
+| 1.0, 1.1 and 2.0 from a clean checkout | rebuilt byte for byte, `make signoff-2.0` end to end | all 44 committed views of 1.0, 1.1, 2.0 and 2.1 rebuilt equal; `make signoff-2.0` exit 0 in 3,640 s, both levels SIGNOFF PASS with 2.0's figures | release-2.1 (make-signoff-2.0-01, rebuild-2.1-01) | closed |
+
+What 2.1 closes: R-10, DR-23 to DR-27, 1.1's open item of a BAD_INPUT batch under a claim (now a
+status case), and 2.0's open item that no spare flop was on a scan chain, for the one taken into
+use. What stays open:
+
+- The other 119 spare flops are on no chain, as in 2.0.
+- The spare bands lie above and below the SRAM row, at least 32 um from the covariance port
+  logic between the SRAM pairs, so the first mapping, which cut the response register's data
+  pin, missed setup by 175 ps. The release routes bit 8 through the register's select inputs
+  instead, which only early signals reach.
+- 2.0's items stay as they were: the derated clock spread at SS has 1.3 ps to spare, the tile's
+  hold at FF is +6.1 ps, and 1.0's mutant survivors stay argued.
+- The router of the ECO's routing session reports 126 violations at read nets' detached pins,
+  which the whole layout's check does not show; the sign-off command's routing and DRC checks
+  passed.
+- `eco/eco2.mk` repeats the shape of 2.0's GDS and synthesis rules for its own folder.
+
 ## Using the repository
 
 The project needs the sign-off command `signoff`, Verilator, Python 3 with NumPy, the ASAP7
@@ -242,7 +297,8 @@ The test command is
 
 which `.ci/run` calls after installing what is missing. It runs the sign-off command's lock,
 design, bench, mutants and coverage checks on both levels, the lock, design and bench checks of
-release 1.1 on its patched tree and of both levels of release 2.0 on the grade's tree, the
+release 1.1 on its patched tree, of both levels of release 2.0 on the grade's tree and of
+release 2.1 on its own tree, the
 tile's flow through placement with its gates, the equivalence proof of the placed tile, the
 floorplan check and the early sign-off runs.
 
@@ -275,6 +331,15 @@ floorplan check and the early sign-off runs.
 | `make signoff-checks-2.0` | the project's checks on release 2.0, with the spare cells, without starting a layout stage |
 | `make spares-test-2.0` | the spare cell check on a test layout and on copies with an input untied, a group removed and a corner bared |
 | `make image-2.0` | the routed and floorplan pictures of both 2.0 levels |
+| `make eco2-tree`, `make synth-eco2` | release 2.1's patched tree in `build/ekf_engine_eco2/tree`, and its synthesis |
+| `make eco2`, `make gds-eco2` | the metal-only ECO of release 2.1 on a copy of 2.0's final DEF, and its merged GDS |
+| `make signoff-eco2` | release 2.1 to GDS with its hand-off views, and the sign-off command on it, after the tile of 2.0 |
+| `make handoff-2.1`, `make handoff-views-2.1` | release 2.1's hand-off views of the engine, and their copy into `views/2.1/` |
+| `make compare-lef-2.1`, `make compare-liberty-2.1` | the 2.1 top's abstract against 2.0's, failing on a changed pin, and its models arc by arc |
+| `make signoff-checks-2.1` | the project's checks on release 2.1, with the spares in use, without starting a layout stage |
+| `make bench-2.0-on-2.1` | release 2.0's bench, unchanged, on the netlist of 2.1 |
+| `make image-2.1` | the pictures of the 2.1 top with its change marked |
+| `make layout-sums`, `make check-layout-sums` | the SHA-256 of every release's DEFs, netlists and views into `runs/layout-sums.txt`, and a build held to it |
 | `make ci` | continuous integration |
 
 `build/` may be a link to a folder outside the checkout. A stage is redone when the content of
