@@ -63,9 +63,11 @@ spare cell            serves as                                    group, distan
 ``spare_44_nand2_1``  the next state inverted, with the reset      44
 ====================  ===========================================  ===========================
 
-All 27 inputs of these cells left their groups' tie nets ``spare_44_tie_lo`` and
-``spare_46_tie_lo``: the A and B pins of each NAND2 and NOR2, the A pins of both inverters, A1,
-A2, B1 and B2 of both AO22s, and D, SI and SE of the flop. Both groups keep their other cells,
+All 27 inputs of these cells left their groups' tie nets. From ``spare_44_tie_lo``: ``spare_44_mux_0``
+A1, A2, B1 and B2, ``spare_44_nand2_0`` A and B, ``spare_44_nand2_1`` A and B, ``spare_44_nor2_0``
+A and B. From ``spare_46_tie_lo``: ``spare_46_flop_0`` D, SE and SI, ``spare_46_inv_0`` A,
+``spare_46_inv_1`` A, ``spare_46_mux_0`` A1, A2, B1 and B2, ``spare_46_nand2_0`` A and B,
+``spare_46_nand2_1`` A and B, ``spare_46_nor2_0`` A and B, ``spare_46_nor2_1`` A and B. Both groups keep their other cells,
 two buffers, a flop and the rest of group 44, tied and open. The flop's clock pin stays on
 ``clknet_leaf_125_clk``.
 
