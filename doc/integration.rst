@@ -559,8 +559,9 @@ Release 2.1 is release 2.0 with bit 8 of the status word, failed since read (int
 specification, section Status word), made in metal only on 2.0's routed top. The macro keeps 2.0's
 cells and their places, the fillers included, and its outline, pins, clock tree and layers from
 V5 up, so it drops into 2.0's slot, and wafers of 2.0 finish with new masks of M1 to M5 and V1 to
-V4. The tile is 2.0's, with its views. The engine is signed off at signoff-eco2-01 and passed its
-release run at signoff-eco2-02, both on commit 9879f6c.
+V4. The tile is 2.0's, with its views. The engine is signed off at signoff-eco2-01, and passed
+its release runs at signoff-eco2-02 (commit 9879f6c) and signoff-eco2-03 (commit 8c9050d, the
+release).
 
 Bit 8
 ~~~~~

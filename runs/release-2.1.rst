@@ -29,7 +29,15 @@ commit 9879f6c, 2,098 s) passed every check::
     SIGNOFF PASS ekf_engine-eco2: 31 passed; not applicable: antenna, faults, record
     SIGNOFF PASS ekf_engine-eco2: 32 passed; not applicable: antenna, faults
 
-with the release run's record check 17 of 17 within 2% of ``runs/signoff.csv``.
+with the release run's record check 17 of 17 within 2% of ``runs/signoff.csv``. After the
+release run the ECO sessions' common setup moved into one file, which rebuilt the same DEF,
+netlist and views (``make check-layout-sums``), and the records were added. The release run was
+repeated on that commit, 8c9050d, which is release 2.1 (signoff-eco2-03, 1,885 s)::
+
+    SIGNOFF PASS ekf_engine-eco2: 32 passed; not applicable: antenna, faults
+
+CI passed on d87716a from a clean clone with an empty HOME, in 651 s (ci-2.1-01), the new
+``function-engine-2.1`` step in 20 s of it.
 
 ====================  ========================  =======================
 figure                2.0 (signoff-top-2.0-01)  2.1 (signoff-eco2-01)

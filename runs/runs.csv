@@ -126,3 +126,5 @@ handoff-2.1-01,2026-12-21,1ba0c94,ekf_engine,hand-off views of release 2.1 (LEF 
 rebuild-2.1-01,2026-12-21,1ba0c94,both,1.0 and 1.1 rebuilt from an empty build folder (make handoff handoff-1.1; exit 0 in 511 s; 44 committed views equal),,,,,,,
 bench-2.1-01,2026-12-21,9879f6c,ekf_engine,release 2.0's bench on the 2.1 netlist (10 of 11 runs pass; status fails at 10 reads of bit 8),,,,,,,
 signoff-eco2-02,2026-12-21,9879f6c,ekf_engine,release run of release 2.1 (32 passed; record 17 of 17),24.2,0.0,8.6,,0,75892,10723.6
+ci-2.1-01,2026-12-21,d87716a,both,continuous integration with release 2.1 (passed in 651 s),,,,,,,
+signoff-eco2-03,2026-12-21,8c9050d,ekf_engine,release run of release 2.1 on its release commit (32 passed; record 17 of 17),24.2,0.0,8.6,,0,75892,10723.6

@@ -33,7 +33,7 @@ a section of its own below.
 | 1.0 | cfb825e, tag `v1.0` | the first release of both levels | signoff-tile-08 and signoff-top-08 (`--release`); release-1.0 (`make signoff` from a clean checkout) |
 | 1.1 | 9898073, tag `v1.1` | the engine's status word at covariance address 2,046 (review finding R-07), made by a functional ECO on 1.0's routed top, with 1.0's tile | signoff-eco1-01 and signoff-eco1-02 (`--release`) of `signoff/ekf_engine_eco1.toml`, with the tile's signoff-tile-09; release-1.1 (1.0's `make signoff` from a clean checkout, exit 0, and 1.1 rebuilt there byte for byte) |
 | 2.0 | 3bb62e3, tag `v2.0` | the 1.0 GHz grade of 1.1: both levels built again at 1,000 ps in 1.1's outline and pins, with spare cells (R-08) and the tile clock pins at one arrival (R-09) | signoff-tile-2.0-02 and signoff-top-2.0-01 (recorded), signoff-tile-2.0-03 and signoff-top-2.0-02 (`--release`, f926fed) of `signoff/ekf_tile_1ghz.toml` and `signoff/ekf_engine_1ghz.toml`; release-2.0 (1.0's `make signoff` and 1.1's `make signoff-eco1` from a clean checkout) |
-| 2.1 | RELEASE_COMMIT | bit 8 of the status word, failed since read (review finding R-10), made of 2.0's spare cells and new wiring on M1 to M5 of 2.0's routed top, with 2.0's tile | signoff-eco2-01 (recorded) and signoff-eco2-02 (`--release`, 9879f6c) of `signoff/ekf_engine_eco2.toml`, with the tile's run of 2.0; release-2.1 (`make signoff-2.0` from a clean checkout, and 1.0, 1.1 and 2.0 rebuilt there byte for byte) |
+| 2.1 | 8c9050d, tag `v2.1` | bit 8 of the status word, failed since read (review finding R-10), made of 2.0's spare cells and new wiring on M1 to M5 of 2.0's routed top, with 2.0's tile | signoff-eco2-01 (recorded), signoff-eco2-02 (`--release`, 9879f6c) and signoff-eco2-03 (`--release`, 8c9050d) of `signoff/ekf_engine_eco2.toml`, with the tile's run of 2.0; release-2.1 (`make signoff-2.0` from a clean checkout, and 1.0, 1.1 and 2.0 rebuilt there byte for byte) |
 
 The release tags live only in the repository where they were made, so this table is the record of
 which commit is which release. One checkout builds all four: `make signoff` builds and signs off
@@ -234,7 +234,9 @@ clock balance with derates (123.7 ps in 1.0, 98.7 ps here). What stays open:
 
 ## Release 2.1, a metal-only ECO of the 1.0 GHz grade
 
-Release 2.1 is release 2.0 with bit 8 of the status word, failed since read (review finding
+Release 2.1 is commit 8c9050d, tagged `v2.1`, on which `ekf_engine-eco2` passed
+`signoff run --release` (signoff-eco2-03). It is release 2.0 with bit 8 of the status word,
+failed since read (review finding
 R-10): a block that reads the word once between its propagations now sees that a batch it missed
 failed, also when a later batch ended OK. The bit is set with a failing batch's status and
 cleared by the status read that reports it (interface specification, section Status word). It
@@ -258,7 +260,7 @@ metal, splices the wiring into the start, and checks and times the whole layout 
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Top sign-off of 2.1 | SIGNOFF PASS | SIGNOFF PASS, 31 checks: setup +24.152 ps SS, hold +8.564 ps FF (2.0: +24.153 and +8.564 ps), IR drop 0.34%, 0 DRC, equivalence with the patched RTL's synthesis, levels with the tile of 2.0 | signoff-eco2-01, 1ba0c94 | closed |
-| Release of 2.1 | `signoff run --release` passes | SIGNOFF PASS, 32 checks, levels with the tile of 2.0, record 17 of 17 | signoff-eco2-02, 9879f6c | closed |
+| Release of 2.1 | `signoff run --release` passes | SIGNOFF PASS, 32 checks, levels with the tile of 2.0, record 17 of 17, on both commits | signoff-eco2-02, 9879f6c; signoff-eco2-03, 8c9050d | closed |
 | Metal only (DR-25) | goals of 0 cells added, removed, resized and moved; `[frozen]` ports, placement, base layers, clock tree, pins, pin order, outline; V5 to Pad held | 0, 0, 0 and 0; frozen 17 of 17; 26 nets rerouted | signoff-eco2-01 | closed |
 | Start (DR-27) | the DEF that 2.0 was signed off on | sum `7b59806f...` of 2.0's clean rebuild, whose sign-off gave signoff-top-2.0-01's figures and views; the stage stopped on a changed start | eco2-01, make-signoff-2.0-01 | closed |
 | Masks | M1 to M5 and V1 to V4 only | wiring added and removed on M2 to M5 and V1 to V4, and M1 only by new V1 landings; V5 and above equal to 2.0's | eco2-01 | closed |
@@ -282,7 +284,12 @@ use. What stays open:
 - The router of the ECO's routing session reports 126 violations at read nets' detached pins,
   which the whole layout's check does not show; the sign-off command's routing and DRC checks
   passed.
-- `eco/eco2.mk` repeats the shape of 2.0's GDS and synthesis rules for its own folder.
+- Repeated lines: `eco/eco2.mk` repeats the shape of 2.0's GDS and synthesis rules and of 1.1's
+  GDS rule for its own folder, and `handoff.mk` the shape of 2.0's tile check and timing model
+  rules. `flow/ekf_engine/eco_image.tcl` repeats the layout reading of the top's picture
+  scripts, which stay as they are so that their pictures are not drawn again,
+  `eco_metal_finish.tcl` the timing reports of the finish stage, `eco_metal_route.tcl` the net
+  lookup of 1.1's ECO stage, and `scripts/eco_verify.py` the arguments of `eco_diff.py`.
 
 ## Using the repository
 
