@@ -128,3 +128,4 @@ bench-2.1-01,2026-12-21,9879f6c,ekf_engine,release 2.0's bench on the 2.1 netlis
 signoff-eco2-02,2026-12-21,9879f6c,ekf_engine,release run of release 2.1 (32 passed; record 17 of 17),24.2,0.0,8.6,,0,75892,10723.6
 ci-2.1-01,2026-12-21,d87716a,both,continuous integration with release 2.1 (passed in 651 s),,,,,,,
 signoff-eco2-03,2026-12-21,8c9050d,ekf_engine,release run of release 2.1 on its release commit (32 passed; record 17 of 17),24.2,0.0,8.6,,0,75892,10723.6
+ci-2.1-02,2026-12-21,46ee3a0,both,continuous integration on the landing of release 2.1 (passed in 635 s),,,,,,,
