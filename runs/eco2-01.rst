@@ -82,7 +82,7 @@ The nets
 
 The edit session connected 41 pins on 26 nets, and ``scripts/eco_splice.py`` checked, before
 any routing, that every other net and every section of the DEF still equalled the start. The
-groups' member order is the only text that laypnr writes differently, and it is compared as a set.
+groups' member order is the only text that the router writes differently, and it is compared as a set.
 
 ===============  =====  ==================================================================
 kind             count  nets
