@@ -277,19 +277,16 @@ def main():
               f"{model.driver[best][0]} {driver_distance(best):.1f} um from the register")
     leaves[rules["register_output"]] = f"{args.prefix}_{rules['register_output']}"
 
-    # Gates: an inverter first for each leaf that only exists as its complement.
-    gates = [[f"{label}_inverted", "INV", [label]] for label in inverted] + [g[:3] + [g[3] if len(g) > 3 else None]
-                                                                              for g in rules["gates"]]
+    # Gates: an inverter first for each leaf that only exists as its complement, which the rules'
+    # gates then read in the leaf's place.
     renamed = {label: f"{label}_inverted" for label in inverted}
-    nets = {}
-    for label, net in leaves.items():
-        nets[label] = net
-    for label in inverted:
-        nets[f"{label}_inverted"] = f"{args.prefix}_{label}_inverted"
+    gates = [[renamed[label], "INV", [label], None] for label in inverted]
+    gates += [[gate[0], gate[1], [renamed.get(source, source) for source in gate[2]], gate[3] if len(gate) > 3 else None]
+              for gate in rules["gates"]]
+    nets = dict(leaves)
 
     # Check the rules: the gates must compute each output's expression for every value of the
-    # leaves.
-    # Leaves hold the values that their rules name; an inverted copy is restored by its inverter.
+    # leaves, which hold the values that their rules name.
     labels = [label for label in leaves]
     for pattern in range(1 << len(labels)):
         value = {label: bool((pattern >> i) & 1) for i, label in enumerate(labels)}
@@ -320,7 +317,6 @@ def main():
         used.append({"spare": spare, "group": group, "gate": output, "kind": kind})
         masters[spare] = places[spare][0]
         for pin, source in zip(pins, inputs):
-            source = renamed.get(source, source)
             connect.append([spare, pin, source])
         connect.append([spare, "Y", output])
     for item in connect:
