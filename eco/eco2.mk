@@ -98,7 +98,7 @@ $(ECO2_DIR)/final.def: $(ECO2_DIR)/layout.sha
 	@python3 scripts/eco_splice.py splice --start $(ECO2_DIR)/start.def --edited $(ECO2_DIR)/eco_edit.def \
 		--routed $(ECO2_DIR)/eco_routed.def --plan $(ECO2_DIR)/plan.json --out $(ECO2_DIR)/final.def.new \
 		> $(ECO2_DIR)/splice.log || { tail -20 $(ECO2_DIR)/splice.log; exit 1; }
-	@grep -E '^eco splice: (M[0-9]|.*written)' $(ECO2_DIR)/splice.log
+	@grep -E '^eco splice: ([MV][0-9]|.*written)' $(ECO2_DIR)/splice.log
 	@mv $(ECO2_DIR)/final.def.new $@
 	@CORNERS="$(TOP_REPAIR_CORNERS)" $(ECO2_SESSION) -log $(ECO2_DIR)/finish.log flow/ekf_engine/eco_metal_finish.tcl > /dev/null \
 		|| { tail -20 $(ECO2_DIR)/finish.log; rm -f $@; exit 1; }

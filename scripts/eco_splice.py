@@ -6,8 +6,8 @@ import json
 import re
 import sys
 
-# Cuts and metals that a metal-only change keeps, by the DEF's names for them.
-HELD_METALS = {"M6", "M7", "M8", "M9", "Pad"}
+# Cuts and metals that a metal-only change keeps.
+HELD_LAYERS = {"V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"}
 VIA_NAME = re.compile(r"^VIA(\d)(\d)$")
 METAL_NAME = re.compile(r"^(M\d|Pad)$")
 
@@ -83,7 +83,7 @@ class Net:
             body = body[:-1].rstrip()
             self.statements = [part.strip() for part in re.split(r"\n\s*NEW ", body)]
         for statement in self.statements:
-            if held(statement, where) is None:
+            if held(statement) is None:
                 fail(f"{where}: can't read the routing statement '{statement}' of {self.name}")
 
     def text(self):
@@ -98,8 +98,9 @@ class Net:
         return out
 
 
-def held(statement, where=""):
-    """True for a statement on a held metal or cut, False for one on M1 to M5, None if unread."""
+def layer_of(statement):
+    """The layer that a routing statement draws on: a via's cut (V1 for VIA12) or a wire's metal, or
+    None for a statement that this script can't read."""
     tokens = statement.split()
     if not tokens or not METAL_NAME.match(tokens[0]):
         return None
@@ -107,10 +108,14 @@ def held(statement, where=""):
         if token in ("(", ")", "*", "RECT") or re.match(r"^-?\d+$", token):
             continue
         via = VIA_NAME.match(token)
-        if via is None:
-            return None
-        return int(via.group(1)) >= 5
-    return tokens[0] in HELD_METALS
+        return None if via is None else f"V{via.group(1)}"
+    return tokens[0]
+
+
+def held(statement):
+    """True for a statement on a held layer, False for one on M1 to M5 or V1 to V4, None if unread."""
+    layer = layer_of(statement)
+    return None if layer is None else layer in HELD_LAYERS
 
 
 def groups(lines):
@@ -190,7 +195,7 @@ def splice(args):
         for statement in branch:
             if held(statement):
                 fail(f"routed: {kind} net {name} takes a held layer: {statement}")
-            layers.setdefault(statement.split()[0], set()).add(name)
+            layers.setdefault(layer_of(statement), set()).add(name)
         net = Net(edited.nets[name].lines, edited.path)
         net.modified = True
         if kind == "read":

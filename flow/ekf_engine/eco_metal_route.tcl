@@ -10,7 +10,6 @@ read_def $build/eco_edit.def
 source $build/plan.tcl
 
 set block [ord::get_db_block]
-set tech [[ord::get_db] getTech]
 set held_layers {V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad}
 
 proc find_net {name} {
@@ -21,40 +20,61 @@ proc find_net {name} {
     return $net
 }
 
-# Give a wire's shapes to its net as special wires, and report whether any lies on a held layer.
-proc hold_shapes {net} {
+# Give a via's cut layer or a wire's metal.
+proc shape_layer {shape} {
+    if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+            error "eco route: a via that the technology lacks"
+        }
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getType] eq "CUT"} {
+                return [$layer getName]
+            }
+        }
+        error "eco route: via [$via getName] has no cut"
+    }
+    return [[$shape getTechLayer] getName]
+}
+
+# Tell whether any shape of a net's wire lies on a held layer.
+proc on_held_layers {net} {
     global held_layers
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         return 0
     }
+    set itr [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $itr begin $wire
+    while {[$itr next $shape]} {
+        if {[shape_layer $shape] in $held_layers} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Give a wire's shapes to its net as special wires.
+proc hold_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return
+    }
     set swire [odb::dbSWire_create $net ROUTED]
     set itr [odb::dbWireShapeItr]
     set shape [odb::dbShape]
-    set on_held 0
     $itr begin $wire
     while {[$itr next $shape]} {
         if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                error "eco route: [$net getName] has a via that the technology lacks"
-            }
-            set layer [$via getTopLayer]
-            if {[[$via getBottomLayer] getName] eq "M5" || [[$via getBottomLayer] getName] in $held_layers} {
-                set on_held 1
-            }
-            odb::dbSBox_create $swire $via [expr {([$shape xMin] + [$shape xMax]) / 2}] \
+            odb::dbSBox_create $swire [$shape getTechVia] [expr {([$shape xMin] + [$shape xMax]) / 2}] \
                 [expr {([$shape yMin] + [$shape yMax]) / 2}] NONE
         } else {
-            set layer [$shape getTechLayer]
-            if {[$layer getName] in $held_layers} {
-                set on_held 1
-            }
-            odb::dbSBox_create $swire $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+            odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
     }
     odb::dbWire_destroy $wire
-    return $on_held
 }
 
 # nets of the change, by kind
@@ -103,15 +123,11 @@ foreach name $read_nets {
 # A cut net is routed again on M1 to M5, so it may hold nothing above.
 foreach name $cut_nets {
     set net [find_net $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set swire_count [llength [$net getSWires]]
-        if {[hold_shapes $net]} {
-            error "eco route: cut net $name has wiring on a held layer"
-        }
-        foreach swire [lrange [$net getSWires] $swire_count end] {
-            odb::dbSWire_destroy $swire
-        }
+    if {[on_held_layers $net]} {
+        error "eco route: cut net $name has wiring on a held layer"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
     puts "eco route: cut net $name routed again"
 }
