@@ -261,14 +261,14 @@ metal, splices the wiring into the start, and checks and times the whole layout 
 |---|---|---|---|---|
 | Top sign-off of 2.1 | SIGNOFF PASS | SIGNOFF PASS, 31 checks: setup +24.152 ps SS, hold +8.564 ps FF (2.0: +24.153 and +8.564 ps), IR drop 0.34%, 0 DRC, equivalence with the patched RTL's synthesis, levels with the tile of 2.0 | signoff-eco2-01, 1ba0c94 | closed |
 | Release of 2.1 | `signoff run --release` passes | SIGNOFF PASS, 32 checks, levels with the tile of 2.0, record 17 of 17, on both commits | signoff-eco2-02, 9879f6c; signoff-eco2-03, 8c9050d | closed |
-| Metal only (DR-25) | goals of 0 cells added, removed, resized and moved; `[frozen]` ports, placement, base layers, clock tree, pins, pin order, outline; V5 to Pad held | 0, 0, 0 and 0; frozen 17 of 17; 26 nets rerouted | signoff-eco2-01 | closed |
-| Start (DR-27) | the DEF that 2.0 was signed off on | sum `7b59806f...` of 2.0's clean rebuild, whose sign-off gave signoff-top-2.0-01's figures and views; the stage stopped on a changed start | eco2-01, make-signoff-2.0-01 | closed |
-| Masks | M1 to M5 and V1 to V4 only | wiring added and removed on M2 to M5 and V1 to V4, and M1 only by new V1 landings; V5 and above equal to 2.0's | eco2-01 | closed |
-| 2.0's tests on the ECO's netlist | pass unchanged, but for reads of bit 8 | 10 of 11 runs pass at RTL and on both netlists; the status run fails at exactly 10 reads, each expecting bit 8 clear after a failing batch | bench-2.1-01 | listed |
+| Metal only (DR-25) | goals of 0 cells added, removed, resized and moved; `[frozen]` ports, placement, base layers, clock tree, pins, pin order, outline; V5 to Pad held | 0, 0, 0 and 0; frozen 17 of 17; 26 nets rerouted | signoff-eco2-01, 1ba0c94 | closed |
+| Start (DR-27) | the DEF that 2.0 was signed off on | sum `7b59806f...` of 2.0's clean rebuild, whose sign-off gave signoff-top-2.0-01's figures and views; the stage stopped on a changed start | eco2-01, e0cf2dc; make-signoff-2.0-01, 0b57d50 | closed |
+| Masks | M1 to M5 and V1 to V4 only | wiring added and removed on M2 to M5 and V1 to V4, and M1 only by new V1 landings; V5 and above equal to 2.0's | eco2-01, e0cf2dc | closed |
+| 2.0's tests on the ECO's netlist | pass unchanged, but for reads of bit 8 | 10 of 11 runs pass at RTL and on both netlists; the status run fails at exactly 10 reads, each expecting bit 8 clear after a failing batch | bench-2.1-01, 9879f6c | listed |
 | Project checks of 2.1 | as 2.0 | flat +24.3 ps SS and +8.6 ps FF; tile pins 7.6 ps apart; spread 63.4 and 98.7 ps (derated) at SS; scan through 16 chains, chain 4 now 3,101 flops; bank bound, reset, SLVT 2.2%; floorplan and pins equal to 2.0's LEF; spares: 12 in use and every other cell tied | checks-2.1-01, 1ba0c94, with the floorplan after the fix in 22bd122 (checks-2.1-02) | closed |
-| Top abstract against 2.0's | outline, pins and pin layers equal | 0 pin or outline differences in 315 pins, obstructions equal | `make compare-lef-2.1` (handoff-2.1-01) | closed |
-| Top models against 2.0's | listed arc by arc | 627 arcs, 508 moved at SS and 464 at FF, the most 5.29 ps at SS (`cov_rsp_data[63]` clock to output); the models within 2.70 ps of the routed netlist | handoff-2.1-01 | listed |
-| 1.0, 1.1 and 2.0 from a clean checkout | rebuilt byte for byte, `make signoff-2.0` end to end | all 44 committed views of 1.0, 1.1, 2.0 and 2.1 rebuilt equal; `make signoff-2.0` exit 0 in 3,640 s, both levels SIGNOFF PASS with 2.0's figures | release-2.1 (make-signoff-2.0-01, rebuild-2.1-01) | closed |
+| Top abstract against 2.0's | outline, pins and pin layers equal | 0 pin or outline differences in 315 pins, obstructions equal | `make compare-lef-2.1` (handoff-2.1-01), 1ba0c94 | closed |
+| Top models against 2.0's | listed arc by arc | 627 arcs, 508 moved at SS and 464 at FF, the most 5.29 ps at SS (`cov_rsp_data[63]` clock to output); the models within 2.70 ps of the routed netlist | handoff-2.1-01, 1ba0c94 | listed |
+| 1.0, 1.1 and 2.0 from a clean checkout | rebuilt byte for byte, `make signoff-2.0` end to end | all 44 committed views of 1.0, 1.1, 2.0 and 2.1 rebuilt equal; `make signoff-2.0` exit 0 in 3,640 s, both levels SIGNOFF PASS with 2.0's figures | release-2.1 (make-signoff-2.0-01, 0b57d50; rebuild-2.1-01, 1ba0c94) | closed |
 
 What 2.1 closes: R-10, DR-23 to DR-27, 1.1's open item of a BAD_INPUT batch under a claim (now a
 status case), and 2.0's open item that no spare flop was on a scan chain, for the one taken into
