@@ -54,6 +54,34 @@ set area [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu)}] \
     [expr {([tcl::mathfunc::min {*}$ys] - $margin) / double($dbu)}] \
     [expr {([tcl::mathfunc::max {*}$xs] + $margin) / double($dbu)}] \
     [expr {([tcl::mathfunc::max {*}$ys] + $margin) / double($dbu)}]]
+
+# Select the spares in use, which draws their outlines though the cells stay hidden, name each
+# group's spares above it, and put a 5 um scale along the lower edge.
+set groups [dict create]
+foreach name $spares {
+    set box [[$block findInst $name] getBBox]
+    gui::selection_add_inst $name
+    regexp {^spare_([0-9]+)_(.*)$} $name -> group cell
+    dict lappend groups $group [list $cell [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+lassign $area x_low y_low x_high y_high
+dict for {group cells} $groups {
+    set top [tcl::mathfunc::max {*}[lmap cell $cells { lindex $cell 2 }]]
+    set left [tcl::mathfunc::min {*}[lmap cell $cells { lindex $cell 1 }]]
+    # the west group's names above it, the east group's below, so that they don't run together
+    if {$left < ($x_low + $x_high) / 2} {
+        set position [list $left [expr {$top + 0.6}]]
+        set anchor "bottom left"
+    } else {
+        set position [list [expr {$x_high - 1.0}] [expr {$top - 1.2}]]
+        set anchor "top right"
+    }
+    add_label -position $position -anchor $anchor -color white -size 9 \
+        "spare group $group: [join [lmap cell $cells { lindex $cell 0 }] {, }]"
+}
+set scale_x [expr {$x_low + 1.5}]
+set scale_y [expr {$y_low + 1.5}]
+gui::add_ruler $scale_x $scale_y [expr {$scale_x + 5.0}] $scale_y "5 um"
 save_image -area $area -width 800 $::env(CHANGE_IMAGE)
 puts [format "image: %s, x %.1f to %.1f um, y %.1f to %.1f um" $::env(CHANGE_IMAGE) \
     [lindex $area 0] [lindex $area 2] [lindex $area 1] [lindex $area 3]]
