@@ -9,6 +9,9 @@ set slacks $::env(CHECK_SLACKS)
 # cell libraries of the corner, and for the engine the SRAM and the tile's model
 # A grade that places SLVT cells names its flavours in CHECK_VT_FLAVOURS.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# The SRAM master is release 1.0's unless SRAM_MASTER names another.
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeram_256x64"}]
 set process [string toupper $corner]
 set flavours {LVT RVT}
 if {[info exists ::env(CHECK_VT_FLAVOURS)]} {
@@ -22,7 +25,7 @@ foreach vt $flavours {
     read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
 }
 if {$level eq "ekf_engine"} {
-    read_liberty $lib_dir/fakeram_256x64.lib
+    read_liberty $lib_dir/$::sram_master.lib
     read_liberty $::env(CHECK_TILE_MODELS)/ekf_tile_$corner.lib
 }
 

@@ -36,19 +36,22 @@ foreach netlist $::env(BOUND_NETLISTS) {
 }
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 
+# The SRAM master is release 1.0's unless SRAM_MASTER names another.
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeram_256x64"}]
+
 # Link the top with the tile's netlist, flat, by the cells' and the SRAM's views.
 puts "bank bound: reading the libraries"
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$sram_master.lef
 foreach flavour {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
         read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_*] 0]
     }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$sram_master.lib
 foreach netlist $::env(BOUND_NETLISTS) {
     puts "bank bound: reading $netlist"
     read_verilog $netlist
@@ -63,7 +66,7 @@ set block [ord::get_db_block]
 set srams {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {$master eq "fakeram_256x64"} {
+    if {$master eq $sram_master} {
         lappend srams $inst
     } elseif {[$inst getMaster] ne "NULL" && [[$inst getMaster] isBlock]} {
         item 0 netlists "[$inst getName] is a block ($master), not linked to a netlist"

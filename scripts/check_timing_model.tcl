@@ -5,6 +5,9 @@ set work $::env(CHECK_DIR)
 set corners {ss ff}
 set platform $::env(FLOW_HOME)/platforms/asap7
 
+# The SRAM master is release 1.0's unless SRAM_MASTER names another.
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeram_256x64"}]
+
 # port groups by interface and direction
 set groups {
     meas_in {meas_valid meas_data* meas_first}
@@ -58,7 +61,7 @@ proc read_cell_libraries {corner} {
         read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
         read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
     }
-    read_liberty $lib_dir/fakeram_256x64.lib
+    read_liberty $lib_dir/$::sram_master.lib
 }
 
 # Write every group's slacks to the side's file.

@@ -46,13 +46,16 @@ if {$failures} {
 }
 set platform [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
 
+# The SRAM master is release 1.0's unless SRAM_MASTER names another.
+set sram_master [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeram_256x64"}]
+
 # The SRAM has a typical view alone, which the SDC derates.
 puts "flat timing: $mode at $corner, reading the libraries"
 suppress_message STA 1212
 foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_*]] {
     read_liberty $file
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$sram_master.lib
 
 # Link the top with the tile's netlist, and annotate each tile copy with the tile's parasitics.
 if {[catch {
@@ -191,7 +194,7 @@ if {[info exists ::env(FLAT_TILE_PIN_SPREAD)] && [info exists nominal]} {
         set name [get_full_name $pin]
         if {[string match {u_tile[0-7]/*} $name]} {
             set group "tile registers"
-        } elseif {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} {
+        } elseif {[get_property [get_cells -of_objects $pin] ref_name] eq $::sram_master} {
             set group "SRAM clock pins"
         } else {
             set group "top registers"

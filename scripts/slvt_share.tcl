@@ -7,7 +7,7 @@ if {$argc != 2} {
 }
 lassign $argv level netlist
 set limit 28.0
-set macros {ekf_tile fakeram_256x64}
+set macros [list ekf_tile [expr {[info exists ::env(SRAM_MASTER)] ? $::env(SRAM_MASTER) : "fakeram_256x64"}]]
 
 proc finish {passed text} {
     global level

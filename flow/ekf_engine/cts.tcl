@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_net [[$block findBTerm clk] getNet]
 set sram_clocks {}
 foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "fakeram_256x64"} {
+    if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
         lappend sram_clocks $iterm
     }
 }

@@ -67,7 +67,7 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
 
 # Show the worst paths between registers too, and the slowest SRAM read, which bounds the spine.
 report_checks -path_delay max -from [all_registers] -to [all_registers] -group_path_count 5 -format end -digits 1
-report_checks -path_delay max -through [get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64"] \
+report_checks -path_delay max -through [get_pins -of_objects [get_cells -filter "ref_name == $sram_master"] \
     -filter "direction == output"] -format end -digits 1
 report_design_area
 

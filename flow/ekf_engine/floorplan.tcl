@@ -8,7 +8,7 @@ set_wire_values
 set_dont_use $dont_use
 
 # Stop if a block's outline is not the one that the settings are derived from.
-foreach {master_name width height} [list ekf_tile $tile_width $tile_height fakeram_256x64 $sram_width $sram_height] {
+foreach {master_name width height} [list ekf_tile $tile_width $tile_height $sram_master $sram_width $sram_height] {
     set master [[ord::get_db] findMaster $master_name]
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set lef_size [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]

@@ -43,7 +43,7 @@ foreach region [$block getRegions] {
 # Highlight the SRAMs and label each with its bank (H, P or D and the number).
 set srams 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
+    if {[[$inst getMaster] getName] ne $sram_master} {
         continue
     }
     gui::highlight_inst [$inst getName] 3

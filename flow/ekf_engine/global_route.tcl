@@ -13,9 +13,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_m
 # west banks and tiles and the centre crosses the spine on those three: about 3,000 nets, against
 # 2,409 tracks with a quarter held back. The route is kept when some gcells stay over, and the
 # detailed router settles them.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-foreach layer {M2 M4 M6} {
-    set_global_routing_layer_adjustment $layer 0.10
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $upright_adjustment
+dict for {layer adjustment} $level_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 100 -congestion_report_file $build/congestion.rpt -verbose -allow_congestion
 

@@ -35,7 +35,7 @@ foreach name $south_tiles x $tile_x {
 # Find each bank's SRAM by its master, and the bank by the first part of the instance name.
 set srams [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    if {[[$inst getMaster] getName] eq $sram_master} {
         regexp {^[^./]+} [$inst getName] bank
         dict set srams $bank $inst
     }

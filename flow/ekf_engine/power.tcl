@@ -33,7 +33,7 @@ define_pdn_grid -macro -name tile_grid -cells ekf_tile -grid_over_boundary
 add_pdn_connect -grid tile_grid -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 # Join the SRAMs' M4 supply pins to the M5 straps that cross them.
-define_pdn_grid -macro -name sram_grid -cells fakeram_256x64 -grid_over_boundary
+define_pdn_grid -macro -name sram_grid -cells $sram_master -grid_over_boundary
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 
 pdngen
@@ -104,6 +104,104 @@ foreach net {VDD VSS} {
     }
 }
 puts "power: $shortened M5 straps shortened and $removed shapes removed outside the spine"
+
+# Clear the layers that a release's settings name in clear_over_srams (M6, M7) over the SRAMs.
+# Over a macro only M6 runs level and M5 and M7 upright, so every strap there takes tracks from the
+# wires that cross the SRAM row; the SRAMs keep their supply through the M5 straps, which join M6
+# in the logic bands, and M8 crosses the row above. The straps are cut at each SRAM's keep-out,
+# and the vias to them inside the cut go with them.
+if {[info exists clear_over_srams] && [llength $clear_over_srams]} {
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $sram_master} {
+            set box [$inst getBBox]
+            set halo [expr {round($sram_halo * $dbu)}]
+            lappend spans [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set spans [lsort -integer -index 0 $spans]
+    set cut 0
+    set vias 0
+    foreach net {VDD VSS} {
+        foreach swire [[$block findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set layers [list [[$box getTechLayer] getName]]
+                }
+                set cleared 0
+                foreach layer $layers {
+                    if {$layer in $clear_over_srams} {
+                        set cleared 1
+                    }
+                }
+                if {!$cleared} {
+                    continue
+                }
+
+                # the keep-outs that the shape crosses, along its own direction
+                set upright [expr {[$box getDY] > [$box getDX]}]
+                set over {}
+                foreach span $spans {
+                    lassign $span x_min y_min x_max y_max
+                    if {[$box xMax] > $x_min && [$box xMin] < $x_max && [$box yMax] > $y_min && [$box yMin] < $y_max} {
+                        lappend over $span
+                    }
+                }
+                if {![llength $over]} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    odb::dbSBox_destroy $box
+                    incr vias
+                    continue
+                }
+
+                # Keep the pieces outside the keep-outs, and drop the slivers between neighbouring
+                # keep-outs, which join nothing.
+                set low [expr {$upright ? [$box yMin] : [$box xMin]}]
+                set high [expr {$upright ? [$box yMax] : [$box xMax]}]
+                set over [lsort -integer -index [expr {$upright ? 1 : 0}] $over]
+                set pieces {}
+                set start $low
+                foreach span $over {
+                    lassign $span x_min y_min x_max y_max
+                    set span_low [expr {$upright ? $y_min : $x_min}]
+                    set span_high [expr {$upright ? $y_max : $x_max}]
+                    if {$span_low > $start} {
+                        lappend pieces [list $start $span_low]
+                    }
+                    set start [expr {max($start, $span_high)}]
+                }
+                if {$start < $high} {
+                    lappend pieces [list $start $high]
+                }
+                set layer [$box getTechLayer]
+                set shape [$box getWireShapeType]
+                set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                odb::dbSBox_destroy $box
+                foreach piece $pieces {
+                    if {[lindex $piece 1] - [lindex $piece 0] < $dbu} {
+                        continue
+                    }
+                    if {$upright} {
+                        odb::dbSBox_create $swire $layer [lindex $corners 0] [lindex $piece 0] [lindex $corners 2] [lindex $piece 1] $shape
+                    } else {
+                        odb::dbSBox_create $swire $layer [lindex $piece 0] [lindex $corners 1] [lindex $piece 1] [lindex $corners 3] $shape
+                    }
+                }
+                incr cut
+            }
+        }
+    }
+    puts "power: $cut straps on [join $clear_over_srams { and }] cut over the SRAMs, $vias vias to them removed"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -16,8 +16,9 @@ set dont_use {DFFHQx4_* DFFLQx4_* DFFLQN* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7
 # block views: the tile's come from its placed database, the SRAM's from the kit
 set tile_lef $build/ekf_tile.lef
 set tile_lib $build/ekf_tile_ss.lib
-set sram_lef $platform/lef/fakeram_256x64.lef
-set sram_lib $platform/lib/NLDM/fakeram_256x64.lib
+set sram_master fakeram_256x64
+set sram_lef $platform/lef/$sram_master.lef
+set sram_lib $platform/lib/NLDM/$sram_master.lib
 
 # Round a length to the nearest, or the next larger, whole number of grid steps.
 proc snap {length step} {
@@ -178,6 +179,11 @@ set scan_chains 16
 # routing
 # The clock's trunk nets keep to M5 and above, whose wire values the tree is built with.
 set clock_min_layer M5
+
+# Share of each layer that global routing holds back for the detailed router: a quarter of the
+# upright layers, and a tenth of the level ones, which every wire across the spine takes.
+set upright_adjustment 0.25
+set level_adjustments {M2 0.10 M4 0.10 M6 0.10}
 
 # A faster grade of the design reads its own settings over these, from the file that make names.
 if {[info exists ::env(GRADE_SETTINGS)]} {

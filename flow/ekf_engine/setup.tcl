@@ -137,7 +137,7 @@ proc report_clock_levels {label} {
         set tiles {}
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
-            if {$master eq "fakeram_256x64"} {
+            if {$master eq $::sram_master} {
                 lappend srams [clock_arrival [get_pins [$inst getName]/clk] $corner]
             } elseif {$master eq "ekf_tile"} {
                 set pin [get_pins [$inst getName]/clk]

@@ -29,7 +29,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 set cap [expr {[[[ord::get_db] findMaster $tap_cell] getWidth] / double($dbu) + 2 * $site_width}]
 set srams [dict create]
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    if {[[$inst getMaster] getName] eq $sram_master} {
         regexp {^[^./]+} [$inst getName] bank
         dict set srams $bank [$inst getBBox]
     }

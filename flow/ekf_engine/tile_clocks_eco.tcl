@@ -7,9 +7,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 # Resize the tiles' delay buffers within an incremental global route, with the route stage's layers
 # and the share of each layer held back.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-foreach layer {M2 M4 M6} {
-    set_global_routing_layer_adjustment $layer 0.10
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $upright_adjustment
+dict for {layer adjustment} $level_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -allow_congestion
 set places [cell_places]
