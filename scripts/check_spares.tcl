@@ -361,6 +361,50 @@ foreach {band low high} $bands {
         [llength $members] $low $high $west_end $east_end $widest $widest_at $band_gap_limit]
 }
 
+# Within reach of every unit's logic, a group, where the settings ask for it: each register of
+# each unit (the engine's units by their instance names, the tiles aside) must have a complete group
+# within spare_unit_distance, so that an ECO on any unit's latest paths has spares nearby.
+if {[info exists spare_unit_distance]} {
+    set units [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || [$inst isBlock]} {
+            continue
+        }
+        if {![regexp {^(u_[a-z_]+[0-9]*)\.} [$inst getName] -> unit] || [string match u_tile* $unit]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set nearest ""
+        dict for {prefix group_box} $groups {
+            set distance [distance_to $x $y $group_box]
+            if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $prefix]
+            }
+        }
+        if {$nearest ne ""} {
+            dict lappend units $unit [list {*}$nearest [$inst getName]]
+        }
+    }
+    if {![dict size $units]} {
+        item 0 units "no register of a unit found, or no complete group"
+    }
+    foreach unit [lsort [dict keys $units]] {
+        set registers [lsort -real -index 0 [dict get $units $unit]]
+        set within 0
+        foreach register $registers {
+            if {[lindex $register 0] <= $spare_unit_distance} {
+                incr within
+            }
+        }
+        lassign [lindex $registers end] farthest prefix name
+        item [expr {$within == [llength $registers]}] units/$unit [format \
+            "%d of %d registers within %.0f um of a group, the farthest %s at %.2f um from %s" \
+            $within [llength $registers] $spare_unit_distance $name $farthest $prefix]
+    }
+}
+
 # Find the edge on which a port's pin lies.
 set die [$block getDieArea]
 proc edge_of {box} {

@@ -222,12 +222,15 @@ def obs_by_layer(obs):
     return layers
 
 
-def compare_macro(name, old, new, report, report_obs, report_other=None):
+def compare_macro(name, old, new, report, report_obs, report_other=None, report_place=None):
     for key in ("CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE"):
         old_value = old["attributes"].get(key)
         new_value = new["attributes"].get(key)
         if old_value != new_value:
             outline = report_other is None or key in ("ORIGIN", "SIZE")
+            if report_place is not None and key == "SIZE":
+                report_place(f"{name} {key}: {text(old_value)} against {text(new_value)}")
+                continue
             (report if outline else report_other)(f"{name} {key}: {text(old_value)} against {text(new_value)}")
 
     for pin in sorted(set(old["pins"]) - set(new["pins"])):
@@ -243,7 +246,7 @@ def compare_macro(name, old, new, report, report_obs, report_other=None):
         if len(old_pin["ports"]) != len(new_pin["ports"]):
             report(f"{name} PIN {pin}: {len(old_pin['ports'])} ports against {len(new_pin['ports'])}")
         for number, (old_port, new_port) in enumerate(zip(old_pin["ports"], new_pin["ports"]), 1):
-            compare_geometry(f"{name} PIN {pin} PORT {number}", old_port, new_port, report)
+            compare_geometry(f"{name} PIN {pin} PORT {number}", old_port, new_port, report_place or report)
 
     # Obstructions are compared layer by layer, whatever order the writer lists the layers in.
     old_obs = obs_by_layer(old["obs"])
@@ -322,6 +325,9 @@ def main():
     parser.add_argument("second")
     parser.add_argument("--pins-and-outline", action="store_true",
                         help="judge the outline, the pins and their order along each edge, and list other differences")
+    parser.add_argument("--ports-sides-and-order", action="store_true",
+                        help="judge the pins, their sides and their order along each edge, and list the outline, "
+                             "the moved pins and other differences")
     arguments = parser.parse_args()
 
     try:
@@ -334,7 +340,9 @@ def main():
 
     differences = []
     obs_differences = []
-    other_differences = [] if arguments.pins_and_outline else None
+    judge_order = arguments.pins_and_outline or arguments.ports_sides_and_order
+    other_differences = [] if judge_order else None
+    moved = [] if arguments.ports_sides_and_order else None
     edge_counts = {}
     for name in sorted(set(old) - set(new)):
         differences.append(f"MACRO {name}: only in the first file")
@@ -342,8 +350,9 @@ def main():
         differences.append(f"MACRO {name}: only in the second file")
     for name in sorted(set(old) & set(new)):
         compare_macro(name, old[name], new[name], differences.append, obs_differences.append,
-                      None if other_differences is None else other_differences.append)
-        if arguments.pins_and_outline:
+                      None if other_differences is None else other_differences.append,
+                      None if moved is None else moved.append)
+        if judge_order:
             edge_counts[name] = compare_pin_order(name, old[name], new[name], differences.append)
 
     for line in differences:
@@ -352,6 +361,8 @@ def main():
         print(f"lef: {line}")
     for line in obs_differences:
         print(f"lef: {line}")
+    for line in moved or []:
+        print(f"lef: moved: {line}")
     for name, counts in edge_counts.items():
         if counts:
             print(f"lef: {name} pins along the edges of the first file: {counts}")
@@ -363,6 +374,8 @@ def main():
         print(f"lef: other statements differ, {count(len(other_differences), 'difference')}")
     elif other_differences is not None:
         print("lef: other statements equal")
+    if moved is not None:
+        print(f"lef: outline and pin places differ, {count(len(moved), 'difference')}, listed above")
     if obs_differences:
         print(f"lef: OBS differs, {count(len(obs_differences), 'difference')}")
     else:
