@@ -120,6 +120,9 @@ include grade/grade.mk
 # release 2.1, the metal-only ECO of the grade's routed top
 include eco/eco2.mk
 
+# release 3.0, the 48-state derivative on 128-word banks
+include derivative/n48.mk
+
 # hand-off views of both levels
 include handoff.mk
 
