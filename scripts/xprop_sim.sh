@@ -19,7 +19,8 @@ mkdir -p "$build"
 [[ -s $design ]] || fail "missing $design"
 python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design" > "$build/files.f" \
   || fail "can't read the file list of $design"
-ls rtl/models/*.sv >> "$build/files.f" 2> /dev/null || fail "no simulation models in rtl/models"
+models=${XPROP_MODELS:-rtl/models}
+ls "$models"/*.sv >> "$build/files.f" 2> /dev/null || fail "no simulation models in $models"
 echo tests/xprop/xprop_tb.sv >> "$build/files.f"
 while read -r file; do
   [[ -s $file ]] || fail "missing source $file"
