@@ -12,9 +12,12 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_FUNCTION_THREADS ?= 6
 CI_FLOW_THREADS ?= 4
 
-# Three lanes run side by side: the sign-off function checks of each level, those of releases 1.1
-# and 2.0 after the tile's and of 2.1 after the engine's, and the tile flow with its checks. Within a lane, STEP:NEED runs STEP only once NEED has passed.
-CI_LANE_TILE := function-tile function-eco1 function-tile-2.0 function-engine-2.0
+# Three lanes run side by side: the sign-off function checks of each level, those of releases 1.1,
+# 2.0 and 3.0 after the tile's, with 3.0's top through global placement once the grade's tree that
+# its tile files are held to is built, those of 2.1 after the engine's, and the tile flow with its
+# checks. Within a lane, STEP:NEED runs STEP only once NEED has passed.
+CI_LANE_TILE := function-tile function-eco1 function-tile-2.0 function-engine-2.0 function-engine-3.0 \
+	place-top-3.0 gate-3.0:place-top-3.0 early-engine-3.0:place-top-3.0
 CI_LANE_ENGINE := function-engine function-engine-2.1
 CI_LANE_FLOW := synth-tile floorplan-tile:synth-tile place-tile:floorplan-tile gate:place-tile \
 	equivalence:place-tile floorplan-check:place-tile early-tile:place-tile synth-top:place-tile \
@@ -86,6 +89,31 @@ ci-function-engine-2.0: grade-tree
 # release 2.1: the design description and the bench of bit 8, on the ECO's tree
 ci-function-engine-2.1: eco2-tree
 	signoff run signoff/ekf_engine_eco2.toml --only lock,design,bench -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine_eco2
+
+# release 3.0: the design description and the bench on the derivative's tree, which must hold the
+# grade tree's tile files
+ci-function-engine-3.0: n48-tree check-n48-tile
+	signoff run signoff/ekf_engine_n48.toml --only lock,design,bench -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine_n48
+
+# Release 3.0's top through global placement, in a folder of its own. CI routes no tile, so the
+# top takes the committed hand-off views of the 2.0 tile, which its layout would read from the
+# routed tile.
+CI_N48 = N48_DIR=$(CI_DIR)/ekf_engine_n48_flow N48_TILE_VIEW_SOURCE=views/2.0/ekf_tile
+
+ci-place-top-3.0:
+	$(MAKE) --no-print-directory $(CI_N48) place-top-3.0
+
+# constraints, macros and supplies of 3.0's stitched global placement
+ci-gate-3.0:
+	@ENGINE_BUILD=$(CI_DIR)/ekf_engine_n48_flow GRADE_SETTINGS=flow/ekf_engine/settings_n48.tcl STAGES=gate \
+		$(ROUTER_RUN) -log $(CI_DIR)/gate_3.0.log flow/ekf_engine/run.tcl > /dev/null; \
+	status=$$?; \
+	grep -E '^(gate:|\[WARNING STA|Warning:|Error)' $(CI_DIR)/gate_3.0.log; \
+	exit $$status
+
+ci-early-engine-3.0: $(N48_DIR)/design.json
+	signoff run signoff/ekf_engine_n48.toml --early $(CI_DIR)/ekf_engine_n48_flow/9_detail_place.def -j $(THREADS) \
+		--out $(CI_DIR)/ekf_engine_n48_early
 
 # tile flow through placement
 ci-synth-tile: synth-tile
