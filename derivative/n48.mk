@@ -169,3 +169,25 @@ signoff-3.0: signoff-top-3.0
 
 signoff-top-3.0: signoff-tile-2.0 check-n48-tile gds-top-3.0 handoff-engine-3.0
 	signoff run signoff/ekf_engine_n48.toml -j $(THREADS)
+
+# Layout and floorplan pictures of the 3.0 top for the README
+doc/images/3.0/ekf_engine.png: $(N48_DIR)/final.def flow/ekf_engine/image.tcl
+	@echo "image: ekf_engine, release 3.0"
+	@mkdir -p $(@D)
+	@ENGINE_BUILD=$(N48_DIR) GRADE_SETTINGS=$(N48_SETTINGS) ENGINE_IMAGE=$(N48_DIR)/layout.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads $(THREADS) flow/ekf_engine/image.tcl \
+		> $(N48_DIR)/image.log 2>&1 || { tail -20 $(N48_DIR)/image.log; exit 1; }
+	@test -s $(N48_DIR)/layout.png || { echo "image: no picture was written"; exit 1; }
+	@convert $(N48_DIR)/layout.png -colors 32 PNG8:$@
+
+doc/images/3.0/ekf_engine_floorplan.png: $(N48_DIR)/9_detail_place.def flow/ekf_engine/floorplan_image.tcl flow/spares_image.tcl
+	@echo "image: ekf_engine floorplan, release 3.0"
+	@mkdir -p $(@D)
+	@ENGINE_BUILD=$(N48_DIR) GRADE_SETTINGS=$(N48_SETTINGS) SPARES_DEF=$< \
+		FLOORPLAN_IMAGE=$(N48_DIR)/floorplan_image.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -gui -exit -threads 2 flow/ekf_engine/floorplan_image.tcl > $(N48_DIR)/floorplan_image.log 2>&1 \
+		|| { tail -20 $(N48_DIR)/floorplan_image.log; exit 1; }
+	@grep '^image: ' $(N48_DIR)/floorplan_image.log
+	@convert $(N48_DIR)/floorplan_image.png -colors 32 PNG8:$@
+
+image-3.0: doc/images/3.0/ekf_engine.png doc/images/3.0/ekf_engine_floorplan.png
