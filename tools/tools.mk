@@ -35,6 +35,14 @@ SIMULATOR_RUN = $(SIMULATOR) sim
 EQUIVALENCE ?= eqcheck
 EQUIVALENCE_RUN = $(EQUIVALENCE)
 
+# laypnr reports the gcell edges over their held-back share after each global route (GRT-9010)
+# and says nothing when there are none. After the repair's incremental route (GRT-0752) only its
+# own report counts. $(ROUTER_OVERFLOW_CHECK) LOG passes when the last route left no edge over.
+ROUTER_OVERFLOW_CHECK = awk '/GRT-0752/ { last = "" } /exceed the adjusted capacity/ { last = $$0 } \
+	/Final congestion report/ { seen = 1 } END { if (!seen) { print "global route: no route was reported"; exit 1 } \
+	if (last != "") { print "global route: overflow, no detailed route: " last; exit 1 } \
+	print "global route: no gcell edge over its share" }'
+
 # The project's own scripts take the router and the simulator from the environment.
 export ROUTER_RUN SIMULATOR_RUN
 
