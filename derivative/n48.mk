@@ -98,14 +98,8 @@ $(N48_DIR)/9_detail_place.odb: $(N48_DIR)/place.sha
 
 place-top-3.0: $(N48_DIR)/9_detail_place.odb
 
-# No detailed route starts from a global route with overflow. The router reports the gcell edges
-# over their share after each route and says nothing when there are none, so the last report
-# after the repair's incremental route, or after the first route if the repair had none, decides.
-N48_OVERFLOW_CHECK = awk '/GRT-0752/ { last = "" } /exceed the adjusted capacity/ { last = $$0 } \
-	/Final congestion report/ { seen = 1 } END { if (!seen) { print "global route: no route was reported"; exit 1 } \
-	if (last != "") { print "global route: overflow, no detailed route: " last; exit 1 } \
-	print "global route: no gcell edge over its share" }'
-
+# No detailed route starts from a global route with overflow: the stage fails when the router's
+# last report of the route (the tool include's ROUTER_OVERFLOW_CHECK) has a gcell edge over its share.
 $(N48_DIR)/route.sha: $(N48_DIR)/9_detail_place.odb FORCE
 	$(call stamp,$< $(N48_TILE_VIEWS) $(N48_SDC) $(N48_LAYOUT) $(GRADE_TOP_CLOCKS) $(GRADE_TOP_ROUTE_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(GRADE_TOP_ROUTE_STAGES) $(TOP_REPAIR_CORNERS) $(ROUTER_TREE_OPTIONS))
 
@@ -113,7 +107,7 @@ $(N48_DIR)/11_global_route.odb: $(N48_DIR)/route.sha
 	@echo "clock tree and global route: ekf_engine, release 3.0"
 	$(call n48_stage,route,$(GRADE_TOP_ROUTE_STAGES),$(TOP_REPAIR_CORNERS))
 	@grep -E '^(clock tree|tree|tile clocks|slvt swap|global route)' $(N48_DIR)/route.log
-	@$(N48_OVERFLOW_CHECK) $(N48_DIR)/route.log || { rm -f $@; exit 1; }
+	@$(ROUTER_OVERFLOW_CHECK) $(N48_DIR)/route.log || { rm -f $@; exit 1; }
 
 global-route-top-3.0: $(N48_DIR)/11_global_route.odb
 
