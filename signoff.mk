@@ -286,7 +286,9 @@ check-scan-top-3.0: SRAM_MODEL = $(N48_SRAM_MODEL)
 check-scan-top-3.0: CHECK_SESSION = SCAN_BUILD=$(N48_CHECKS)/scan_ekf_engine
 
 check-xprop-3.0: XPROP_DESIGN = $(N48_DIR)/design.json
-check-xprop-3.0: CHECK_SESSION = XPROP_BUILD=$(N48_CHECKS)/xprop XPROP_MODELS=$(N48_TREE)/rtl/models
+# The never-written word that the run reads must lie in the derivative's store, 0 to 623.
+check-xprop-3.0: CHECK_SESSION = XPROP_BUILD=$(N48_CHECKS)/xprop XPROP_MODELS=$(N48_TREE)/rtl/models \
+	XPROP_PLUSARGS=+unwritten=600
 
 # The tile clock pins land within 15 ps of each other at SS, and the spread across both levels
 # is judged with the derates on its extremes as well as without, as 2.0's.

@@ -28,7 +28,9 @@ done < "$build/files.f"
 
 # run
 echo "xprop: $(wc -l < "$build/files.f") files, top xprop_tb"
-$SIMULATOR_RUN -f "$build/files.f" --top xprop_tb --timescale 1ns/1ps --seed ${SEED:-1} 2>&1 | tee "$build/run.log"
+# shellcheck disable=SC2086
+$SIMULATOR_RUN -f "$build/files.f" --top xprop_tb --timescale 1ns/1ps --seed ${SEED:-1} ${XPROP_PLUSARGS:-} 2>&1 \
+  | tee "$build/run.log"
 status=${PIPESTATUS[0]}
 [[ $status -eq 0 ]] || fail "the simulator exited with $status"
 grep -q '^XPROP PASS' "$build/run.log" || fail "no XPROP PASS line"

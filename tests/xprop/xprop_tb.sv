@@ -39,6 +39,7 @@ module xprop_tb;
   int          checked;
   int          result_words;
   int          packet_words;
+  int          unwritten;
   bit          hold_trailer;
   bit          trailer_seen;
   logic [63:0] last_response;
@@ -233,10 +234,14 @@ module xprop_tb;
     idle(20);
     $display("xprop: cycle %0d covariance word 0 reads %h", cycle, last_response);
 
-    // A word that nothing wrote must read unknown, or the run is not in four states.
-    covariance(1'b0, 11'd1000, UNKNOWN);
+    // A word that nothing wrote must read unknown, or the run is not in four states. The word
+    // must lie inside the store, which +unwritten moves for an engine with a smaller one.
+    if (!$value$plusargs("unwritten=%d", unwritten)) begin
+      unwritten = 1000;
+    end
+    covariance(1'b0, 11'(unwritten), UNKNOWN);
     idle(20);
-    $display("xprop: cycle %0d covariance word 1000, never written, reads %h", cycle, last_response);
+    $display("xprop: cycle %0d covariance word %0d, never written, reads %h", cycle, unwritten, last_response);
     if (!$isunknown(last_response)) begin
       $display("FAIL start: an unwritten SRAM word reads known, so the SRAMs did not start unknown");
       failures++;
