@@ -42,6 +42,18 @@ pdngen
 # and above. The grid can't keep them out itself: a keep-out on the tiles' grid that covers the
 # channels breaks its channel repair. The M5 straps end a row past the spine to enclose the vias
 # of its outer rails, and the vias from the tiles' M6 pins to M7 stay.
+# Give the layers of a grid shape: its own, or a via's bottom and top.
+proc shape_layers {box} {
+    if {![$box isVia]} {
+        return [list [[$box getTechLayer] getName]]
+    }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
+}
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set bottom [expr {round($spine_bottom * $dbu)}]
@@ -53,15 +65,7 @@ set shortened 0
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia]} {
-                set via [$box getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$box getBlockVia]
-                }
-                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-            } else {
-                set layers [list [[$box getTechLayer] getName]]
-            }
+            set layers [shape_layers $box]
             if {"M5" ni $layers && "M6" ni $layers} {
                 continue
             }
@@ -126,17 +130,8 @@ if {[info exists clear_over_srams] && [llength $clear_over_srams]} {
     foreach net {VDD VSS} {
         foreach swire [[$block findNet $net] getSWires] {
             foreach box [$swire getWires] {
-                if {[$box isVia]} {
-                    set via [$box getTechVia]
-                    if {$via eq "NULL"} {
-                        set via [$box getBlockVia]
-                    }
-                    set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-                } else {
-                    set layers [list [[$box getTechLayer] getName]]
-                }
                 set cleared 0
-                foreach layer $layers {
+                foreach layer [shape_layers $box] {
                     if {$layer in $clear_over_srams} {
                         set cleared 1
                     }

@@ -19,14 +19,16 @@ set tile_clock_tolerance 6
 # each logic band of the spine from the west-end fence to the east end, 11.5 um apart, alternating
 # between the lower and upper third of the band. The outer groups stand beside the meas_ and res_
 # pins, and the band below the north tiles passes the feet of the channels that the cov_ pins use.
-set spare_bands [list \
-    [list [expr {$spine_bottom + $tile_halo}] [expr {$sram_y - $sram_halo}]] \
-    [list [expr {$sram_y + $sram_height + $sram_halo}] [expr {$spine_top - $tile_halo}]]]
-set spare_places {}
-foreach band $spare_bands {
-    lassign $band low high
-    for {set k 0} {$k < 30} {incr k} {
-        set share [expr {$k % 2 ? 0.67 : 0.33}]
-        lappend spare_places [list [expr {14.0 + 11.5 * $k}] [expr {$low + $share * ($high - $low)}]]
+proc band_spare_places {} {
+    global spine_bottom spine_top tile_halo sram_y sram_height sram_halo
+    set places {}
+    foreach {low high} [list [expr {$spine_bottom + $tile_halo}] [expr {$sram_y - $sram_halo}] \
+        [expr {$sram_y + $sram_height + $sram_halo}] [expr {$spine_top - $tile_halo}]] {
+        for {set k 0} {$k < 30} {incr k} {
+            set share [expr {$k % 2 ? 0.67 : 0.33}]
+            lappend places [list [expr {14.0 + 11.5 * $k}] [expr {$low + $share * ($high - $low)}]]
+        }
     }
+    return $places
 }
+set spare_places [band_spare_places]

@@ -39,17 +39,7 @@ set clear_over_srams {M6}
 # three in the centre region between the SRAM pairs and one at each end, so that the logic there,
 # the covariance port and result logic among it, and the front end's registers in the west-end
 # fence have a group within 20 um, which the spare check asks of every unit's registers.
-set spare_bands [list \
-    [list [expr {$spine_bottom + $tile_halo}] [expr {$sram_y - $sram_halo}]] \
-    [list [expr {$sram_y + $sram_height + $sram_halo}] [expr {$spine_top - $tile_halo}]]]
-set spare_places {}
-foreach band $spare_bands {
-    lassign $band low high
-    for {set k 0} {$k < 30} {incr k} {
-        set share [expr {$k % 2 ? 0.67 : 0.33}]
-        lappend spare_places [list [expr {14.0 + 11.5 * $k}] [expr {$low + $share * ($high - $low)}]]
-    }
-}
+set spare_places [band_spare_places]
 set sram_middle [expr {$sram_y + $sram_height / 2}]
 set centre_west [expr {$west_pair_x + 2 * $pair_pitch + $pair_width + $sram_halo}]
 set centre_east [expr {$east_pair_x - $sram_halo}]
