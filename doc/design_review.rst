@@ -379,3 +379,63 @@ fix column says.
      - The SHA-256 of the DEF that 2.0 was signed off on is committed in
        ``eco/status-failed.sha256``, and the ECO stage stops on a start with any other sum.
      - the ECO stage's start check, which stopped on a changed start (run eco2-01)
+
+Release 3.0 review
+------------------
+
+The plan of release 3.0, the 48-state derivative on 128-word banks, and its locked limits were
+reviewed against the requirements, the full engine's bank maps and covariance decode, the tile's
+file list and the sign-off command's levels and goals. The review showed four faults, and the plan
+and limits were changed as the fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - A batch at n = 48, m = 8, with K^T, HP and D at 22i + p div 2 as in the full engine and
+       only N, dx and the copy of S moved. Rows 6 and 7 need words 132 to 143 and 154 to 165 of
+       a 128-word bank, which a 7-bit address wraps onto words 4 to 15 and 26 to 37, and K^T of
+       pair 16, row 4, lands on N's first word at 96. D and P are wrong on every 48-state batch.
+     - high
+     - The row stride is N_MAX/4 = 12: H, K^T, HP and D at 12i + p div 2 (words 0 to 95), N at
+       96 to 111, dx at 112 to 123. An assertion fires on any bank word past the last in use.
+       The RTL keeps S in the factor unit, as the full engine does, so the D banks hold no copy
+       of S and use words 0 to 95.
+     - the workload run at m = 8, n = 48 and every other bench run, against the model, with the
+       assertions on; in signoff-n48-01. The assertion fired with the stride set back to 22
+   * - DR-29
+     - The state limit set in ``ekf_pkg``, which the tile compiles first. The 3.0 tree's tile
+       sources would then differ from those that the 2.0 tile's run judged, and the top's
+       levels check fails, as DR-22 recorded for 2.0.
+     - high
+     - The derivative's sizes stand in ``ekf_engine_pkg``, which only the top's units compile.
+       ``make check-n48-tile`` holds every file of the tile's list in the 3.0 tree to the grade
+       tree's copy.
+     - ``levels`` in signoff-n48-01; ``check-n48-tile``, which failed on a changed
+       ``ekf_tile_lane.sv``
+   * - DR-30
+     - A covariance write to address 1,024. The full engine decodes "past the store" as 2,024
+       and up by a bit pattern and forms the bank word from address bits 10:6 and 2:0, so a
+       7-bit bank word drops bit 10 and the write lands on bank 0, word 0, over P. Addresses 624
+       to 1,023 would store words that the plan says read zero.
+     - high
+     - The port compares the whole 11-bit address with the store's end, 624, derived from the
+       78 tiles at the state limit, and forms the bank word from the tile index. Addresses 624
+       to 2,045 read zero, ignore writes and have the short turnaround; 2,046 and 2,047 keep
+       their decodes.
+     - covport cases writing and reading 623, 624, 1,024, 2,023 and 2,045 with all of P read
+       back after them, which 2.1's RTL fails
+   * - DR-31
+     - A die of 359.964 x 240 um passes every planned limit of 3.0, which bounded only height and
+       area, while the chip plans its column around one outline. The plan fixed the outline
+       only after the first global route, after the derivative's RTL was written.
+     - medium
+     - The outline is fixed now, 359.964 x 257.85 um (955 rows) with a spine of 101.25 um, and
+       the locked limits pin width, height and area.
+     - ``goals`` in signoff-n48-01; the floorplan check's outline item
