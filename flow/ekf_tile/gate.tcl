@@ -39,6 +39,15 @@ set sdc_warnings [regexp -all -line -inline {^\[WARNING [A-Z]+-[0-9]+\].*$} $sdc
 gate_item constraints [expr {[llength $sdc_warnings] == 0}] \
     "[llength $sdc_warnings] warnings while reading [file tail $gate_sdc]"
 
+# Bring the timer up to date first, so that what it says while timing the design for the first time
+# stands apart from what check_setup finds. A top's update notes the tile inputs that it ties,
+# whose constants a timing model cannot pass on; those lines are printed, and judged by the items
+# below only through what check_setup then finds.
+with_output_to_variable update_messages { report_worst_slack -max }
+foreach line [regexp -all -line -inline {^\[WARNING [A-Z]+-[0-9]+\].*$} $update_messages] {
+    puts "gate: note, timing update: $line"
+}
+
 # Find unconstrained endpoints, unclocked registers, loops and ports without a delay.
 with_output_to_variable setup_messages { check_setup -verbose }
 puts -nonewline $setup_messages
