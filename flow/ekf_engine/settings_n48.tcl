@@ -50,6 +50,17 @@ lappend spare_places [list [expr {$east_pair_x + 2 * $pair_pitch + $pair_width +
 lappend spare_places [list [expr {$core_margin + 1.0}] $sram_middle]
 set spare_unit_distance 20.0
 
+# clock
+# The routed top's trim of the tile clock pins aims 10 ps later than the middle of the eight pins.
+# Across both levels at SS (flat timing of signoff-n48-02) a tile's registers reached from 116.7
+# to 158.7 ps after its clock pin, 42 ps, and the top's from 374.9 to 424.3 ps. With the pins on
+# the top's register mean less the tiles' insertion, each tile's earliest register stood 12 ps
+# ahead of the top's earliest, and the spread with the 5% derates came to 100.8 ps. Pins about
+# 10 ps later put each tile's range inside the top's. The tree stage keeps its target, so that the
+# placement and global route stay as they were; a later target there overflowed one gcell edge at
+# the north mouth of the third west pair's pin channel.
+set tile_clock_offset 10
+
 # routing
 # Global routing holds back a fifth of the upright layers, which the spine uses to 29% at most,
 # and less of M4, which carries no cell pin here. At 2.0's shares one or two gcell edges at the

@@ -24,7 +24,11 @@ set dbu [$block getDbUnitsPerMicron]
 set corner [lindex $corners 0]
 set arrivals [lmap tile [concat $north_tiles $south_tiles] { clock_arrival [get_pins $tile/clk] $corner }]
 set sorted [lsort -real $arrivals]
-set target [expr {([lindex $sorted 3] + [lindex $sorted 4]) / 2.0}]
+# A level's settings may put the target later than the middle by tile_clock_offset (ps).
+if {![info exists tile_clock_offset]} {
+    set tile_clock_offset 0
+}
+set target [expr {([lindex $sorted 3] + [lindex $sorted 4]) / 2.0 + $tile_clock_offset}]
 puts [format "tile clocks: %s pins from %.1f to %.1f ps, target %.1f ps" $corner \
     [lindex $sorted 0] [lindex $sorted end] $target]
 foreach tile [concat $north_tiles $south_tiles] {
