@@ -17,7 +17,7 @@ CI_FLOW_THREADS ?= 4
 # its tile files are held to is built, those of 2.1 after the engine's, and the tile flow with its
 # checks. Within a lane, STEP:NEED runs STEP only once NEED has passed.
 CI_LANE_TILE := function-tile function-eco1 function-tile-2.0 function-engine-2.0 function-engine-3.0 \
-	place-top-3.0 gate-3.0:place-top-3.0 early-engine-3.0:place-top-3.0
+	model-3.0 place-top-3.0 gate-3.0:place-top-3.0 early-engine-3.0:place-top-3.0
 CI_LANE_ENGINE := function-engine function-engine-2.1
 CI_LANE_FLOW := synth-tile floorplan-tile:synth-tile place-tile:floorplan-tile gate:place-tile \
 	equivalence:place-tile floorplan-check:place-tile early-tile:place-tile synth-top:place-tile \
@@ -94,6 +94,9 @@ ci-function-engine-2.1: eco2-tree
 # grade tree's tile files
 ci-function-engine-3.0: n48-tree check-n48-tile
 	signoff run signoff/ekf_engine_n48.toml --only lock,design,bench -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine_n48
+
+# the model's checks in the derivative's tree, at both state limits
+ci-model-3.0: model-test-3.0
 
 # Release 3.0's top through global placement, in a folder of its own. CI routes no tile, so the
 # top takes the committed hand-off views of the 2.0 tile, which its layout would read from the

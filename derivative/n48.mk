@@ -8,7 +8,7 @@ N48_RTL = $(addprefix $(N48_TREE)/,$(call json_files,$(N48_TREE)/design.json))
 N48_SDC := constraints/ekf_engine_n48.sdc
 N48_SRAM := fakeram7_128x64
 
-.PHONY: n48-tree check-n48-tile synth-top-3.0 floorplan-top-3.0 place-top-3.0 global-route-top-3.0 route-top-3.0 \
+.PHONY: n48-tree check-n48-tile model-test-3.0 synth-top-3.0 floorplan-top-3.0 place-top-3.0 global-route-top-3.0 route-top-3.0 \
 	eco-top-3.0 gds-top-3.0 signoff-3.0 signoff-top-3.0 image-3.0
 
 # The derivative's tree: 2.1's sources with both ECO patches, then the derivative's patch. Its bench
@@ -28,6 +28,15 @@ $(N48_DIR)/design.json: $(N48_DIR)/tree.sha
 	@python3 grade/design.py $(N48_TREE) design.json $@ $(GRADE_PERIOD_NS) $(N48_SDC)
 
 n48-tree: $(N48_DIR)/design.json
+
+# The tree's model checks, which run at the full engine's state limit (88) and the derivative's (48).
+# It fails on a check that doesn't pass or a limit not run. The floating-point checks are the full
+# engine's, which the derivative leaves as they are.
+model-test-3.0: $(N48_DIR)/design.json
+	@cd $(N48_TREE) && python3 model/tests/test_model.py > ../model_test.log 2>&1 || { tail -20 ../model_test.log; exit 1; }
+	@for limit in 88 48; do grep -q "^state limit $$limit," $(N48_DIR)/model_test.log \
+		|| { echo "n48: the model's checks did not run at the state limit $$limit"; exit 1; }; done
+	@grep -E '^(state limit|test_model)' $(N48_DIR)/model_test.log
 
 # Every file of the tile's list must equal the grade tree's copy, since the derivative reuses the
 # 2.0 tile with the views and sign-off run that judged those sources.
