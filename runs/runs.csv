@@ -129,3 +129,16 @@ signoff-eco2-02,2026-12-21,9879f6c,ekf_engine,release run of release 2.1 (32 pas
 ci-2.1-01,2026-12-21,d87716a,both,continuous integration with release 2.1 (passed in 651 s),,,,,,,
 signoff-eco2-03,2026-12-21,8c9050d,ekf_engine,release run of release 2.1 on its release commit (32 passed; record 17 of 17),24.2,0.0,8.6,,0,75892,10723.6
 ci-2.1-02,2026-12-21,46ee3a0,both,continuous integration on the landing of release 2.1 (passed in 635 s),,,,,,,
+n48-place-01,2026-12-21,564cc74+,ekf_engine,first placement and global route of 3.0 (15 gcell edges over; 4801 tracks across an SRAM),-17.6,,,15,,71839,10225.0
+n48-route-01,2026-12-21,d6e983d,ekf_engine,3.0 with the adopted grid and routing shares (first route 0 over; detailed route 0 violations),10.2,0.0,8.4,0,0,69705,10120.1
+n48-flow-02,2026-12-21,d6e983d,ekf_engine,the adopted flow of 3.0 again (final DEF byte for byte as n48-flow-01),10.2,0.0,8.4,0,0,69705,10120.1
+signoff-n48-01,2026-12-21,d6e983d,ekf_engine,sign-off of 3.0 (--record; FAIL on levels alone: the tile GDS was written after its run),24.6,0.0,10.7,,0,69705,10120.1
+signoff-tile-2.0-04,2026-12-21,9be602d,ekf_tile,sign-off of the 2.0 tile rebuilt from an empty build folder (29 passed; record 14 of 14),48.1,0.0,6.1,0,0,22827,3631.7
+signoff-n48-02,2026-12-21,9be602d,ekf_engine,sign-off of 3.0 (--record; 30 passed),24.6,0.0,10.7,,0,69705,10120.1
+checks-3.0-01,2026-12-21,9be602d,ekf_engine,project checks of 3.0 (flat timing failed: derated spread 100.8 ps at SS; all else passed),18.4,0.0,8.6,,,,
+rebuild-3.0-01,2026-12-21,9be602d,both,1.0 to 2.1 from an empty build folder of a clean clone (74 files as recorded),,,,,,,
+ci-3.0-01,2026-12-21,9be602d,both,continuous integration (FAIL on gate-3.0: the timer's tied-input note counted; 669 s),,,,,,,
+n48-clock-01,2026-12-21,093d836,ekf_engine,tile clock pins trimmed 10 ps later on the routed top (spread 89.3 ps derated at SS),10.2,0.0,8.4,0,0,69706,10120.3
+signoff-n48-03,2026-12-21,093d836,ekf_engine,sign-off of 3.0 after the tile clock trim (--record; 30 passed),24.6,0.0,10.7,,0,69706,10120.3
+checks-3.0-02,2026-12-21,093d836,ekf_engine,project checks of 3.0 (all ten pass; spread 49.4 ps raw and 89.3 ps derated at SS; tile pins 4.7 ps),18.4,0.0,8.6,,,,
+handoff-3.0-01,2026-12-21,093d836,ekf_engine,hand-off views of 3.0 (LEF ports and order as 2.0's; models within 2.75 ps),,,,,,,
