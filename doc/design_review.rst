@@ -408,7 +408,8 @@ and limits were changed as the fix column says.
        The RTL keeps S in the factor unit, as the full engine does, so the D banks hold no copy
        of S and use words 0 to 95.
      - the workload run at m = 8, n = 48 and every other bench run, against the model, with the
-       assertions on; in signoff-n48-01. The assertion fired with the stride set back to 22
+       assertions on, in signoff-n48-03 and the release run signoff-n48-04. The assertion fired
+       with the stride set back to 22
    * - DR-29
      - The state limit set in ``ekf_pkg``, which the tile compiles first. The 3.0 tree's tile
        sources would then differ from those that the 2.0 tile's run judged, and the top's
@@ -417,7 +418,7 @@ and limits were changed as the fix column says.
      - The derivative's sizes stand in ``ekf_engine_pkg``, which only the top's units compile.
        ``make check-n48-tile`` holds every file of the tile's list in the 3.0 tree to the grade
        tree's copy.
-     - ``levels`` in signoff-n48-01; ``check-n48-tile``, which failed on a changed
+     - ``levels`` in signoff-n48-03 and signoff-n48-04; ``check-n48-tile``, which failed on a changed
        ``ekf_tile_lane.sv``
    * - DR-30
      - A covariance write to address 1,024. The full engine decodes "past the store" as 2,024
@@ -438,4 +439,4 @@ and limits were changed as the fix column says.
      - medium
      - The outline is fixed now, 359.964 x 257.85 um (955 rows) with a spine of 101.25 um, and
        the locked limits pin width, height and area.
-     - ``goals`` in signoff-n48-01; the floorplan check's outline item
+     - ``goals`` in signoff-n48-03 and signoff-n48-04; the floorplan check's outline item

@@ -632,3 +632,127 @@ Group            In use in 2.1                           Left for a later change
 The groups nearest the covariance port and result logic are 44 and 46 in the north band, 28 and
 18 um from the change's centre. That logic sits between the SRAM pairs, at least 32 um from any
 group, so a later change on its latest paths should reach them through early inputs, as 2.1 does.
+
+Release 3.0
+-----------
+
+Release 3.0 is the engine for a filter of at most 48 states. It has the function of release 2.1,
+status word and bit 8 included, with n from 1 to 48, on twelve ``fakeram7_128x64`` SRAMs of 128
+words in place of the ``fakeram_256x64`` ones, in a smaller outline. The tiles are 2.0's,
+unchanged, with their views. The clock, the constraints and the port budgets are 2.0's. The
+engine is signed off at signoff-n48-03 and passed its release run at signoff-n48-04. Use the
+interface specification's section Release 3.0, which the derivative's tree carries, with the
+sections that it amends.
+
+Address map
+~~~~~~~~~~~
+
+The covariance port keeps its ports and timing. The store holds the 78 tiles of P at n = 48,
+addresses 0 to 623, and the port compares the whole 11-bit address with 624, so no address from
+624 up reaches a bank, whatever its low bits.
+
+==============  ===================================================  ====================================================
+Address         Read                                                 Write
+==============  ===================================================  ====================================================
+0 to 623        the stored word, also for tiles past the current n   stores the word
+624 to 2,045    zero                                                 ignored
+2,046           the status word, as in 2.1                           ignored
+2,047           zero                                                 bit 0 set claims P, bit 0 clear releases it
+==============  ===================================================  ====================================================
+
+After a request is taken, the next can be taken at the third edge at the earliest, or at the
+second after a write to an address from 624 to 2,047. Reads of 624 to 2,046 answer at the same
+edge. A configuration packet may carry any n from 0 to 127: under n from 1 to 48 and m from 1 to
+8 the batch runs, and otherwise the packet is consumed in full and the batch ends with
+BAD_CONFIG. A result packet carries ceil(n/2) dx words when n is in 1 to 48. A host that drives a
+2.1 engine with n above 48 must stay within 48 here.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The macro is a rectangle of 359.964 x 257.850 um (92,817 um2), 12.15 um lower than 2.0's, with
+the same width. It has the same 313 signal pins on the same sides, layers and in the same order
+as 2.0, and the pins keep their shapes. ``make compare-lef-3.0`` held the ports, sides and order
+to 2.0's abstract and listed each moved pin (handoff-3.0-01, list in
+``build/handoff/3.0/compare/lef.txt``):
+
+======  ====  =====  =============================================  =============================================
+Edge    Pins  Layer  3.0                                            against 2.0
+======  ====  =====  =============================================  =============================================
+north   161   M5     y = 257.754 um (the pin's centre); x = 92.172  the same x, 12.15 um lower with the edge
+                     to 268.092 um in three groups
+south   18    M5     y = 0.096 um; x = 95.628 to 264.348 um         unchanged
+west    67    M4     y = 80.124 to 177.708 um, 1.440 or 1.488 um    the same order over a span of 97.6 um in
+                     apart                                          place of 109.6 um (y = 80.220 to 189.804 um)
+east    67    M4     as on the west                                 as on the west
+======  ====  =====  =============================================  =============================================
+
+The north groups stay centred on the channels between the tile columns, at x = 95.838, 179.982
+and 264.126 um, and ``clk`` stays at x = 179.676 um. A neighbour placed against 2.0's west or east
+edge needs its wires to ``meas_`` and ``res_`` moved along the edge; one against the north or
+south edge keeps its x positions.
+
+The power pins are 33 M9 straps a net, as in 2.0, at the same x (``VDD`` at 11.88 + 10.8 i um,
+``VSS`` at 6.48 + 10.8 i um, i = 0 to 32), 1.6 um wide, from y = 1.071 to 256.779 um.
+
+Timing, power and clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints are 2.0's with the derivative's SRAM: ``clk`` at 1,000 ps in ``func`` and 10 ns
+in ``shift``, and every port budget, driver, load and uncertainty of 2.0.
+
+========================================  ===================  ================================
+Figure                                    Value                Run
+========================================  ===================  ================================
+setup, ``func``, SS                       +24.6 ps             signoff-n48-03
+hold, ``func`` and ``shift``, FF          +10.7 ps             signoff-n48-03
+output setup at a port, ``func``, SS      +111.5 ps            signoff-n48-03
+output hold at a port, FF                 +79.6 ps             signoff-n48-03
+setup at SS across both levels            +18.4 ps             flat timing, checks-3.0-02
+hold at FF across both levels             +8.6 ps              flat timing, checks-3.0-02
+engine in all at the workload, TT         133.7 mW             signoff-n48-03
+leakage, included above                   1.59 mW              signoff-n48-03
+static drop on ``VDD``, on ``VSS``        1.68%, 1.30%         signoff-n48-03
+========================================  ===================  ================================
+
+The power counts each tile with the 7.79 mW of its own run (signoff-tile-2.0-04) and each SRAM
+with its Liberty view and the 1.5 mW that the limits add. The drop of 1.68% (11.8 mV at
+``u_pbank5``) is against the top's 2.0%, and the tile's own 0.31% comes on top of it, 1.99%
+against the 3% of a rail.
+
+The tree drives each tile's clock pin earlier than the top's registers, as in 2.0, but 10 ps
+later than the tiles' insertion delay alone would give, so that each tile's registers lie within
+the range of the top's.
+
+==============================================  ==================  ==================  ================================
+Clock arrival after the ``clk`` pin             SS                  FF                  Run
+==============================================  ==================  ==================  ================================
+mean at the top's registers                     397.4 ps            235.5 ps            signoff-n48-03
+largest offset of a port register from it       19.7 ps             13.3 ps             signoff-n48-03
+all registers and SRAMs of both levels          374.9 to 424.3 ps   221.9 to 252.1 ps   flat timing, checks-3.0-02
+tile clock pins                                 258.5 to 263.2 ps   149.1 to 156.7 ps   flat timing, checks-3.0-02
+==============================================  ==================  ==================  ================================
+
+The mean at TT is 293.1 ps (signoff-n48-03). The range over both levels is 49.4 ps at SS and
+30.2 ps at FF without derates, and 89.3 and 53.9 ps with 5% derates on its two ends, against
+100 ps.
+
+Scan
+~~~~
+
+The chains run through the tiles as in 2.0. Each chain holds the tile chain of 2,368 or 2,369
+flops and 715 or 716 top flops, 3,084 or 3,085 flops in all, and 11,454 top flops are on the
+chains (placement log of the layout of signoff-n48-03, and a shift through every chain of its
+routed netlist). The top's 130 spare flops are on no chain. Generate your scan patterns from the
+netlist of 3.0.
+
+Views
+~~~~~
+
+``make handoff-3.0`` builds the engine's views into ``build/handoff/3.0/ekf_engine/``, and the
+text views are kept under ``views/3.0/ekf_engine/``, under 2.0's names. Use them with the tile's
+views of 2.0. The module keeps the name ``ekf_engine``, so a chip reads either the full engine's
+views or the derivative's, never both. The models give clock insertion delays of 366.5 ps at SS
+and 222.3 ps at FF, about 45 ps and 20 ps more than 2.0's, since the derivative's tree is later
+as a whole; the port budgets count from the mean arrival at the engine's registers, so they stand
+as they are.

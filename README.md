@@ -23,7 +23,8 @@ it rebuilt both levels and every view and reproduced these results (release-1.0)
 each target with the measured figure, the run and the commit that made it, and whether it is
 closed. What stays open is listed below it. Release 1.1 adds a status word to the covariance
 port by a functional ECO on 1.0's routed top, release 2.0 is a 1.0 GHz grade of 1.1 with both
-levels built again, and release 2.1 adds bit 8 of the status word to 2.0 in metal only; each has
+levels built again, release 2.1 adds bit 8 of the status word to 2.0 in metal only, and release
+3.0 is a 48-state derivative of 2.1 on 128-word SRAMs in a shorter die, with 2.0's tile; each has
 a section of its own below.
 
 ## Releases
@@ -34,12 +35,14 @@ a section of its own below.
 | 1.1 | 9898073, tag `v1.1` | the engine's status word at covariance address 2,046 (review finding R-07), made by a functional ECO on 1.0's routed top, with 1.0's tile | signoff-eco1-01 and signoff-eco1-02 (`--release`) of `signoff/ekf_engine_eco1.toml`, with the tile's signoff-tile-09; release-1.1 (1.0's `make signoff` from a clean checkout, exit 0, and 1.1 rebuilt there byte for byte) |
 | 2.0 | 3bb62e3, tag `v2.0` | the 1.0 GHz grade of 1.1: both levels built again at 1,000 ps in 1.1's outline and pins, with spare cells (R-08) and the tile clock pins at one arrival (R-09) | signoff-tile-2.0-02 and signoff-top-2.0-01 (recorded), signoff-tile-2.0-03 and signoff-top-2.0-02 (`--release`, f926fed) of `signoff/ekf_tile_1ghz.toml` and `signoff/ekf_engine_1ghz.toml`; release-2.0 (1.0's `make signoff` and 1.1's `make signoff-eco1` from a clean checkout) |
 | 2.1 | 8c9050d, tag `v2.1` | bit 8 of the status word, failed since read (review finding R-10), made of 2.0's spare cells and new wiring on M1 to M5 of 2.0's routed top, with 2.0's tile | signoff-eco2-01 (recorded), signoff-eco2-02 (`--release`, 9879f6c) and signoff-eco2-03 (`--release`, 8c9050d) of `signoff/ekf_engine_eco2.toml`, with the tile's run of 2.0; release-2.1 (`make signoff-2.0` from a clean checkout, and 1.0, 1.1 and 2.0 rebuilt there byte for byte) |
+| 3.0 | named after its release run | the 48-state derivative: 2.1's function with n from 1 to 48, twelve `fakeram7_128x64` banks, 2.0's tile unchanged, a top of 359.964 x 257.85 um built again at 1,000 ps | signoff-n48-03 (recorded) and signoff-n48-04 (`--release`) of `signoff/ekf_engine_n48.toml`, with the tile's signoff-tile-2.0-04; release-3.0 (`make signoff-eco2` from a clean checkout, and 1.0 to 2.1 rebuilt there byte for byte) |
 
 The release tags live only in the repository where they were made, so this table is the record of
-which commit is which release. One checkout builds all four: `make signoff` builds and signs off
+which commit is which release. One checkout builds all five: `make signoff` builds and signs off
 1.0, `make signoff-eco1` builds the ECO on 1.0's routed top and signs off 1.1,
-`make signoff-2.0` builds and signs off both levels of the 1.0 GHz grade, and `make signoff-eco2`
-builds the metal-only ECO on 2.0's routed top and signs off 2.1.
+`make signoff-2.0` builds and signs off both levels of the 1.0 GHz grade, `make signoff-eco2`
+builds the metal-only ECO on 2.0's routed top and signs off 2.1, and `make signoff-3.0` builds
+the derivative's top on 2.0's tile and signs it off.
 
 The RTL is frozen at commit 609a52f. A later change to `rtl/` names its reason, a run report,
 a design review finding or a failing test, in its commit message and in `runs/`. The one change
@@ -291,6 +294,127 @@ use. What stays open:
   `eco_metal_finish.tcl` the timing reports of the finish stage, `eco_metal_route.tcl` the net
   lookup of 1.1's ECO stage, and `scripts/eco_verify.py` the arguments of `eco_diff.py`.
 
+## Release 3.0, the 48-state derivative
+
+Release 3.0 is the commit on which `ekf_engine_n48` passes `signoff run --release`; the table of
+releases names it once it has, with the run. It is the engine for a chip whose filter has at most 48 states: release 2.1's
+function, status word and bit 8 included, with n from 1 to 48 (49 to 127 end the batch with
+BAD_CONFIG), on twelve `fakeram7_128x64` banks of 128 words in place of the 256-word ones, at the
+1.0 GHz grade's clock and port budgets, with 2.0's tile unchanged, in a top of 359.964 x
+257.85 um (92,817 um2). The plan is the architecture's section "Release 3.0: a 48-state
+derivative on 128-word banks" and the design review's rows DR-28 to DR-31.
+
+The source change is `derivative/n48.patch`, applied after both ECO patches to a copy of the
+sources in `build/ekf_engine_n48/tree` (`make n48-tree`), where the derivative's sections of the
+specification and the interface can be read: the bank word maps at a row stride of 12, the
+covariance address map with the store's end at 624, the sizes table, the schedule estimate of
+3,756 cycles at n = 48, and the batch and status-word bounds of 4,000 and 2,704 cycles. The state
+limit and the bank depth sit in a package that only the top's units compile, so no file of the
+tile's file list changes; `make check-n48-tile` compares each with the grade tree's copy, and
+failed on a changed copy. `rtl/`, `tb/`, `tests/cases/` and both ECO patches stay as they are.
+`ekf_sram` instantiates `fakeram7_128x64`, whose simulation model the patch writes into the
+tree's `rtl/models/` from the kit's Liberty and LEF pin list, since the kit ships only an empty
+stub for it.
+
+The top is built by the grade's flow in `build/ekf_engine_n48` (`make gds-top-3.0`), with the
+SRAM master, the outline, the SRAM row, the grid and the routing shares as settings
+(`flow/ekf_engine/settings_n48.tcl`) and the 2.0 tile's views. The flow finds the macros by
+their master, and 1.0 to 2.1 rebuild byte for byte (`make check-layout-sums`). What the layout
+needed beyond 2.0's settings:
+
+- The first placement's global route was 15 tracks over, each on one gcell edge at the corners
+  of the third west pair (n48-place-01). Over a macro M6 is the only level layer, and 2.0's grid
+  ran M6 straps over the SRAMs, which take their supply from M5 alone. The power stage now ends
+  the M6 straps at each SRAM's keep-out, the spare groups first planned in the pin channels went,
+  and global routing holds back 20% of the upright layers and 8% of M4 in place of 25% and 10%.
+  The first global route then ended with no overflow, and the detailed route with 0 violations
+  (n48-route-01).
+- The spine of 101.25 um holds 4,801 level tracks across an SRAM against 2.0's 4,612, 4.1% more,
+  as the plan expected, counted by `scripts/spine_tracks.tcl` (n48-place-01).
+- With the tile clock pins on the top's register mean less the tiles' insertion, the spread
+  across both levels with the 5% derates was 100.8 ps at SS (signoff-n48-02), over the 100 ps
+  limit, since each tile's registers reach further ahead of their mean than the top's do. The
+  routed top's trim now puts the pins 10 ps later, which took it to 89.3 ps (n48-clock-01).
+
+![The routed top of 3.0: the eight tiles of 2.0 around a spine 12.15 um shorter, with the twelve 128-word banks in facing pairs](doc/images/3.0/ekf_engine.png)
+
+![The top's floorplan in 3.0, with its spare groups marked along both logic bands and at the SRAM row's mid-height](doc/images/3.0/ekf_engine_floorplan.png)
+
+The floorplan picture is drawn from the placed DEF with only the spare groups of the cells, as
+2.0's is.
+
+| Target | Limit | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Top sign-off of 3.0 | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +24.6 ps SS, hold +10.7 ps FF, IR drop 1.68% with 1.5 mW a macro (limit 2.0%), 0 DRC, levels with the 2.0 tile's signoff-tile-2.0-04, outline, area and batch time by the goals | signoff-n48-03, 093d836 | closed |
+| Release of 3.0 | `signoff run --release` passes | not yet run | signoff-n48-04 | open |
+| Batch time, m = 8, n = 48 | 4,000 cycles | 3,817 cycles, 1.6% over the schedule estimate of 3,756 | bench `+test=workload` in signoff-n48-03 | closed |
+| Status word, m = 8, n = 48 | 2,704 cycles (the batch bound less the Joseph update) | 2,572 cycles | bench `+test=workload` in signoff-n48-03 | closed |
+| Bench of 3.0 | 2.1's tests at n up to 48, and the derivative's cases | 11 runs pass on the RTL and 22 of 22 gate simulations on both netlists, with the bank address assertion on | signoff-n48-03 | closed |
+| Model at both state limits | its checks pass at 88 and 48 | `test_model` passes at both; it failed on a model whose store ended one tile late | `make model-test-3.0` | closed |
+| Mutants and coverage on the derivative's tree | as 2.0 | 27 of 30 and 18 of 20 in control; 99.3% of lines, 99.4% of branches | signoff-n48-03 | closed, survivors listed below |
+| Tile sources (DR-29) | every file of the tile's list equal to the grade tree's | 10 files equal; the check failed on a changed `ekf_tile_lane.sv` | `make check-n48-tile` in checks-3.0-02 | closed |
+| Outline (DR-31) | 359.964 x 257.85 um, 92,817 um2 | 359.964 x 257.85 um by the goals of width, height and area | signoff-n48-03 | closed |
+| Tracks across the spine | recorded at the first placement | 4,801 level tracks across an SRAM (2.0: 4,612), 5,726 through a pin channel (2.0: 6,415) | n48-place-01 | recorded |
+| Global route of the first placement | recorded | 15 edges over by one track, at the corners of the third west pair | n48-place-01 | recorded |
+| Global route before detailed routing | no overflow | 0 edges over; detailed route 0 violations, 0 antenna faults | n48-route-01; the flow of 093d836 | closed |
+| Static IR drop with 1.5 mW a macro | 2.0% | 1.68% on `VDD` (11.8 mV at `u_pbank5`), 1.30% on `VSS` | signoff-n48-03 | closed |
+| SLVT share | 28% of cells | 2.1% (1,495 of 69,705) | checks-3.0-02, 093d836 | closed |
+| Clock spread across both levels | 100 ps at SS and FF, with and without 5% derates | 49.4 ps at SS and 30.2 ps at FF raw; 89.3 and 53.9 ps derated | checks-3.0-02, 093d836 | closed |
+| Tile clock pins (R-09) | within 15 ps of each other at SS | 4.7 ps apart late, 3.8 ps early | checks-3.0-02, 093d836 | closed |
+| Top timing, flat across both levels | 1,000 ps at SS, hold at FF | setup +18.4 ps SS, hold +8.6 ps FF, both modes | checks-3.0-02, 093d836 | closed |
+| Spare cells | 2.0's groups, one within 20 um of every unit's logic | 65 groups, 780 cells (1.12% of the placed cells); every register of every unit within 17.0 um of a group, the covariance port's within 14.2 um | checks-3.0-02, 093d836 | closed |
+| Scan, bank bound, reset, floorplan | as 2.0 | 16 chains of 3,084 or 3,085 flops shifted through; every operand bit exactly 4 cycles from each of the 12 new SRAMs; control outputs known after reset in 3,543 cycles; floorplan, channels, pin sides, macro orientation and routing layers pass | checks-3.0-02, 093d836 | closed |
+| Hand-off views of 3.0 | LEF with 2.0's ports, sides and order; models and SDC checks pass | `compare-lef-3.0` passes with the same 315 pins on 2.0's sides, layers and order and 362 moved shapes listed; models within 2.75 ps of the routed netlist; the four SDC files pass in the timer; views equal to the committed ones (`rebuilt` in signoff-n48-03) | handoff-3.0-01, 093d836 | closed |
+| 1.0 to 2.1 from a clean checkout | layouts and views byte for byte, `make signoff-eco2` end to end | 74 files as recorded from a clean clone of 9be602d (rebuild-3.0-01); `make signoff-eco2` from a clean checkout running | release-3.0 | open |
+| Power at the workload | reported | 133.7 mW with each tile's 7.79 mW and each SRAM's Liberty power and 1.5 mW; leakage 1.59 mW; 2,995 nJ a workload run (2.0: 8,131 nJ at n = 88) | signoff-n48-03 | reported |
+
+Figures that include an SRAM path rest on the kit's typical-only view of `fakeram7_128x64` with a
+10% derate, and its power on the 1.5 mW a macro that the specification counts, so they are
+estimates. What 3.0 closes: DR-28 to DR-31, and 2.0's open item on the derated clock spread,
+which had 1.3 ps to spare on an unused spare flop. What stays open:
+
+- The tile clock trim of the routed top aims 10 ps past the middle of the eight pins, so the
+  tiles' registers lie on average 3 to 4 ps after the top's mean at SS (flow extraction of
+  093d836) where review finding R-09 put them on it. Without the offset the derated spread was
+  100.8 ps (n48-clock-01).
+- The whole clock tree is about 40 ps later than 2.0's: the models' insertion is 366.5 ps at SS
+  and 222.3 ps at FF (2.0: 320.6 and 203.0 ps), and the tile clock pins stand at 258.5 to
+  263.2 ps (2.0: 211.4 to 219.0 ps). Its cause was not found; the derates, which scale with the
+  arrival, take about 4 ps more of the 100 ps than in 2.0.
+- The static drop is 1.68% against the top's 2.0% (2.0: 0.34%), largest at an SRAM
+  (`u_pbank5`). Over the SRAMs the grid of 3.0 has no M6 strap, which cleared the global route's
+  overflow (n48-route-01); how much of the drop that accounts for was not measured.
+- The top's 130 spare flops, two in each of the 65 groups, are on no scan chain, as in 2.0: their
+  inputs are tied low so that a metal-only change can take one without touching another cell's
+  wiring, and a spare flop on a chain would drive the next flop's scan input, which such a
+  change would then have to cut.
+- Mutant survivors on the derivative's tree are 2.1's: 6, 19 and 104 stay argued, and 23 and 106
+  were proved unable to change an output on 1.0's RTL (mutants-01); the proofs were not run again
+  on the derivative's tree.
+- Coverage leaves 8 points unreached on the derivative's tree (2.0's: 100% of lines, 99.9% of
+  branches): five arms of the window in which S overlaps phase A's last round in
+  `ekf_sequencer_product` (at n = 48 phase A has three full rounds and S follows the last), one
+  arm of the front end's ready and two of the write-back's descriptor release
+  (`build/signoff/ekf_engine_n48/coverage/uncovered.txt`). No test was added for them, and they
+  were not shown unreachable at n up to 48.
+- The RTL keeps S in the factor unit, as the full engine has since 1.0, so the D banks hold no
+  copy of S at words 96 to 113, where the plan's bank map puts one (DR-28); the tree's
+  specification, section Release 3.0, says so.
+- The tile's commands carry no block row or column: their LOAD_P fields give a tile's valid rows
+  and columns (0 to 4), so the top had no unused high bits of row or column to tie to zero, which
+  the plan asked for (the tree's specification, section Release 3.0).
+- The bank address assertion sees the 7-bit word address, so an address that wraps past word 127
+  is caught only where the wrapped word lies past the last word in use.
+- The bench reads and writes 624, 1,024, 2,023 and 2,045 and checks their data and P after them,
+  but does not check the short turnaround of 624 to 2,045, which the RTL shares with 2,046 and
+  2,047.
+- The case generator reads the state limit when it is imported, so one run writes the cases of
+  one limit.
+- The gate of CI prints the timer's note that the top ties the tiles' `cmd_stall` inputs, whose
+  constants a timing model cannot pass on, and does not fail on it.
+- CI lays out the 3.0 top through global placement on the committed 2.0 tile views, since it
+  routes no tile.
+
 ## Using the repository
 
 The project needs the sign-off command `signoff`, Verilator, Python 3 with NumPy, the ASAP7
@@ -305,9 +429,10 @@ The test command is
 which `.ci/run` calls after installing what is missing. It runs the sign-off command's lock,
 design, bench, mutants and coverage checks on both levels, the lock, design and bench checks of
 release 1.1 on its patched tree, of both levels of release 2.0 on the grade's tree and of
-release 2.1 on its own tree, the
-tile's flow through placement with its gates, the equivalence proof of the placed tile, the
-floorplan check and the early sign-off runs.
+release 2.1 on its own tree, and of release 3.0 on the derivative's tree with its model's checks
+at both state limits and its check of the tile's sources, the tile's flow through placement with
+its gates, the 3.0 top's flow through global placement on the committed 2.0 tile views with its
+gate, the equivalence proof of the placed tile, the floorplan check and the early sign-off runs.
 
 | Target | What it does |
 |---|---|
@@ -346,6 +471,15 @@ floorplan check and the early sign-off runs.
 | `make signoff-checks-2.1` | the project's checks on release 2.1, with the spares in use, without starting a layout stage |
 | `make bench-2.0-on-2.1` | release 2.0's bench, unchanged, on the netlist of 2.1 |
 | `make image-2.1` | the pictures of the 2.1 top with its change marked |
+| `make n48-tree`, `make check-n48-tile` | release 3.0's patched tree in `build/ekf_engine_n48/tree`, and every tile source in it held to the grade tree's copy |
+| `make model-test-3.0` | the model's checks in the derivative's tree, at the state limits of 88 and 48 |
+| `make place-top-3.0`, `make global-route-top-3.0`, `make gds-top-3.0` | release 3.0's top on the 2.0 tile's views, by stages, in `build/ekf_engine_n48` |
+| `make signoff-3.0` | the 2.0 tile's sign-off, release 3.0's top to GDS with its hand-off views, and the sign-off command on it |
+| `make handoff-3.0`, `make handoff-views-3.0` | release 3.0's hand-off views of the engine, and their copy into `views/3.0/` |
+| `make compare-lef-3.0`, `make compare-liberty-3.0` | the 3.0 top's abstract against 2.0's, failing on a changed port, side or order and listing each moved pin, and its models arc by arc |
+| `make check-timing-model-3.0`, `make handoff-sdc-check-3.0` | the 3.0 models against the derivative's routed netlist, and each of its hand-off SDC files in the timer alone |
+| `make signoff-checks-3.0` | the project's checks on release 3.0, with the tile's sources and the spare cells, without starting a layout stage |
+| `make image-3.0` | the routed and floorplan pictures of the 3.0 top |
 | `make layout-sums`, `make check-layout-sums` | the SHA-256 of every release's DEFs, netlists and views into `runs/layout-sums.txt`, and a build held to it |
 | `make ci` | continuous integration |
 
