@@ -329,10 +329,14 @@ needed beyond 2.0's settings:
   and global routing holds back 20% of the upright layers and 8% of M4 in place of 25% and 10%.
   The first global route then ended with no overflow, and the detailed route with 0 violations
   (n48-route-01).
+- The spare groups are 2.0's 60 along both logic bands and five at the SRAM row's mid-height,
+  three in the centre region between the SRAM pairs and one at each end, so that every unit's
+  registers, the covariance port and result logic between the pairs among them, have a group
+  within 17.0 um, where 2.1's change had to reach over 32 um (`make check-spares-3.0`).
 - The spine of 101.25 um holds 4,801 level tracks across an SRAM against 2.0's 4,612, 4.1% more,
   as the plan expected, counted by `scripts/spine_tracks.tcl` (n48-place-01).
 - With the tile clock pins on the top's register mean less the tiles' insertion, the spread
-  across both levels with the 5% derates was 100.8 ps at SS (signoff-n48-02), over the 100 ps
+  across both levels with the 5% derates was 100.8 ps at SS (checks-3.0-01), over the 100 ps
   limit, since each tile's registers reach further ahead of their mean than the top's do. The
   routed top's trim now puts the pins 10 ps later, which took it to 89.3 ps (n48-clock-01).
 
