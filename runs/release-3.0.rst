@@ -38,10 +38,16 @@ signoff-n48-02    9be602d    SIGNOFF PASS, 30 passed, recorded, 2,123 s         
                                                                                    failed the derated spread
                                                                                    (n48-clock-01)
 signoff-n48-03    093d836    SIGNOFF PASS, 30 passed, recorded, 1,636 s            the record of 3.0
-signoff-n48-04    --         not yet run                                           the release
+signoff-n48-04    a474f20    SIGNOFF PASS, 31 passed, ``--release``, record 17     the release
+                             of 17, 1,603 s
 ================  =========  ====================================================  ==============================
 
-The recorded run of the final layout ended::
+The release run on a474f20 ended::
+
+    SIGNOFF PASS ekf_engine_n48: 31 passed; not applicable: frozen, antenna, faults
+
+with ``levels`` on signoff-tile-2.0-04, ``goals`` 6 of 6 and ``record`` 17 of 17, and the figures of
+signoff-n48-03 to the femtosecond in setup and hold. The recorded run of the final layout ended::
 
     SIGNOFF PASS ekf_engine_n48: 30 passed; not applicable: frozen, antenna, faults, record
 
@@ -151,8 +157,23 @@ at SS and 222.3 ps at FF.
 
 The tile clock trim's change touched a script of 2.0's eco stage. In this session's main build
 ``make handoff handoff-1.1 handoff-2.0 handoff-2.1 gds-eco2`` rebuilt what it changed, and
-``make check-layout-sums`` passed on 74 files. A clean checkout's ``make signoff-eco2`` was
-running when this record was written.
+``make check-layout-sums`` passed on 74 files.
+
+A clean clone of c410df0, whose flow files are those of the release, with an empty build folder
+of its own, then ran ``make signoff-eco2`` end to end: the 2.0 tile and top from synthesis, the
+metal-only ECO of 2.1, their hand-off views, and the sign-off command on the tile and then on 2.1
+(make-signoff-eco2-01). It ended with exit 0 after 2,477 s::
+
+    SIGNOFF PASS ekf_tile_1ghz: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
+    SIGNOFF PASS ekf_engine-eco2: 31 passed; not applicable: lock, antenna, faults
+
+with record 14 of 14 and 17 of 17, frozen 17 of 17, and the recorded figures: the tile's setup
++48.1 ps and hold +6.1 ps, 2.1's setup +24.152 ps and hold +8.564 ps. The lock check had no locked
+copy to compare with in that checkout. ``make handoff handoff-1.1 handoff-2.0 handoff-2.1`` and
+``make check-layout-sums`` then built 1.0 and 1.1 and held all four releases to the recorded sums
+in 436 s (rebuild-3.0-02)::
+
+    layout sums: PASS, 74 files as recorded
 
 Continuous integration
 ----------------------
@@ -162,3 +183,7 @@ the gate of the 3.0 top's global placement counted the timer's note, at its firs
 the top ties the tiles' ``cmd_stall`` inputs, as a line of ``check_setup``. The gate now brings the
 timer up to date before ``check_setup`` and prints that note apart (0fbf457); on CI's placement it
 then passed all eight items. The derivative's model checks joined CI at c410df0.
+
+CI passed on a474f20, the release, from a clean clone with an empty HOME, in 604 s (ci-3.0-02):
+all 20 steps, among them ``function-engine-3.0`` in 18 s, ``model-3.0`` in 2 s,
+``place-top-3.0`` in 49 s, ``gate-3.0`` in 1 s and ``early-engine-3.0`` in 125 s.

@@ -142,3 +142,7 @@ n48-clock-01,2026-12-21,093d836,ekf_engine,tile clock pins trimmed 10 ps later o
 signoff-n48-03,2026-12-21,093d836,ekf_engine,sign-off of 3.0 after the tile clock trim (--record; 30 passed),24.6,0.0,10.7,,0,69706,10120.3
 checks-3.0-02,2026-12-21,093d836,ekf_engine,project checks of 3.0 (all ten pass; spread 49.4 ps raw and 89.3 ps derated at SS; tile pins 4.7 ps),18.4,0.0,8.6,,,,
 handoff-3.0-01,2026-12-21,093d836,ekf_engine,hand-off views of 3.0 (LEF ports and order as 2.0's; models within 2.75 ps),,,,,,,
+make-signoff-eco2-01,2026-12-21,c410df0,both,release 2.1 from a clean checkout after release 3.0's flow changes (make signoff-eco2; exit 0 in 2477 s),24.2,0.0,8.6,,0,75892,10723.6
+rebuild-3.0-02,2026-12-21,c410df0,both,1.0 and 1.1 built in the same clean checkout and all four releases held to the recorded sums (74 files),,,,,,,
+signoff-n48-04,2026-12-21,a474f20,ekf_engine,release run of release 3.0 (31 passed; record 17 of 17),24.6,0.0,10.7,,0,69706,10120.3
+ci-3.0-02,2026-12-21,a474f20,both,continuous integration with release 3.0 (passed in 604 s),,,,,,,

@@ -35,7 +35,7 @@ a section of its own below.
 | 1.1 | 9898073, tag `v1.1` | the engine's status word at covariance address 2,046 (review finding R-07), made by a functional ECO on 1.0's routed top, with 1.0's tile | signoff-eco1-01 and signoff-eco1-02 (`--release`) of `signoff/ekf_engine_eco1.toml`, with the tile's signoff-tile-09; release-1.1 (1.0's `make signoff` from a clean checkout, exit 0, and 1.1 rebuilt there byte for byte) |
 | 2.0 | 3bb62e3, tag `v2.0` | the 1.0 GHz grade of 1.1: both levels built again at 1,000 ps in 1.1's outline and pins, with spare cells (R-08) and the tile clock pins at one arrival (R-09) | signoff-tile-2.0-02 and signoff-top-2.0-01 (recorded), signoff-tile-2.0-03 and signoff-top-2.0-02 (`--release`, f926fed) of `signoff/ekf_tile_1ghz.toml` and `signoff/ekf_engine_1ghz.toml`; release-2.0 (1.0's `make signoff` and 1.1's `make signoff-eco1` from a clean checkout) |
 | 2.1 | 8c9050d, tag `v2.1` | bit 8 of the status word, failed since read (review finding R-10), made of 2.0's spare cells and new wiring on M1 to M5 of 2.0's routed top, with 2.0's tile | signoff-eco2-01 (recorded), signoff-eco2-02 (`--release`, 9879f6c) and signoff-eco2-03 (`--release`, 8c9050d) of `signoff/ekf_engine_eco2.toml`, with the tile's run of 2.0; release-2.1 (`make signoff-2.0` from a clean checkout, and 1.0, 1.1 and 2.0 rebuilt there byte for byte) |
-| 3.0 | named after its release run | the 48-state derivative: 2.1's function with n from 1 to 48, twelve `fakeram7_128x64` banks, 2.0's tile unchanged, a top of 359.964 x 257.85 um built again at 1,000 ps | signoff-n48-03 (recorded) and signoff-n48-04 (`--release`) of `signoff/ekf_engine_n48.toml`, with the tile's signoff-tile-2.0-04; release-3.0 (`make signoff-eco2` from a clean checkout, and 1.0 to 2.1 rebuilt there byte for byte) |
+| 3.0 | a474f20 | the 48-state derivative: 2.1's function with n from 1 to 48, twelve `fakeram7_128x64` banks, 2.0's tile unchanged, a top of 359.964 x 257.85 um built again at 1,000 ps | signoff-n48-03 (recorded) and signoff-n48-04 (`--release`, a474f20) of `signoff/ekf_engine_n48.toml`, with the tile's signoff-tile-2.0-04; release-3.0 (`make signoff-eco2` from a clean checkout of c410df0, exit 0, and 1.0 to 2.1 rebuilt there byte for byte) |
 
 The release tags live only in the repository where they were made, so this table is the record of
 which commit is which release. One checkout builds all five: `make signoff` builds and signs off
@@ -296,8 +296,8 @@ use. What stays open:
 
 ## Release 3.0, the 48-state derivative
 
-Release 3.0 is the commit on which `ekf_engine_n48` passes `signoff run --release`; the table of
-releases names it once it has, with the run. It is the engine for a chip whose filter has at most 48 states: release 2.1's
+Release 3.0 is commit a474f20, on which `ekf_engine_n48` passed `signoff run --release`
+(signoff-n48-04). It is the engine for a chip whose filter has at most 48 states: release 2.1's
 function, status word and bit 8 included, with n from 1 to 48 (49 to 127 end the batch with
 BAD_CONFIG), on twelve `fakeram7_128x64` banks of 128 words in place of the 256-word ones, at the
 1.0 GHz grade's clock and port budgets, with 2.0's tile unchanged, in a top of 359.964 x
@@ -350,7 +350,7 @@ The floorplan picture is drawn from the placed DEF with only the spare groups of
 | Target | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
 | Top sign-off of 3.0 | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +24.6 ps SS, hold +10.7 ps FF, IR drop 1.68% with 1.5 mW a macro (limit 2.0%), 0 DRC, levels with the 2.0 tile's signoff-tile-2.0-04, outline, area and batch time by the goals | signoff-n48-03, 093d836 | closed |
-| Release of 3.0 | `signoff run --release` passes | not yet run | signoff-n48-04 | open |
+| Release of 3.0 | `signoff run --release` passes | SIGNOFF PASS, 31 checks, levels with signoff-tile-2.0-04, record 17 of 17, the figures of signoff-n48-03 | signoff-n48-04, a474f20 | closed |
 | Batch time, m = 8, n = 48 | 4,000 cycles | 3,817 cycles, 1.6% over the schedule estimate of 3,756 | bench `+test=workload` in signoff-n48-03 | closed |
 | Status word, m = 8, n = 48 | 2,704 cycles (the batch bound less the Joseph update) | 2,572 cycles | bench `+test=workload` in signoff-n48-03 | closed |
 | Bench of 3.0 | 2.1's tests at n up to 48, and the derivative's cases | 11 runs pass on the RTL and 22 of 22 gate simulations on both netlists, with the bank address assertion on | signoff-n48-03 | closed |
@@ -369,7 +369,8 @@ The floorplan picture is drawn from the placed DEF with only the spare groups of
 | Spare cells | 2.0's groups, one within 20 um of every unit's logic | 65 groups, 780 cells (1.12% of the placed cells); every register of every unit within 17.0 um of a group, the covariance port's within 14.2 um | checks-3.0-02, 093d836 | closed |
 | Scan, bank bound, reset, floorplan | as 2.0 | 16 chains of 3,084 or 3,085 flops shifted through; every operand bit exactly 4 cycles from each of the 12 new SRAMs; control outputs known after reset in 3,543 cycles; floorplan, channels, pin sides, macro orientation and routing layers pass | checks-3.0-02, 093d836 | closed |
 | Hand-off views of 3.0 | LEF with 2.0's ports, sides and order; models and SDC checks pass | `compare-lef-3.0` passes with the same 315 pins on 2.0's sides, layers and order and 362 moved shapes listed; models within 2.75 ps of the routed netlist; the four SDC files pass in the timer; views equal to the committed ones (`rebuilt` in signoff-n48-03) | handoff-3.0-01, 093d836 | closed |
-| 1.0 to 2.1 from a clean checkout | layouts and views byte for byte, `make signoff-eco2` end to end | 74 files as recorded from a clean clone of 9be602d (rebuild-3.0-01); `make signoff-eco2` from a clean checkout running | release-3.0 | open |
+| 1.0 to 2.1 from a clean checkout | layouts and views byte for byte, `make signoff-eco2` end to end | from an empty build folder of a clean clone of c410df0: `make signoff-eco2` exit 0 in 2,477 s, SIGNOFF PASS on the tile (28 checks, record 14 of 14) and on 2.1 (31 checks, frozen 17 of 17, record 17 of 17) with their recorded figures; then 1.0 to 2.1 and all their views equal to the 74 recorded sums (`make check-layout-sums`); the same from a clean clone of 9be602d (rebuild-3.0-01) | release-3.0 (make-signoff-eco2-01, rebuild-3.0-02) | closed |
+| CI with 3.0's steps | the lock, design, bench, model, early check and flow through global placement of 3.0, within 20 minutes from a clean checkout with an empty HOME | all 20 steps passed in 604 s; the 3.0 gate failed once (ci-3.0-01) on a timer's note, as listed below | ci-3.0-02, a474f20 | closed |
 | Power at the workload | reported | 133.7 mW with each tile's 7.79 mW and each SRAM's Liberty power and 1.5 mW; leakage 1.59 mW; 2,995 nJ a workload run (2.0: 8,131 nJ at n = 88) | signoff-n48-03 | reported |
 
 Figures that include an SRAM path rest on the kit's typical-only view of `fakeram7_128x64` with a
