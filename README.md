@@ -419,6 +419,10 @@ which had 1.3 ps to spare on an unused spare flop. What stays open:
   constants a timing model cannot pass on, and does not fail on it.
 - CI lays out the 3.0 top through global placement on the committed 2.0 tile views, since it
   routes no tile.
+- Repeated lines: `constraints/ekf_engine_n48.sdc` repeats the grade's 101 lines but for the
+  SRAM's name in its derates, so that 2.0's constraints stay byte for byte as they were;
+  `derivative/n48.mk` repeats the shape of the grade's stage and GDS rules for its own folder,
+  and `handoff.mk` the shape of 2.1's hand-off rules for 3.0's.
 
 ## Using the repository
 
