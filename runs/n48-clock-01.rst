@@ -39,15 +39,15 @@ Each attempt ran the whole flow of 3.0 at 8 threads in a folder of its own and w
 global route and on the routed top.
 
 ==========================================  ==========================  ==========================================
-attempt                                     global route                result
+attempt (run)                               global route                result
 ==========================================  ==========================  ==========================================
 the tree stage's target 10 ps later         1 gcell edge over by one    stopped before detailed routing; the
-                                            track, at the north mouth   tree's buffers moved the placement, and
+(n48-clock-01a)                             track, at the north mouth   tree's buffers moved the placement, and
                                             of P2 and P3's pin channel  the edge is one the base route just met
   and 5% held back on M6 in place of 10%    the same edge, the same     the share changed M6's resources by 0.06%;
-                                            slack                       not kept
+  (n48-clock-01b)                           slack                       not kept
 the routed top's trim 10 ps past the        as the base (placement and  adopted: pins 253.8 to 257.6 ps in the
-middle of the eight pins                    global route unchanged)     flow, ``u_tile1`` given a ``BUFx6f``
+middle of the eight pins (n48-clock-01)     global route unchanged)     flow, ``u_tile1`` given a ``BUFx6f``
 ==========================================  ==========================  ==========================================
 
 Adopted: ``tile_clock_offset`` of 10 ps in ``flow/ekf_engine/settings_n48.tcl``, read by the

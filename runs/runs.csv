@@ -138,6 +138,8 @@ signoff-n48-02,2026-12-21,9be602d,ekf_engine,sign-off of 3.0 (--record; 30 passe
 checks-3.0-01,2026-12-21,9be602d,ekf_engine,project checks of 3.0 (flat timing failed: derated spread 100.8 ps at SS; all else passed),18.4,0.0,8.6,,,,
 rebuild-3.0-01,2026-12-21,9be602d,both,1.0 to 2.1 from an empty build folder of a clean clone (74 files as recorded),,,,,,,
 ci-3.0-01,2026-12-21,9be602d,both,continuous integration (FAIL on gate-3.0: the timer's tied-input note counted; 669 s),,,,,,,
+n48-clock-01a,2026-12-21,9be602d+,ekf_engine,tile clock target 10 ps later in the tree stage (1 gcell edge over; stopped before detailed route),-28.9,-48.4,-2.7,1,,,
+n48-clock-01b,2026-12-21,9be602d+,ekf_engine,the same with 5% held back on M6 (the same edge over; not kept),-28.9,-48.4,-2.7,1,,,
 n48-clock-01,2026-12-21,093d836,ekf_engine,tile clock pins trimmed 10 ps later on the routed top (spread 89.3 ps derated at SS),10.2,0.0,8.4,0,0,69706,10120.3
 signoff-n48-03,2026-12-21,093d836,ekf_engine,sign-off of 3.0 after the tile clock trim (--record; 30 passed),24.6,0.0,10.7,,0,69706,10120.3
 checks-3.0-02,2026-12-21,093d836,ekf_engine,project checks of 3.0 (all ten pass; spread 49.4 ps raw and 89.3 ps derated at SS; tile pins 4.7 ps),18.4,0.0,8.6,,,,

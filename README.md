@@ -351,17 +351,17 @@ The floorplan picture is drawn from the placed DEF with only the spare groups of
 |---|---|---|---|---|
 | Top sign-off of 3.0 | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +24.6 ps SS, hold +10.7 ps FF, IR drop 1.68% with 1.5 mW a macro (limit 2.0%), 0 DRC, levels with the 2.0 tile's signoff-tile-2.0-04, outline, area and batch time by the goals | signoff-n48-03, 093d836 | closed |
 | Release of 3.0 | `signoff run --release` passes | SIGNOFF PASS, 31 checks, levels with signoff-tile-2.0-04, record 17 of 17, the figures of signoff-n48-03 | signoff-n48-04, a474f20 | closed |
-| Batch time, m = 8, n = 48 | 4,000 cycles | 3,817 cycles, 1.6% over the schedule estimate of 3,756 | bench `+test=workload` in signoff-n48-03 | closed |
-| Status word, m = 8, n = 48 | 2,704 cycles (the batch bound less the Joseph update) | 2,572 cycles | bench `+test=workload` in signoff-n48-03 | closed |
-| Bench of 3.0 | 2.1's tests at n up to 48, and the derivative's cases | 11 runs pass on the RTL and 22 of 22 gate simulations on both netlists, with the bank address assertion on | signoff-n48-03 | closed |
-| Model at both state limits | its checks pass at 88 and 48 | `test_model` passes at both; it failed on a model whose store ended one tile late | `make model-test-3.0` | closed |
-| Mutants and coverage on the derivative's tree | as 2.0 | 27 of 30 and 18 of 20 in control; 99.3% of lines, 99.4% of branches | signoff-n48-03 | closed, survivors listed below |
-| Tile sources (DR-29) | every file of the tile's list equal to the grade tree's | 10 files equal; the check failed on a changed `ekf_tile_lane.sv` | `make check-n48-tile` in checks-3.0-02 | closed |
-| Outline (DR-31) | 359.964 x 257.85 um, 92,817 um2 | 359.964 x 257.85 um by the goals of width, height and area | signoff-n48-03 | closed |
-| Tracks across the spine | recorded at the first placement | 4,801 level tracks across an SRAM (2.0: 4,612), 5,726 through a pin channel (2.0: 6,415) | n48-place-01 | recorded |
-| Global route of the first placement | recorded | 15 edges over by one track, at the corners of the third west pair | n48-place-01 | recorded |
-| Global route before detailed routing | no overflow | 0 edges over; detailed route 0 violations, 0 antenna faults | n48-route-01; the flow of 093d836 | closed |
-| Static IR drop with 1.5 mW a macro | 2.0% | 1.68% on `VDD` (11.8 mV at `u_pbank5`), 1.30% on `VSS` | signoff-n48-03 | closed |
+| Batch time, m = 8, n = 48 | 4,000 cycles | 3,817 cycles, 1.6% over the schedule estimate of 3,756 | bench `+test=workload` in signoff-n48-03, 093d836 | closed |
+| Status word, m = 8, n = 48 | 2,704 cycles (the batch bound less the Joseph update) | 2,572 cycles | bench `+test=workload` in signoff-n48-03, 093d836 | closed |
+| Bench of 3.0 | 2.1's tests at n up to 48, and the derivative's cases | 11 runs pass on the RTL and 22 of 22 gate simulations on both netlists, with the bank address assertion on | signoff-n48-03, 093d836 | closed |
+| Model at both state limits | its checks pass at 88 and 48 | `test_model` passes at both; it failed on a copy of the tree whose model ended the store one tile late, run by hand | `make model-test-3.0` in ci-3.0-02, a474f20 | closed |
+| Mutants and coverage on the derivative's tree | as 2.0 | 27 of 30 and 18 of 20 in control; 99.3% of lines, 99.4% of branches | signoff-n48-03, 093d836 | closed, survivors listed below |
+| Tile sources (DR-29) | every file of the tile's list equal to the grade tree's | 10 files equal; the check failed on a changed `ekf_tile_lane.sv` | `make check-n48-tile` in checks-3.0-02, 093d836 | closed |
+| Outline (DR-31) | 359.964 x 257.85 um, 92,817 um2 | 359.964 x 257.85 um by the goals of width, height and area | signoff-n48-03, 093d836 | closed |
+| Tracks across the spine | recorded at the first placement | 4,801 level tracks across an SRAM (2.0: 4,612), 5,726 through a pin channel (2.0: 6,415) | n48-place-01, 564cc74 with the derivative's patch | recorded |
+| Global route of the first placement | recorded | 15 edges over by one track, at the corners of the third west pair | n48-place-01, 564cc74 with the derivative's patch | recorded |
+| Global route before detailed routing | no overflow | 0 edges over; detailed route 0 violations, 0 antenna faults | n48-route-01, d6e983d; n48-clock-01, 093d836 | closed |
+| Static IR drop with 1.5 mW a macro | 2.0% | 1.68% on `VDD` (11.8 mV at `u_pbank5`), 1.30% on `VSS` | signoff-n48-03, 093d836 | closed |
 | SLVT share | 28% of cells | 2.1% (1,495 of 69,705) | checks-3.0-02, 093d836 | closed |
 | Clock spread across both levels | 100 ps at SS and FF, with and without 5% derates | 49.4 ps at SS and 30.2 ps at FF raw; 89.3 and 53.9 ps derated | checks-3.0-02, 093d836 | closed |
 | Tile clock pins (R-09) | within 15 ps of each other at SS | 4.7 ps apart late, 3.8 ps early | checks-3.0-02, 093d836 | closed |
@@ -371,7 +371,7 @@ The floorplan picture is drawn from the placed DEF with only the spare groups of
 | Hand-off views of 3.0 | LEF with 2.0's ports, sides and order; models and SDC checks pass | `compare-lef-3.0` passes with the same 315 pins on 2.0's sides, layers and order and 362 moved shapes listed; models within 2.75 ps of the routed netlist; the four SDC files pass in the timer; views equal to the committed ones (`rebuilt` in signoff-n48-03) | handoff-3.0-01, 093d836 | closed |
 | 1.0 to 2.1 from a clean checkout | layouts and views byte for byte, `make signoff-eco2` end to end | from an empty build folder of a clean clone of c410df0: `make signoff-eco2` exit 0 in 2,477 s, SIGNOFF PASS on the tile (28 checks, record 14 of 14) and on 2.1 (31 checks, frozen 17 of 17, record 17 of 17) with their recorded figures; then 1.0 to 2.1 and all their views equal to the 74 recorded sums (`make check-layout-sums`); the same from a clean clone of 9be602d (rebuild-3.0-01) | release-3.0 (make-signoff-eco2-01, rebuild-3.0-02) | closed |
 | CI with 3.0's steps | the lock, design, bench, model, early check and flow through global placement of 3.0, within 20 minutes from a clean checkout with an empty HOME | all 20 steps passed in 604 s; the 3.0 gate failed once (ci-3.0-01) on a timer's note, as listed below | ci-3.0-02, a474f20 | closed |
-| Power at the workload | reported | 133.7 mW with each tile's 7.79 mW and each SRAM's Liberty power and 1.5 mW; leakage 1.59 mW; 2,995 nJ a workload run (2.0: 8,131 nJ at n = 88) | signoff-n48-03 | reported |
+| Power at the workload | reported | 133.7 mW with each tile's 7.79 mW and each SRAM's Liberty power and 1.5 mW; leakage 1.59 mW; 2,995 nJ a workload run (2.0: 8,131 nJ at n = 88) | signoff-n48-03, 093d836 | reported |
 
 Figures that include an SRAM path rest on the kit's typical-only view of `fakeram7_128x64` with a
 10% derate, and its power on the 1.5 mW a macro that the specification counts, so they are
@@ -416,7 +416,9 @@ which had 1.3 ps to spare on an unused spare flop. What stays open:
 - The case generator reads the state limit when it is imported, so one run writes the cases of
   one limit.
 - The gate of CI prints the timer's note that the top ties the tiles' `cmd_stall` inputs, whose
-  constants a timing model cannot pass on, and does not fail on it.
+  constants a timing model cannot pass on, and does not fail on it. Since 0fbf457 every warning
+  that the timer gives at its first update is printed that way and counted by no item, where
+  before it failed `timing_setup`; only what `check_setup` itself then reports is counted.
 - CI lays out the 3.0 top through global placement on the committed 2.0 tile views, since it
   routes no tile.
 - Repeated lines: `constraints/ekf_engine_n48.sdc` repeats the grade's 101 lines but for the
