@@ -74,7 +74,8 @@ whether the design already handled it or was changed.
      - A covariance write and the first measurement beat accepted at the same edge race for
        one single-port bank.
      - medium
-     - Such an access is outstanding and completes before the batch's first P access.
+     - Its bank access completes before the batch's first P access, and a read's response may
+       then wait on ``cov_rsp_ready`` without delaying the batch.
      - ``+test=covport``
    * - DR-09
      - ``rst_n`` falls just after an edge while ``meas_valid`` is high, and a registered

@@ -3,8 +3,10 @@ Shiyan-EKF interface specification
 
 This document gives everything that is seen at the ports of ``ekf_engine`` and ``ekf_tile``.
 It is written so that you can verify the engine from it. Every stream is valid/ready, and a
-transfer happens at a rising edge of ``clk`` where both are high. A 64-bit word that carries
-two floats holds the even-indexed one in bits 31:0 and the odd-indexed one in bits 63:32.
+transfer happens at a rising edge of ``clk`` where both are high. Once ``res_valid`` or
+``cov_rsp_valid`` is high, it stays high with its data unchanged until the word is taken, except
+in a reset. A 64-bit word that carries two floats holds the even-indexed one in bits 31:0 and the
+odd-indexed one in bits 63:32.
 
 Top level ports
 ---------------
@@ -207,9 +209,16 @@ a >= b, has t = a(a+1)/2 + b.
      - bit 0 set claims P, bit 0 clear releases it, other bits ignored
 
 The port is served only between batches. ``cov_req_ready`` is low from the edge after the
-first measurement beat is accepted until the batch ends. A request accepted at the same edge
-as the first measurement beat is outstanding and completes before the batch's first P access,
-so a write is visible to that batch and a read returns the value from before the batch.
+first measurement beat is accepted until the batch ends. A request can be taken again from the
+edge after the one at which the batch's trailer word is first offered when the result words are
+taken as they are offered (holding the result does not delay this), and for a batch that ends
+with an error, from the third edge after its status word is first offered. For a batch that
+waits on the claim, no request is taken after the releasing write until the batch ends.
+
+A request accepted at the same edge as the first measurement beat is still carried out. Its bank
+access completes before the batch's first P access, and a read's response may then wait on
+``cov_rsp_ready`` without delaying the batch, so a write is visible to that batch and a read
+returns the value from before the batch.
 
 Claiming P
    A propagation that reads all of P and writes it back must not be interleaved with a

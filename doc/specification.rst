@@ -109,8 +109,8 @@ result.
        from the stored P[c][k]. Inside a diagonal tile both halves are read as stored.
      - 61,952
    * - 2
-     - S[i][j], i >= j: acc = fma(H[j][k], HP[i][k], acc) for k = 0 to nc-1, from +0. Then
-       S[i][i] = fma(S[i][i], 1.0, R[i]).
+     - S[i][j], i >= j: acc = fma(H[j][k], HP[i][k], acc) for k = 0 to nc-1, from +0. R is
+       added once, by the first line of the factor unit's program.
      - 3,168 of the lower triangle (the tiles form all 64)
    * - 3
      - The factor unit's program (next section) gives N = -1/2 S, the Cholesky factor L,
@@ -165,6 +165,8 @@ is generated, together with the simulated cycle count, by ``model/factor_program
        for k in i+1..7: a = fma(W[k][i], W[k][j], a)
        X[i][j] = a
 
+For j > i, steps 4 and 5 use Sinv[j][i] and N[j][i].
+
 Only the factor unit divides. The solve of step 4 multiplies by Sinv, which is formed from
 the correctly rounded reciprocals.
 
@@ -186,7 +188,8 @@ OK, the correction dx is sent as zeros and P is left unchanged.
    * - 1
      - BAD_CONFIG
      - n outside 1 to 88, m outside 1 to 8, or R[i] for i < m NaN, infinite or negative
-       (-0 is accepted)
+       (-0 is accepted, and so is a negative R with a zero exponent field, which is flushed to
+       -0)
    * - 2
      - BAD_INPUT
      - H[i][k] for i < m, k < n, or y[i] for i < m, NaN or infinite
@@ -196,8 +199,8 @@ OK, the correction dx is sent as zeros and P is left unchanged.
        square root; the factor unit stops there
    * - 4
      - NONFINITE
-     - a NaN or infinity in S after R is added, in any r_j, or in any word of K^T, D or dx,
-       padding included
+     - a NaN or infinity in S (the 36 elements with i >= j) after R is added, in any r_j, or
+       in any word of K^T, D or dx, padding included
 
 Codes 1 and 2 are known at the end of the measurement packet. The engine may already have
 started step 1 and then abandons the batch. A value that is not finite in P after step 7 does
