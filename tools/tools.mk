@@ -43,6 +43,17 @@ ROUTER_OVERFLOW_CHECK = awk '/GRT-0752/ { last = "" } /exceed the adjusted capac
 	if (last != "") { print "global route: overflow, no detailed route: " last; exit 1 } \
 	print "global route: no gcell edge over its share" }'
 
+# $(ROUTER_TRACKS_CHECK) LOG passes when every gcell edge that the last route left over its
+# held-back share still has free tracks (GRT-9010 "all have free tracks", and no edge short of
+# tracks in the last GRT-9038), and prints how many stay over.
+ROUTER_TRACKS_CHECK = awk '/GRT-0752/ { last = ""; short = 0 } /exceed the adjusted capacity/ { last = $$0 } \
+	/GRT-9038/ && match($$0, /[0-9]+ edges short of tracks/) { short = substr($$0, RSTART, RLENGTH) + 0 } \
+	/Final congestion report/ { seen = 1 } END { if (!seen) { print "global route: no route was reported"; exit 1 } \
+	if (short > 0) { print "global route: " short " gcell edges short of tracks, no detailed route"; exit 1 } \
+	if (last == "") { print "global route: no gcell edge over its share"; exit 0 } \
+	if (last !~ /all have free tracks/) { print "global route: edges short of tracks, no detailed route: " last; exit 1 } \
+	sub(/.*GRT-9010\] /, "", last); print "global route: " last }'
+
 # The project's own scripts take the router and the simulator from the environment.
 export ROUTER_RUN SIMULATOR_RUN
 
