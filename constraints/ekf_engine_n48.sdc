@@ -1,4 +1,4 @@
-# Engine timing constraints of release 3.0, the 48-state derivative. The clock and the port budgets
+# Engine timing constraints of the 48-state derivative (release 3.1). The clock and the port budgets
 # outside are the 1.0 GHz grade's, as the derivative's limits give them.
 
 # One file serves both modes, so that their budgets stand side by side. Sign-off names the mode in
@@ -92,10 +92,10 @@ set_output_delay {*}$outside -min 0 $data_outputs
 # The input delay of rst_n only names its clock, since the bound below sets its timing.
 set_input_delay {*}$outside -max 0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-# rst_n is asynchronous to clk. It clears the core's reset synchronizers, whose release is retimed
-# to clk, and reaches the first flop of each port unit's synchronizer, whose second flop gives a
-# late sample a cycle to settle. Bound the wire from the south edge to all of them within most of
-# a cycle, in place of a setup check against a clock it doesn't follow.
+# rst_n is asynchronous to clk. It reaches the first flop of the units' reset synchronizer, whose
+# second flop gives a late sample a cycle to settle, and clears the tiles' synchronizer, whose
+# release is retimed to clk. Bound the wire from the south edge to both within most of a cycle,
+# in place of a setup check against a clock it doesn't follow.
 set_max_delay 800 -ignore_clock_latency -from [get_ports rst_n]
 # Drop the hold check of rst_n, since a sample that misses an edge is taken at the next one.
 set_false_path -hold -from [get_ports rst_n]

@@ -31,7 +31,7 @@ load_ff = 5.0
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is asynchronous to clk and reaches only the two-flop reset synchronizers: it clears the core's two and is sampled by the first flop of each port unit's own, which has no asynchronous clear"
+reason = "rst_n is asynchronous to clk and reaches only the engine's reset synchronizers, as the interface specification of each release states in its section Reset"
 
 [[crossing]]
 scheme = "other"

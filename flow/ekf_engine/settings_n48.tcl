@@ -50,6 +50,13 @@ lappend spare_places [list [expr {$east_pair_x + 2 * $pair_pitch + $pair_width +
 lappend spare_places [list [expr {$core_margin + 1.0}] $sram_middle]
 set spare_unit_distance 20.0
 
+# Rows within 6 um of the SRAM corners that face the centre region and the pin channels are held
+# to half density (sram_corners.tcl), as in 2.2, where it took the route after the repair from 45
+# gcell edges over their shares to 16 (r22-route-01, r22-route-02). Here that route stayed at 13
+# edges one track over, each at an SRAM's corner or edge (n48-route-02, n48-route-03).
+set sram_corner_reach 6.0
+set sram_corner_density 0.5
+
 # clock
 # The routed top's trim of the tile clock pins aims 10 ps later than the middle of the eight pins.
 # Across both levels at SS (flat timing of signoff-n48-02) a tile's registers reached from 116.7
