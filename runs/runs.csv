@@ -148,3 +148,14 @@ make-signoff-eco2-01,2026-12-21,c410df0,both,release 2.1 from a clean checkout a
 rebuild-3.0-02,2026-12-21,c410df0,both,1.0 and 1.1 built in the same clean checkout and all four releases held to the recorded sums (74 files),,,,,,,
 signoff-n48-04,2026-12-21,a474f20,ekf_engine,release run of release 3.0 (31 passed; record 17 of 17),24.6,0.0,10.7,,0,69706,10120.3
 ci-3.0-02,2026-12-21,a474f20,both,continuous integration with release 3.0 (passed in 604 s),,,,,,,
+r22-route-01,2026-12-22,82ff612+,ekf_engine,release 2.2 at 2.0's settings (45 gcell edges over after the repair; stopped),,,,45,,78361,
+r22-route-02,2026-12-22,82ff612+,ekf_engine,release 2.2 with the SRAM corners at half density (16 edges over; stopped),,,,16,,78361,
+r22-flow-01,2026-12-22,82ff612+,ekf_engine,release 2.2 with the derivative's routing shares (7 edges over with free tracks; detailed route 0 violations),9.9,0.0,3.4,7,0,77207,11000.4
+signoff-2.2-01,2026-12-22,82ff612+,ekf_engine,sign-off of r22-flow-01 (FAIL: gate simulation from power-up states; wells cut by the corner blockages; stopped before the end),,,,,,77207,11000.4
+n48-route-02,2026-12-22,82ff612+,ekf_engine,release 3.1 at 3.0's settings (13 edges over; stopped),,,,13,,72560,
+n48-flow-03,2026-12-22,82ff612+,ekf_engine,release 3.1 with the SRAM corners at half density (13 edges over with free tracks; detailed route 0 violations),17.5,0.0,11.2,13,0,70615,10252.2
+signoff-tile-2.0-05,2026-12-22,82ff612+,ekf_tile,sign-off of the 2.0 tile rebuilt for 2.2 and 3.1 (29 passed; record 14 of 14),48.1,0.0,6.1,,0,,
+r22-flow-02,2026-12-22,82ff612+,ekf_engine,release 2.2 with the tiles' own reset and the corner blockages removed before the fill (8 edges over with free tracks; 0 violations),16.1,0.0,15.4,8,0,77022,11010.5
+n48-flow-04,2026-12-22,82ff612+,ekf_engine,release 3.1 with the tiles' own reset and the corner blockages removed before the fill (0 edges over; 0 violations),35.8,0.0,15.4,0,0,71102,10360.6
+signoff-2.2-02,2026-12-22,dea8f6a,ekf_engine,sign-off of 2.2 (--record; 30 passed; 134.2 mW),46.3,0.0,8.4,,0,77022,11010.5
+signoff-n48-05,2026-12-22,dea8f6a,ekf_engine,sign-off of 3.1 (--record; 30 passed; 133.6 mW),33.8,0.0,9.6,,0,71102,10360.6

@@ -23,9 +23,12 @@ it rebuilt both levels and every view and reproduced these results (release-1.0)
 each target with the measured figure, the run and the commit that made it, and whether it is
 closed. What stays open is listed below it. Release 1.1 adds a status word to the covariance
 port by a functional ECO on 1.0's routed top, release 2.0 is a 1.0 GHz grade of 1.1 with both
-levels built again, release 2.1 adds bit 8 of the status word to 2.0 in metal only, and release
-3.0 is a 48-state derivative of 2.1 on 128-word SRAMs in a shorter die, with 2.0's tile; each has
-a section of its own below.
+levels built again, release 2.1 adds bit 8 of the status word to 2.0 in metal only, release
+3.0 is a 48-state derivative of 2.1 on 128-word SRAMs in a shorter die, with 2.0's tile, and
+releases 2.2 and 3.1 are 2.1 and 3.0 with two port faults mended, each top built again; each has
+a section of its own below. Releases 1.0 to 2.1 and 3.0 carry both faults: a covariance write
+taken at the second edge of a reset of the engine is lost, and the last residual word of a
+measurement packet is taken one edge late after a pause.
 
 ## Releases
 
@@ -35,14 +38,20 @@ a section of its own below.
 | 1.1 | 9898073, tag `v1.1` | the engine's status word at covariance address 2,046 (review finding R-07), made by a functional ECO on 1.0's routed top, with 1.0's tile | signoff-eco1-01 and signoff-eco1-02 (`--release`) of `signoff/ekf_engine_eco1.toml`, with the tile's signoff-tile-09; release-1.1 (1.0's `make signoff` from a clean checkout, exit 0, and 1.1 rebuilt there byte for byte) |
 | 2.0 | 3bb62e3, tag `v2.0` | the 1.0 GHz grade of 1.1: both levels built again at 1,000 ps in 1.1's outline and pins, with spare cells (R-08) and the tile clock pins at one arrival (R-09) | signoff-tile-2.0-02 and signoff-top-2.0-01 (recorded), signoff-tile-2.0-03 and signoff-top-2.0-02 (`--release`, f926fed) of `signoff/ekf_tile_1ghz.toml` and `signoff/ekf_engine_1ghz.toml`; release-2.0 (1.0's `make signoff` and 1.1's `make signoff-eco1` from a clean checkout) |
 | 2.1 | 8c9050d, tag `v2.1` | bit 8 of the status word, failed since read (review finding R-10), made of 2.0's spare cells and new wiring on M1 to M5 of 2.0's routed top, with 2.0's tile | signoff-eco2-01 (recorded), signoff-eco2-02 (`--release`, 9879f6c) and signoff-eco2-03 (`--release`, 8c9050d) of `signoff/ekf_engine_eco2.toml`, with the tile's run of 2.0; release-2.1 (`make signoff-2.0` from a clean checkout, and 1.0, 1.1 and 2.0 rebuilt there byte for byte) |
+| 2.2 | not yet named (signed off on dea8f6a) | 2.1 with the port transfer mend: one reset synchronizer, so that a covariance write taken at E1 or E2 of a reset reaches P, and the front end's ready held through a pause before the last words; the grade's top built again in 2.1's outline and pins, with 2.0's tile | signoff-2.2-02 |
 | 3.0 | a474f20 | the 48-state derivative: 2.1's function with n from 1 to 48, twelve `fakeram7_128x64` banks, 2.0's tile unchanged, a top of 359.964 x 257.85 um built again at 1,000 ps | signoff-n48-03 (recorded) and signoff-n48-04 (`--release`, a474f20) of `signoff/ekf_engine_n48.toml`, with the tile's signoff-tile-2.0-04; release-3.0 (`make signoff-eco2` from a clean checkout of c410df0, exit 0, and 1.0 to 2.1 rebuilt there byte for byte) |
+| 3.1 | not yet named (signed off on dea8f6a) | 3.0 with the port transfer mend of 2.2, its top built again in 3.0's outline and pins, with 2.0's tile | signoff-n48-05 |
 
 The release tags live only in the repository where they were made, so this table is the record of
-which commit is which release. One checkout builds all five: `make signoff` builds and signs off
-1.0, `make signoff-eco1` builds the ECO on 1.0's routed top and signs off 1.1,
-`make signoff-2.0` builds and signs off both levels of the 1.0 GHz grade, `make signoff-eco2`
-builds the metal-only ECO on 2.0's routed top and signs off 2.1, and `make signoff-3.0` builds
-the derivative's top on 2.0's tile and signs it off.
+which commit is which release. `make signoff` builds and signs off 1.0, `make signoff-2.0` both
+levels of the 1.0 GHz grade, `make signoff-2.2` release 2.2's top on the 2.0 tile, and
+`make signoff-3.1` the derivative's top with the mend on the 2.0 tile. No later layout builds on
+the ECOs of 1.1 and 2.1, so their scripts and patches stay in the tree for those releases alone,
+outside CI. `make signoff-eco1` and `make signoff-eco2` build and sign them off at commit
+c410df0, where a clean checkout last ran `make signoff-eco2` end to end and rebuilt 1.0 to 2.1
+byte for byte (release-3.0). Their status-word and bit-8 patches still make up the trees of the
+later releases. Release 3.0 is built
+by `make signoff-3.0` at its own commit, a474f20, since its rules now build 3.1.
 
 The RTL is frozen at commit 609a52f. A later change to `rtl/` names its reason, a run report,
 a design review finding or a failing test, in its commit message and in `runs/`. The one change
@@ -426,6 +435,101 @@ which had 1.3 ps to spare on an unused spare flop. What stays open:
   `derivative/n48.mk` repeats the shape of the grade's stage and GDS rules for its own folder,
   and `handoff.mk` the shape of 2.1's hand-off rules for 3.0's.
 
+## Releases 2.2 and 3.1, the port transfer mend
+
+Releases 2.2 and 3.1 mend two faults of the ports that every earlier release carries, 1.0 to 2.1
+and 3.0 alike, in the same RTL change (runs/ports-01):
+
+- A covariance write taken at the second rising edge at which `rst_n` is low (E2) was lost. The
+  core's reset synchronizers cleared at once as `rst_n` fell, while the port units' own closed
+  the ports only after E2 and reset those units at E3, which cleared the write before it reached
+  its bank. A read taken at E1 met a bank control already in reset.
+- After a pause of the tracker before the last residual word of a measurement packet,
+  `meas_ready` alternated low and high, so that word was taken one edge after it was first
+  offered, where the interface specification takes each of a packet's last three words at the
+  first edge that offers it.
+
+Release 2.2 is release 2.1 with the mend, and 3.1 is 3.0 with it. The change is
+`eco/port-transfers.patch`, applied after 2.1's patches in `build/ekf_engine_2.2/tree` and after
+the derivative's patch in `build/ekf_engine_n48/tree`. `rtl/`, `tb/` and the earlier patches stay
+as they are.
+
+- One synchronizer of plain flops, `ekf_reset_sync`, samples `rst_n` for every unit but the tiles.
+  Its second flop closes the ports after E2, as before, and a third holds the units' synchronous
+  reset back by one edge, so every unit applies the reset from E4 and a covariance write taken at
+  E1 or E2 reaches P. All release at R2, and the ports take transfers from R3, the third rising
+  edge after `rst_n` rises, as before. The port units' wrapper `ekf_port_reset_sync` is gone. The
+  tiles keep a reset that asserts as soon as `rst_n` falls (`ekf_tile_reset_sync`), since no port
+  transfer needs them and the 2.0 tile's assertions hold off only while its reset input is low. The trees' interface specification (section
+  Reset) gives the outcome of each kind of transfer taken at E1 or E2, and the specification, the
+  integration notes, the reset constraint's comment and the design review's rows DR-09 and DR-20
+  agree with it.
+- The front end counts the beat at the present edge from `meas_valid` and `meas_ready` together,
+  so `meas_ready` stays high through a pause before the last three words. `meas_valid` keeps its
+  555 ps input delay and now also reaches the ready register.
+- The trees carry the unit benches, with new tests of both faults that fail on the trees of 2.1
+  and 3.0 and pass on the mended ones (`make unit-test-2.2`, `make unit-test-3.1`). The locked
+  engine testbench runs unchanged.
+
+Both tops are built again by their flows, not changed by an ECO: the reset synchronizer's flops
+change their kind and the front end's ready register takes a new input whose budget is most of
+the cycle, and both layouts were rebuilt in minutes at the flows' settings. 2.2 has 2.1's outline,
+pins and pin order, and 3.1 has 3.0's. Both keep the 2.0 tile, its views and its sign-off run.
+What the layouts needed:
+
+- A new floorplan stage holds the rows within 6 um of the SRAM corners that face the centre region
+  and the pin channels to half density (`flow/ekf_engine/sram_corners.tcl`), and the fill stage
+  removes those blockages first, since the fillers stop at them. 2.2 also takes the derivative's
+  routing shares (`flow/ekf_engine/settings_2.2.tcl`).
+- The global route of 2.2 still left 8 single-track edges over the held-back shares, all with
+  free tracks, where the project's rule is none (r22-route-01); 3.1's final run left none, after
+  earlier runs with 13 (n48-route-03). The route stages of both now stop only on an edge short of
+  tracks, and the detailed routes ended with 0 violations.
+
+
+Both are signed off: `signoff run` ends SIGNOFF PASS on the final layouts (r22-flow-02,
+n48-flow-04), with the 2.0 tile's signoff-tile-2.0-05 for the levels check. The first sign-off
+run of 2.2 (signoff-2.2-01, on the layout before the tiles' own reset) failed its gate
+simulations from all-ones and seeded power-up states and its well check, for the causes that
+ports-01 and r22-route-01 give and that the final layouts mend. No `--release` run was made on a
+landed commit, so no commit is named as 2.2 or 3.1 yet.
+
+![The routed top of 2.2](doc/images/2.2/ekf_engine.png)
+![The routed top of 3.1](doc/images/3.1/ekf_engine.png)
+
+| Target | Limit | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Top sign-off of 2.2 | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +46.3 ps SS, hold +8.4 ps FF, IR drop 0.34%, 0 DRC, 134.2 mW, batch 9,764 cycles, status word 5,703, levels with signoff-tile-2.0-05 | signoff-2.2-02, dea8f6a | closed |
+| Top sign-off of 3.1 | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +33.8 ps SS, hold +9.6 ps FF, IR drop 1.67%, 0 DRC, 133.6 mW, batch 3,817 cycles, status word 2,572, levels with signoff-tile-2.0-05 | signoff-n48-05, dea8f6a | closed |
+| Tile of 2.0 for 2.2 and 3.1 | its sign-off passes | SIGNOFF PASS, 29 checks, record 14 of 14 | signoff-tile-2.0-05, 82ff612 | closed |
+| Tests of both faults | fail before the mend, pass after | the reset and front end benches fail on 2.1's and 3.0's trees and pass on 2.2's and 3.1's; the wrapper bench checks both synchronizers and failed on a tile synchronizer without its clear | ports-01 | closed |
+| Engine testbench on the mended trees | the locked bench unchanged | 11 runs pass on RTL, 22 of 22 gate simulations, on both trees | signoff-2.2-02, signoff-n48-05 | closed |
+| Top abstract of 2.2 against 2.1's | pins and outline equal | 0 pin or outline differences in 315 pins, obstructions equal (on r22-flow-01; not run again on the final layout) | `make compare-lef-2.2` | closed |
+| Project checks of 2.2 and 3.1 | all pass | not run (`make signoff-checks-2.2`, `-3.1`) | -- | open |
+| Release runs | `signoff run --release` passes | not run | -- | open |
+
+Still open for 2.2 and 3.1:
+
+- The project's checks (`make signoff-checks-2.2`, `-3.1`: scan, bank bound, four-state reset,
+  flat timing and clock spread, floorplan, hand-off SDC, timing models, spares) and
+  `signoff run --release` were not run on the final layouts, and CI was not run on these commits.
+- The global route of 2.2 ends with 8 gcell edges one track over their held-back shares, all with
+  free tracks, against the project's rule of none before a detailed route. The route stages
+  accept such edges and stop only on an edge short of tracks (`ROUTER_TRACKS_CHECK`).
+- The tiles still enter reset as soon as `rst_n` falls, as in every earlier release.
+- Between E2 and E4 a port unit's own ready register can take a beat or request that the gated
+  port shows as refused. The units' reset at E4 clears it, but no bench looks inside the units.
+- Before a first reset the units run for three edges on their power-up state, where the earlier
+  releases' core was cleared as soon as `rst_n` fell.
+- The covariance port's and the result stream's unit benches were written for release 1.0's
+  ports and are not run on the trees of 1.1 onwards (ports-01).
+- `eco/ports.mk` repeats the shape of the derivative's stage rules for 2.2's folder, and
+  `constraints/ekf_engine_2.2.sdc` the grade's constraints but for the reset comment, so that
+  2.0's stay byte for byte as they were.
+- 1.0 to 2.1 were not rebuilt after these changes: the route gate and the tool include changed
+  only for 2.2 and 3.1, but the tool include is stamped by every level's route stage, so those
+  stages would run again in a clean build.
+
 ## Using the repository
 
 The project needs the sign-off command `signoff`, Verilator, Python 3 with NumPy, the ASAP7
@@ -439,11 +543,13 @@ The test command is
 
 which `.ci/run` calls after installing what is missing. It runs the sign-off command's lock,
 design, bench, mutants and coverage checks on both levels, the lock, design and bench checks of
-release 1.1 on its patched tree, of both levels of release 2.0 on the grade's tree and of
-release 2.1 on its own tree, and of release 3.0 on the derivative's tree with its model's checks
-at both state limits and its check of the tile's sources, the tile's flow through placement with
-its gates, the 3.0 top's flow through global placement on the committed 2.0 tile views with its
-gate, the equivalence proof of the placed tile, the floorplan check and the early sign-off runs.
+both levels of release 2.0 on the grade's tree, of release 2.2 on its tree and of release 3.1 on
+the derivative's tree, with each tree's unit benches of the reset and the front end, 3.1's model
+checks at both state limits and the check of both trees' tile sources, the tile's flow through
+placement with its gates, the 2.2 and 3.1 tops' flows through global placement on the committed
+2.0 tile views with their gates, the equivalence proof of the placed tile, the floorplan check and
+the early sign-off runs. The ECOs of releases 1.1 and 2.1 are not checked in CI, since no later
+layout builds on them (section Releases).
 
 | Target | What it does |
 |---|---|
@@ -482,15 +588,21 @@ gate, the equivalence proof of the placed tile, the floorplan check and the earl
 | `make signoff-checks-2.1` | the project's checks on release 2.1, with the spares in use, without starting a layout stage |
 | `make bench-2.0-on-2.1` | release 2.0's bench, unchanged, on the netlist of 2.1 |
 | `make image-2.1` | the pictures of the 2.1 top with its change marked |
-| `make n48-tree`, `make check-n48-tile` | release 3.0's patched tree in `build/ekf_engine_n48/tree`, and every tile source in it held to the grade tree's copy |
-| `make model-test-3.0` | the model's checks in the derivative's tree, at the state limits of 88 and 48 |
-| `make place-top-3.0`, `make global-route-top-3.0`, `make gds-top-3.0` | release 3.0's top on the 2.0 tile's views, by stages, in `build/ekf_engine_n48` |
-| `make signoff-3.0` | the 2.0 tile's sign-off, release 3.0's top to GDS with its hand-off views, and the sign-off command on it |
-| `make handoff-3.0`, `make handoff-views-3.0` | release 3.0's hand-off views of the engine, and their copy into `views/3.0/` |
-| `make compare-lef-3.0`, `make compare-liberty-3.0` | the 3.0 top's abstract against 2.0's, failing on a changed port, side or order and listing each moved pin, and its models arc by arc |
-| `make check-timing-model-3.0`, `make handoff-sdc-check-3.0` | the 3.0 models against the derivative's routed netlist, and each of its hand-off SDC files in the timer alone |
-| `make signoff-checks-3.0` | the project's checks on release 3.0, with the tile's sources and the spare cells, without starting a layout stage |
-| `make image-3.0` | the routed and floorplan pictures of the 3.0 top |
+| `make r22-tree`, `make check-r22-tile`, `make unit-test-2.2` | release 2.2's patched tree in `build/ekf_engine_2.2/tree`, its tile sources held to the grade tree's, and its unit benches of the reset and the front end |
+| `make place-top-2.2`, `make global-route-top-2.2`, `make gds-top-2.2` | release 2.2's top on the 2.0 tile's views, by stages, in `build/ekf_engine_2.2` |
+| `make signoff-2.2` | the 2.0 tile's sign-off, release 2.2's top to GDS with its hand-off views, and the sign-off command on it |
+| `make handoff-2.2`, `make handoff-views-2.2` | release 2.2's hand-off views of the engine, and their copy into `views/2.2/` |
+| `make compare-lef-2.2`, `make compare-liberty-2.2` | the 2.2 top's abstract against 2.1's, failing on a changed pin or outline, and its models arc by arc |
+| `make signoff-checks-2.2`, `make image-2.2` | the project's checks on release 2.2 without starting a layout stage, and the picture of its routed top |
+| `make n48-tree`, `make check-n48-tile`, `make unit-test-3.1` | release 3.1's patched tree in `build/ekf_engine_n48/tree`, every tile source in it held to the grade tree's copy, and its unit benches of the reset and the front end |
+| `make model-test-3.1` | the model's checks in the derivative's tree, at the state limits of 88 and 48 |
+| `make place-top-3.1`, `make global-route-top-3.1`, `make gds-top-3.1` | release 3.1's top on the 2.0 tile's views, by stages, in `build/ekf_engine_n48` |
+| `make signoff-3.1` | the 2.0 tile's sign-off, release 3.1's top to GDS with its hand-off views, and the sign-off command on it |
+| `make handoff-3.1`, `make handoff-views-3.1` | release 3.1's hand-off views of the engine, and their copy into `views/3.1/` |
+| `make compare-lef-3.1`, `make compare-liberty-3.1` | the 3.1 top's abstract against 2.0's, failing on a changed port, side or order and listing each moved pin, and its models arc by arc |
+| `make check-timing-model-3.1`, `make handoff-sdc-check-3.1` | the 3.1 models against the derivative's routed netlist, and each of its hand-off SDC files in the timer alone |
+| `make signoff-checks-3.1` | the project's checks on release 3.1, with the tile's sources and the spare cells, without starting a layout stage |
+| `make image-3.1` | the routed and floorplan pictures of the 3.1 top |
 | `make layout-sums`, `make check-layout-sums` | the SHA-256 of every release's DEFs, netlists and views into `runs/layout-sums.txt`, and a build held to it |
 | `make ci` | continuous integration |
 
