@@ -523,9 +523,11 @@ Still open for 2.2 and 3.1:
   releases' core was cleared as soon as `rst_n` fell.
 - The covariance port's and the result stream's unit benches were written for release 1.0's
   ports and are not run on the trees of 1.1 onwards (ports-01).
-- `eco/ports.mk` repeats the shape of the derivative's stage rules for 2.2's folder, and
-  `constraints/ekf_engine_2.2.sdc` the grade's constraints but for the reset comment, so that
-  2.0's stay byte for byte as they were.
+- Repeated lines: `eco/ports.mk` repeats the shape of the derivative's and the grade's stage rules
+  for 2.2's folder, `signoff.mk` and `handoff.mk` the shape of 3.1's check and hand-off rules for
+  2.2's, and `constraints/ekf_engine_2.2.sdc` the grade's constraints but for the reset comment,
+  so that 2.0's stay byte for byte as they were (the repository's duplicate listing against
+  7e59b0d names six such pairs).
 - 1.0 to 2.1 were not rebuilt after these changes: the route gate and the tool include changed
   only for 2.2 and 3.1, but the tool include is stamped by every level's route stage, so those
   stages would run again in a clean build.
