@@ -75,3 +75,11 @@ r22-flow-02), ended its global route with no edge over its share, 0 routing viol
 +35.8 ps at SS and hold +15.4 ps at FF in the flow, and signed off (signoff-n48-05: SIGNOFF PASS,
 setup +33.8 ps, hold +9.6 ps, IR drop 1.67%). That the count fell from 13 to none for a change of
 two reset flops is what the trials above showed: it moves with small changes of placement.
+
+From signoff-n48-05::
+
+    PASS  gatesim      22 of 22 items passed, 339 s
+    PASS  lvs          7 of 7 items passed, 406 s
+    PASS  slack        42 of 42 items passed, 469 s
+    PASS  ir           2 of 2 items passed, 912 s
+    SIGNOFF PASS ekf_engine_n48: 30 passed; not applicable: frozen, antenna, faults, record

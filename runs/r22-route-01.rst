@@ -81,3 +81,18 @@ the SRAMs first (``flow/ekf_engine/sram_corners_release.tcl``). r22-flow-02, wit
 tiles' own reset, left 8 edges over after the repair, 0 routing violations, setup +16.1 ps at SS
 and hold +15.4 ps at FF in the flow, and signed off (signoff-2.2-02: SIGNOFF PASS, setup +46.3 ps,
 hold +8.4 ps, IR drop 0.34%).
+
+From signoff-2.2-01, before the mend of its two failures::
+
+    FAIL  gatesim      0 of 22 items passed, 400 s
+            fail synth/test=workload,cases=bench: fails from seed3, ones: %Error: ekf_tile.sv:325: Assertion failed in ekf_engine_tb.dut.u_u_tile2: LOAD_BUS without broadcast data; see /var/cache/shiyan-ekf/build/signoff/ekf_engine_2.2/gatesim/synth/run.test=workload,cases=bench.seed3.log
+    FAIL  lvs          6 of 7 items passed, 543 s
+            fail wells: 143 n-wells reach no tap (fill every row): 294.867,160.65 um, 270.162,158.49 um, 270.162,111.51 um, 270.162,109.35 um, 294.867,109.35 um and 138 more
+
+From signoff-2.2-02::
+
+    PASS  lvs          7 of 7 items passed, 435 s
+    PASS  gatesim      22 of 22 items passed, 444 s
+    PASS  slack        42 of 42 items passed, 488 s
+    PASS  ir           2 of 2 items passed, 927 s
+    SIGNOFF PASS ekf_engine_2.2: 30 passed; not applicable: frozen, antenna, faults, record
