@@ -1,4 +1,5 @@
-# Engine layout settings of release 2.2, the grade's top with the port transfer mend, read over the grade's
+# Engine layout settings of release 2.2, the grade's top with the port transfer mend, read over the
+# grade's settings
 
 source flow/ekf_engine/settings_1ghz.tcl
 set build build/ekf_engine_2.2
@@ -19,7 +20,7 @@ set sram_corner_density 0.5
 
 # routing
 # The derivative's shares (settings_n48.tcl): a fifth of the upright layers and 8% of M4 held back,
-# in place of a quarter and a tenth. The route after the repair then left 7 edges one track over,
-# all with free tracks, in place of 16 (r22-route-03).
+# in place of a quarter and a tenth. The route after the repair then left 8 edges one track over,
+# all with free tracks, in place of 16 (r22-flow-02).
 set upright_adjustment 0.20
 set level_adjustments {M2 0.10 M4 0.08 M6 0.10}

@@ -1,4 +1,5 @@
-# Engine layout settings of release 3.0, the 48-state derivative, read over the grade's
+# Engine layout settings of the 48-state derivative, releases 3.0 and 3.1, read over the grade's
+# settings
 
 source flow/ekf_engine/settings_1ghz.tcl
 set build build/ekf_engine_n48
@@ -52,8 +53,8 @@ set spare_unit_distance 20.0
 
 # Rows within 6 um of the SRAM corners that face the centre region and the pin channels are held
 # to half density (sram_corners.tcl), as in 2.2, where it took the route after the repair from 45
-# gcell edges over their shares to 16 (r22-route-01, r22-route-02). Here that route stayed at 13
-# edges one track over, each at an SRAM's corner or edge (n48-route-02, n48-route-03).
+# gcell edges over their shares to 16 (r22-route-01, r22-route-02). Here the route after the
+# repair left no edge over (n48-flow-04).
 set sram_corner_reach 6.0
 set sram_corner_density 0.5
 

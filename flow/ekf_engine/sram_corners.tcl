@@ -18,16 +18,25 @@ proc hold_density {inst x1 y1 x2 y2} {
     global block dbu fixed sram_corner_density
     set low [expr {round($x1 * $dbu)}]
     set high [expr {round($x2 * $dbu)}]
+    set bottom [expr {round($y1 * $dbu)}]
+    set top [expr {round($y2 * $dbu)}]
+    # the fixed cells that reach into the box, in their first order
+    set inside {}
+    foreach cell $fixed {
+        if {[$cell yMin] < $top && [$cell yMax] > $bottom && [$cell xMax] > $low && [$cell xMin] < $high} {
+            lappend inside $cell
+        }
+    }
     set count 0
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if {[$box yMax] <= round($y1 * $dbu) || [$box yMin] >= round($y2 * $dbu)} {
+        if {[$box yMax] <= $bottom || [$box yMin] >= $top} {
             continue
         }
         set start [expr {max($low, [$box xMin])}]
         set end [expr {min($high, [$box xMax])}]
         set cuts {}
-        foreach cell $fixed {
+        foreach cell $inside {
             if {[$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin] && [$cell xMax] > $start && [$cell xMin] < $end} {
                 lappend cuts [list [$cell xMin] [$cell xMax]]
             }
