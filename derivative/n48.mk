@@ -37,9 +37,9 @@ unit-test-3.1: $(N48_DIR)/design.json
 	@cd $(N48_TREE) && BUILD_DIR=$(abspath $(N48_DIR))/unit_io tests/unit/run_io.sh ekf_wrapper_tb ekf_frontend_tb
 	@cd $(N48_TREE) && BUILD_DIR=$(abspath $(N48_DIR))/unit_reset tests/unit/run_reset.sh
 
-# The tree's model checks, which run at the full engine's state limit (88) and the derivative's (48).
-# It fails on a check that doesn't pass or a limit not run. The floating-point checks are the full
-# engine's, which the derivative leaves as they are.
+# The tests of the tree's reference model, which run at the full engine's state limit (88) and the
+# derivative's (48). It fails on a test that doesn't pass or a limit not run. The floating-point
+# tests are the full engine's, which the derivative leaves as they are.
 model-test-3.1: $(N48_DIR)/design.json
 	@cd $(N48_TREE) && python3 model/tests/test_model.py > ../model_test.log 2>&1 || { tail -20 ../model_test.log; exit 1; }
 	@for limit in 88 48; do grep -q "^state limit $$limit," $(N48_DIR)/model_test.log \

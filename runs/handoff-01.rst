@@ -111,6 +111,6 @@ hand-off constraint file within 10 ps of the project's, and the top's models wit
 routed netlist. The sign-off command's rebuilt check passed at both levels in signoff-tile-06
 and signoff-top-07.
 
-Not run or not checked: the model check in shift mode and on ``rst_n``, whose bound is a maximum
+Not run or not checked: the timing models' comparison in shift mode and on ``rst_n``, whose bound is a maximum
 delay from the pin, and the GDS, which is copied. The kit has one set of extraction rules, so the
 slow and fast SPEF hold the same parasitics.

@@ -182,7 +182,7 @@ CI from a clean clone of 9be602d with an empty HOME failed one step of 19 in 669
 the gate of the 3.0 top's global placement counted the timer's note, at its first update, that
 the top ties the tiles' ``cmd_stall`` inputs, as a line of ``check_setup``. The gate now brings the
 timer up to date before ``check_setup`` and prints that note apart (0fbf457); on CI's placement it
-then passed all eight items. The derivative's model checks joined CI at c410df0.
+then passed all eight items. The tests of the derivative's reference model joined CI at c410df0.
 
 CI passed on a474f20, the release, from a clean clone with an empty HOME, in 604 s (ci-3.0-02):
 all 20 steps, among them ``function-engine-3.0`` in 18 s, ``model-3.0`` in 2 s,

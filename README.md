@@ -546,8 +546,8 @@ The test command is
 which `.ci/run` calls after installing what is missing. It runs the sign-off command's lock,
 design, bench, mutants and coverage checks on both levels, the lock, design and bench checks of
 both levels of release 2.0 on the grade's tree, of release 2.2 on its tree and of release 3.1 on
-the derivative's tree, with each tree's unit benches of the reset and the front end, 3.1's model
-checks at both state limits and the check of both trees' tile sources, the tile's flow through
+the derivative's tree, with each tree's unit benches of the reset and the front end, the tests of
+3.1's reference model at both state limits and the check of both trees' tile sources, the tile's flow through
 placement with its gates, the 2.2 and 3.1 tops' flows through global placement on the committed
 2.0 tile views with their gates, the equivalence proof of the placed tile, the floorplan check and
 the early sign-off runs. The ECOs of releases 1.1 and 2.1 are not checked in CI, since no later
