@@ -39,6 +39,10 @@ the derivative's patch for release 3.1. ``rtl/`` stays at release 1.0.
   ``meas_ready`` alone, in the residual state and in a configuration payload under a claim, which
   used the same term. ``meas_valid`` already reached the covariance port's ready register through
   ``batch_start_next``.
+- Every unit's assertions hold off until the unit's reset is known to be high
+  (``disable iff (rst_n !== 1'b1)``), since the units' reset is unknown in a four-state
+  simulation until ``rst_n`` has reached the synchronizer's flops. This came at 84f5433, after
+  the project's four-state reset check failed on the first mended trees (release-2.2).
 
 Tests
 -----

@@ -159,3 +159,23 @@ r22-flow-02,2026-12-22,82ff612+,ekf_engine,release 2.2 with the tiles' own reset
 n48-flow-04,2026-12-22,82ff612+,ekf_engine,release 3.1 with the tiles' own reset and the corner blockages removed before the fill (0 edges over; 0 violations),35.8,0.0,15.4,0,0,71102,10360.6
 signoff-2.2-02,2026-12-22,dea8f6a,ekf_engine,sign-off of 2.2 (--record; 30 passed; 134.2 mW),46.3,0.0,8.4,,0,77022,11010.5
 signoff-n48-05,2026-12-22,dea8f6a,ekf_engine,sign-off of 3.1 (--record; 30 passed; 133.6 mW),33.8,0.0,9.6,,0,71102,10360.6
+build-2.2-01,2026-12-22,b6c8c35,both,2.0 tile and the 2.2 and 3.1 tops from an empty build folder (layouts and views equal the committed ones),,,,,,,
+signoff-tile-2.0-06,2026-12-22,b6c8c35,ekf_tile,sign-off of the rebuilt 2.0 tile (--release; 29 passed),48.1,0.0,6.1,,0,,
+signoff-tile-2.0-07,2026-12-22,9d9f452,ekf_tile,sign-off of the 2.0 tile (--release; 29 passed),48.1,0.0,6.1,,0,,
+signoff-2.2-03,2026-12-22,9d9f452+,ekf_engine,sign-off of 2.2 (--release; 31 passed; docs edited during the run; superseded),46.3,0.0,8.4,,0,77022,11010.5
+rebuild-2.2-01,2026-12-22,9d9f452,both,1.0 to 2.1 from the session's build folder after the tool include changed (74 files as recorded),,,,,,,
+checks-2.2-01,2026-12-22,9d9f452,ekf_engine,project checks of 2.2 (four-state reset failed: 64 assertions at the first two edges; all else passed),45.8,0.0,8.4,,,,
+signoff-tile-2.0-08,2026-12-22,e334bac,ekf_tile,sign-off of the 2.0 tile (--release; 29 passed),48.1,0.0,6.1,,0,,
+signoff-n48-06,2026-12-22,e334bac,ekf_engine,sign-off of 3.1 (--release; 31 passed; tree patched during the run; superseded),33.8,0.0,9.6,,0,71102,10360.6
+signoff-tile-2.0-09,2026-12-22,84f5433,ekf_tile,sign-off of the 2.0 tile (--release; 29 passed),48.1,0.0,6.1,,0,,
+signoff-2.2-04,2026-12-22,84f5433,ekf_engine,sign-off of 2.2 (--release; 31 passed),46.3,0.0,8.4,,0,77022,11010.5
+checks-3.1-01,2026-12-22,84f5433,ekf_engine,project checks of 3.1 (flat timing failed: derated spread 107.9 ps at SS; all else passed),32.9,0.0,8.6,,,,
+checks-2.2-02,2026-12-22,84f5433,ekf_engine,project checks of 2.2 (all ten pass; spread 53.9 ps raw and 89.5 ps derated at SS),45.8,0.0,8.4,,,,
+n48-clock-02,2026-12-22,84f5433+,ekf_engine,3.1's late clock gates moved on the routed top (latest register 415.2 and 400.0 ps against 401.3; not kept),,,,,,,
+signoff-n48-07,2026-12-22,84f5433,ekf_engine,sign-off of 3.1 (stopped: the 2.0 tile was rebuilt under it),,,,,,,
+signoff-tile-2.0-10,2026-12-22,84f5433,ekf_tile,sign-off of the 2.0 tile rebuilt with the committed settings (--release; 29 passed),48.1,0.0,6.1,,0,,
+signoff-n48-08,2026-12-22,84f5433,ekf_engine,sign-off of 3.1 (--release; 31 passed; record 17 of 17; release 3.1),33.8,0.0,9.6,,0,71102,10360.6
+signoff-2.2-05,2026-12-22,84f5433,ekf_engine,sign-off of 2.2 (--release; 31 passed; record 17 of 17; release 2.2),46.3,0.0,8.4,,0,77022,11010.5
+checks-3.1-02,2026-12-22,84f5433,ekf_engine,project checks of release 3.1 (flat timing fails the derated spread at SS: 107.9 ps; all else passed),32.9,0.0,8.6,,,,
+checks-2.2-03,2026-12-22,84f5433,ekf_engine,project checks of release 2.2 (all ten pass),45.8,0.0,8.4,,,,
+ci-2.2-01,2026-12-22,84f5433,both,continuous integration in a clean clone with an empty HOME (24 steps; passed in 899 s),,,,,,,

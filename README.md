@@ -38,9 +38,9 @@ measurement packet is taken one edge late after a pause.
 | 1.1 | 9898073, tag `v1.1` | the engine's status word at covariance address 2,046 (review finding R-07), made by a functional ECO on 1.0's routed top, with 1.0's tile | signoff-eco1-01 and signoff-eco1-02 (`--release`) of `signoff/ekf_engine_eco1.toml`, with the tile's signoff-tile-09; release-1.1 (1.0's `make signoff` from a clean checkout, exit 0, and 1.1 rebuilt there byte for byte) |
 | 2.0 | 3bb62e3, tag `v2.0` | the 1.0 GHz grade of 1.1: both levels built again at 1,000 ps in 1.1's outline and pins, with spare cells (R-08) and the tile clock pins at one arrival (R-09) | signoff-tile-2.0-02 and signoff-top-2.0-01 (recorded), signoff-tile-2.0-03 and signoff-top-2.0-02 (`--release`, f926fed) of `signoff/ekf_tile_1ghz.toml` and `signoff/ekf_engine_1ghz.toml`; release-2.0 (1.0's `make signoff` and 1.1's `make signoff-eco1` from a clean checkout) |
 | 2.1 | 8c9050d, tag `v2.1` | bit 8 of the status word, failed since read (review finding R-10), made of 2.0's spare cells and new wiring on M1 to M5 of 2.0's routed top, with 2.0's tile | signoff-eco2-01 (recorded), signoff-eco2-02 (`--release`, 9879f6c) and signoff-eco2-03 (`--release`, 8c9050d) of `signoff/ekf_engine_eco2.toml`, with the tile's run of 2.0; release-2.1 (`make signoff-2.0` from a clean checkout, and 1.0, 1.1 and 2.0 rebuilt there byte for byte) |
-| 2.2 | not yet named (signed off on dea8f6a) | 2.1 with the port transfer mend: one reset synchronizer, so that a covariance write taken at E1 or E2 of a reset reaches P, and the front end's ready held through a pause before the last words; the grade's top built again in 2.1's outline and pins, with 2.0's tile | signoff-2.2-02 |
+| 2.2 | 84f5433 | 2.1 with the port transfer mend: one reset synchronizer, so that a covariance write taken at E1 or E2 of a reset reaches P, and the front end's ready held through a pause before the last words; the grade's top built again in 2.1's outline and pins, with 2.0's tile | signoff-2.2-02 (recorded), signoff-2.2-05 (`--release`, 84f5433) of `signoff/ekf_engine_2.2.toml`, with the tile's signoff-tile-2.0-10; checks-2.2-03; release-2.2 |
 | 3.0 | a474f20 | the 48-state derivative: 2.1's function with n from 1 to 48, twelve `fakeram7_128x64` banks, 2.0's tile unchanged, a top of 359.964 x 257.85 um built again at 1,000 ps | signoff-n48-03 (recorded) and signoff-n48-04 (`--release`, a474f20) of `signoff/ekf_engine_n48.toml`, with the tile's signoff-tile-2.0-04; release-3.0 (`make signoff-eco2` from a clean checkout of c410df0, exit 0, and 1.0 to 2.1 rebuilt there byte for byte) |
-| 3.1 | not yet named (signed off on dea8f6a) | 3.0 with the port transfer mend of 2.2, its top built again in 3.0's outline and pins, with 2.0's tile | signoff-n48-05 |
+| 3.1 | 84f5433 | 3.0 with the port transfer mend of 2.2, its top built again in 3.0's outline and pins, with 2.0's tile | signoff-n48-05 (recorded), signoff-n48-08 (`--release`, 84f5433) of `signoff/ekf_engine_n48.toml`, with the tile's signoff-tile-2.0-10; checks-3.1-02 (one check open); release-2.2 |
 
 The release tags live only in the repository where they were made, so this table is the record of
 which commit is which release. `make signoff` builds and signs off 1.0, `make signoff-2.0` both
@@ -49,9 +49,11 @@ levels of the 1.0 GHz grade, `make signoff-2.2` release 2.2's top on the 2.0 til
 the ECOs of 1.1 and 2.1, so their scripts and patches stay in the tree for those releases alone,
 outside CI. `make signoff-eco1` and `make signoff-eco2` build and sign them off at commit
 c410df0, where a clean checkout last ran `make signoff-eco2` end to end and rebuilt 1.0 to 2.1
-byte for byte (release-3.0). Their status-word and bit-8 patches still make up the trees of the
-later releases. Release 3.0 is built
-by `make signoff-3.0` at its own commit, a474f20, since its rules now build 3.1.
+byte for byte (release-3.0). At 9d9f452 their layouts and views, with 1.0's and 2.0's, were
+built again from an empty build folder (not a clean clone) and matched the recorded sums
+(release-2.2); their sign-off was not run again there. Their status-word and bit-8 patches still
+make up the trees of the later releases. Release 3.0 is built by `make signoff-3.0` at its own
+commit, a474f20, since its rules now build 3.1.
 
 The RTL is frozen at commit 609a52f. A later change to `rtl/` names its reason, a run report,
 a design review finding or a failing test, in its commit message and in `runs/`. The one change
@@ -460,10 +462,12 @@ as they are.
   E1 or E2 reaches P. All release at R2, and the ports take transfers from R3, the third rising
   edge after `rst_n` rises, as before. The port units' wrapper `ekf_port_reset_sync` is gone. The
   tiles keep a reset that asserts as soon as `rst_n` falls (`ekf_tile_reset_sync`), since no port
-  transfer needs them and the 2.0 tile's assertions hold off only while its reset input is low. The trees' interface specification (section
-  Reset) gives the outcome of each kind of transfer taken at E1 or E2, and the specification, the
-  integration notes, the reset constraint's comment and the design review's rows DR-09 and DR-20
-  agree with it.
+  transfer needs them and the 2.0 tile's assertions hold off only while its reset input is low.
+  The other units' assertions hold off until their reset is known to be high, since in a
+  four-state simulation it is unknown until `rst_n` has reached the synchronizer. The trees'
+  interface specification (section Reset) gives the outcome of each kind of transfer taken at E1
+  or E2, and the specification, the integration notes, the reset constraint's comment and the
+  design review's rows DR-09 and DR-20 agree with it.
 - The front end counts the beat at the present edge from `meas_valid` and `meas_ready` together,
   so `meas_ready` stays high through a pause before the last three words. `meas_valid` keeps its
   555 ps input delay and now also reaches the ready register.
@@ -486,13 +490,23 @@ What the layouts needed:
   earlier runs with 13 (n48-route-03). The route stages of both now stop only on an edge short of
   tracks, and the detailed routes ended with 0 violations.
 
+Both are signed off, and both are released at 84f5433: `signoff run --release` ends SIGNOFF PASS
+on the final layouts (r22-flow-02, n48-flow-04) in signoff-2.2-05 and signoff-n48-08, with the 2.0
+tile's signoff-tile-2.0-10 for the levels check (release-2.2). A build from an empty folder gave
+the same layouts and hand-off views byte for byte. The first sign-off run of 2.2 (signoff-2.2-01,
+on the layout before the tiles' own reset) failed its gate simulations from all-ones and seeded
+power-up states and its well check, for the causes that ports-01 and r22-route-01 give and that
+the final layouts mend. The project's four-state reset check then failed on the first mended
+trees, on assertions that did not hold off while the units' reset was unknown; 84f5433 mends the
+assertions and leaves the layouts as they were.
 
-Both are signed off: `signoff run` ends SIGNOFF PASS on the final layouts (r22-flow-02,
-n48-flow-04), with the 2.0 tile's signoff-tile-2.0-05 for the levels check. The first sign-off
-run of 2.2 (signoff-2.2-01, on the layout before the tiles' own reset) failed its gate
-simulations from all-ones and seeded power-up states and its well check, for the causes that
-ports-01 and r22-route-01 give and that the final layouts mend. No `--release` run was made on a
-landed commit, so no commit is named as 2.2 or 3.1 yet.
+The project's checks pass on 2.2. On 3.1 every check passes but one: the clock's spread across
+both levels at SS is 70.2 ps, within the requirements' 100 ps, but 107.9 ps with the 5% derates
+on its latest and earliest arrivals, which the project also holds to 100 ps for the releases that
+balance the tile clock pins (2.0, 2.1, 3.0). The latest registers are the factor's register file,
+whose gated branches come 25 ps later once routed than the tree builder placed them. Four eco
+and tree changes did not bring the end in (n48-clock-02, in release-2.2), and 3.1 keeps its
+layout with this item open.
 
 ![The routed top of 2.2](doc/images/2.2/ekf_engine.png)
 ![The routed top of 3.1](doc/images/3.1/ekf_engine.png)
@@ -501,18 +515,23 @@ landed commit, so no commit is named as 2.2 or 3.1 yet.
 |---|---|---|---|---|
 | Top sign-off of 2.2 | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +46.3 ps SS, hold +8.4 ps FF, IR drop 0.34%, 0 DRC, 134.2 mW, batch 9,764 cycles, status word 5,703, levels with signoff-tile-2.0-05 | signoff-2.2-02, dea8f6a | closed |
 | Top sign-off of 3.1 | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +33.8 ps SS, hold +9.6 ps FF, IR drop 1.67%, 0 DRC, 133.6 mW, batch 3,817 cycles, status word 2,572, levels with signoff-tile-2.0-05 | signoff-n48-05, dea8f6a | closed |
-| Tile of 2.0 for 2.2 and 3.1 | its sign-off passes | SIGNOFF PASS, 29 checks, record 14 of 14 | signoff-tile-2.0-05, 82ff612 | closed |
+| Release runs | `signoff run --release` passes | SIGNOFF PASS on all three, 31 checks at each top with record 17 of 17 and the recorded figures (2.2: +46.3 ps SS, +8.4 ps FF, IR 0.34%; 3.1: +33.8 ps, +9.6 ps, IR 1.67%) | signoff-2.2-05, signoff-n48-08, signoff-tile-2.0-10, 84f5433 | closed |
+| Tile of 2.0 for 2.2 and 3.1 | its sign-off passes | SIGNOFF PASS, 29 checks, record 14 of 14 | signoff-tile-2.0-05, 82ff612; signoff-tile-2.0-10 (`--release`), 84f5433 | closed |
 | Tests of both faults | fail before the mend, pass after | the reset and front end benches fail on 2.1's and 3.0's trees and pass on 2.2's and 3.1's; the wrapper bench checks both synchronizers and failed on a tile synchronizer without its clear | ports-01 | closed |
 | Engine testbench on the mended trees | the locked bench unchanged | 11 runs pass on RTL, 22 of 22 gate simulations, on both trees | signoff-2.2-02, signoff-n48-05 | closed |
-| Top abstract of 2.2 against 2.1's | pins and outline equal | 0 pin or outline differences in 315 pins, obstructions equal (on r22-flow-01; not run again on the final layout) | `make compare-lef-2.2` | closed |
-| Project checks of 2.2 and 3.1 | all pass | not run (`make signoff-checks-2.2`, `-3.1`) | -- | open |
-| Release runs | `signoff run --release` passes | not run | -- | open |
+| Top abstracts against 2.1's and 3.0's | pins and outline equal | 2.2 against 2.1 and 3.1 against 3.0: 0 pin or outline differences in 315 pins, obstructions equal | `make compare-lef-2.2`, `scripts/compare_lef.py`, 84f5433 (release-2.2) | closed |
+| Four-state reset check on the mended trees | no control output unknown after reset, the simulator passes | 2.2 and 3.1 pass, 3,543 cycles each; failed on 9d9f452's trees on 64 assertions at the first two edges | checks-2.2-01, 84f5433 (release-2.2) | closed |
+| Project checks of 2.2 | all pass | all ten: flat setup +45.8 ps SS, hold +8.4 ps FF; spread 53.9 ps, 89.5 ps derated, at SS; tile pins 9.2 ps apart; SLVT 3.4%; 16 chains shifted | checks-2.2-02, checks-2.2-03, 84f5433 | closed |
+| Project checks of 3.1 | all pass | nine of ten; flat setup +32.9 ps SS, hold +8.6 ps FF, tile pins 8.1 ps apart; spread at SS 70.2 ps, and 107.9 ps derated against 100 ps | checks-3.1-01, checks-3.1-02, 84f5433 | open |
+| CI on the release commit | `.ci/run` passes in a clean clone | 24 steps pass in 899 s, empty HOME | ci-2.2-01, 84f5433 | closed |
+| 1.0 to 2.1 after the tool include changed | the recorded layout sums | 74 files as recorded | `make check-layout-sums`, 9d9f452 (release-2.2) | closed |
 
 Still open for 2.2 and 3.1:
 
-- The project's checks (`make signoff-checks-2.2`, `-3.1`: scan, bank bound, four-state reset,
-  flat timing and clock spread, floorplan, hand-off SDC, timing models, spares) and
-  `signoff run --release` were not run on the final layouts, and CI was not run on these commits.
+- 3.1's clock spread across both levels at SS is 107.9 ps with the derates on its two extremes,
+  over the project's 100 ps (70.2 ps without them; n48-clock-02).
+- Three assertions that the derivative's patch adds (3.1's SRAM address bounds) still hold off
+  only on a low reset, not an unknown one; they pass without judging while the reset is unknown.
 - The global route of 2.2 ends with 8 gcell edges one track over their held-back shares, all with
   free tracks, against the project's rule of none before a detailed route. The route stages
   accept such edges and stop only on an edge short of tracks (`ROUTER_TRACKS_CHECK`).
@@ -528,9 +547,6 @@ Still open for 2.2 and 3.1:
   2.2's, and `constraints/ekf_engine_2.2.sdc` the grade's constraints but for the reset comment,
   so that 2.0's stay byte for byte as they were (the repository's duplicate listing against
   7e59b0d names six such pairs).
-- 1.0 to 2.1 were not rebuilt after these changes: the route gate and the tool include changed
-  only for 2.2 and 3.1, but the tool include is stamped by every level's route stage, so those
-  stages would run again in a clean build.
 
 ## Using the repository
 
@@ -546,9 +562,9 @@ The test command is
 which `.ci/run` calls after installing what is missing. It runs the sign-off command's lock,
 design, bench, mutants and coverage checks on both levels, the lock, design and bench checks of
 both levels of release 2.0 on the grade's tree, of release 2.2 on its tree and of release 3.1 on
-the derivative's tree, with each tree's unit benches of the reset and the front end, the tests of
-3.1's reference model at both state limits and the check of both trees' tile sources, the tile's flow through
-placement with its gates, the 2.2 and 3.1 tops' flows through global placement on the committed
+the derivative's tree, with each tree's unit benches of the reset and the front end, the tests
+of 3.1's reference model at both state limits and the check of both trees' tile sources, the
+tile's flow through placement with its gates, the 2.2 and 3.1 tops' flows through global placement on the committed
 2.0 tile views with their gates, the equivalence proof of the placed tile, the floorplan check and
 the early sign-off runs. The ECOs of releases 1.1 and 2.1 are not checked in CI, since no later
 layout builds on them (section Releases).
@@ -597,7 +613,7 @@ layout builds on them (section Releases).
 | `make compare-lef-2.2`, `make compare-liberty-2.2` | the 2.2 top's abstract against 2.1's, failing on a changed pin or outline, and its models arc by arc |
 | `make signoff-checks-2.2`, `make image-2.2` | the project's checks on release 2.2 without starting a layout stage, and the picture of its routed top |
 | `make n48-tree`, `make check-n48-tile`, `make unit-test-3.1` | release 3.1's patched tree in `build/ekf_engine_n48/tree`, every tile source in it held to the grade tree's copy, and its unit benches of the reset and the front end |
-| `make model-test-3.1` | the model's checks in the derivative's tree, at the state limits of 88 and 48 |
+| `make model-test-3.1` | the tests of the reference model in the derivative's tree, at the state limits of 88 and 48 |
 | `make place-top-3.1`, `make global-route-top-3.1`, `make gds-top-3.1` | release 3.1's top on the 2.0 tile's views, by stages, in `build/ekf_engine_n48` |
 | `make signoff-3.1` | the 2.0 tile's sign-off, release 3.1's top to GDS with its hand-off views, and the sign-off command on it |
 | `make handoff-3.1`, `make handoff-views-3.1` | release 3.1's hand-off views of the engine, and their copy into `views/3.1/` |
