@@ -564,10 +564,10 @@ design, bench, mutants and coverage checks on both levels, the lock, design and 
 both levels of release 2.0 on the grade's tree, of release 2.2 on its tree and of release 3.1 on
 the derivative's tree, with each tree's unit benches of the reset and the front end, the tests
 of 3.1's reference model at both state limits and the check of both trees' tile sources, the
-tile's flow through placement with its gates, the 2.2 and 3.1 tops' flows through global placement on the committed
-2.0 tile views with their gates, the equivalence proof of the placed tile, the floorplan check and
-the early sign-off runs. The ECOs of releases 1.1 and 2.1 are not checked in CI, since no later
-layout builds on them (section Releases).
+tile's flow through placement with its gates, the 2.2 and 3.1 tops' flows through global
+placement on the committed 2.0 tile views with their gates, the equivalence proof of the placed
+tile, the floorplan check and the early sign-off runs. The ECOs of releases 1.1 and 2.1 are not
+checked in CI, since no later layout builds on them (section Releases).
 
 | Target | What it does |
 |---|---|
@@ -638,7 +638,8 @@ in both modes, and the floorplan and scan targets. The flat timing check judges 
 the clock over every register and SRAM clock pin of both levels without derates, as the
 specification states it, and prints the spread with 5% derates on the two extremes beside it.
 An open item of the sign-off command would stand in `signoff/pending`, a row with its figure
-and cause. There is none.
+and cause. There is none. The file also holds, under keys of the project's own, the misses of
+the project's checks and rules: 3.1's derated clock spread and 2.2's global route overflow.
 
 ## Documents
 
