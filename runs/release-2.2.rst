@@ -201,6 +201,12 @@ all ten pass::
     signoff checks 3.1: FAIL: flat-timing
     signoff checks 2.2: PASS
 
+At 774ec93 ``signoff/pending`` took two rows under keys of the project's own, for the misses of
+its checks and rules (3.1's derated clock spread and 2.2's global route overflow). signoff-n48-09
+(``--release``, -j 14) then ran on the same layout to see that the command's verdict stands with
+them, and ended ``SIGNOFF PASS ekf_engine_n48: 31 passed; not applicable: frozen, antenna,
+faults`` with the figures of signoff-n48-08.
+
 Continuous integration
 ----------------------
 

@@ -179,3 +179,4 @@ signoff-2.2-05,2026-12-22,84f5433,ekf_engine,sign-off of 2.2 (--release; 31 pass
 checks-3.1-02,2026-12-22,84f5433,ekf_engine,project checks of release 3.1 (flat timing fails the derated spread at SS: 107.9 ps; all else passed),32.9,0.0,8.6,,,,
 checks-2.2-03,2026-12-22,84f5433,ekf_engine,project checks of release 2.2 (all ten pass),45.8,0.0,8.4,,,,
 ci-2.2-01,2026-12-22,84f5433,both,continuous integration in a clean clone with an empty HOME (24 steps; passed in 899 s),,,,,,,
+signoff-n48-09,2026-12-22,774ec93,ekf_engine,sign-off of 3.1 with the project's own rows in signoff/pending (--release; 31 passed; the verdict is unchanged),33.8,0.0,9.6,,0,71102,10360.6
