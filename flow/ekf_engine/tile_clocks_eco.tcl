@@ -29,6 +29,7 @@ if {![info exists tile_clock_offset]} {
     set tile_clock_offset 0
 }
 set target [expr {([lindex $sorted 3] + [lindex $sorted 4]) / 2.0 + $tile_clock_offset}]
+set unwired {}
 puts [format "tile clocks: %s pins from %.1f to %.1f ps, target %.1f ps" $corner \
     [lindex $sorted 0] [lindex $sorted end] $target]
 foreach tile [concat $north_tiles $south_tiles] {
@@ -88,6 +89,7 @@ foreach tile [concat $north_tiles $south_tiles] {
             set action "${tile}_clock_delay_0 added as $best"
         } else {
             set action "no delay buffer, none brings it nearer"
+            lappend unwired [$clock_pin getNet]
         }
     }
     puts [format "tile clocks: %s pin %.1f ps, now %.1f ps (%+.1f from the target), %s" \
@@ -103,6 +105,14 @@ foreach inst $locked {
 check_placement -verbose
 lassign [changed_cells $places] added resized moved removed
 set rerouted [unroute_changed_nets $pins [concat $added $resized $moved]]
+
+# A trial buffer taken out again leaves its tile's clock net with the same pins but without its
+# wires, so route those nets again too.
+foreach net $unwired {
+    if {[$net getWire] eq "NULL"} {
+        incr rerouted
+    }
+}
 global_route -end_incremental
 global_connect
 puts [format "tile clocks: %d cells resized, %d moved, %d nets to route again" \
