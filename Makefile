@@ -120,10 +120,10 @@ include grade/grade.mk
 # release 2.1, the metal-only ECO of the grade's routed top
 include eco/eco2.mk
 
-# release 2.2, the port transfer mend on the grade's top
+# release 2.3, the port transfer and tile reset mends on the grade's top
 include eco/ports.mk
 
-# release 3.1, the 48-state derivative on 128-word banks with the port transfer mend
+# release 3.2, the 48-state derivative on 128-word banks with the port transfer and tile reset mends
 include derivative/n48.mk
 
 # hand-off views of both levels

@@ -13,15 +13,15 @@ CI_FUNCTION_THREADS ?= 6
 CI_FLOW_THREADS ?= 4
 
 # Three lanes run side by side: the sign-off function checks of each level, those of releases 2.0
-# and 3.1 after the tile's, with 3.1's unit benches and top through global placement once the grade's
-# tree that its tile files are held to is built, those of 2.2 after the engine's, with its unit
+# and 3.2 after the tile's, with 3.2's unit benches and top through global placement once the grade's
+# tree that its tile files are held to is built, those of 2.3 after the engine's, with its unit
 # benches and top through global placement, and the tile flow with its checks. Within a lane,
 # STEP:NEED runs STEP only once NEED has passed. The ECOs of 1.1 and 2.1 are no longer checked here,
 # since no later layout builds on them.
-CI_LANE_TILE := function-tile function-tile-2.0 function-engine-2.0 function-engine-3.1 unit-3.1 model-3.1 \
-	place-top-3.1 gate-3.1:place-top-3.1 early-engine-3.1:place-top-3.1
-CI_LANE_ENGINE := function-engine function-engine-2.2 unit-2.2 place-top-2.2 gate-2.2:place-top-2.2 \
-	early-engine-2.2:place-top-2.2
+CI_LANE_TILE := function-tile function-tile-2.0 function-engine-2.0 function-engine-3.2 unit-3.2 model-3.2 \
+	place-top-3.2 gate-3.2:place-top-3.2 early-engine-3.2:place-top-3.2
+CI_LANE_ENGINE := function-engine function-engine-2.3 unit-2.3 place-top-2.3 gate-2.3:place-top-2.3 \
+	early-engine-2.3:place-top-2.3
 CI_LANE_FLOW := synth-tile floorplan-tile:synth-tile place-tile:floorplan-tile gate:place-tile \
 	equivalence:place-tile floorplan-check:place-tile early-tile:place-tile synth-top:place-tile \
 	early-engine:synth-top
@@ -85,58 +85,58 @@ ci-function-tile-2.0: grade-tree
 ci-function-engine-2.0: grade-tree
 	signoff run signoff/ekf_engine_1ghz.toml --only lock,design,bench -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine_1ghz
 
-# release 2.2: the design description and the bench on its tree, and the tree's unit benches
-ci-function-engine-2.2: r22-tree check-r22-tile
-	signoff run signoff/ekf_engine_2.2.toml --only lock,design,bench -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine_2.2
+# release 2.3: the design description and the bench on its tree, and the tree's unit benches
+ci-function-engine-2.3: r22-tree check-r22-tile
+	signoff run signoff/ekf_engine_2.3.toml --only lock,design,bench -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine_2.3
 
-ci-unit-2.2: unit-test-2.2
+ci-unit-2.3: unit-test-2.3
 
-# Release 2.2's top through global placement, in a folder of its own, on the committed 2.0 tile
-# views, as 3.1's below.
-CI_R22 = R22_DIR=$(CI_DIR)/ekf_engine_2.2_flow R22_TILE_VIEW_SOURCE=views/2.0/ekf_tile
+# Release 2.3's top through global placement, in a folder of its own, on the committed 2.0 tile
+# views, as 3.2's below.
+CI_R22 = R22_DIR=$(CI_DIR)/ekf_engine_2.3_flow R22_TILE_VIEW_SOURCE=views/2.0/ekf_tile
 
-ci-place-top-2.2:
-	$(MAKE) --no-print-directory $(CI_R22) place-top-2.2
+ci-place-top-2.3:
+	$(MAKE) --no-print-directory $(CI_R22) place-top-2.3
 
-# constraints, macros and supplies of 2.2's stitched global placement
-ci-gate-2.2:
-	@ENGINE_BUILD=$(CI_DIR)/ekf_engine_2.2_flow GRADE_SETTINGS=$(R22_SETTINGS) STAGES=gate \
-		$(ROUTER_RUN) -log $(CI_DIR)/gate_2.2.log flow/ekf_engine/run.tcl > /dev/null; \
+# constraints, macros and supplies of 2.3's stitched global placement
+ci-gate-2.3:
+	@ENGINE_BUILD=$(CI_DIR)/ekf_engine_2.3_flow GRADE_SETTINGS=$(R22_SETTINGS) STAGES=gate \
+		$(ROUTER_RUN) -log $(CI_DIR)/gate_2.3.log flow/ekf_engine/run.tcl > /dev/null; \
 	status=$$?; \
-	grep -E '^(gate:|\[WARNING STA|Warning:|Error)' $(CI_DIR)/gate_2.2.log; \
+	grep -E '^(gate:|\[WARNING STA|Warning:|Error)' $(CI_DIR)/gate_2.3.log; \
 	exit $$status
 
-ci-early-engine-2.2: $(R22_DIR)/design.json
-	signoff run signoff/ekf_engine_2.2.toml --early $(CI_DIR)/ekf_engine_2.2_flow/9_detail_place.def -j $(THREADS) \
-		--out $(CI_DIR)/ekf_engine_2.2_early
+ci-early-engine-2.3: $(R22_DIR)/design.json
+	signoff run signoff/ekf_engine_2.3.toml --early $(CI_DIR)/ekf_engine_2.3_flow/9_detail_place.def -j $(THREADS) \
+		--out $(CI_DIR)/ekf_engine_2.3_early
 
-# release 3.1: the design description and the bench on the derivative's tree, which must hold the
+# release 3.2: the design description and the bench on the derivative's tree, which must hold the
 # grade tree's tile files, and the tree's unit benches
-ci-function-engine-3.1: n48-tree check-n48-tile
+ci-function-engine-3.2: n48-tree check-n48-tile
 	signoff run signoff/ekf_engine_n48.toml --only lock,design,bench -j $(CI_FUNCTION_THREADS) --out $(CI_DIR)/ekf_engine_n48
 
-ci-unit-3.1: unit-test-3.1
+ci-unit-3.2: unit-test-3.2
 
 # the model's checks in the derivative's tree, at both state limits
-ci-model-3.1: model-test-3.1
+ci-model-3.2: model-test-3.2
 
-# Release 3.1's top through global placement, in a folder of its own. CI routes no tile, so the
+# Release 3.2's top through global placement, in a folder of its own. CI routes no tile, so the
 # top takes the committed hand-off views of the 2.0 tile, which its layout would read from the
 # routed tile.
 CI_N48 = N48_DIR=$(CI_DIR)/ekf_engine_n48_flow N48_TILE_VIEW_SOURCE=views/2.0/ekf_tile
 
-ci-place-top-3.1:
-	$(MAKE) --no-print-directory $(CI_N48) place-top-3.1
+ci-place-top-3.2:
+	$(MAKE) --no-print-directory $(CI_N48) place-top-3.2
 
-# constraints, macros and supplies of 3.1's stitched global placement
-ci-gate-3.1:
+# constraints, macros and supplies of 3.2's stitched global placement
+ci-gate-3.2:
 	@ENGINE_BUILD=$(CI_DIR)/ekf_engine_n48_flow GRADE_SETTINGS=flow/ekf_engine/settings_n48.tcl STAGES=gate \
-		$(ROUTER_RUN) -log $(CI_DIR)/gate_3.1.log flow/ekf_engine/run.tcl > /dev/null; \
+		$(ROUTER_RUN) -log $(CI_DIR)/gate_3.2.log flow/ekf_engine/run.tcl > /dev/null; \
 	status=$$?; \
-	grep -E '^(gate:|\[WARNING STA|Warning:|Error)' $(CI_DIR)/gate_3.1.log; \
+	grep -E '^(gate:|\[WARNING STA|Warning:|Error)' $(CI_DIR)/gate_3.2.log; \
 	exit $$status
 
-ci-early-engine-3.1: $(N48_DIR)/design.json
+ci-early-engine-3.2: $(N48_DIR)/design.json
 	signoff run signoff/ekf_engine_n48.toml --early $(CI_DIR)/ekf_engine_n48_flow/9_detail_place.def -j $(THREADS) \
 		--out $(CI_DIR)/ekf_engine_n48_early
 

@@ -78,7 +78,7 @@ HANDOFF_TEXT_VIEWS = $(ekf_engine_TEXT_VIEWS) $(ekf_tile_TEXT_VIEWS)
 handoff-views: COPIED_VIEWS = $(HANDOFF_TEXT_VIEWS)
 handoff-views: $(HANDOFF_TEXT_VIEWS:%=$(HANDOFF_DIR)/%)
 
-handoff-views handoff-views-1.1 handoff-views-tile-2.0 handoff-views-engine-2.0 handoff-views-2.1 handoff-views-2.2 handoff-views-3.1:
+handoff-views handoff-views-1.1 handoff-views-tile-2.0 handoff-views-engine-2.0 handoff-views-2.1 handoff-views-2.3 handoff-views-3.2:
 	@for view in $(COPIED_VIEWS); do \
 		mkdir -p views/$$(dirname $$view) && cp $(HANDOFF_DIR)/$$view views/$$view || exit 1; \
 	done
@@ -133,7 +133,7 @@ endef
 
 $(eval $(call timing_model_check,check-timing-model,$(ekf_engine_HANDOFF),$(TIMING_MODEL_DIR),$(TIMING_MODEL_SS),$(TIMING_MODEL_FF)))
 
-check-timing-model check-timing-model-1.1 check-timing-model-2.0 check-timing-model-2.1 check-timing-model-2.2 check-timing-model-3.1:
+check-timing-model check-timing-model-1.1 check-timing-model-2.0 check-timing-model-2.1 check-timing-model-2.3 check-timing-model-3.2:
 	@mkdir -p $(TIMING_CHECK_DIR)
 	@$(TIMING_CHECK_SESSION:%=% )CHECK_HANDOFF=$(TIMING_CHECK_HANDOFF) CHECK_DIR=$(TIMING_CHECK_DIR) CHECK_MODEL_SS=$(TIMING_CHECK_SS) \
 		CHECK_MODEL_FF=$(TIMING_CHECK_FF) $(ROUTER_RUN) scripts/check_timing_model.tcl 2>&1 \
@@ -323,14 +323,14 @@ compare-liberty-2.1: $(2.1/ekf_engine_HANDOFF)/ekf_engine_ss.lib $(2.1/ekf_engin
 			$(2.1/ekf_engine_HANDOFF)/ekf_engine_$$corner.lib --out $(ECO2_COMPARE)/liberty_$$corner.txt || exit 1; \
 	done
 
-# Release 2.2, the grade's top built again with the port transfer mend. Its top's views are
-# written from its own folder's finished database by the same rules, into 2.2/ under the hand-off
+# Release 2.3, the grade's top built again with the port transfer mend. Its top's views are
+# written from its own folder's finished database by the same rules, into 2.3/ under the hand-off
 # folder; the tile's stay 2.0's.
-R22_TOP_TILE_CHECK = $(HANDOFF_DIR)/2.2/ekf_engine/work/tile_views.same
+R22_TOP_TILE_CHECK = $(HANDOFF_DIR)/2.3/ekf_engine/work/tile_views.same
 R22_HANDOFF_SESSION = GRADE_SETTINGS=$(R22_SETTINGS) ENGINE_BUILD=$(R22_DIR) SRAM_MASTER=$(R22_SRAM)
 
-.PHONY: handoff-2.2 handoff-engine-2.2 handoff-views-2.2 handoff-sdc-check-2.2 check-timing-model-2.2 compare-lef-2.2 \
-	compare-liberty-2.2
+.PHONY: handoff-2.3 handoff-engine-2.3 handoff-views-2.3 handoff-sdc-check-2.3 check-timing-model-2.3 compare-lef-2.3 \
+	compare-liberty-2.3
 
 # Check that the release's folder holds the grade tile's own views, which its sessions read.
 $(R22_TOP_TILE_CHECK): $(GRADE_TILE_VIEW_NAMES:%=$(R22_DIR)/%)
@@ -342,49 +342,49 @@ $(R22_TOP_TILE_CHECK): $(GRADE_TILE_VIEW_NAMES:%=$(R22_DIR)/%)
 	@echo "handoff: $(R22_DIR) holds the tile views of 2.0"
 	@touch $@
 
-$(eval $(call handoff_level,ekf_engine,$(R22_DIR)/final.def $(R22_TOP_TILE_CHECK),$(R22_DIR),$(R22_SDC),ss ff,2.2/,\
+$(eval $(call handoff_level,ekf_engine,$(R22_DIR)/final.def $(R22_TOP_TILE_CHECK),$(R22_DIR),$(R22_SDC),ss ff,2.3/,\
 	$(R22_HANDOFF_SESSION)))
-$(eval $(call handoff_check,ekf_engine,$(R22_SDC),2.2/,CHECK_TILE_MODELS=$(R22_DIR) CHECK_VT_FLAVOURS=$(GRADE_VT_FLAVOURS) \
+$(eval $(call handoff_check,ekf_engine,$(R22_SDC),2.3/,CHECK_TILE_MODELS=$(R22_DIR) CHECK_VT_FLAVOURS=$(GRADE_VT_FLAVOURS) \
 	SRAM_MASTER=$(R22_SRAM)))
 
-handoff-2.2 handoff-engine-2.2: $(2.2/ekf_engine_HANDOFF_FILES)
+handoff-2.3 handoff-engine-2.3: $(2.3/ekf_engine_HANDOFF_FILES)
 
-handoff-views-2.2: COPIED_VIEWS = $(2.2/ekf_engine_TEXT_VIEWS)
-handoff-views-2.2: $(2.2/ekf_engine_TEXT_VIEWS:%=$(HANDOFF_DIR)/%)
+handoff-views-2.3: COPIED_VIEWS = $(2.3/ekf_engine_TEXT_VIEWS)
+handoff-views-2.3: $(2.3/ekf_engine_TEXT_VIEWS:%=$(HANDOFF_DIR)/%)
 
-handoff-sdc-check-2.2: $(foreach mode,$(HANDOFF_MODES),\
-	$(HANDOFF_SDC_CORNERS:%=$(2.2/ekf_engine_HANDOFF)/work/check_$(mode)_%.passed))
+handoff-sdc-check-2.3: $(foreach mode,$(HANDOFF_MODES),\
+	$(HANDOFF_SDC_CORNERS:%=$(2.3/ekf_engine_HANDOFF)/work/check_$(mode)_%.passed))
 
-# the 2.2 models against its routed netlist
-R22_TIMING_MODEL_DIR ?= $(HANDOFF_DIR)/2.2/check_timing_model
+# the 2.3 models against its routed netlist
+R22_TIMING_MODEL_DIR ?= $(HANDOFF_DIR)/2.3/check_timing_model
 
-$(eval $(call timing_model_check,check-timing-model-2.2,$(2.2/ekf_engine_HANDOFF),$(R22_TIMING_MODEL_DIR),\
-	$(2.2/ekf_engine_HANDOFF)/ekf_engine_ss.lib,$(2.2/ekf_engine_HANDOFF)/ekf_engine_ff.lib,\
+$(eval $(call timing_model_check,check-timing-model-2.3,$(2.3/ekf_engine_HANDOFF),$(R22_TIMING_MODEL_DIR),\
+	$(2.3/ekf_engine_HANDOFF)/ekf_engine_ss.lib,$(2.3/ekf_engine_HANDOFF)/ekf_engine_ff.lib,\
 	$(R22_HANDOFF_SESSION) CHECK_VT_FLAVOURS=$(GRADE_VT_FLAVOURS)))
 
-# Compare the 2.2 abstract with 2.1's, failing on a changed pin or outline, and list the models'
+# Compare the 2.3 abstract with 2.1's, failing on a changed pin or outline, and list the models'
 # differences from 2.1's.
-R22_COMPARE = $(HANDOFF_DIR)/2.2/compare
+R22_COMPARE = $(HANDOFF_DIR)/2.3/compare
 
-compare-lef-2.2: views/2.1/ekf_engine/ekf_engine.lef $(2.2/ekf_engine_HANDOFF)/ekf_engine.lef
+compare-lef-2.3: views/2.2/ekf_engine/ekf_engine.lef $(2.3/ekf_engine_HANDOFF)/ekf_engine.lef
 	@mkdir -p $(R22_COMPARE)
 	@python3 scripts/compare_lef.py --pins-and-outline $^ | tee $(R22_COMPARE)/lef.txt; exit $${PIPESTATUS[0]}
 
-compare-liberty-2.2: $(2.2/ekf_engine_HANDOFF)/ekf_engine_ss.lib $(2.2/ekf_engine_HANDOFF)/ekf_engine_ff.lib
+compare-liberty-2.3: $(2.3/ekf_engine_HANDOFF)/ekf_engine_ss.lib $(2.3/ekf_engine_HANDOFF)/ekf_engine_ff.lib
 	@mkdir -p $(R22_COMPARE)
 	@for corner in ss ff; do \
-		python3 scripts/compare_liberty.py views/2.1/ekf_engine/ekf_engine_$$corner.lib \
-			$(2.2/ekf_engine_HANDOFF)/ekf_engine_$$corner.lib --out $(R22_COMPARE)/liberty_$$corner.txt || exit 1; \
+		python3 scripts/compare_liberty.py views/2.2/ekf_engine/ekf_engine_$$corner.lib \
+			$(2.3/ekf_engine_HANDOFF)/ekf_engine_$$corner.lib --out $(R22_COMPARE)/liberty_$$corner.txt || exit 1; \
 	done
 
-# Release 3.1, the 48-state derivative with the port transfer mend. Its top's views are written from its own folder's finished
-# database by the same rules, into 3.1/ under the hand-off folder; the tile's stay 2.0's. The
+# Release 3.2, the 48-state derivative with the port transfer mend. Its top's views are written from its own folder's finished
+# database by the same rules, into 3.2/ under the hand-off folder; the tile's stay 2.0's. The
 # timer's sessions read the derivative's SRAM.
-N48_TOP_TILE_CHECK = $(HANDOFF_DIR)/3.1/ekf_engine/work/tile_views.same
+N48_TOP_TILE_CHECK = $(HANDOFF_DIR)/3.2/ekf_engine/work/tile_views.same
 N48_HANDOFF_SESSION = GRADE_SETTINGS=$(N48_SETTINGS) ENGINE_BUILD=$(N48_DIR) SRAM_MASTER=$(N48_SRAM)
 
-.PHONY: handoff-3.1 handoff-engine-3.1 handoff-views-3.1 handoff-sdc-check-3.1 check-timing-model-3.1 compare-lef-3.1 \
-	compare-liberty-3.1
+.PHONY: handoff-3.2 handoff-engine-3.2 handoff-views-3.2 handoff-sdc-check-3.2 check-timing-model-3.2 compare-lef-3.2 \
+	compare-liberty-3.2
 
 # Check that the derivative's folder holds the grade tile's own views, which its sessions read.
 $(N48_TOP_TILE_CHECK): $(GRADE_TILE_VIEW_NAMES:%=$(N48_DIR)/%)
@@ -396,40 +396,40 @@ $(N48_TOP_TILE_CHECK): $(GRADE_TILE_VIEW_NAMES:%=$(N48_DIR)/%)
 	@echo "handoff: $(N48_DIR) holds the tile views of 2.0"
 	@touch $@
 
-$(eval $(call handoff_level,ekf_engine,$(N48_DIR)/final.def $(N48_TOP_TILE_CHECK),$(N48_DIR),$(N48_SDC),ss ff,3.1/,\
+$(eval $(call handoff_level,ekf_engine,$(N48_DIR)/final.def $(N48_TOP_TILE_CHECK),$(N48_DIR),$(N48_SDC),ss ff,3.2/,\
 	$(N48_HANDOFF_SESSION)))
-$(eval $(call handoff_check,ekf_engine,$(N48_SDC),3.1/,CHECK_TILE_MODELS=$(N48_DIR) CHECK_VT_FLAVOURS=$(GRADE_VT_FLAVOURS) \
+$(eval $(call handoff_check,ekf_engine,$(N48_SDC),3.2/,CHECK_TILE_MODELS=$(N48_DIR) CHECK_VT_FLAVOURS=$(GRADE_VT_FLAVOURS) \
 	SRAM_MASTER=$(N48_SRAM)))
 
-handoff-3.1 handoff-engine-3.1: $(3.1/ekf_engine_HANDOFF_FILES)
+handoff-3.2 handoff-engine-3.2: $(3.2/ekf_engine_HANDOFF_FILES)
 
-handoff-views-3.1: COPIED_VIEWS = $(3.1/ekf_engine_TEXT_VIEWS)
-handoff-views-3.1: $(3.1/ekf_engine_TEXT_VIEWS:%=$(HANDOFF_DIR)/%)
+handoff-views-3.2: COPIED_VIEWS = $(3.2/ekf_engine_TEXT_VIEWS)
+handoff-views-3.2: $(3.2/ekf_engine_TEXT_VIEWS:%=$(HANDOFF_DIR)/%)
 
-handoff-sdc-check-3.1: $(foreach mode,$(HANDOFF_MODES),\
-	$(HANDOFF_SDC_CORNERS:%=$(3.1/ekf_engine_HANDOFF)/work/check_$(mode)_%.passed))
+handoff-sdc-check-3.2: $(foreach mode,$(HANDOFF_MODES),\
+	$(HANDOFF_SDC_CORNERS:%=$(3.2/ekf_engine_HANDOFF)/work/check_$(mode)_%.passed))
 
-# the 3.1 models against the derivative's routed netlist
-N48_TIMING_MODEL_DIR ?= $(HANDOFF_DIR)/3.1/check_timing_model
+# the 3.2 models against the derivative's routed netlist
+N48_TIMING_MODEL_DIR ?= $(HANDOFF_DIR)/3.2/check_timing_model
 
-$(eval $(call timing_model_check,check-timing-model-3.1,$(3.1/ekf_engine_HANDOFF),$(N48_TIMING_MODEL_DIR),\
-	$(3.1/ekf_engine_HANDOFF)/ekf_engine_ss.lib,$(3.1/ekf_engine_HANDOFF)/ekf_engine_ff.lib,\
+$(eval $(call timing_model_check,check-timing-model-3.2,$(3.2/ekf_engine_HANDOFF),$(N48_TIMING_MODEL_DIR),\
+	$(3.2/ekf_engine_HANDOFF)/ekf_engine_ss.lib,$(3.2/ekf_engine_HANDOFF)/ekf_engine_ff.lib,\
 	$(N48_HANDOFF_SESSION) CHECK_VT_FLAVOURS=$(GRADE_VT_FLAVOURS)))
 
-# Compare the 3.1 abstract with 2.0's: the same ports on the same sides in the same order, with the
+# Compare the 3.2 abstract with 2.0's: the same ports on the same sides in the same order, with the
 # outline and the moved pins listed. The models' differences from 2.0's are listed and not failed.
-N48_COMPARE = $(HANDOFF_DIR)/3.1/compare
+N48_COMPARE = $(HANDOFF_DIR)/3.2/compare
 
-compare-lef-3.1: views/2.0/ekf_engine/ekf_engine.lef $(3.1/ekf_engine_HANDOFF)/ekf_engine.lef
+compare-lef-3.2: views/2.0/ekf_engine/ekf_engine.lef $(3.2/ekf_engine_HANDOFF)/ekf_engine.lef
 	@mkdir -p $(N48_COMPARE)
 	@python3 scripts/compare_lef.py --ports-sides-and-order $^ > $(N48_COMPARE)/lef.txt; status=$$?; \
 		grep -v '^lef: moved:' $(N48_COMPARE)/lef.txt; echo "lef: $$(grep -c '^lef: moved:' $(N48_COMPARE)/lef.txt) moved shapes listed in $(N48_COMPARE)/lef.txt"; exit $$status
 
-compare-liberty-3.1: $(3.1/ekf_engine_HANDOFF)/ekf_engine_ss.lib $(3.1/ekf_engine_HANDOFF)/ekf_engine_ff.lib
+compare-liberty-3.2: $(3.2/ekf_engine_HANDOFF)/ekf_engine_ss.lib $(3.2/ekf_engine_HANDOFF)/ekf_engine_ff.lib
 	@mkdir -p $(N48_COMPARE)
 	@for corner in ss ff; do \
 		python3 scripts/compare_liberty.py views/2.0/ekf_engine/ekf_engine_$$corner.lib \
-			$(3.1/ekf_engine_HANDOFF)/ekf_engine_$$corner.lib --out $(N48_COMPARE)/liberty_$$corner.txt || exit 1; \
+			$(3.2/ekf_engine_HANDOFF)/ekf_engine_$$corner.lib --out $(N48_COMPARE)/liberty_$$corner.txt || exit 1; \
 	done
 
 # SHA-256 of every release's final DEFs, netlists and hand-off views other than the GDS, whose

@@ -29,7 +29,7 @@ signoff-top: signoff-tile gds-top handoff-engine
 	signoff run signoff/ekf_engine.toml -j $(THREADS)
 
 # A later release runs each check by its target of the same name with the release appended.
-signoff-checks signoff-checks-1.1 signoff-checks-2.0 signoff-checks-2.1 signoff-checks-2.2 signoff-checks-3.1:
+signoff-checks signoff-checks-1.1 signoff-checks-2.0 signoff-checks-2.1 signoff-checks-2.3 signoff-checks-3.2:
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "signoff$(SIGNOFF_RELEASE:%= %): $$check"; \
@@ -42,27 +42,27 @@ signoff-checks signoff-checks-1.1 signoff-checks-2.0 signoff-checks-2.1 signoff-
 check-slvt-tile check-slvt-tile-2.0:
 	tclsh scripts/slvt_share.tcl ekf_tile $(TILE_SIGNOFF)/layout/final.v
 
-check-slvt-top check-slvt-top-1.1 check-slvt-top-2.0 check-slvt-top-2.1 check-slvt-top-2.2 check-slvt-top-3.1:
+check-slvt-top check-slvt-top-1.1 check-slvt-top-2.0 check-slvt-top-2.1 check-slvt-top-2.3 check-slvt-top-3.2:
 	$(CHECK_SESSION:%=% )tclsh scripts/slvt_share.tcl ekf_engine $(TOP_SIGNOFF)/layout/final.v
 
 # a shift through every chain of each level
 check-scan-tile check-scan-tile-2.0:
 	$(CHECK_SESSION:%=% )THREADS=$(THREADS) scripts/scan_shift.sh ekf_tile $(TILE_SCAN_LOG) $(TILE_SIGNOFF)/layout/final.v
 
-check-scan-top check-scan-top-1.1 check-scan-top-2.0 check-scan-top-2.1 check-scan-top-2.2 check-scan-top-3.1:
+check-scan-top check-scan-top-1.1 check-scan-top-2.0 check-scan-top-2.1 check-scan-top-2.3 check-scan-top-3.2:
 	$(CHECK_SESSION:%=% )THREADS=$(THREADS) scripts/scan_shift.sh ekf_engine $(TOP_SCAN_LOG),$(TILE_SCAN_LOG) \
 		$(TOP_SIGNOFF)/layout/final.v $(TILE_SIGNOFF)/layout/final.v $(SRAM_MODEL)
 
 # the four-cycle bank-to-operand bound on the routed netlists
-check-bank-bound check-bank-bound-1.1 check-bank-bound-2.0 check-bank-bound-2.1 check-bank-bound-2.2 check-bank-bound-3.1:
+check-bank-bound check-bank-bound-1.1 check-bank-bound-2.0 check-bank-bound-2.1 check-bank-bound-2.3 check-bank-bound-3.2:
 	$(CHECK_SESSION:%=% )BOUND_NETLISTS="$(TOP_SIGNOFF)/layout/final.v $(TILE_SIGNOFF)/layout/final.v" $(ROUTER_RUN) scripts/bank_bound.tcl
 
 # no control output unknown after reset, in four states
-check-xprop check-xprop-1.1 check-xprop-2.0 check-xprop-2.1 check-xprop-2.2 check-xprop-3.1:
+check-xprop check-xprop-1.1 check-xprop-2.0 check-xprop-2.1 check-xprop-2.3 check-xprop-3.2:
 	$(CHECK_SESSION:%=% )SIMULATOR_RUN="$(SIMULATOR_RUN)" scripts/xprop_sim.sh$(XPROP_DESIGN:%= %)
 
 # flat timing across both levels at SS and FF in both modes, and the clock skew across them
-check-flat-timing check-flat-timing-1.1 check-flat-timing-2.0 check-flat-timing-2.1 check-flat-timing-2.2 check-flat-timing-3.1:
+check-flat-timing check-flat-timing-1.1 check-flat-timing-2.0 check-flat-timing-2.1 check-flat-timing-2.3 check-flat-timing-3.2:
 	$(CHECK_SESSION:%=% )ROUTER_RUN="$(ROUTER_RUN)" scripts/flat_timing.sh $(TOP_SIGNOFF) $(TILE_SIGNOFF)
 
 # each hand-off constraint file in the timer alone, against the project's constraints
@@ -255,108 +255,108 @@ check-spares-2.1:
 		SPARES_IN_USE="$$(python3 -c 'import json, sys; print(" ".join(s["spare"] for s in json.load(open(sys.argv[1]))["spares"]))' $(ECO2_DIR)/plan.json)" \
 		$(ROUTER_RUN) scripts/check_spares.tcl
 
-# Release 3.1
+# Release 3.2
 # The derivative builds its top again with 2.0's tile, so the tile's checks are the grade's. The
 # engine's checks read the derivative's folder, the sign-off command's run on it and its tree, with
 # its SRAM and that SRAM's model from the tree.
 N48_SIGNOFF := build/signoff/ekf_engine_n48
-N48_CHECKS := build/checks/3.1
+N48_CHECKS := build/checks/3.2
 N48_SRAM_MODEL := $(N48_TREE)/rtl/models/$(N48_SRAM).sv
 
-.PHONY: signoff-checks-3.1 check-slvt-top-3.1 check-scan-top-3.1 check-bank-bound-3.1 check-xprop-3.1 \
-	check-flat-timing-3.1 check-floorplan-3.1 check-handoff-sdc-3.1 check-timing-model-3.1 check-spares-3.1 \
-	check-tile-files-3.1
+.PHONY: signoff-checks-3.2 check-slvt-top-3.2 check-scan-top-3.2 check-bank-bound-3.2 check-xprop-3.2 \
+	check-flat-timing-3.2 check-floorplan-3.2 check-handoff-sdc-3.2 check-timing-model-3.2 check-spares-3.2 \
+	check-tile-files-3.2
 
-signoff-checks-3.1: SIGNOFF_RELEASE = 3.1
-signoff-checks-3.1: SIGNOFF_CHECKS = tile-files slvt-top scan-top bank-bound xprop flat-timing floorplan handoff-sdc \
+signoff-checks-3.2: SIGNOFF_RELEASE = 3.2
+signoff-checks-3.2: SIGNOFF_CHECKS = tile-files slvt-top scan-top bank-bound xprop flat-timing floorplan handoff-sdc \
 	timing-model spares
-signoff-checks-3.1: SIGNOFF_MAKE_OPTIONS = --assume-old=$(GRADE_TILE_DIR)/final.def --assume-old=$(N48_DIR)/final.def
+signoff-checks-3.2: SIGNOFF_MAKE_OPTIONS = --assume-old=$(GRADE_TILE_DIR)/final.def --assume-old=$(N48_DIR)/final.def
 
-check-tile-files-3.1: check-n48-tile
+check-tile-files-3.2: check-n48-tile
 
-check-scan-top-3.1 check-bank-bound-3.1 check-flat-timing-3.1: TILE_SIGNOFF = $(GRADE_TILE_SIGNOFF)
-check-slvt-top-3.1 check-scan-top-3.1 check-bank-bound-3.1 check-flat-timing-3.1: TOP_SIGNOFF = $(N48_SIGNOFF)
+check-scan-top-3.2 check-bank-bound-3.2 check-flat-timing-3.2: TILE_SIGNOFF = $(GRADE_TILE_SIGNOFF)
+check-slvt-top-3.2 check-scan-top-3.2 check-bank-bound-3.2 check-flat-timing-3.2: TOP_SIGNOFF = $(N48_SIGNOFF)
 
-check-slvt-top-3.1: CHECK_SESSION = SRAM_MASTER=$(N48_SRAM)
-check-bank-bound-3.1: CHECK_SESSION = SRAM_MASTER=$(N48_SRAM)
+check-slvt-top-3.2: CHECK_SESSION = SRAM_MASTER=$(N48_SRAM)
+check-bank-bound-3.2: CHECK_SESSION = SRAM_MASTER=$(N48_SRAM)
 
-check-scan-top-3.1: TILE_SCAN_LOG = $(GRADE_TILE_DIR)/place.log
-check-scan-top-3.1: TOP_SCAN_LOG = $(N48_DIR)/place.log
-check-scan-top-3.1: SRAM_MODEL = $(N48_SRAM_MODEL)
-check-scan-top-3.1: CHECK_SESSION = SCAN_BUILD=$(N48_CHECKS)/scan_ekf_engine
+check-scan-top-3.2: TILE_SCAN_LOG = $(GRADE_TILE_DIR)/place.log
+check-scan-top-3.2: TOP_SCAN_LOG = $(N48_DIR)/place.log
+check-scan-top-3.2: SRAM_MODEL = $(N48_SRAM_MODEL)
+check-scan-top-3.2: CHECK_SESSION = SCAN_BUILD=$(N48_CHECKS)/scan_ekf_engine
 
-check-xprop-3.1: XPROP_DESIGN = $(N48_DIR)/design.json
+check-xprop-3.2: XPROP_DESIGN = $(N48_DIR)/design.json
 # The never-written word that the run reads must lie in the derivative's store, 0 to 623.
-check-xprop-3.1: CHECK_SESSION = XPROP_BUILD=$(N48_CHECKS)/xprop XPROP_MODELS=$(N48_TREE)/rtl/models \
+check-xprop-3.2: CHECK_SESSION = XPROP_BUILD=$(N48_CHECKS)/xprop XPROP_MODELS=$(N48_TREE)/rtl/models \
 	XPROP_PLUSARGS=+unwritten=600
 
 # The tile clock pins land within 15 ps of each other at SS, and the spread across both levels
 # is judged with the derates on its extremes as well as without, as 2.0's.
-check-flat-timing-3.1: CHECK_SESSION = FLAT_BUILD=$(N48_CHECKS)/flat_timing FLAT_SDC=$(N48_SDC) FLAT_TILE_PIN_SPREAD=15 \
+check-flat-timing-3.2: CHECK_SESSION = FLAT_BUILD=$(N48_CHECKS)/flat_timing FLAT_SDC=$(N48_SDC) FLAT_TILE_PIN_SPREAD=15 \
 	SRAM_MASTER=$(N48_SRAM)
 
 # The placed database against the derivative's settings. Its outline and pins are its own: the
-# sign-off command holds the outline to the pinned limits, and compare-lef-3.1 the pins to 2.0's.
-check-floorplan-3.1:
+# sign-off command holds the outline to the pinned limits, and compare-lef-3.2 the pins to 2.0's.
+check-floorplan-3.2:
 	GRADE_SETTINGS=$(N48_SETTINGS) ENGINE_BUILD=$(N48_DIR) FLOORPLAN_DB=$(N48_DIR)/9_detail_place.odb \
 		FLOORPLAN_LEVEL=ekf_engine $(ROUTER_RUN) scripts/check_floorplan.tcl
 
-check-handoff-sdc-3.1:
+check-handoff-sdc-3.2:
 	@[ -s $(N48_DIR)/final.def ] || { echo "FAIL missing $(N48_DIR)/final.def"; exit 1; }
-	@$(MAKE) --no-print-directory --assume-old=$(N48_DIR)/final.def handoff-sdc-check-3.1
+	@$(MAKE) --no-print-directory --assume-old=$(N48_DIR)/final.def handoff-sdc-check-3.2
 
 # spare cells on the final DEF, with every unit's registers within reach of a group
-check-spares-3.1:
+check-spares-3.2:
 	GRADE_SETTINGS=$(N48_SETTINGS) ENGINE_BUILD=$(N48_DIR) SPARES_LEVEL=ekf_engine SPARES_DEF=$(N48_DIR)/final.def \
 		$(ROUTER_RUN) scripts/check_spares.tcl
 
-# Release 2.2
-# Release 2.2 builds the grade's top again with 2.0's tile, so the tile's checks are the grade's.
+# Release 2.3
+# Release 2.3 builds the grade's top again with 2.0's tile, so the tile's checks are the grade's.
 # The engine's checks read its folder, the sign-off command's run on it and its tree.
-R22_SIGNOFF := build/signoff/ekf_engine_2.2
-R22_CHECKS := build/checks/2.2
+R22_SIGNOFF := build/signoff/ekf_engine_2.3
+R22_CHECKS := build/checks/2.3
 R22_SRAM_MODEL := $(R22_TREE)/rtl/models/$(R22_SRAM).sv
 
-.PHONY: signoff-checks-2.2 check-slvt-top-2.2 check-scan-top-2.2 check-bank-bound-2.2 check-xprop-2.2 \
-	check-flat-timing-2.2 check-floorplan-2.2 check-handoff-sdc-2.2 check-timing-model-2.2 check-spares-2.2 \
-	check-tile-files-2.2
+.PHONY: signoff-checks-2.3 check-slvt-top-2.3 check-scan-top-2.3 check-bank-bound-2.3 check-xprop-2.3 \
+	check-flat-timing-2.3 check-floorplan-2.3 check-handoff-sdc-2.3 check-timing-model-2.3 check-spares-2.3 \
+	check-tile-files-2.3
 
-signoff-checks-2.2: SIGNOFF_RELEASE = 2.2
-signoff-checks-2.2: SIGNOFF_CHECKS = tile-files slvt-top scan-top bank-bound xprop flat-timing floorplan handoff-sdc \
+signoff-checks-2.3: SIGNOFF_RELEASE = 2.3
+signoff-checks-2.3: SIGNOFF_CHECKS = tile-files slvt-top scan-top bank-bound xprop flat-timing floorplan handoff-sdc \
 	timing-model spares
-signoff-checks-2.2: SIGNOFF_MAKE_OPTIONS = --assume-old=$(GRADE_TILE_DIR)/final.def --assume-old=$(R22_DIR)/final.def
+signoff-checks-2.3: SIGNOFF_MAKE_OPTIONS = --assume-old=$(GRADE_TILE_DIR)/final.def --assume-old=$(R22_DIR)/final.def
 
-check-tile-files-2.2: check-r22-tile
+check-tile-files-2.3: check-r22-tile
 
-check-scan-top-2.2 check-bank-bound-2.2 check-flat-timing-2.2: TILE_SIGNOFF = $(GRADE_TILE_SIGNOFF)
-check-slvt-top-2.2 check-scan-top-2.2 check-bank-bound-2.2 check-flat-timing-2.2: TOP_SIGNOFF = $(R22_SIGNOFF)
+check-scan-top-2.3 check-bank-bound-2.3 check-flat-timing-2.3: TILE_SIGNOFF = $(GRADE_TILE_SIGNOFF)
+check-slvt-top-2.3 check-scan-top-2.3 check-bank-bound-2.3 check-flat-timing-2.3: TOP_SIGNOFF = $(R22_SIGNOFF)
 
-check-slvt-top-2.2: CHECK_SESSION = SRAM_MASTER=$(R22_SRAM)
-check-bank-bound-2.2: CHECK_SESSION = SRAM_MASTER=$(R22_SRAM)
+check-slvt-top-2.3: CHECK_SESSION = SRAM_MASTER=$(R22_SRAM)
+check-bank-bound-2.3: CHECK_SESSION = SRAM_MASTER=$(R22_SRAM)
 
-check-scan-top-2.2: TILE_SCAN_LOG = $(GRADE_TILE_DIR)/place.log
-check-scan-top-2.2: TOP_SCAN_LOG = $(R22_DIR)/place.log
-check-scan-top-2.2: SRAM_MODEL = $(R22_SRAM_MODEL)
-check-scan-top-2.2: CHECK_SESSION = SCAN_BUILD=$(R22_CHECKS)/scan_ekf_engine
+check-scan-top-2.3: TILE_SCAN_LOG = $(GRADE_TILE_DIR)/place.log
+check-scan-top-2.3: TOP_SCAN_LOG = $(R22_DIR)/place.log
+check-scan-top-2.3: SRAM_MODEL = $(R22_SRAM_MODEL)
+check-scan-top-2.3: CHECK_SESSION = SCAN_BUILD=$(R22_CHECKS)/scan_ekf_engine
 
-check-xprop-2.2: XPROP_DESIGN = $(R22_DIR)/design.json
-check-xprop-2.2: CHECK_SESSION = XPROP_BUILD=$(R22_CHECKS)/xprop XPROP_MODELS=$(R22_TREE)/rtl/models
+check-xprop-2.3: XPROP_DESIGN = $(R22_DIR)/design.json
+check-xprop-2.3: CHECK_SESSION = XPROP_BUILD=$(R22_CHECKS)/xprop XPROP_MODELS=$(R22_TREE)/rtl/models
 
 # The tile clock pins land within 15 ps of each other at SS, and the spread across both levels
 # is judged with the derates on its extremes as well as without, as 2.0's.
-check-flat-timing-2.2: CHECK_SESSION = FLAT_BUILD=$(R22_CHECKS)/flat_timing FLAT_SDC=$(R22_SDC) FLAT_TILE_PIN_SPREAD=15 \
+check-flat-timing-2.3: CHECK_SESSION = FLAT_BUILD=$(R22_CHECKS)/flat_timing FLAT_SDC=$(R22_SDC) FLAT_TILE_PIN_SPREAD=15 \
 	SRAM_MASTER=$(R22_SRAM)
 
 # The placed database against the grade's settings, with its pins held to 2.1's abstract.
-check-floorplan-2.2:
+check-floorplan-2.3:
 	GRADE_SETTINGS=$(R22_SETTINGS) ENGINE_BUILD=$(R22_DIR) FLOORPLAN_DB=$(R22_DIR)/9_detail_place.odb \
 		FLOORPLAN_LEF=views/2.1/ekf_engine/ekf_engine.lef FLOORPLAN_LEVEL=ekf_engine $(ROUTER_RUN) scripts/check_floorplan.tcl
 
-check-handoff-sdc-2.2:
+check-handoff-sdc-2.3:
 	@[ -s $(R22_DIR)/final.def ] || { echo "FAIL missing $(R22_DIR)/final.def"; exit 1; }
-	@$(MAKE) --no-print-directory --assume-old=$(R22_DIR)/final.def handoff-sdc-check-2.2
+	@$(MAKE) --no-print-directory --assume-old=$(R22_DIR)/final.def handoff-sdc-check-2.3
 
 # spare cells on the final DEF, with every unit's registers within reach of a group
-check-spares-2.2:
+check-spares-2.3:
 	GRADE_SETTINGS=$(R22_SETTINGS) ENGINE_BUILD=$(R22_DIR) SPARES_LEVEL=ekf_engine SPARES_DEF=$(R22_DIR)/final.def \
 		$(ROUTER_RUN) scripts/check_spares.tcl

@@ -1,5 +1,5 @@
-# Engine timing constraints of release 2.2, the 1.0 GHz grade with the port transfer mend. The port
-# budgets outside keep release 1.0's picoseconds, as the grade's limits give them.
+# Engine timing constraints of release 2.3, the 1.0 GHz grade with the port transfer and tile reset
+# mends. The port budgets outside keep release 1.0's picoseconds, as the grade's limits give them.
 
 # One file serves both modes, so that their budgets stand side by side. Sign-off names the mode in
 # SIGNOFF_MODE; the flow leaves it unset and builds in func, with scan_en left free for hold repair.

@@ -1,4 +1,4 @@
-# Engine timing constraints of the 48-state derivative (release 3.1). The clock and the port budgets
+# Engine timing constraints of the 48-state derivative (release 3.2). The clock and the port budgets
 # outside are the 1.0 GHz grade's, as the derivative's limits give them.
 
 # One file serves both modes, so that their budgets stand side by side. Sign-off names the mode in

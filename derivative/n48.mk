@@ -1,4 +1,5 @@
-# Release 3.1: the 48-state derivative on 128-word banks, in a shorter die, with the port transfer mend
+# Release 3.2: the 48-state derivative on 128-word banks, in a shorter die, with the port transfer and
+# tile reset mends
 
 N48_DIR ?= build/ekf_engine_n48
 N48_PATCH := derivative/n48.patch
@@ -8,20 +9,21 @@ N48_RTL = $(addprefix $(N48_TREE)/,$(call json_files,$(N48_TREE)/design.json))
 N48_SDC := constraints/ekf_engine_n48.sdc
 N48_SRAM := fakeram7_128x64
 
-.PHONY: n48-tree check-n48-tile unit-test-3.1 model-test-3.1 synth-top-3.1 floorplan-top-3.1 place-top-3.1 global-route-top-3.1 route-top-3.1 \
-	eco-top-3.1 gds-top-3.1 signoff-3.1 signoff-top-3.1 image-3.1
+.PHONY: n48-tree check-n48-tile unit-test-3.2 model-test-3.2 synth-top-3.2 floorplan-top-3.2 place-top-3.2 global-route-top-3.2 route-top-3.2 \
+	eco-top-3.2 gds-top-3.2 signoff-3.2 signoff-top-3.2 image-3.2
 
 # The derivative's tree: 2.1's sources with both ECO patches, the derivative's patch and then the
-# port transfer mend of release 3.1. Its bench cases are written again in the tree by the patched
-# case generator. Release 3.0 is the same tree without the mend, built at its own commit.
+# port transfer and tile reset mends. Its bench cases are written again in the tree by the patched
+# case generator. Releases 3.0 (no mend) and 3.1 (the port transfer mend alone) are built at their
+# own commits.
 $(N48_DIR)/tree.sha: FORCE
-	$(call stamp,$(PORTS_SOURCES) $(ECO1_PATCH) $(GRADE_PATCHES) $(ECO2_PATCH) $(N48_PATCH) $(PORTS_PATCH) grade/design.py,tree $(GRADE_PERIOD_NS))
+	$(call stamp,$(PORTS_SOURCES) $(ECO1_PATCH) $(GRADE_PATCHES) $(ECO2_PATCH) $(N48_PATCH) $(PORTS_PATCH) $(TILE_RESET_PATCH) grade/design.py,tree $(GRADE_PERIOD_NS))
 
 $(N48_DIR)/design.json: $(N48_DIR)/tree.sha
 	@echo "n48: patched tree"
 	@rm -rf $(N48_TREE) && mkdir -p $(N48_TREE)
 	@tar -cf - $(PORTS_SOURCES) | tar -xf - -C $(N48_TREE)
-	@for patch in $(ECO1_PATCH) $(GRADE_PATCHES) $(ECO2_PATCH) $(N48_PATCH) $(PORTS_PATCH); do \
+	@for patch in $(ECO1_PATCH) $(GRADE_PATCHES) $(ECO2_PATCH) $(N48_PATCH) $(PORTS_PATCH) $(TILE_RESET_PATCH); do \
 		patch -p1 -s -d $(N48_TREE) < $$patch || { echo "n48: $$patch does not apply"; exit 1; }; \
 	done
 	@cd $(N48_TREE) && python3 tests/cases/gen_bench_cases.py > ../cases.log 2>&1 || { tail -20 ../cases.log; exit 1; }
@@ -33,14 +35,14 @@ n48-tree: $(N48_DIR)/design.json
 # The reset synchronizer's and the front end's unit benches and the reset bench of the tree. The
 # covariance port's and result stream's unit benches were written for release 1.0's ports, and do
 # not run here (README, open items).
-unit-test-3.1: $(N48_DIR)/design.json
+unit-test-3.2: $(N48_DIR)/design.json
 	@cd $(N48_TREE) && BUILD_DIR=$(abspath $(N48_DIR))/unit_io tests/unit/run_io.sh ekf_wrapper_tb ekf_frontend_tb
 	@cd $(N48_TREE) && BUILD_DIR=$(abspath $(N48_DIR))/unit_reset tests/unit/run_reset.sh
 
 # The tests of the tree's reference model, which run at the full engine's state limit (88) and the
 # derivative's (48). It fails on a test that doesn't pass or a limit not run. The floating-point
 # tests are the full engine's, which the derivative leaves as they are.
-model-test-3.1: $(N48_DIR)/design.json
+model-test-3.2: $(N48_DIR)/design.json
 	@cd $(N48_TREE) && python3 model/tests/test_model.py > ../model_test.log 2>&1 || { tail -20 ../model_test.log; exit 1; }
 	@for limit in 88 48; do grep -q "^state limit $$limit," $(N48_DIR)/model_test.log \
 		|| { echo "n48: the model's checks did not run at the state limit $$limit"; exit 1; }; done
@@ -77,11 +79,11 @@ $(N48_DIR)/synth.sha: $(N48_DIR)/design.json $(N48_DIR)/ekf_tile_ss.lib FORCE
 	$(call stamp,$(N48_RTL) $(N48_DIR)/ekf_tile_ss.lib $(N48_SDC) tools/synth.tcl,$(N48_SYNTH))
 
 $(N48_DIR)/synth.v: $(N48_DIR)/synth.sha
-	@echo "synthesis: ekf_engine, release 3.1"
+	@echo "synthesis: ekf_engine, release 3.2"
 	@$(N48_SYNTH) > $(N48_DIR)/synth.log 2>&1 || { tail -20 $(N48_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|area|worst slack)' $(N48_DIR)/synth_results.txt
 
-synth-top-3.1: $(N48_DIR)/synth.v
+synth-top-3.2: $(N48_DIR)/synth.v
 
 # layout: the grade's stages with the derivative's settings read over the grade's
 N48_SETTINGS := flow/ekf_engine/settings_n48.tcl
@@ -102,21 +104,21 @@ $(N48_DIR)/floorplan.sha: $(N48_DIR)/synth.v $(N48_TILE_VIEWS) FORCE
 	$(call stamp,$< $(N48_TILE_VIEWS) $(N48_SDC) $(N48_LAYOUT) $(N48_FLOORPLAN_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(N48_FLOORPLAN_STAGES))
 
 $(N48_DIR)/6_scan_swap.odb: $(N48_DIR)/floorplan.sha
-	@echo "floorplan: ekf_engine, release 3.1"
+	@echo "floorplan: ekf_engine, release 3.2"
 	$(call n48_stage,floorplan,$(N48_FLOORPLAN_STAGES))
 	@grep -E '^(floorplan:|macros: region|pins:|taps:|sram corners:|power:|scan swap:)' $(N48_DIR)/floorplan.log
 
-floorplan-top-3.1: $(N48_DIR)/6_scan_swap.odb
+floorplan-top-3.2: $(N48_DIR)/6_scan_swap.odb
 
 $(N48_DIR)/place.sha: $(N48_DIR)/6_scan_swap.odb FORCE
 	$(call stamp,$< $(N48_SDC) $(N48_LAYOUT) $(GRADE_TOP_PLACE_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(GRADE_TOP_PLACE_STAGES))
 
 $(N48_DIR)/9_detail_place.odb: $(N48_DIR)/place.sha
-	@echo "placement: ekf_engine, release 3.1"
+	@echo "placement: ekf_engine, release 3.2"
 	$(call n48_stage,place,$(GRADE_TOP_PLACE_STAGES))
 	@grep -E '^(scan stitch: [0-9]|spares: [0-9]+ groups|worst slack|tns|placed:|slvt swap)' $(N48_DIR)/place.log
 
-place-top-3.1: $(N48_DIR)/9_detail_place.odb
+place-top-3.2: $(N48_DIR)/9_detail_place.odb
 
 # No detailed route starts from a global route that leaves a gcell edge short of tracks (the tool
 # include's ROUTER_TRACKS_CHECK). Single tracks over the held-back share at the SRAM edges, with
@@ -126,39 +128,39 @@ $(N48_DIR)/route.sha: $(N48_DIR)/9_detail_place.odb FORCE
 	$(call stamp,$< $(N48_TILE_VIEWS) $(N48_SDC) $(N48_LAYOUT) $(GRADE_TOP_CLOCKS) $(GRADE_TOP_ROUTE_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(GRADE_TOP_ROUTE_STAGES) $(TOP_REPAIR_CORNERS) $(ROUTER_TREE_OPTIONS))
 
 $(N48_DIR)/11_global_route.odb: $(N48_DIR)/route.sha
-	@echo "clock tree and global route: ekf_engine, release 3.1"
+	@echo "clock tree and global route: ekf_engine, release 3.2"
 	$(call n48_stage,route,$(GRADE_TOP_ROUTE_STAGES),$(TOP_REPAIR_CORNERS))
 	@grep -E '^(clock tree|tree|tile clocks|slvt swap|global route)' $(N48_DIR)/route.log
 	@$(ROUTER_TRACKS_CHECK) $(N48_DIR)/route.log || { rm -f $@; exit 1; }
 
-global-route-top-3.1: $(N48_DIR)/11_global_route.odb
+global-route-top-3.2: $(N48_DIR)/11_global_route.odb
 
 $(N48_DIR)/detail_route.sha: $(N48_DIR)/11_global_route.odb FORCE
 	$(call stamp,$< $(N48_LAYOUT) flow/ekf_engine/detail_route.tcl tools/tools.mk,$(ROUTER_RUN) detail_route $(TOP_REPAIR_CORNERS) $(ROUTER_ROUTE_OPTIONS))
 
 $(N48_DIR)/12_detail_route.odb: $(N48_DIR)/detail_route.sha
-	@echo "detailed route: ekf_engine, release 3.1"
+	@echo "detailed route: ekf_engine, release 3.2"
 	$(call n48_stage,detail_route,detail_route,$(TOP_REPAIR_CORNERS))
 	@grep -E '^detailed route' $(N48_DIR)/detail_route.log
 
-route-top-3.1: $(N48_DIR)/12_detail_route.odb
+route-top-3.2: $(N48_DIR)/12_detail_route.odb
 
 $(N48_DIR)/eco.sha: $(N48_DIR)/12_detail_route.odb FORCE
 	$(call stamp,$< $(N48_TILE_VIEWS) $(N48_SDC) $(N48_LAYOUT) $(GRADE_TOP_CLOCKS) $(GRADE_TOP_ECO_STAGES:%=flow/ekf_engine/%.tcl) tools/tools.mk,$(ROUTER_RUN) $(GRADE_TOP_ECO_STAGES) $(TOP_REPAIR_CORNERS) $(ROUTER_ROUTE_OPTIONS))
 
 $(N48_DIR)/12_eco.odb: $(N48_DIR)/eco.sha
-	@echo "eco: ekf_engine, release 3.1"
+	@echo "eco: ekf_engine, release 3.2"
 	$(call n48_stage,eco,$(GRADE_TOP_ECO_STAGES),$(TOP_REPAIR_CORNERS))
 	@grep -E '^(eco:|tile clocks)' $(N48_DIR)/eco.log
 
-eco-top-3.1: $(N48_DIR)/12_eco.odb
+eco-top-3.2: $(N48_DIR)/12_eco.odb
 
 # The fill, once the SRAM corners' density blockages are gone, since the fillers stop at them.
 $(N48_DIR)/finish.sha: $(N48_DIR)/12_eco.odb FORCE
 	$(call stamp,$< $(N48_LAYOUT) flow/ekf_engine/sram_corners_release.tcl flow/ekf_engine/finish.tcl,$(ROUTER_RUN) sram_corners_release finish $(TOP_REPAIR_CORNERS))
 
 $(N48_DIR)/final.def: $(N48_DIR)/finish.sha
-	@echo "fill: ekf_engine, release 3.1"
+	@echo "fill: ekf_engine, release 3.2"
 	$(call n48_stage,finish,sram_corners_release finish,$(TOP_REPAIR_CORNERS))
 	@grep -E '^(sram corners|final: ([0-9]|ss|ff))' $(N48_DIR)/finish.log
 
@@ -170,26 +172,26 @@ $(N48_DIR)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt $(N48_DIR)/ekf_tile.lef
 		--lef-files $(N48_LEFS) --reference-dir $(N48_DIR)
 
 $(N48_DIR)/final.gds: $(N48_DIR)/final.def $(N48_DIR)/klayout.lyt $(GRADE_TOP_DIR)/ekf_tile_merge.gds
-	@echo "gds: ekf_engine, release 3.1"
+	@echo "gds: ekf_engine, release 3.2"
 	@GDS_ALLOW_EMPTY=$(N48_SRAM) klayout -zz -rd design_name=ekf_engine -rd in_def=$(N48_DIR)/final.def \
 		-rd in_files="$(GRADE_TOP_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(N48_DIR)/klayout.lyt \
 		-rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(N48_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(N48_DIR)/gds.log; exit 1; }
 	@! grep -E '^\[ERROR\]' $(N48_DIR)/gds.log
 
-gds-top-3.1: $(N48_DIR)/final.gds
+gds-top-3.2: $(N48_DIR)/final.gds
 	@grep -q '^final: 0 routing violations, 0 nets' $(N48_DIR)/finish.log \
 		|| { echo "gds: the routed engine has violations"; exit 1; }
 
-# Sign-off of release 3.1. The levels check reads the 2.0 tile's own run, which goes first.
-signoff-3.1: signoff-top-3.1
+# Sign-off of release 3.2. The levels check reads the 2.0 tile's own run, which goes first.
+signoff-3.2: signoff-top-3.2
 
-signoff-top-3.1: signoff-tile-2.0 check-n48-tile gds-top-3.1 handoff-engine-3.1
+signoff-top-3.2: signoff-tile-2.0 check-n48-tile gds-top-3.2 handoff-engine-3.2
 	signoff run signoff/ekf_engine_n48.toml -j $(THREADS)
 
-# Layout and floorplan pictures of the 3.1 top for the README
-doc/images/3.1/ekf_engine.png: $(N48_DIR)/final.def flow/ekf_engine/image.tcl
-	@echo "image: ekf_engine, release 3.1"
+# Layout and floorplan pictures of the 3.2 top for the README
+doc/images/3.2/ekf_engine.png: $(N48_DIR)/final.def flow/ekf_engine/image.tcl
+	@echo "image: ekf_engine, release 3.2"
 	@mkdir -p $(@D)
 	@ENGINE_BUILD=$(N48_DIR) GRADE_SETTINGS=$(N48_SETTINGS) ENGINE_IMAGE=$(N48_DIR)/layout.png \
 		QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit -threads $(THREADS) flow/ekf_engine/image.tcl \
@@ -197,8 +199,8 @@ doc/images/3.1/ekf_engine.png: $(N48_DIR)/final.def flow/ekf_engine/image.tcl
 	@test -s $(N48_DIR)/layout.png || { echo "image: no picture was written"; exit 1; }
 	@convert $(N48_DIR)/layout.png -colors 32 PNG8:$@
 
-doc/images/3.1/ekf_engine_floorplan.png: $(N48_DIR)/9_detail_place.def flow/ekf_engine/floorplan_image.tcl flow/spares_image.tcl
-	@echo "image: ekf_engine floorplan, release 3.1"
+doc/images/3.2/ekf_engine_floorplan.png: $(N48_DIR)/9_detail_place.def flow/ekf_engine/floorplan_image.tcl flow/spares_image.tcl
+	@echo "image: ekf_engine floorplan, release 3.2"
 	@mkdir -p $(@D)
 	@ENGINE_BUILD=$(N48_DIR) GRADE_SETTINGS=$(N48_SETTINGS) SPARES_DEF=$< \
 		FLOORPLAN_IMAGE=$(N48_DIR)/floorplan_image.png QT_QPA_PLATFORM=offscreen \
@@ -207,4 +209,4 @@ doc/images/3.1/ekf_engine_floorplan.png: $(N48_DIR)/9_detail_place.def flow/ekf_
 	@grep '^image: ' $(N48_DIR)/floorplan_image.log
 	@convert $(N48_DIR)/floorplan_image.png -colors 32 PNG8:$@
 
-image-3.1: doc/images/3.1/ekf_engine.png doc/images/3.1/ekf_engine_floorplan.png
+image-3.2: doc/images/3.2/ekf_engine.png doc/images/3.2/ekf_engine_floorplan.png

@@ -1,8 +1,8 @@
-# Engine sign-off configuration of release 3.1, the 48-state derivative on 128-word banks
+# Engine sign-off configuration of release 3.2, the 48-state derivative on 128-word banks
 
-# The derivative is built from 2.1's tree with the derivative's patch and the port transfer mend,
-# which make applies in its folder, and judged against that tree's RTL, synthesis and bench. Its
-# tiles are 2.0's, unchanged.
+# The derivative is built from 2.1's tree with the derivative's patch and the port transfer and
+# tile reset mends, which make applies in its folder, and judged against that tree's RTL, synthesis
+# and bench. Its tiles are 2.0's, unchanged.
 include = ["signoff/ekf_engine_n48.limits.toml", "signoff/ekf_engine_common.toml"]
 name = "ekf_engine_n48"
 design = "build/ekf_engine_n48/design.json"
@@ -38,15 +38,15 @@ report = "build/signoff/ekf_tile_1ghz/report.json"
 mode = "func"
 workload = "test=workload,cases=bench"
 
-# hand-off views of release 3.1, committed beside the earlier releases' and rebuilt by make handoff-3.1
+# hand-off views of release 3.2, committed beside the earlier releases' and rebuilt by make handoff-3.2
 [[rebuilt]]
-committed = "views/3.1/ekf_engine/*.lef"
-built = "build/handoff/3.1/ekf_engine/*.lef"
+committed = "views/3.2/ekf_engine/*.lef"
+built = "build/handoff/3.2/ekf_engine/*.lef"
 
 [[rebuilt]]
-committed = "views/3.1/ekf_engine/*.lib"
-built = "build/handoff/3.1/ekf_engine/*.lib"
+committed = "views/3.2/ekf_engine/*.lib"
+built = "build/handoff/3.2/ekf_engine/*.lib"
 
 [[rebuilt]]
-committed = "views/3.1/ekf_engine/*.sdc"
-built = "build/handoff/3.1/ekf_engine/*.sdc"
+committed = "views/3.2/ekf_engine/*.sdc"
+built = "build/handoff/3.2/ekf_engine/*.sdc"

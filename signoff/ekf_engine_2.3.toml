@@ -1,16 +1,17 @@
-# Engine sign-off configuration of release 2.2, the 1.0 GHz grade with the port transfer mend
+# Engine sign-off configuration of release 2.3, the 1.0 GHz grade with the port transfer and tile
+# reset mends
 
-# Release 2.2 builds the grade's top again from 2.1's tree with the mend, which make patches in its
+# Release 2.3 builds the grade's top again from 2.1's tree with both mends, which make patches in its
 # folder, and is judged against that tree's RTL, synthesis and bench, at the grade's limits. Its
 # tiles are 2.0's, unchanged.
 include = ["signoff/ekf_engine_1ghz.limits.toml", "signoff/ekf_engine_common.toml"]
-name = "ekf_engine_2.2"
-design = "build/ekf_engine_2.2/design.json"
+name = "ekf_engine_2.3"
+design = "build/ekf_engine_2.3/design.json"
 
 [files]
-synth = "build/ekf_engine_2.2/synth.v"
-def = "build/ekf_engine_2.2/final.def"
-gds = "build/ekf_engine_2.2/final.gds"
+synth = "build/ekf_engine_2.3/synth.v"
+def = "build/ekf_engine_2.3/final.def"
+gds = "build/ekf_engine_2.3/final.gds"
 
 # modes
 [[mode]]
@@ -33,15 +34,15 @@ report = "build/signoff/ekf_tile_1ghz/report.json"
 mode = "func"
 workload = "test=workload,cases=bench"
 
-# hand-off views of release 2.2, committed beside the earlier releases' and rebuilt by make handoff-2.2
+# hand-off views of release 2.3, committed beside the earlier releases' and rebuilt by make handoff-2.3
 [[rebuilt]]
-committed = "views/2.2/ekf_engine/*.lef"
-built = "build/handoff/2.2/ekf_engine/*.lef"
+committed = "views/2.3/ekf_engine/*.lef"
+built = "build/handoff/2.3/ekf_engine/*.lef"
 
 [[rebuilt]]
-committed = "views/2.2/ekf_engine/*.lib"
-built = "build/handoff/2.2/ekf_engine/*.lib"
+committed = "views/2.3/ekf_engine/*.lib"
+built = "build/handoff/2.3/ekf_engine/*.lib"
 
 [[rebuilt]]
-committed = "views/2.2/ekf_engine/*.sdc"
-built = "build/handoff/2.2/ekf_engine/*.sdc"
+committed = "views/2.3/ekf_engine/*.sdc"
+built = "build/handoff/2.3/ekf_engine/*.sdc"
