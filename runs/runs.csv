@@ -180,3 +180,20 @@ checks-3.1-02,2026-12-22,84f5433,ekf_engine,project checks of release 3.1 (flat 
 checks-2.2-03,2026-12-22,84f5433,ekf_engine,project checks of release 2.2 (all ten pass),45.8,0.0,8.4,,,,
 ci-2.2-01,2026-12-22,84f5433,both,continuous integration in a clean clone with an empty HOME (24 steps; passed in 899 s),,,,,,,
 signoff-n48-09,2026-12-22,774ec93,ekf_engine,sign-off of 3.1 with the project's own rows in signoff/pending (--release; 31 passed; the verdict is unchanged),33.8,0.0,9.6,,0,71102,10360.6
+r23-flow-01,2026-12-22,9c4302f+,ekf_engine,release 2.3 with the tiles on the units' reset (7 edges over with free tracks; 0 violations; not kept),53.3,0.0,15.8,7,0,77207,11000.4
+n48-flow-05,2026-12-22,9c4302f+,ekf_engine,release 3.2 with the tiles on the units' reset (13 edges over with free tracks; 0 violations; not kept),89.5,0.0,15.6,13,0,70615,10252.2
+signoff-2.3-01,2026-12-22,9c4302f+,ekf_engine,sign-off of r23-flow-01 (gate simulation from all-ones stopped at the first edge on a tile assertion; stopped before its verdict),,,,,,77207,11000.4
+r23-flow-02,2026-12-22,9c4302f+,ekf_engine,release 2.3 with the tile's wb_valid gating the write-back's write enable (-203.7 ps at placement; stopped at global route),-87.1,-856.5,28.8,30,,,
+n48-flow-06,2026-12-22,9c4302f+,ekf_engine,release 3.2 with the tile's wb_valid gating the write-back's write enable (stopped at its clock tree with r23-flow-02),,,,,,,
+r23-flow-03,2026-12-22,9c4302f+,ekf_engine,release 2.3 with the tile's wb_valid gating only the bank enables (5 edges over with free tracks; 0 violations; six tile clocks open),54.1,0.0,15.0,5,0,76208,10875.9
+n48-flow-07,2026-12-22,9c4302f+,ekf_engine,release 3.2 with the tile's wb_valid gating only the bank enables (0 edges over; 0 violations),41.1,0.0,15.3,0,0,69764,10138.6
+signoff-2.3-02,2026-12-22,9c4302f+,ekf_engine,sign-off of r23-flow-03 (FAIL lvs and parasitics: six tile clock nets open; stopped),,,,,,76208,10875.9
+r23-flow-04,2026-12-22,9c4302f+,ekf_engine,r23-flow-03 from the eco stage with the tile clock stage routing its trial nets again (6 nets routed; 0 violations),54.1,0.0,15.0,5,0,76208,10875.9
+signoff-2.3-03,2026-12-22,9c4302f+,ekf_engine,sign-off of r23-flow-04 (--record; FAIL levels: the tile's GDS had been written again; 29 passed),31.1,0.0,9.4,,0,76208,10875.9
+signoff-tile-2.0-11,2026-12-23,9c4302f+,ekf_tile,sign-off of the 2.0 tile with its GDS written again (--release; 29 passed; record 14 of 14),48.1,0.0,6.1,,0,,
+signoff-2.3-04,2026-12-23,9c4302f+,ekf_engine,sign-off of r23-flow-04 with the tile's signoff-tile-2.0-11 (--record; 30 passed),31.1,0.0,9.4,,0,76208,10875.9
+signoff-n48-10,2026-12-23,9c4302f+,ekf_engine,sign-off of n48-flow-07 with the tile's signoff-tile-2.0-11 (--record; 30 passed),45.9,0.0,9.0,,0,69764,10138.6
+reset-bench-01,2026-12-23,9c4302f+,ekf_engine,reset benches on the trees of 2.2 and 3.1 (FAIL: every batch sweep stops on g_granted_written; without assertions the drain and short sweeps fail the old-or-new check),,,,,,,
+reset-bench-02,2026-12-23,9c4302f+,ekf_engine,reset benches on the trees of 2.3 and 3.2 (PASS with and without assertions; 3256 resets a tree),,,,,,,
+checks-2.3-01,2026-12-23,f375785,ekf_engine,project checks of 2.3 on signoff-2.3-04 (all ten pass; spread 61.8 ps raw and 97.2 ps derated at SS),21.2,0.0,8.6,,,,
+checks-3.2-01,2026-12-23,f375785,ekf_engine,project checks of 3.2 on signoff-n48-10 (all ten pass; spread 52.1 ps raw and 91.8 ps derated at SS),43.8,0.0,8.6,,,,

@@ -74,21 +74,36 @@ ekf_engine_2.2,setup_slack_ns,0.046259
 ekf_engine_2.2,synth_cells,52255
 ekf_engine_2.2,timed_endpoints,54516
 ekf_engine_2.2,wire_length_um,1.10381e+06
+ekf_engine_2.3,bench_batch_cycles,9764
+ekf_engine_2.3,bench_status_cycles,5703
+ekf_engine_2.3,cell_area_um2,10875.9
+ekf_engine_2.3,core_area_um2,40575
+ekf_engine_2.3,die_area_um2,97190.3
+ekf_engine_2.3,excepted_endpoints,12
+ekf_engine_2.3,exceptions,3
+ekf_engine_2.3,hold_slack_ns,0.009367
+ekf_engine_2.3,max_delays_ns,0.8
+ekf_engine_2.3,period_ns,1
+ekf_engine_2.3,power_mw,134.436
+ekf_engine_2.3,setup_slack_ns,0.031051
+ekf_engine_2.3,synth_cells,52221
+ekf_engine_2.3,timed_endpoints,54516
+ekf_engine_2.3,wire_length_um,1.10656e+06
 ekf_engine_n48,bench_batch_cycles,3817
 ekf_engine_n48,bench_status_cycles,2572
-ekf_engine_n48,cell_area_um2,10360.6
+ekf_engine_n48,cell_area_um2,10138.6
 ekf_engine_n48,core_area_um2,36227.7
 ekf_engine_n48,die_area_um2,92816.7
 ekf_engine_n48,excepted_endpoints,12
 ekf_engine_n48,exceptions,3
-ekf_engine_n48,hold_slack_ns,0.009648
+ekf_engine_n48,hold_slack_ns,0.008981
 ekf_engine_n48,max_delays_ns,0.8
 ekf_engine_n48,period_ns,1
-ekf_engine_n48,power_mw,133.637
-ekf_engine_n48,setup_slack_ns,0.033808
-ekf_engine_n48,synth_cells,48635
+ekf_engine_n48,power_mw,133.381
+ekf_engine_n48,setup_slack_ns,0.045911
+ekf_engine_n48,synth_cells,48623
 ekf_engine_n48,timed_endpoints,53528
-ekf_engine_n48,wire_length_um,1.00617e+06
+ekf_engine_n48,wire_length_um,1.03705e+06
 ekf_tile,cell_area_um2,3665
 ekf_tile,core_area_um2,5473.04
 ekf_tile,die_area_um2,5797.3
