@@ -197,3 +197,8 @@ reset-bench-01,2026-12-23,9c4302f+,ekf_engine,reset benches on the trees of 2.2 
 reset-bench-02,2026-12-23,9c4302f+,ekf_engine,reset benches on the trees of 2.3 and 3.2 (PASS with and without assertions; 3256 resets a tree),,,,,,,
 checks-2.3-01,2026-12-23,f375785,ekf_engine,project checks of 2.3 on signoff-2.3-04 (all ten pass; spread 61.8 ps raw and 97.2 ps derated at SS),21.2,0.0,8.6,,,,
 checks-3.2-01,2026-12-23,f375785,ekf_engine,project checks of 3.2 on signoff-n48-10 (all ten pass; spread 52.1 ps raw and 91.8 ps derated at SS),43.8,0.0,8.6,,,,
+unit-2.3-01,2026-12-23,f375785,ekf_engine,make unit-test-2.3 on the built tree (wrapper front end reset and batch reset benches pass),,,,,,,
+unit-3.2-01,2026-12-23,f375785,ekf_engine,make unit-test-3.2 on the built tree (wrapper front end reset and batch reset benches pass),,,,,,,
+signoff-2.3-05,2026-12-23,2aff68a,ekf_engine,sign-off of 2.3 (--release; 31 passed; record 17 of 17; release 2.3),31.1,0.0,9.4,,0,76208,10875.9
+signoff-n48-11,2026-12-23,2aff68a,ekf_engine,sign-off of 3.2 (--release; 31 passed; record 17 of 17; release 3.2),45.9,0.0,9.0,,0,69764,10138.6
+ci-2.3-01,2026-12-23,2aff68a,both,continuous integration in a clean clone with an empty HOME (24 steps; passed in 932 s),,,,,,,

@@ -1,5 +1,5 @@
 tile-reset-01: P words written with their neighbour's value after a reset, and a short reset's assertion
-=======================================================================================================
+========================================================================================================
 
 Releases 2.2 and 3.1 carry two reset faults of the write-back, which releases 2.1 and 3.0 do not
 have.

@@ -25,10 +25,14 @@ closed. What stays open is listed below it. Release 1.1 adds a status word to th
 port by a functional ECO on 1.0's routed top, release 2.0 is a 1.0 GHz grade of 1.1 with both
 levels built again, release 2.1 adds bit 8 of the status word to 2.0 in metal only, release
 3.0 is a 48-state derivative of 2.1 on 128-word SRAMs in a shorter die, with 2.0's tile, and
-releases 2.2 and 3.1 are 2.1 and 3.0 with two port faults mended, each top built again; each has
-a section of its own below. Releases 1.0 to 2.1 and 3.0 carry both faults: a covariance write
-taken at the second edge of a reset of the engine is lost, and the last residual word of a
-measurement packet is taken one edge late after a pause.
+releases 2.2 and 3.1 are 2.1 and 3.0 with two port faults mended, and releases 2.3 and 3.2 are
+2.2 and 3.1 with a reset fault of the write-back mended, each top built again; each has a section
+of its own below. Releases 1.0 to 2.1 and 3.0 carry both port faults: a covariance write taken at
+the second edge of a reset of the engine is lost, and the last residual word of a measurement
+packet is taken one edge late after a pause. Releases 2.2 and 3.1 carry two reset faults of their
+own: a reset during the Joseph update can leave a word of P holding the new value of the word
+before it, and a reset of two or three low edges during a drain stops a simulation with the RTL's
+assertions on.
 
 ## Releases
 
@@ -39,13 +43,17 @@ measurement packet is taken one edge late after a pause.
 | 2.0 | 3bb62e3, tag `v2.0` | the 1.0 GHz grade of 1.1: both levels built again at 1,000 ps in 1.1's outline and pins, with spare cells (R-08) and the tile clock pins at one arrival (R-09) | signoff-tile-2.0-02 and signoff-top-2.0-01 (recorded), signoff-tile-2.0-03 and signoff-top-2.0-02 (`--release`, f926fed) of `signoff/ekf_tile_1ghz.toml` and `signoff/ekf_engine_1ghz.toml`; release-2.0 (1.0's `make signoff` and 1.1's `make signoff-eco1` from a clean checkout) |
 | 2.1 | 8c9050d, tag `v2.1` | bit 8 of the status word, failed since read (review finding R-10), made of 2.0's spare cells and new wiring on M1 to M5 of 2.0's routed top, with 2.0's tile | signoff-eco2-01 (recorded), signoff-eco2-02 (`--release`, 9879f6c) and signoff-eco2-03 (`--release`, 8c9050d) of `signoff/ekf_engine_eco2.toml`, with the tile's run of 2.0; release-2.1 (`make signoff-2.0` from a clean checkout, and 1.0, 1.1 and 2.0 rebuilt there byte for byte) |
 | 2.2 | 84f5433 | 2.1 with the port transfer mend: one reset synchronizer, so that a covariance write taken at E1 or E2 of a reset reaches P, and the front end's ready held through a pause before the last words; the grade's top built again in 2.1's outline and pins, with 2.0's tile | signoff-2.2-02 (recorded), signoff-2.2-05 (`--release`, 84f5433) of `signoff/ekf_engine_2.2.toml`, with the tile's signoff-tile-2.0-10; checks-2.2-03; release-2.2 |
+| 2.3 | 2aff68a | 2.2 with the tile reset mend: the write-back takes a tile's word only while the tile still offers it, so a reset during the Joseph update leaves each word of P old or new, and its assertions hold off across a short reset; the grade's top built again in 2.2's outline and pins, with 2.0's tile | signoff-2.3-04 (recorded), signoff-2.3-05 (`--release`, 2aff68a) of `signoff/ekf_engine_2.3.toml`, with the tile's signoff-tile-2.0-11; checks-2.3-01; release-2.3 |
 | 3.0 | a474f20 | the 48-state derivative: 2.1's function with n from 1 to 48, twelve `fakeram7_128x64` banks, 2.0's tile unchanged, a top of 359.964 x 257.85 um built again at 1,000 ps | signoff-n48-03 (recorded) and signoff-n48-04 (`--release`, a474f20) of `signoff/ekf_engine_n48.toml`, with the tile's signoff-tile-2.0-04; release-3.0 (`make signoff-eco2` from a clean checkout of c410df0, exit 0, and 1.0 to 2.1 rebuilt there byte for byte) |
 | 3.1 | 84f5433 | 3.0 with the port transfer mend of 2.2, its top built again in 3.0's outline and pins, with 2.0's tile | signoff-n48-05 (recorded), signoff-n48-08 (`--release`, 84f5433) of `signoff/ekf_engine_n48.toml`, with the tile's signoff-tile-2.0-10; checks-3.1-02 (one check open); release-2.2 |
+| 3.2 | 2aff68a | 3.1 with the tile reset mend of 2.3, its top built again in 3.1's outline and pins, with 2.0's tile | signoff-n48-10 (recorded), signoff-n48-11 (`--release`, 2aff68a) of `signoff/ekf_engine_n48.toml`, with the tile's signoff-tile-2.0-11; checks-3.2-01; release-2.3 |
 
 The release tags live only in the repository where they were made, so this table is the record of
 which commit is which release. `make signoff` builds and signs off 1.0, `make signoff-2.0` both
 levels of the 1.0 GHz grade, `make signoff-2.2` release 2.2's top on the 2.0 tile, and
-`make signoff-3.1` the derivative's top with the mend on the 2.0 tile. No later layout builds on
+`make signoff-3.1` the derivative's top with the mend on the 2.0 tile, both at commit 9c4302f; at
+later commits the same rules build 2.3 and 3.2 (`make signoff-2.3`, `make signoff-3.2`). No later
+layout builds on
 the ECOs of 1.1 and 2.1, so their scripts and patches stay in the tree for those releases alone,
 outside CI. `make signoff-eco1` and `make signoff-eco2` build and sign them off at commit
 c410df0, where a clean checkout last ran `make signoff-eco2` end to end and rebuilt 1.0 to 2.1
@@ -451,8 +459,10 @@ and 3.0 alike, in the same RTL change (runs/ports-01):
   offered, where the interface specification takes each of a packet's last three words at the
   first edge that offers it.
 
-Release 2.2 is release 2.1 with the mend, and 3.1 is 3.0 with it. The change is
-`eco/port-transfers.patch`, applied after 2.1's patches in `build/ekf_engine_2.2/tree` and after
+Release 2.2 is release 2.1 with the mend, and 3.1 is 3.0 with it. Both carry the two reset faults
+of the write-back that releases 2.3 and 3.2 mend (section below), and the rules, targets and
+configuration named in this section are those of commit 9c4302f, after which the same rules build
+2.3 and 3.2. The change is `eco/port-transfers.patch`, applied after 2.1's patches in `build/ekf_engine_2.2/tree` and after
 the derivative's patch in `build/ekf_engine_n48/tree`. `rtl/`, `tb/` and the earlier patches stay
 as they are.
 
@@ -548,6 +558,97 @@ Still open for 2.2 and 3.1:
   so that 2.0's stay byte for byte as they were (the repository's duplicate listing against
   7e59b0d names six such pairs).
 
+## Releases 2.3 and 3.2, the tile reset mend
+
+Releases 2.3 and 3.2 mend two reset faults of the write-back that releases 2.2 and 3.1 carry, in
+the same RTL change (tile-reset-01):
+
+- A reset during the Joseph update could leave a word of P holding the new value of the word
+  before it. The tiles enter reset as soon as `rst_n` falls and stop their drains at E2, while
+  since the port transfer mend the write-back runs up to and including E3, so the words it
+  granted last were written from a tile output register that had stopped.
+- After a reset of two or three low edges, the write-back's check that every granted word reaches
+  its bank (`g_granted_written`) fired at R3, where it looked back to a grant whose write the
+  reset had cancelled.
+
+Release 2.3 is release 2.2 with the mend, and 3.2 is 3.1 with it. The change is
+`eco/tile-reset.patch`, applied after the port transfer patch in `build/ekf_engine_2.3/tree` and in
+`build/ekf_engine_n48/tree`. `rtl/`, `tb/` and the earlier patches stay as they are.
+
+- Each bank write of the write-back carries the writing tile's `wb_valid`, and the bank's enables
+  follow it in a write-back slot, so a word whose tile has stopped is not written and P keeps its
+  old value there. The slot stays taken, so the bank arbitration still runs from registers. An S
+  word for the factor unit and the non-finite flags are taken on the same condition.
+- The write-back's checks that every granted word reaches its bank or the factor unit hold off
+  until both the units' and the tiles' resets have been high at every edge that they look back to.
+- The tiles keep their own synchronizer, which puts them in reset as soon as `rst_n` falls. With
+  the units' reset instead, the sign-off run's gate simulations from power-up states stopped at
+  the first edge, since the 2.0 tile's assertions need their reset low from the first edge.
+- A new unit bench in the trees, `ekf_reset_batch_tb`, which `tests/unit/run_reset.sh` runs with
+  the reset bench, resets the engine at every edge of the Joseph update at n = 8, 12 and 16, in
+  both halves of the cycle and with two to five low edges, and reads back every word of the
+  batch's tiles, each of which must be old or new. It also resets at every edge of a batch of
+  n = 4 with exactly two and exactly three low edges, with the RTL's assertions on, and runs the
+  batch again. It fails on the trees of 2.2 and 3.1 and passes on those of 2.3 and 3.2
+  (`make unit-test-2.3`, `make unit-test-3.2`).
+- The trees' interface specification (section Reset), specification (section Clocks, resets and
+  test), integration notes (section Reset) and design review rows DR-09 and DR-20 state the
+  mended behaviour.
+
+Both tops are built again by their flows, in the outlines, pins and pin order of 2.2 and 3.1, with
+the 2.0 tile, its views and a new sign-off run of it (signoff-tile-2.0-11). The tile clock stage on
+the routed top now routes again a tile's clock net that a delay buffer's trial left without wires;
+2.3's route was the first to leave a tile without a delay buffer, and its first sign-off run found
+six tile clocks open (tile-reset-01). The earlier layouts did not meet that case.
+
+Both are signed off, and both are released at 2aff68a: `signoff run --release` ends SIGNOFF PASS
+on the final layouts (r23-flow-04, n48-flow-07) in signoff-2.3-05 and signoff-n48-11, with the 2.0
+tile's signoff-tile-2.0-11 for the levels check (release-2.3). The project's checks pass on both.
+3.2's clock spread across both levels at SS is 91.8 ps with the derates on its extremes, within
+the project's 100 ps that 3.1 missed, and 2.3's is 97.2 ps.
+
+![The routed top of 2.3](doc/images/2.3/ekf_engine.png)
+![The routed top of 3.2](doc/images/3.2/ekf_engine.png)
+
+| Target | Limit | Measured | Run, commit | Status |
+|---|---|---|---|---|
+| Top sign-off of 2.3 | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +31.1 ps SS, hold +9.4 ps FF, IR drop 0.34%, 0 DRC, 134.4 mW, batch 9,764 cycles, status word 5,703, levels with signoff-tile-2.0-11 | signoff-2.3-04 (recorded), f375785's sources | closed |
+| Top sign-off of 3.2 | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +45.9 ps SS, hold +9.0 ps FF, IR drop 1.69%, 0 DRC, 133.4 mW, batch 3,817 cycles, status word 2,572, levels with signoff-tile-2.0-11 | signoff-n48-10 (recorded), f375785's sources | closed |
+| Release runs | `signoff run --release` passes | SIGNOFF PASS on both, 31 checks at each top with record 17 of 17 and the recorded figures (2.3: +31.1 ps SS, +9.4 ps FF, IR 0.34%; 3.2: +45.9 ps, +9.0 ps, IR 1.69%) | signoff-2.3-05, signoff-n48-11, 2aff68a | closed |
+| Tile of 2.0 for 2.3 and 3.2 | its sign-off passes | SIGNOFF PASS, 29 checks, record 14 of 14, on its GDS as this build wrote it | signoff-tile-2.0-11 (`--release`), 9c4302f's tile sources | closed |
+| Tests of both faults | fail before the mend, pass after | the batch reset bench fails on the trees of 2.2 and 3.1, with assertions on (`g_granted_written`) and without (a word holding its neighbour's value), and passes on those of 2.3 and 3.2 both ways, 3,256 resets a tree | reset-bench-01, reset-bench-02 (tile-reset-01) | closed |
+| Unit benches on the built trees | pass | wrapper, front end, reset and batch reset benches pass on both trees | `make unit-test-2.3`, `make unit-test-3.2` (unit-2.3-01, unit-3.2-01), f375785 | closed |
+| Engine testbench on the mended trees | the locked bench unchanged | 11 runs pass on RTL, 22 of 22 gate simulations, on both trees | signoff-2.3-04, signoff-n48-10 | closed |
+| Top abstracts against 2.2's and 3.1's | pins and outline equal | 2.3 against 2.2 and 3.2 against 3.1: 0 pin or outline differences in 315 pins, obstructions equal | `make compare-lef-2.3`, `scripts/compare_lef.py` on the views of 2aff68a | closed |
+| Project checks of 2.3 | all pass | all ten: flat setup +21.2 ps SS, hold +8.6 ps FF; spread 61.8 ps, 97.2 ps derated, at SS; tile pins 12.9 ps apart; SLVT 4.5%; 16 chains shifted | checks-2.3-01, f375785 | closed |
+| Project checks of 3.2 | all pass | all ten: flat setup +43.8 ps SS, hold +8.6 ps FF; spread 52.1 ps, 91.8 ps derated, at SS; tile pins 5.7 ps apart; SLVT 5.9%; 16 chains shifted | checks-3.2-01, f375785 | closed |
+| CI on the release commit | `.ci/run` passes in a clean clone | 24 steps pass in 932 s, empty HOME | ci-2.3-01, 2aff68a | closed |
+
+Still open for 2.3 and 3.2:
+
+- The global route of 2.3 ends with 5 gcell edges one track over their held-back shares, all
+  with free tracks, against the project's rule of none before a detailed route (signoff/pending);
+  3.2's ends with none.
+- 2.3's clock spread across both levels at SS is 97.2 ps with the derates, 2.8 ps inside the
+  project's 100 ps.
+- The short-reset fault leaves no wrong word, result or port edge, so the batch reset bench finds
+  it only through the RTL's assertion; without assertions that sweep passes on 2.2's and 3.1's
+  trees but for the single-tile drain at the end of its batch.
+- The sweeps ran at seed 1 only, and every swept batch is batch 0. The short sweep takes one half
+  of the cycle for each edge and low-edge count, and the drain sweep two of its four low-edge
+  counts for each edge.
+- The tiles still enter reset as soon as `rst_n` falls, and each samples that asynchronous fall
+  in a register of its own. The mend relies on a tile's drain dropping `wb_valid` and stopping
+  `wb_data` at the same edge, which holds unless that sample goes metastable and the tile's
+  registers resolve it differently.
+- The flow does not stop on an open net. The tile clock stage's extraction warned of the six open
+  tile clocks of 2.3's first layout (RCX-0570), and only sign-off's lvs check failed on them.
+- Carried over from 2.2 and 3.1: the three derivative-only SRAM bound assertions that hold off
+  only on a low reset, a port unit's ready register between E2 and E4, the three power-up edges
+  before a first reset, the covariance port's and result stream's unit benches not run on trees
+  from 1.1 on, and the repeated make rule shapes (the duplicate listing of this change names two
+  such pairs in `signoff.mk` and `handoff.mk`).
+
 ## Using the repository
 
 The project needs the sign-off command `signoff`, Verilator, Python 3 with NumPy, the ASAP7
@@ -561,10 +662,10 @@ The test command is
 
 which `.ci/run` calls after installing what is missing. It runs the sign-off command's lock,
 design, bench, mutants and coverage checks on both levels, the lock, design and bench checks of
-both levels of release 2.0 on the grade's tree, of release 2.2 on its tree and of release 3.1 on
+both levels of release 2.0 on the grade's tree, of release 2.3 on its tree and of release 3.2 on
 the derivative's tree, with each tree's unit benches of the reset and the front end, the tests
-of 3.1's reference model at both state limits and the check of both trees' tile sources, the
-tile's flow through placement with its gates, the 2.2 and 3.1 tops' flows through global
+of 3.2's reference model at both state limits and the check of both trees' tile sources, the
+tile's flow through placement with its gates, the 2.3 and 3.2 tops' flows through global
 placement on the committed 2.0 tile views with their gates, the equivalence proof of the placed
 tile, the floorplan check and the early sign-off runs. The ECOs of releases 1.1 and 2.1 are not
 checked in CI, since no later layout builds on them (section Releases).
@@ -606,21 +707,21 @@ checked in CI, since no later layout builds on them (section Releases).
 | `make signoff-checks-2.1` | the project's checks on release 2.1, with the spares in use, without starting a layout stage |
 | `make bench-2.0-on-2.1` | release 2.0's bench, unchanged, on the netlist of 2.1 |
 | `make image-2.1` | the pictures of the 2.1 top with its change marked |
-| `make r22-tree`, `make check-r22-tile`, `make unit-test-2.2` | release 2.2's patched tree in `build/ekf_engine_2.2/tree`, its tile sources held to the grade tree's, and its unit benches of the reset and the front end |
-| `make place-top-2.2`, `make global-route-top-2.2`, `make gds-top-2.2` | release 2.2's top on the 2.0 tile's views, by stages, in `build/ekf_engine_2.2` |
-| `make signoff-2.2` | the 2.0 tile's sign-off, release 2.2's top to GDS with its hand-off views, and the sign-off command on it |
-| `make handoff-2.2`, `make handoff-views-2.2` | release 2.2's hand-off views of the engine, and their copy into `views/2.2/` |
-| `make compare-lef-2.2`, `make compare-liberty-2.2` | the 2.2 top's abstract against 2.1's, failing on a changed pin or outline, and its models arc by arc |
-| `make signoff-checks-2.2`, `make image-2.2` | the project's checks on release 2.2 without starting a layout stage, and the picture of its routed top |
-| `make n48-tree`, `make check-n48-tile`, `make unit-test-3.1` | release 3.1's patched tree in `build/ekf_engine_n48/tree`, every tile source in it held to the grade tree's copy, and its unit benches of the reset and the front end |
-| `make model-test-3.1` | the tests of the reference model in the derivative's tree, at the state limits of 88 and 48 |
-| `make place-top-3.1`, `make global-route-top-3.1`, `make gds-top-3.1` | release 3.1's top on the 2.0 tile's views, by stages, in `build/ekf_engine_n48` |
-| `make signoff-3.1` | the 2.0 tile's sign-off, release 3.1's top to GDS with its hand-off views, and the sign-off command on it |
-| `make handoff-3.1`, `make handoff-views-3.1` | release 3.1's hand-off views of the engine, and their copy into `views/3.1/` |
-| `make compare-lef-3.1`, `make compare-liberty-3.1` | the 3.1 top's abstract against 2.0's, failing on a changed port, side or order and listing each moved pin, and its models arc by arc |
-| `make check-timing-model-3.1`, `make handoff-sdc-check-3.1` | the 3.1 models against the derivative's routed netlist, and each of its hand-off SDC files in the timer alone |
-| `make signoff-checks-3.1` | the project's checks on release 3.1, with the tile's sources and the spare cells, without starting a layout stage |
-| `make image-3.1` | the routed and floorplan pictures of the 3.1 top |
+| `make r22-tree`, `make check-r22-tile`, `make unit-test-2.3` | release 2.3's patched tree in `build/ekf_engine_2.3/tree`, its tile sources held to the grade tree's, and its unit benches of the reset, the batch resets and the front end |
+| `make place-top-2.3`, `make global-route-top-2.3`, `make gds-top-2.3` | release 2.3's top on the 2.0 tile's views, by stages, in `build/ekf_engine_2.3` |
+| `make signoff-2.3` | the 2.0 tile's sign-off, release 2.3's top to GDS with its hand-off views, and the sign-off command on it |
+| `make handoff-2.3`, `make handoff-views-2.3` | release 2.3's hand-off views of the engine, and their copy into `views/2.3/` |
+| `make compare-lef-2.3`, `make compare-liberty-2.3` | the 2.3 top's abstract against 2.2's, failing on a changed pin or outline, and its models arc by arc |
+| `make signoff-checks-2.3`, `make image-2.3` | the project's checks on release 2.3 without starting a layout stage, and the picture of its routed top |
+| `make n48-tree`, `make check-n48-tile`, `make unit-test-3.2` | release 3.2's patched tree in `build/ekf_engine_n48/tree`, every tile source in it held to the grade tree's copy, and its unit benches of the reset, the batch resets and the front end |
+| `make model-test-3.2` | the tests of the reference model in the derivative's tree, at the state limits of 88 and 48 |
+| `make place-top-3.2`, `make global-route-top-3.2`, `make gds-top-3.2` | release 3.2's top on the 2.0 tile's views, by stages, in `build/ekf_engine_n48` |
+| `make signoff-3.2` | the 2.0 tile's sign-off, release 3.2's top to GDS with its hand-off views, and the sign-off command on it |
+| `make handoff-3.2`, `make handoff-views-3.2` | release 3.2's hand-off views of the engine, and their copy into `views/3.2/` |
+| `make compare-lef-3.2`, `make compare-liberty-3.2` | the 3.2 top's abstract against 2.0's, failing on a changed port, side or order and listing each moved pin, and its models arc by arc |
+| `make check-timing-model-3.2`, `make handoff-sdc-check-3.2` | the 3.2 models against the derivative's routed netlist, and each of its hand-off SDC files in the timer alone |
+| `make signoff-checks-3.2` | the project's checks on release 3.2, with the tile's sources and the spare cells, without starting a layout stage |
+| `make image-3.2` | the routed and floorplan pictures of the 3.2 top |
 | `make layout-sums`, `make check-layout-sums` | the SHA-256 of every release's DEFs, netlists and views into `runs/layout-sums.txt`, and a build held to it |
 | `make ci` | continuous integration |
 
@@ -639,7 +740,7 @@ the clock over every register and SRAM clock pin of both levels without derates,
 specification states it, and prints the spread with 5% derates on the two extremes beside it.
 An open item of the sign-off command would stand in `signoff/pending`, a row with its figure
 and cause. There is none. The file also holds, under keys of the project's own, the misses of
-the project's checks and rules: 3.1's derated clock spread and 2.2's global route overflow.
+the project's checks and rules: 2.3's global route overflow.
 
 ## Documents
 
