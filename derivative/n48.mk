@@ -32,7 +32,7 @@ $(N48_DIR)/design.json: $(N48_DIR)/tree.sha
 
 n48-tree: $(N48_DIR)/design.json
 
-# The reset synchronizer's and the front end's unit benches and the reset bench of the tree. The
+# The reset synchronizer's and the front end's unit benches and the reset benches of the tree. The
 # covariance port's and result stream's unit benches were written for release 1.0's ports, and do
 # not run here (README, open items).
 unit-test-3.2: $(N48_DIR)/design.json

@@ -31,7 +31,7 @@ $(R22_DIR)/design.json: $(R22_DIR)/tree.sha
 
 r22-tree: $(R22_DIR)/design.json
 
-# The reset synchronizer's and the front end's unit benches and the reset bench of the tree. The
+# The reset synchronizer's and the front end's unit benches and the reset benches of the tree. The
 # covariance port's and result stream's unit benches were written for release 1.0's ports, and do
 # not run here (README, open items).
 unit-test-2.3: $(R22_DIR)/design.json

@@ -104,3 +104,12 @@ batch reset sweeps)::
 
     ci: all steps took 932 s
     ci: PASS
+
+After the release
+-----------------
+
+The trees' integration notes cited r23-flow-03 for 2.3's reset bound of 593.6 ps of slack; the
+released layout is r23-flow-04, whose final report gives the same figure, and the patch now cites
+it. Only that line of the patch changed, so the trees' RTL, the netlists and both layouts stay
+those of 2aff68a (``make gds-top-2.3 gds-top-3.2`` rebuilt nothing, and the lock, design and bench
+checks of both configurations passed on the new trees).
